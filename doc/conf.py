@@ -1,0 +1,2 @@
+project = "Montbretia-D2D"
+root_doc = "index"

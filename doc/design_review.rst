@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding below was shown by a failing case, and the plan was
+fixed. The Specification and the Interface specification carry the fixes.
+
+.. list-table:: Review of the plan
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The first repair rule sent logical lane l to l plus the number of
+       failed lanes at or below l. With lanes 3 and 7 failed, logical lane 6
+       lands on failed lane 7 and lane 8 is not driven. 136 of the 153
+       failure pairs lose a lane.
+     - high
+     - Logical lane l goes to the (l + 1)th working physical lane. The
+       receive remap is the inverse.
+     - model/tests over all 18 single failures and all 153 pairs, and bench
+       run repair in both directions
+   * - DR-2
+     - Each module chose a FIFO read distance of 2 or 3 from its own phase.
+       Two modules whose forwarded edges straddle the threshold (462 and
+       481 ps) deliver words one cycle apart. A 4-entry FIFO cannot hold a
+       fixed latency and also absorb one cycle of wander.
+     - high
+     - Every module reads a word three cycles after the cycle of its write,
+       from 5-entry FIFOs. Receive latency is 7 cycles.
+     - bench run phase, with modules on both sides of each threshold and
+       with wander, and a receive latency spread of 0
+   * - DR-3
+     - Receive banks and maps switched at the top's frame wrap, while the
+       receive schedule follows the far die's count. With the counts 100
+       slots apart, slots 156 to 255 are decoded with the new schedule. The
+       register ports of the two dies cannot reach the same 241 ns frame.
+     - high
+     - Both dies count slots and frames. A switch is armed for a named
+       frame and takes effect at that frame of the top's count for transmit
+       and of the module's receive count for receive.
+     - bench run swaps, with an offset between the far die's count and the
+       block's
+   * - DR-4
+     - Training was one-sided. With the far die starting 1,000 cycles later,
+       each side's check window sees traffic in place of the pattern and
+       both fail. The far die's transmit map also waited for software.
+     - high
+     - Training is two-sided, with a DONE flag and the receive map in the
+       pattern. The check window opens once the far pattern is steady, and
+       each side loads its transmit map from the far side's receive map.
+     - bench run training, with the far die starting late and lanes failed
+       in both directions
+   * - DR-5
+     - The kit's SRAM model ORs each write into the old word and starts
+       unknown. Schedule A and then schedule C loaded into one bank read as
+       A OR C. An unknown address with the enable high corrupts the whole
+       array.
+     - high
+     - The SRAM is simulated with the project's overwriting model of the
+       same pins, and the sequencer holds the enable low until reset has
+       set the address.
+     - bench run swaps, which rewrites a schedule word with fewer ones and
+       checks the traffic that it steers
+   * - DR-6
+     - A lost forwarded edge slips the write pointer by one, and each later
+       word is steered by the previous slot's select with nothing reported.
+       A stopped clock replays old words with valid set.
+     - high
+     - The frame mark on the control tracks is checked against the receive
+       slot count, and a core-side monitor watches the forwarded clock. On
+       a slip or a stop the module holds ``st_rx_valid`` low, becomes
+       untrained, sets a sticky bit and counts the event. The residual is
+       that a single lost edge is found only at the next frame mark. Up to
+       one frame of words (256 slots, 241 ns) can be delivered misplaced
+       before it is detected.
+     - bench run clock_faults, with a dropped edge and with a stopped clock
+   * - DR-7
+     - The valid bit had one track that training neither checked nor
+       repaired. A track stuck at 1 delivers idle slots as valid words.
+     - high
+     - Two control tracks per direction carry valid and the frame mark.
+       Training checks both and selects a good one.
+     - bench run control_tracks, each track stuck at 0 and at 1 in each
+       direction
+   * - DR-8
+     - The top's IR share of 1.7% did not hold. Bumps alternating on a
+       50 um pitch leave each rail one bump per 5,000 um2, and at 1 to
+       2 W/mm2 the top's drop scales to about 1.9 to 2.1%.
+     - medium
+     - Bumps on a 40 um checkerboard, one per 3,200 um2 per rail. The limit
+       is split 0.5% to the partition and 2.0% to the top.
+     - runs/top_ir_first_floorplan.rst, the first top floorplan with the
+       real bump positions as sources, before the partitions are hardened
+   * - DR-9
+     - Two stacked SRAMs (84 um) were placed in the middle third (53.3 um)
+       of the 160 um partition, and the north and south regions overlapped
+       the macros.
+     - medium
+     - The SRAM columns span y = 38 to 122 um, with 38 um bands to the
+       north and south.
+     - scripts/check_floorplan.py, which fails on a moved macro
+   * - DR-10
+     - Partitions at x = 10 + 92m um put five of the eight copies off the
+       M5 track grid, and snapping them widens the channels past 12 um.
+     - medium
+     - Outline, origins and pitch are multiples of 1.728 um in x and
+       2.16 um in y, with channels of 10.368 um.
+     - scripts/check_floorplan.py, every origin on the grid and every
+       channel at most 12 um
+   * - DR-11
+     - The withdrawn-cell list named ``BUFx2`` but the lowest-drive buffers
+       are ``HB1xp67`` to ``HB4xp67``. A hold fix built from HB cells would
+       survive the ECO.
+     - medium
+     - The update withdraws ``INVxp33``, ``HB1xp67`` to ``HB4xp67`` and
+       ``BUFx2`` in R, L and SL, and all four-input AOI and OAI cells.
+     - the ECO's withdrawn-cell check, seen to fail once on a netlist that
+       holds a withdrawn cell
+   * - DR-12
+     - The top's plain contents (stream and mesh registers, port buffers
+       and mesh repeaters) reach the planned 18,000 cells before any
+       control logic. A 370 um mesh segment (65 fF) is more than a flop
+       may drive.
+     - low
+     - The top's estimate is noted as likely 20,000 to 22,000 as placed,
+       to be corrected from the first placement. Mesh repeaters stand in
+       channel 4.
+     - cell count of the top's first synthesis and placement, recorded in
+       runs/ and entered in the Specification
+
+A second reading of the plan and the Interface specification found six
+more cases.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 6 44 34 16
+
+   * - Id
+     - Failing case
+     - Outcome
+     - Covered by
+   * - R2-1
+     - No port showed the block's transmit slot to the fabric, so a word
+       could be steered by the select word of another slot.
+     - Fixed. The ``st_frame_start`` input realigns the slot count and sets
+       ``SLOT_STATUS.REALIGNED``.
+     - bench run registers
+   * - R2-2
+     - A die could leave the pattern before the far die had received its
+       DONE flag and map, which take three lane words to send.
+     - Fixed. DONE and the map are sent for two whole frames before a side
+       leaves the pattern.
+     - bench run training
+   * - R2-3
+     - With the dies' frames offset, a receiver that had left training could
+       not tell the far die's pattern from traffic.
+     - Fixed. A LAST flag marks the last pattern frame, and the receiver
+       delivers from the receive slot 0 after it.
+     - bench run training
+   * - R2-4
+     - A schedule switch armed before training had loaded the receive count
+       was missed by the receive side.
+     - Fixed. The modulo firing rule applies it at the first receive slot 0
+       after the receive frame count is loaded.
+     - bench run training
+   * - R2-5
+     - Retraining to repair a lane can move the receive read point by one
+       cycle where the forwarded edge is near-coincident with a core edge,
+       which changes that module's latency.
+     - Open. The rule to keep the first training's choice is not built
+       yet, and the Interface specification states it as open.
+     - none yet
+   * - R2-6
+     - A forwarded clock that loses five edges delivers stale words with
+       correctly placed frame marks, which the frame-mark check cannot see.
+     - Fixed. The forwarded-clock monitor requires the write pointer to
+       come round within every 7 cycles.
+     - bench run clock_faults

@@ -1,0 +1,16 @@
+Montbretia-D2D
+==============
+
+Montbretia-D2D is the die-to-die stream adapter of an AI training chiplet,
+closed in the ASAP7 PDK at a core clock of 1.06 GHz. These pages specify the
+block and record how it is built and verified.
+
+.. toctree::
+   :maxdepth: 1
+
+   Specification <specification>
+   Interface specification <interface>
+   Floorplan <floorplan>
+   Lane module port budgets <lane_module_budgets>
+   Verification plan <verification>
+   Design review <design_review>

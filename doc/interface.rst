@@ -1,0 +1,704 @@
+Interface specification
+=======================
+
+Montbretia-D2D joins the compute die's fabric to a clock-forwarded PHY through
+eight lane modules. Each module carries one 256-bit stream word per core cycle
+in each direction over 16 data lanes and 2 spare lanes of 16 bits, so the
+block moves 271 Gb/s per module and direction at 1.06 GHz. This page gives
+everything that can be seen at the ports and registers of the top
+(``d2d_adapter``) and of the partition (``lane_module``). The testbench and
+the reference model are written from it.
+
+Conventions
+-----------
+
+A cycle is one period of ``core_clk``. Cycle numbers count rising edges, and
+a signal "in cycle c" is the value that the edge ending cycle c samples.
+Module numbers m run from 0 to 7 and physical lanes p from 0 to 17, west to
+east. Physical lane p is bits 16p+15 to 16p of ``phy_tx_data<m>`` and
+``phy_rx_data<m>``. Control track t (0 or 1) is bits 2t+1 (frame mark) and
+2t (valid) of ``phy_tx_ctl<m>`` and ``phy_rx_ctl<m>``. Logical lanes l run
+from 0 to 15. Register addresses are word addresses of 32-bit registers.
+
+Ports of the top
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low, asserted asynchronously, released through a
+       synchroniser
+   * - ``fwd_clk<m>``
+     - in
+     - 1
+     -
+     - forwarded receive clock of module m, mesochronous to ``core_clk``
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 10 ns, asynchronous
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - register port reset, active low
+   * - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
+     - in
+     - 50
+     - ``reg_clk``
+     - register request, write enable, word address, write data
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     - 33
+     - ``reg_clk``
+     - register acknowledge and read data
+   * - ``st_frame_start``
+     - in
+     - 1
+     - ``core_clk``
+     - frame strobe from the fabric, high with the stream word of slot 0
+   * - ``st_tx_valid<m>``, ``st_tx_data<m>[255:0]``
+     - in
+     - 257
+     - ``core_clk``
+     - transmit stream word of module m
+   * - ``st_rx_valid<m>``, ``st_rx_data<m>[255:0]``
+     - out
+     - 257
+     - ``core_clk``
+     - receive stream word of module m
+   * - ``phy_tx_ctl<m>[3:0]``, ``phy_tx_data<m>[287:0]``
+     - out
+     - 292
+     - ``core_clk``
+     - transmit control tracks and lanes toward the PHY
+   * - ``phy_rx_ctl<m>[3:0]``, ``phy_rx_data<m>[287:0]``
+     - in
+     - 292
+     - ``fwd_clk<m>``
+     - receive control tracks and lanes from the PHY
+   * - ``mesh_e_in[511:0]``, ``mesh_e_out[511:0]``
+     - in, out
+     - 1024
+     - ``core_clk``
+     - eastbound mesh link, entering west and leaving east
+   * - ``mesh_w_in[511:0]``, ``mesh_w_out[511:0]``
+     - in, out
+     - 1024
+     - ``core_clk``
+     - westbound mesh link, entering east and leaving west
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in[56:0]``, ``scan_out[56:0]``
+     - in, out
+     - 114
+     - per chain
+     - scan chains: 0 to 7 the top's ``core_clk`` chains, 8 its ``reg_clk``
+       chain, 9 + 6m + k chain k of module m (k = 0 to 3 ``core_clk``,
+       4 and 5 ``fwd_clk<m>``)
+
+All inputs are sampled on the rising edge of their clock and all outputs
+change only after it. ``scan_en`` must be 0 and ``scan_in`` is ignored in
+functional operation.
+
+Slots, frames and the frame strobe
+----------------------------------
+
+Time is counted in slots of one cycle and frames of 256 slots. The top keeps
+an 8-bit slot count and a 16-bit frame count. The slot of a transmit word is
+the slot count in the cycle in which the word is at ``st_tx_data<m>``. The
+slot count increments every cycle. At slot 255 it wraps to 0 and the frame
+count increments, also wrapping.
+
+The fabric drives ``st_frame_start`` high for one cycle with the stream word
+that it compiled for slot 0. In a cycle in which ``st_frame_start`` is high
+and the slot count is not 0, the count is realigned: that cycle becomes slot
+0, the frame count increments, and the sticky bit ``REALIGNED`` of
+``SLOT_STATUS`` is set. When the strobe agrees with the count nothing
+changes. The fabric should assert the strobe once before any module is
+trained and may keep asserting it every frame. A realignment while modules
+are trained moves their transmit frame marks, and the far die then reports a
+slip.
+
+After ``core_rst_n`` is released the count starts at slot 0 of frame 0 in
+the first cycle in which the core domain is out of reset.
+
+Transmit path
+-------------
+
+A word presented at ``st_tx_data<m>`` with ``st_tx_valid<m>`` high in cycle c
+while module m is trained appears on ``phy_tx_data<m>`` in cycle c + 4, with
+valid and the frame mark on both control tracks. Transmit latency is 4
+cycles on every lane, before and after a repair.
+
+Crossbar
+~~~~~~~~
+
+The word is cut into 256/S segments of S bits, where S is the parameter
+``SEG_WIDTH`` (16 or 32). Segment k is ``st_tx_data[S*k+S-1:S*k]``. The
+transmit schedule holds one 64-bit slot word per slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - S
+     - Field of the transmit slot word
+     - Meaning
+   * - 16
+     - bits 4l+3 to 4l, for logical lane l
+     - logical lane l carries segment k, the field's value
+   * - 32
+     - bits 3j+2 to 3j, for lane pair j = 0 to 7 (bits 63 to 24 unused)
+     - logical lanes 2j (low half) and 2j + 1 (high half) carry segment k
+
+Several lanes may carry the same segment, and a segment may be carried by
+none.
+
+Repair remap
+~~~~~~~~~~~~
+
+The transmit repair map names up to two failed physical lanes f1 < f2. A
+field value of 31 means no failed lane. Logical lane l goes to the (l + 1)th
+working physical lane counted from lane 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failed lanes
+     - Physical lane of logical lane l
+   * - none
+     - l
+   * - f1
+     - l for l < f1, l + 1 from f1 up
+   * - f1 < f2
+     - l for l < f1, l + 1 for f1 <= l <= f2 - 2, l + 2 for l >= f2 - 1
+
+Physical lanes that carry no logical lane (failed lanes and unused spares)
+are driven with 0. Both control tracks carry the same two bits: valid, and
+the frame mark, which is 1 in slot 0 of every frame.
+
+While the transmit side of module m is not in traffic (``TX_TRAFFIC`` is 0),
+``phy_tx_data<m>`` carries the training pattern (during training) or 0
+(after reset and after a failed training), and stream words presented at
+``st_tx_data<m>`` are dropped. Each dropped
+word with ``st_tx_valid<m>`` high increments the module's ``DROP_COUNT``.
+
+Receive path
+------------
+
+Each physical lane and control track has a 5-entry phase FIFO written on
+every rising edge of ``fwd_clk<m>``. The receive side reads the FIFO at a
+read point that training sets once, so that a word is read exactly three
+cycles after the cycle in which its forwarded edge falls. A forwarded edge
+falls in cycle n if it comes after core edge n and no later than core edge
+n + 1. Word data and control bits must meet 330 ps of input delay against
+the forwarded edge that captures them, at the pin.
+
+The word captured by a forwarded edge in cycle n is presented at
+``st_rx_data<m>`` in cycle n + 6, with ``st_rx_valid<m>`` set from the valid
+bit of the selected control track. The PHY presents that word on
+``phy_rx_data<m>`` for the forwarded period before the edge, which starts in
+cycle n − 1, so receive latency counted from PHY port to stream port is 7
+cycles. The forwarded clock may wander after training by up to one cycle
+either way. The read point is not moved, words are neither lost nor
+repeated, and receive latency is then 6 to 8 cycles. Latency is the same
+on every lane and every module, and does not change with a repair.
+
+Where a forwarded edge falls within the synchroniser's uncertainty of a core
+edge, training can assign it to either of the two cycles that meet at that
+edge. The word is then read about 2 or about 3 cycles after its write, both
+of which leave a cycle of margin to the next write of the same entry, and
+the latency is 6, 7 or 8 cycles by the count above (8 when an edge just
+before a core edge is assigned to the later cycle). With one cycle of wander
+added, the receive latency stays within 9 cycles. Retraining can change this
+choice. Keeping the first training's choice on retraining is not built yet.
+
+The receive remap is the inverse of the transmit remap under the receive
+map, and takes valid and the frame mark from the control track that training
+selected. The receive crossbar then builds the stream word from the logical
+lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - S
+     - Field of the receive slot word
+     - Meaning
+   * - 16
+     - bits 4k+3 to 4k, for segment k
+     - segment k of ``st_rx_data`` is logical lane l, the field's value
+   * - 32
+     - bits 3k+2 to 3k, for segment k = 0 to 7
+     - segment k is lane pair j, the field's value
+
+The receive slot word is the one of the word's own slot in the far die's
+transmit count, which the module follows in its receive slot count. A word
+sent under transmit field l = k is therefore received under a receive
+schedule whose field k is l.
+
+``st_rx_valid<m>`` is 0 while module m's receive side is not in traffic, and
+``st_rx_data<m>`` is then 0.
+
+Schedules
+---------
+
+Each module holds two banks of 256 slot words per direction. In each
+direction one bank is active and the other is the shadow, which software
+writes through the register port. After ``core_rst_n`` bank 0 is active in
+both directions. SRAM contents survive a reset and are unknown at power-up,
+so software must load both banks of a direction before traffic.
+
+A schedule word is written in two 32-bit halves. Each half-write reads the
+addressed shadow word, replaces its own half, and writes it back, so the
+halves may be written in either order, at different times or to different
+slots, and each changes only its own 32 bits. A read returns one half of a
+shadow word.
+
+Armed switches
+--------------
+
+A bank swap or a repair-map change is armed by writing ``ARM`` with a target
+frame F and one or more of its four enable bits. A transmit switch takes
+effect at slot 0 of frame F of the top's slot count, for the word presented
+at the stream port in that cycle and every later word. A receive switch
+takes effect at slot 0 of frame F of the module's receive slot count, for
+the received word of that slot and every later word. A bank swap exchanges
+active and shadow, and a map switch copies the shadow map into the active
+map. Each enable bit reads 1 until its switch has taken effect.
+
+A switch fires at the first slot 0 whose frame G satisfies
+(G − F) mod 65536 < 32768, so a switch armed for a frame that has already
+passed fires at the next slot 0 and sets ``EVENTS.LATE``. A receive switch
+that is armed while the receive side is not in traffic fires in the same
+way at the first receive slot 0 after training has loaded the receive frame
+count, which is at least one frame before the first word is delivered.
+
+Writes to ``ARM`` while any of its enable bits is 1 are refused and set
+``EVENTS.REFUSED``, except a write of 0 to all four enable bits, which
+cancels the armed switches. Schedule writes to a direction whose bank swap is armed
+are refused the same way, so that no write can meet a swap. A refused
+write changes nothing else and is acknowledged normally.
+
+To change a repair map under traffic, software writes the new map to the
+transmit shadow map of one die and the receive shadow map of the far die, and
+arms both for the same frame number. Because the module's receive count
+follows the far die's transmit count, the two maps switch on the same word
+and no word is lost or misplaced.
+
+Training
+--------
+
+Training runs per module and needs both dies. Software starts it by writing
+the module's bit of ``TRAIN_START``, which restarts both directions of that
+module from any state. Each side then sends the training pattern and trains
+its receive side against the far side's pattern.
+
+Pattern
+~~~~~~~
+
+In slot s (top's count) of frame f, physical lane p carries the 16-bit word
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 15 to 8
+     - s
+   * - 7 to 3
+     - p
+   * - 2 to 0
+     - bits 3i+2 to 3i of the 48-bit information word, with i = s mod 16
+
+and control track t carries frame mark (s = 0) and valid (s mod 2 = 1). The
+information word is fixed for a whole frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15 to 0
+     - frame f
+   * - 16
+     - DONE: this side's receive training is complete
+   * - 17
+     - LAST: this is the last pattern frame
+   * - 22 to 18
+     - failed lane f1 of this side's receive map (31: none, and 31 until
+       DONE)
+   * - 27 to 23
+     - failed lane f2 of this side's receive map (31: none, and 31 until
+       DONE)
+   * - 47 to 28
+     - 0
+
+Receive training
+~~~~~~~~~~~~~~~~
+
+The receive side works on the raw physical lanes read from the FIFO:
+
+#. Align. The read point is set from the forwarded clock, which takes at
+   most 16 cycles.
+#. Seek. A lane is in step in a cycle when its bits 7 to 3 equal p and its
+   bits 15 to 8 are one more than in the previous cycle. The far pattern is
+   seen steadily once 12 or more lanes (not necessarily the same ones) are
+   in step in each of 32 cycles running. The receive slot count is then
+   loaded from the lowest lane in step. With more than six lanes broken the
+   pattern is never seen, and the module stays in ``TRAINING``.
+#. Check. For the next 512 cycles a lane fails if any word differs from p
+   and the receive slot count in bits 15 to 3, and a control track fails if
+   its frame mark or valid differs from the pattern. Training fails when
+   more than two lanes, or both control tracks, fail. The module then shows
+   ``FAILED``, sends 0 on its lanes and stays so until training is started
+   again.
+#. Map. The failed lanes become the receive map (f1 < f2, 31 for none) and
+   the lowest working control track is selected. The information word is
+   read from the lowest working lane over the next 16-slot group that starts
+   at a receive slot that is a multiple of 16. Its frame number, which is the frame of that group, loads the receive
+   frame count at the group's last slot, so that the count rolls into the
+   next frame when that slot is 255. The side sets DONE in its pattern from the next
+   frame on, with its receive map.
+#. Far map. From then on the information word is read in every 16-slot
+   group, the group of the Map step included. Once it shows DONE, the far side's receive map is loaded into this
+   side's active transmit map.
+
+Leaving the pattern
+~~~~~~~~~~~~~~~~~~~
+
+At slot 0 of each frame of the top's count the transmit side checks three
+conditions: this side's DONE has been sent for at least two whole frames,
+the far side's DONE has been seen, and the transmit map has been loaded.
+When all three hold, that frame is sent with LAST set, and traffic starts at
+the next slot 0, where the module's ``TX_TRAFFIC`` status is set.
+
+The receive side keeps ``st_rx_valid`` at 0 and ignores frame marks until
+the receive slot 0 that follows a frame received with LAST set. Traffic is
+delivered from that slot on and ``RX_TRAFFIC`` is set. A module is trained
+when both ``TX_TRAFFIC`` and ``RX_TRAFFIC`` are set. A far die that starts
+later is waited for without a time limit, and the module shows ``TRAINING``
+meanwhile.
+
+Slip detection
+~~~~~~~~~~~~~~
+
+In traffic the receive side checks, in every slot, that the frame mark of
+its selected track is 1 exactly when the receive slot count is 0. A core-side
+monitor also requires the forwarded clock's write pointer to come round
+within every 7 cycles. A lost forwarded edge moves the frame mark and is
+found at the next frame mark, so up to one frame of words can be delivered
+misplaced before it is found. Three or more lost edges in a row, or a
+stopped clock, are found by the monitor within 7 cycles. On either event the
+module clears ``RX_TRAFFIC`` (so ``st_rx_valid`` is 0 from the cycle after
+the one in which the event is found), sets the sticky
+bit ``EVENTS.SLIP`` or ``EVENTS.CLOCK``, increments ``SLIP_COUNT`` and stays
+untrained until training is started again. The transmit side continues
+traffic. Retraining is a step for both dies: a die whose far side restarts
+training without it keeps delivering the pattern as traffic, so software
+restarts the module on both dies.
+
+Register port
+-------------
+
+The register port is a four-phase handshake in the ``reg_clk`` domain. The
+requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+stable, and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while
+``reg_ack`` is high. The requester then lowers ``reg_req``, and the block
+lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. An
+access takes about 10 ``reg_clk`` cycles, and accesses are performed in the
+order of their requests. Writes to read-only registers and reads of
+write-only registers and of unused addresses are acknowledged with no effect
+and read 0.
+
+.. list-table:: Address map
+   :header-rows: 1
+
+   * - Address
+     - Range
+   * - 0x0000 to 0x00FF
+     - top registers
+   * - 0x1000 + 0x800m to 0x17FF + 0x800m
+     - module m (m = 0 to 7), offsets below
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4D44_0001
+     - block identifier and version
+   * - 0x0001
+     - ``PORT_STATUS``
+     - RO, W1C
+     - 0 (bit 0 follows the core reset)
+     - bit 0 ``CORE_READY`` (RO): core domain out of reset. Bit 1 ``DROPPED``
+       (W1C): an access met a core reset and was dropped
+   * - 0x0002
+     - ``SLOT``
+     - RO
+     - 0
+     - bits 7 to 0 slot count, bits 31 to 16 frame count, sampled together
+   * - 0x0003
+     - ``SLOT_STATUS``
+     - W1C
+     - 0
+     - bit 0 ``REALIGNED``
+   * - 0x0004
+     - ``TRAIN_START``
+     - WO
+     -
+     - bit m starts training of module m
+   * - 0x0005
+     - ``TRAIN_STATUS``
+     - RO
+     - 0
+     - bits 7 to 0 trained, 15 to 8 failed, 23 to 16 training, bit m for
+       module m, sampled together
+
+``PORT_STATUS`` is kept in the ``reg_clk`` domain and answers while the core
+domain is in reset. Every other register needs the core domain.
+
+.. list-table:: Module registers (offset from the module's base)
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``TRAINED``, 1 ``FAILED``, 2 ``TRAINING``, 3 ``RX_TRAFFIC``,
+       4 ``TX_TRAFFIC``, 5 ``FAR_DONE``, 6 ``TX_BANK``, 7 ``RX_BANK``
+       (active banks), sampled together
+   * - 0x001
+     - ``EVENTS``
+     - W1C
+     - 0
+     - bit 0 ``SLIP``, 1 ``CLOCK``, 2 ``LATE``, 3 ``REFUSED``, 4 ``BAD_MAP``
+   * - 0x002
+     - ``SLIP_COUNT``
+     - RO, write clears
+     - 0
+     - bits 15 to 0, saturating
+   * - 0x003
+     - ``DROP_COUNT``
+     - RO, write clears
+     - 0
+     - bits 31 to 0, saturating
+   * - 0x004
+     - ``RX_MAP``
+     - RO
+     - 0x3FF
+     - active receive map: bits 4 to 0 f1, 9 to 5 f2, 10 selected control
+       track
+   * - 0x005
+     - ``TX_MAP``
+     - RO
+     - 0x3FF
+     - active transmit map: bits 4 to 0 f1, 9 to 5 f2
+   * - 0x006
+     - ``RX_MAP_SHADOW``
+     - RW
+     - 0x3FF
+     - shadow receive map, fields as ``RX_MAP``
+   * - 0x007
+     - ``TX_MAP_SHADOW``
+     - RW
+     - 0x3FF
+     - shadow transmit map, fields as ``TX_MAP``
+   * - 0x008
+     - ``ARM``
+     - RW
+     - 0
+     - bits 15 to 0 target frame, 16 transmit swap, 17 receive swap,
+       18 transmit map, 19 receive map
+   * - 0x009
+     - ``RX_COUNT``
+     - RO
+     - 0
+     - bits 7 to 0 receive slot count, 31 to 16 receive frame count, sampled
+       together
+   * - 0x00A
+     - ``TRAIN_RESULT``
+     - RO
+     - 0
+     - bits 17 to 0 failed lanes of the last receive training, bit 18 + t
+       failed control track t
+   * - 0x400 to 0x5FF
+     - ``TX_SCHEDULE``
+     - RW
+     - unknown
+     - transmit shadow word of slot (offset − 0x400) / 2, low half at even
+       offsets, high half at odd
+   * - 0x600 to 0x7FF
+     - ``RX_SCHEDULE``
+     - RW
+     - unknown
+     - receive shadow word, arranged the same way
+
+A map write whose f1 is 31 while f2 is not, whose f2 is not above f1
+(unless both are 31), or that names a lane above 17 other than 31, is
+refused, leaves the shadow unchanged and sets
+``EVENTS.BAD_MAP``. A map of one failed lane is written with f1 set and f2 at
+31. Training overwrites the active maps directly, and leaves the shadows
+alone. A shadow map written while its switch is armed is copied as it
+stands when the switch fires.
+
+Resets
+------
+
+Each clock domain has its own reset. No port accepts a transfer while the
+logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Effect
+   * - ``core_rst_n``
+     - ``core_clk``, and each module's ``fwd_clk`` through its own
+       synchroniser
+     - Every module becomes untrained with the active banks at 0 and the maps
+       at no failure, in both the active and the shadow maps. Arms, events
+       and counts clear. Stream words are
+       dropped, ``st_rx_valid<m>`` and ``phy_tx_*`` are 0, and the FIFOs are
+       not written. SRAM contents are kept. The slot count restarts at 0.
+       Register accesses are acknowledged without effect, read 0 and set
+       ``PORT_STATUS.DROPPED``
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - ``reg_ack`` goes low and ``reg_rdata`` to 0. The core domain is not
+       reset and keeps its state and traffic. An access that had already
+       reached the core domain completes there once, and its acknowledge is
+       discarded. After the reset ends, ``reg_ack`` stays low until the core
+       side is idle, so a new request waits at most about 10 cycles of
+       ``reg_clk``
+
+The mesh registers have no reset. Each reset is asserted asynchronously and
+released through a synchroniser of its own domain, so the top's part of a
+domain is out of reset two or three cycles of its clock after its reset pin
+rises. The partitions register their reset, so each module leaves reset one
+cycle after the top, and its ``fwd_clk`` side some cycles of ``fwd_clk``
+later through its own synchroniser. An access
+that starts in the first cycle after ``reg_rst_n`` rises is accepted as
+above. A stream word presented in the first cycle after the core domain
+leaves reset is dropped, because no module is trained.
+
+Hazards
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Shadow write and bank swap in the same cycle
+     - Cannot meet: schedule writes to a direction with an armed swap are
+       refused (``EVENTS.REFUSED``)
+   * - Repair-map change while traffic flows
+     - Armed for one frame number on both dies, the maps switch on the same
+       word with no loss
+   * - Register access while the core domain is in reset
+     - Acknowledged, no effect, reads 0, ``PORT_STATUS.DROPPED`` set. A
+       request that meets the start or end of a core reset is either
+       performed once or dropped, never performed twice
+   * - ``reg_rst_n`` in the middle of a handshake
+     - As in the reset table
+   * - Stream words during reset or training
+     - Dropped, and counted in ``DROP_COUNT`` outside reset
+   * - The halves of a schedule word in either order or to different slots
+     - Each half-write changes only its own half, so the order is free
+   * - A forwarded clock losing one edge
+     - Found at the next frame mark. Up to one frame of words is delivered
+       misplaced first
+   * - A forwarded clock losing five or more edges, stopping or restarting
+     - Found within 7 cycles. After a restart the module stays untrained
+       until training is started again
+   * - A switch armed for a frame that has already passed
+     - Fires at the next slot 0, ``EVENTS.LATE`` set
+   * - One die training while the other is in reset
+     - The training die waits in Seek until the far pattern is steady
+   * - A configuration read of a module while training changes the status
+     - The read returns the status of one cycle, before or after the change
+   * - A switch armed before training has loaded the receive count
+     - Fires at the first receive slot 0 after the count is loaded, before
+       the first word is delivered
+
+Partition ports
+---------------
+
+The partition ``lane_module`` has the stream and PHY ports of one module
+without the module number (``st_tx_data``, ``phy_rx_ctl``, ``fwd_clk``) and
+the following ports toward the top. Every one of them is registered on the
+partition side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset, synchronous to ``core_clk``, from the top's synchroniser
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[10:0]``, ``cfg_wdata[31:0]``
+     - in
+     - 45
+     - one-cycle request of the configuration bus, module offset as address
+   * - ``cfg_ack``, ``cfg_rdata[31:0]``
+     - out
+     - 33
+     - one-cycle acknowledge with read data. One request is outstanding at
+       a time
+   * - ``ctl_slot_zero``, ``ctl_frame[15:0]``
+     - in
+     - 17
+     - ``ctl_slot_zero`` is 1 in the cycle in which the word at the
+       partition's ``st_tx_data`` has slot 0, and ``ctl_frame`` is then that
+       word's frame
+   * - ``ctl_train``
+     - in
+     - 1
+     - one-cycle pulse that starts training
+   * - ``sts_trained``, ``sts_failed``, ``sts_training``
+     - out
+     - 3
+     - module status for ``TRAIN_STATUS``
+   * - ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
+     - in, in, out
+     - 13
+     - scan enable and chains, 0 to 3 on ``core_clk`` and 4 and 5 on
+       ``fwd_clk``
+
+The partition's ``st_tx_data`` is one cycle behind the top's port, because of
+the top's stream register, and its ``st_rx_data`` one cycle ahead.

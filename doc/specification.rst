@@ -1,0 +1,834 @@
+Specification
+=============
+
+Montbretia-D2D is the die-to-die stream adapter of an AI training chiplet. It
+joins the compute die's fabric to a clock-forwarded PHY through eight lane
+modules. Each module carries one 256-bit stream word per core cycle in each
+direction, over 16 data lanes of 16 bits, and keeps 2 spare lanes in each
+direction to repair failed lanes. The stream ports are qualified by a valid
+bit and have no flow control, because the compiler schedules each slot. Inside
+a module a crossbar places the stream word on the lanes under a per-slot
+select word read from a schedule SRAM, and the far die's module undoes the
+placement with its receive schedule. The block also carries the compute die's
+512-bit mesh link across the die edge in both directions, through two register
+stages. It is closed in the ASAP7 PDK at a core clock of 1.06 GHz (943 ps).
+
+The behaviour at the ports and registers, the protocol, the resets and the
+hazards are specified in the Interface specification. This page describes
+the structure behind that behaviour and derives its main sizes and margins.
+The floorplan geometry is derived in Floorplan and the partition's port
+budgets in Lane module port budgets.
+
+Levels
+------
+
+The block is built on two levels. The partition ``lane_module`` is hardened
+once and placed eight times. The top ``d2d_adapter`` holds the eight copies
+and the logic that serves all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - SRAMs
+     - Signal layers
+     - Cells (estimate)
+   * - partition
+     - ``lane_module``
+     - 8
+     - 4 ``fakeram_256x64``
+     - M1 to M5
+     - 26,000
+   * - top
+     - ``d2d_adapter``
+     - 1
+     - none
+     - M1 to M7
+     - 18,000, likely 20,000 to 22,000 as placed
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+   * - partition
+     - transmit crossbar
+     - places the 256/S segments of S bits of the stream word on 16 logical
+       lanes under the slot's select word
+   * - partition
+     - transmit repair remap
+     - steers the 16 logical lanes onto the working physical lanes, around
+       up to two failed lanes
+   * - partition
+     - receive phase FIFOs
+     - one 5-entry FIFO for each physical lane and control track, written on
+       ``fwd_clk`` and read on ``core_clk``
+   * - partition
+     - receive remap and crossbar
+     - the inverse remap under the receive map, then the crossbar that
+       rebuilds the stream word
+   * - partition
+     - schedule sequencer
+     - reads the active schedule word of each direction two cycles ahead and
+       decodes it into one-hot selects
+   * - partition
+     - configuration slave
+     - repair maps, training state and counters, in flops
+   * - top
+     - register port
+     - the ``reg_clk`` handshake, crossing into ``core_clk`` by a
+       synchronised request and acknowledge with held address and data
+   * - top
+     - configuration master
+     - address decode, the top registers and a pipelined configuration bus
+       to the eight modules
+   * - top
+     - slot counter
+     - 8-bit slot and 16-bit frame count, sent with the armed switches to
+       all modules at equal pipeline depth
+   * - top
+     - training and repair control
+     - starts and sequences training in each module and collects the results
+   * - top
+     - stream pipeline
+     - T0 and R4 of each module
+   * - top
+     - mesh pipeline
+     - two register stages in each direction for the mesh link, without reset
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - core clock
+     - 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, with hold also at FF
+   * - forwarded clocks
+     - ``fwd_clk0`` to ``fwd_clk7`` at 943 ps, mesochronous to ``core_clk``
+       and asynchronous in analysis
+   * - register port clock
+     - ``reg_clk`` at 10 ns, asynchronous
+   * - scan shift
+     - every clock at 10 ns with ``scan_en`` at 1
+   * - clock uncertainty
+     - 28 ps for setup and 8 ps for hold, on every clock
+   * - on-chip variation
+     - 5% early and late on cells and nets, 10% on the SRAM, whose view is
+       typical only
+   * - PHY receive
+     - 330 ps input delay against ``fwd_clk<m>`` at its pin
+   * - PHY transmit
+     - 424 ps output delay against ``phy_vclk``
+   * - stream ports
+     - 377 ps input and output delay against ``fabric_vclk``
+   * - mesh link
+     - 472 ps input and output delay against ``mesh_vclk``
+   * - register port
+     - 40% of the ``reg_clk`` period (4 ns), input and output
+   * - transmit latency
+     - at most 6 cycles, the same on all lanes before and after a repair
+   * - receive latency
+     - at most 9 cycles, the same on all lanes before and after a repair
+   * - throughput
+     - 271 Gb/s per module and direction, 2.17 Tb/s per block and direction
+   * - partition outline
+     - about 1:2 (width to height) at 47% utilization, signals on M1 to M5
+   * - top
+     - channels of at most 12 um between partitions, signals up to M7, M8
+       and M9 for power
+   * - threshold voltage
+     - SLVT cells at most 28% of all cells
+   * - static IR drop
+     - 2.5% per rail in all, 0.5% in the partition and 2.0% in the top, with
+       3 mW for each SRAM
+
+Data path
+---------
+
+Transmit pipeline
+~~~~~~~~~~~~~~~~~
+
+A word presented at the top's ``st_tx_data<m>`` in cycle c passes four
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Bits
+     - Clock
+     - Placement
+     - Word held in cycle
+   * - T0
+     - top stream register
+     - 257
+     - ``core_clk``
+     - top north band, above its module
+     - c + 1
+   * - T1
+     - module input register
+     - 257
+     - ``core_clk``
+     - partition north edge
+     - c + 2
+   * - T2
+     - crossbar register
+     - 257
+     - ``core_clk``
+     - partition centre
+     - c + 3
+   * - T3
+     - remap and output register
+     - 288 + 4
+     - ``core_clk``
+     - partition south edge
+     - c + 4
+
+The crossbar logic lies between T1 and T2 and the remap between T2 and T3.
+T3 drives the PHY port through one port buffer of the top, and the word is at
+``phy_tx_data<m>`` in cycle c + 4. Its 292 bits are the 18 physical lanes of
+16 bits and the two control tracks of 2 bits (valid and frame mark).
+
+The sequencer presents the SRAM address of slot s in cycle c, two cycles
+before the word of slot s reaches T1. The SRAM word comes out in cycle c + 1
+and is decoded into 256 one-hot selects, which are registered beside the
+crossbar and steer the word from T1 into T2 in cycle c + 2. The SRAM's
+clock-to-output of 218 ps, 240 ps with the 10% derate, leaves about 650 ps
+for the decode and the route to the select registers (estimate). The
+receive sequencer reads the receive bank in the same way, two cycles ahead of
+the word's arrival in R2.
+
+Receive pipeline
+~~~~~~~~~~~~~~~~
+
+The forwarded edge that writes a word into the phase FIFO falls in cycle n,
+that is after core edge n and no later than core edge n + 1. The PHY presents
+the word for the forwarded period before that edge, from cycle n − 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Bits
+     - Clock
+     - Placement
+     - Word held in cycle
+   * - R0
+     - phase FIFO, 5 entries
+     - 5 x 292
+     - ``fwd_clk``
+     - partition south band, lane by lane in PHY order
+     - written in n
+   * - R1
+     - FIFO read register
+     - 292
+     - ``core_clk``
+     - partition south band
+     - n + 3
+   * - R2
+     - remap register
+     - 257
+     - ``core_clk``
+     - partition lower middle
+     - n + 4
+   * - R3
+     - crossbar and output register
+     - 257
+     - ``core_clk``
+     - partition north edge
+     - n + 5
+   * - R4
+     - top stream register
+     - 257
+     - ``core_clk``
+     - top north band
+     - n + 6
+
+All 20 FIFOs of a module share one write pointer in the ``fwd_clk`` domain
+and one read pointer in the ``core_clk`` domain. Training measures in which
+core cycle each write falls and sets the read pointer once, so that R1 reads
+a word three cycles after the cycle of its write, whatever the phase of the
+forwarded clock.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - From
+     - To
+     - Cycles
+     - Limit
+   * - transmit
+     - stream port, cycle c
+     - PHY port, cycle c + 4
+     - 4
+     - 6
+   * - receive
+     - PHY port, cycle n − 1
+     - stream port, cycle n + 6
+     - 7
+     - 9
+
+Both counts are set by the number of registers, which is the same for all
+lanes. A repair changes the remap selects but no register. The read point is
+common to all lanes of a module and is not moved by a repair. The latency is
+therefore the same before and after a repair.
+
+After training the forwarded clock can wander by up to one cycle either way
+while the read point stays. Receive latency is then 6 to 8 cycles, and words
+are neither lost nor repeated (see `Receive FIFO depth`_).
+
+Training can only place a write in a core cycle to within its measurement's
+uncertainty u, which is set by the sampling flop's window and the clock skew
+between that flop and the FIFO entries. It is well below half a cycle (a few
+tens of picoseconds, estimate). Where a forwarded edge lies within u of a
+core edge, training can place the write in either cycle, and the latency by
+the count above moves by one cycle for that module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Word age at the read
+     - Receive latency
+   * - normal
+     - 2 to 3 cycles
+     - 7
+   * - one cycle of wander
+     - 1 to 4 cycles
+     - 6 to 8
+   * - edge just after a core edge, earlier cycle chosen
+     - about 2 cycles
+     - 6
+   * - edge just before a core edge, later cycle chosen
+     - about 3 cycles
+     - 8
+   * - either choice and one cycle of wander
+     - 1 − u to 4 + u cycles
+     - 5 to 9
+
+All cases stay within the limit of 9. A testbench that places a forwarded
+edge within u of a core edge must accept the other count for that module.
+Retraining can make the other choice, and a repair by retraining can then
+move the module's latency by one cycle. Keeping the first training's
+choice on retraining is not built yet (Design review, R2-5).
+
+Receive FIFO depth
+~~~~~~~~~~~~~~~~~~
+
+A word written at time t in cycle n is read at core edge n + 3. It is
+therefore between 2 and 3 cycles old when R1 takes it. One cycle of wander
+either way widens this to 1 to 4 cycles. The forwarded clock rewrites an entry
+five cycles after its last write. At an age of 4 the next write of the entry
+is still one cycle away, and at an age of 1 the entry's own write is one cycle
+past. The read never meets a write, and the word is not overwritten.
+
+The range of ages spans three cycles, one for the unknown phase and two for
+the wander. Its young end must be at least one cycle, to give the entry time
+to settle, and its old end must stay one cycle short of the FIFO depth. The
+depth must therefore be at least 1 + 3 + 1 = 5 entries. With four entries the
+oldest word would be rewritten in the cycle in which it is read.
+
+With the measurement's uncertainty the ages reach 1 − u and 4 + u. The old end
+is still short of 5. At the young end an entry may be read less than one cycle
+after its write. The paths from the FIFO entries to R1 are therefore bounded
+at half a period (471 ps) and not at one. This covers any u below half a
+cycle. The read multiplexer stands beside the entries in the south band, and
+the tighter bound costs little.
+
+Throughput
+~~~~~~~~~~
+
+A module moves one 256-bit word per core cycle in each direction, which is
+256 bits / 943 ps = 271 Gb/s per module and direction, and 2.17 Tb/s per
+block and direction over eight modules. Each lane carries 16 bits per cycle
+(17.0 Gb/s), and each direction of a module uses 292 PHY bits per cycle for
+256 bits of payload. Each pipeline stage accepts a word in each cycle, and
+the throughput is reached whenever the schedule fills all slots. Words
+presented while a module trains are dropped and counted. The sustained
+workload of the testbench measures these figures (Verification plan).
+
+Crossbar segment width
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL parameter ``SEG_WIDTH`` (S) sets the size of the segments that the
+crossbar moves. Each of the 256 output bits of a crossbar is a multiplexer
+of 256/S inputs, and the crossbar logic grows about in proportion to
+256/S − 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - S
+     - Segments
+     - Select field
+     - Slot word
+     - Status
+   * - 16
+     - 16
+     - 4 bits for each logical lane
+     - 64 bits
+     - planned
+   * - 32
+     - 8
+     - 3 bits for each pair of logical lanes
+     - 24 bits, the rest reserved
+     - legal
+   * - 8
+     - 32
+     - 5 bits for each half lane
+     - 160 bits
+     - not legal, because the slot word exceeds the 64-bit SRAM word
+
+The first synthesis counts the cells of a module at S = 16 and at S = 32,
+and the value whose count is nearer 26,000 is kept. If neither is near, the
+size estimate on this page is corrected instead. The counts and the choice
+are recorded in runs/synthesis_seg_width.rst.
+
+Schedules and SRAMs
+-------------------
+
+Each module holds four ``fakeram_256x64`` SRAMs (256 words of 64 bits,
+16.72 x 42.0 um), two banks for each direction. In each direction one bank
+is active and is read in each cycle, and the other is the shadow, which the
+register port writes. The two transmit SRAMs stand on the west edge of the
+partition and the two receive SRAMs on its east edge, with their pins facing
+the crossbars (Floorplan).
+
+The kit's simulation model ORs each write into the old word, starts with
+every word unknown, and corrupts the whole array when the enable is high
+with an unknown address. The project therefore simulates the SRAM with its
+own model of the same pins, in which a write replaces the word. The
+sequencer holds the enable low until reset has set the address. The kit's
+model also returns unknown data after a cycle without enable. The design
+uses read data only in the cycle after an enabled read, where both models
+agree.
+
+The SRAM has only a typical timing and power view. Any figure that depends
+on its timing or power is therefore an estimate and carries a 10% derate.
+This covers the clock-to-output of 218 ps, the setup of 50 ps and the 3 mW
+taken for each SRAM in the power plan.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period in func
+     - Period in shift
+     - Relation
+   * - ``core_clk``
+     - port
+     - 943 ps
+     - 10 ns
+     - main clock
+   * - ``fwd_clk0`` to ``fwd_clk7``
+     - ports, ``fwd_clk`` at the partition
+     - 943 ps
+     - 10 ns
+     - mesochronous to ``core_clk``, asynchronous in analysis
+   * - ``reg_clk``
+     - port
+     - 10 ns
+     - 10 ns
+     - asynchronous
+   * - ``phy_vclk``
+     - virtual
+     - 943 ps
+     -
+     - PHY transmit neighbour, synchronous to ``core_clk``
+   * - ``fabric_vclk``
+     - virtual
+     - 943 ps
+     -
+     - stream neighbour, synchronous to ``core_clk``
+   * - ``mesh_vclk``
+     - virtual
+     - 943 ps
+     -
+     - mesh neighbour, synchronous to ``core_clk``
+
+Uncertainty is 28 ps for setup and 8 ps for hold on all clocks. Each
+neighbour's clock-path terms go into the source latency of its virtual clock
+and its data-path terms into the port delays, and no term is counted in both
+(Virtual clocks: the principle and practice of modelling off-chip interface
+timing with a virtual clock, section 3, how input and output delay work with
+virtual clock latency).
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+     - Use
+   * - ``func``
+     - 0
+     - as in the table above
+     - operation
+   * - ``shift``
+     - 1
+     - every clock at 10 ns
+     - scan shift through all chains
+
+Crossings
+~~~~~~~~~
+
+Each crossing keeps a bound by a maximum delay without clock latency, with
+its hold check removed, and no crossing is removed by clock groups. No
+multicycle or false path within one clock is planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - What crosses
+     - Scheme
+     - Bound
+   * - ``fwd_clk``
+     - ``core_clk``
+     - FIFO entries into R1
+     - read point set by training, word at least 1 − u cycles old
+     - half a period (471 ps)
+   * - ``fwd_clk``
+     - ``core_clk``
+     - forwarded-clock activity for the monitor and the phase measurement
+     - ``sync_cell``, one bit each
+     - one period
+   * - ``core_clk``
+     - ``fwd_clk``
+     - module core reset into the ``fwd_clk`` reset
+     - ``reset_sync``
+     - one period
+   * - ``reg_clk``
+     - ``core_clk``
+     - request, with address, write enable and data held
+     - ``sync_cell`` on the request
+     - one core period
+   * - ``core_clk``
+     - ``reg_clk``
+     - acknowledge, with read data held
+     - ``sync_cell`` on the acknowledge
+     - one core period
+   * - ``core_rst_n`` and ``reg_rst_n`` ports
+     - ``core_clk`` and ``reg_clk``
+     - reset assertion and release
+     - ``reset_sync``
+     - one core period
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The port budgets of each level count from the mean clock arrival at that
+level's registers. They add up to one period across a boundary only if the
+registers on both sides of every boundary path are clocked at the same time.
+The top's tree must therefore reach the partition pins early by the
+partition's insertion delay. Insertion delay here is the network latency
+from a clock's port or pin to the register clock pins (Clock latency
+annotation: source latency, network latency and propagated clocks, section 1,
+which stretch of time clock latency covers).
+
+The partition's ``core_clk`` tree drives about 3,500 registers and four
+SRAMs on an 80 x 160 um outline from the pin at the centre of its north
+edge. Its insertion delay L\ :sub:`p` is planned at 250 to 300 ps at SS
+(estimate). The top's trunk runs along the north band from the clock root at
+the centre to the eight partition pins, up to about 330 um each way, which
+gives an arrival A of 100 to 150 ps at the pins (estimate). The top's own
+``core_clk`` registers are then clocked at A + L\ :sub:`p`, about 400 ps.
+The delay that this needs is placed once, at the root of the top's register
+branch, and not at each leaf.
+
+Without this offset the partition registers would be clocked L\ :sub:`p`
+after the top's. Each path from the top into a partition (about 320 bits
+per module, T0 to T1 and the configuration and control ports) would then
+need L\ :sub:`p` of hold delay, and each path out of a partition (R3 to R4,
+acknowledge and status) would lose L\ :sub:`p`, close to a third of the
+period.
+
+The two sides share the clock path only up to the partition pins, and about
+L\ :sub:`p` of clock path on each side is not common. The 5% derates then
+cost about 2 x 5% x 280 ps, some 30 ps, of setup and of hold on each
+boundary path, which the port budgets carry (Lane module port budgets). The
+partition's tree is mostly cells and the top's trunk mostly wire, and the
+two scale differently between SS and FF. The alignment is set at SS from
+the routed partition's timing view and is checked at FF by flat timing
+across the hierarchy.
+
+On the receive side, the PHY's minimum input delay is 0 against the
+forwarded edge. Each receive bit then needs hold delay equal to the
+``fwd_clk`` insertion in the partition. That tree is kept short, and the
+top passes ``fwd_clk<m>`` and each receive bit of module m through one port
+buffer each. The 330 ps budget then reaches the partition's pins
+unchanged. Setup has 943 − 330 − 28 = 585 ps for the route into the FIFO
+and the flop's setup, plus the insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - From
+     - To
+     - Insertion at SS
+     - Alignment
+   * - ``core_clk``
+     - partition
+     - partition pin
+     - registers and SRAM clock pins
+     - L\ :sub:`p` = 250 to 300 ps (estimate)
+     - port registers within 30 ps of the partition's mean
+   * - ``core_clk``
+     - top
+     - ``core_clk`` port
+     - eight partition pins
+     - A = 100 to 150 ps (estimate)
+     - the eight pins within 10 ps of each other
+   * - ``core_clk``
+     - top
+     - ``core_clk`` port
+     - top registers
+     - A + L\ :sub:`p`, about 400 ps
+     - within 30 ps of the partition registers' mean
+   * - ``fwd_clk``
+     - partition
+     - partition pin
+     - FIFO entries and write pointer
+     - at most 100 ps
+     - none, asynchronous in analysis
+   * - ``fwd_clk<m>``
+     - top
+     - port
+     - partition pin
+     - one port buffer
+     - within 10 ps of the module's receive bits
+   * - ``reg_clk``
+     - top
+     - port
+     - register port
+     - about 100 ps
+     - none
+   * - ``phy_vclk``, ``fabric_vclk``, ``mesh_vclk``
+     - top
+     -
+     -
+     - source latency equal to the mean arrival at the top's ``core_clk``
+       registers, 0 before the tree is built
+     - the top registers' mean
+
+These are targets for the clock-tree stage. L\ :sub:`p` is taken from the
+routed partition's timing view, because the insertion of a tree changes once
+its wires are routed.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchroniser
+     - Logic
+     - Release
+   * - ``core_rst_n``
+     - ``reset_sync`` at the top, on ``core_clk``
+     - the top's ``core_clk`` logic
+     - 2 to 3 core cycles after the pin rises
+   * - ``core_rst_n`` of the partition
+     - the top's synchronised reset, registered at the partition port
+     - the module's ``core_clk`` logic
+     - one core cycle after the top
+   * - ``fwd_clk`` reset of module m
+     - ``reset_sync`` in the module, on ``fwd_clk``, cleared by the module's
+       core reset
+     - FIFO write side and write pointer
+     - 2 to 3 ``fwd_clk`` cycles after the module's core reset ends
+   * - ``reg_rst_n``
+     - ``reset_sync`` at the top, on ``reg_clk``
+     - register port
+     - 2 to 3 ``reg_clk`` cycles after the pin rises
+
+Both resets are asserted asynchronously and released by a synchroniser in
+their own domain. Functional flops take the reset synchronously from that
+synchroniser, because the kit has no scan flop with an asynchronous reset.
+A domain's clock must therefore run for its reset to take effect. Only the
+reset synchronisers hold flops with an asynchronous clear, and they are left
+off the scan chains. The mesh registers and the SRAM contents have no reset.
+
+The modules leave reset one cycle after the top's core logic. A register
+request reaches a module several core cycles after the core domain leaves
+reset at the earliest, because it first crosses from ``reg_clk`` through a
+two-flop synchroniser. The later release is therefore not seen at the
+register port. What a reset of one domain alone does is given in the Interface
+specification.
+
+Clock gates and synchronisers
+-----------------------------
+
+Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper, with
+its test enable on ``scan_en``, which makes the gated registers shift in
+``shift``. They are used on the receive FIFO entries, each of which is
+written once in five forwarded cycles and has its 292 flops on one gate
+enabled by the write pointer. They are also used on register groups that
+software writes rarely, such as the shadow maps and ``ARM``.
+
+Synchronisers are two flops behind the ``sync_cell`` wrapper, reset
+synchronisers are behind ``reset_sync`` and the SRAMs are behind
+``schedule_ram``. Each crossing therefore has one structure that the
+crossing check can find.
+
+Scan
+----
+
+Scan chains never cross a clock domain, so they need no lockup latches. No
+chain ends on the first stage of a synchroniser, which must drive only the
+second stage. Scan flops are swapped in after the floorplan, and the chains
+are stitched by location after a first global placement. The kit's scan flop
+has only an inverted output, and the data inverts at each flop along a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Chains
+     - Registers (estimate)
+     - Top ports
+   * - partition
+     - ``core_clk``
+     - 4
+     - about 3,500
+     - chains 9 + 6m to 12 + 6m
+   * - partition
+     - ``fwd_clk``
+     - 2
+     - about 1,470
+     - chains 13 + 6m and 14 + 6m
+   * - top
+     - ``core_clk``
+     - 8
+     - about 6,900 (4,112 stream, 2,048 mesh, the rest control)
+     - chains 0 to 7
+   * - top
+     - ``reg_clk``
+     - 1
+     - about 200
+     - chain 8
+
+Each chain holds at most about 1,000 flops and has its own ``scan_in`` and
+``scan_out`` port at the top, 57 chains in all. A partition's chain runs
+from the top's port through port buffers only.
+
+Size estimates
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (estimate)
+     - Basis
+   * - partition
+     - about 26,000
+     - planned figure
+   * - top
+     - 18,000 planned, likely 20,000 to 22,000 as placed
+     - its plain contents already reach the planned figure before any control
+       logic: 4,112 stream registers, 2,048 mesh registers, a buffer at each
+       of about 12,800 switching ports and at least 1,024 mesh repeaters
+   * - block
+     - about 226,000
+     - 8 x 26,000 + 18,000
+
+These figures are estimates. The first synthesis and placement of each level
+correct them, and the measured counts will be entered here from the run
+records in runs/.
+
+Power and IR drop
+-----------------
+
+The static drop limit is 2.5% of the supply on each rail, from the bump to
+the rail of a cell. A cell in a partition sees the top's drop from the bump
+to the partition's M5 pins and the partition's drop from the pins to the
+cell, and the two add. The limit is therefore split 0.5% to the partition and
+2.0% to the top. The partition is fed over its M5 pins, and its drop lies
+mostly in the M1 and M2 rails and the via stacks. The top carries the whole
+block's current from the bumps, about 1.8 W/mm2 by the first estimate, and
+takes the larger share.
+
+Bumps stand on a 40 um grid over the whole block, VDD and VSS in a
+checkerboard, which gives each rail one bump per 3,200 um2. Each bump is fed
+into the M9 straps under its pad footprint and not at a single point, because
+M9 is thin and a point feed concentrates the drop in the first strap segment.
+With bumps alternating on a 50 um pitch (one per 5,000 um2 per rail) the top's
+drop is estimated at 1.9 to 2.1% for 1 to 2 W/mm2. The drop scales roughly
+with the area that each bump feeds, and the 40 um checkerboard should give
+about 1.2 to 1.4% (estimate), within the top's share. The first top floorplan
+is run through the IR check with the real bump positions as sources before the
+partitions are hardened, and the result is recorded in
+runs/top_ir_first_floorplan.rst.
+
+Each SRAM is taken at 3 mW, 96 mW for the 32 SRAMs of the block. Its
+typical view gives 1.345 pJ per clock edge and 129 uW of leakage, about
+1.6 mW when it is read in each cycle at 1.06 GHz. The 3 mW figure leaves
+margin for the view, which has no corners.
+
+Late kit update
+---------------
+
+After sign-off a kit update withdraws the following cells in the R, L and SL
+flavours and raises the capacitance of M2 to M5 by 8% per unit length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family
+     - Withdrawn cells
+   * - inverter
+     - ``INVxp33``
+   * - buffer
+     - ``HB1xp67``, ``HB2xp67``, ``HB3xp67``, ``HB4xp67`` and ``BUFx2``
+   * - four-input AOI and OAI
+     - all drives of ``AOI211``, ``AOI22``, ``AOI31``, ``OAI211``,
+       ``OAI22``, ``OAI31``, ``A2O1A1I`` and ``O2A1O1I``
+
+The update is applied by a script that reads the installed kit at build time
+and writes an updated platform under build/. It removes the withdrawn cells,
+finding the four-input AOI and OAI cells by function and input count in the
+installed Liberty. It raises the M2 to M5 capacitance in the flow's RC
+setting and in the extraction rules by the same 8%. No kit file is copied
+into the repository. The frozen design uses the kit as installed and does
+not anticipate the update.
+
+The ECO runs first on the routed partition master and then on the routed
+top, which reads the partition's new views. It keeps the outlines, the pins
+and the SRAM placement. It replaces every withdrawn instance with a
+remaining cell, or a pair of cells, of the same function, repairs timing at
+the new capacitance and reroutes only the nets that it touched. It ends with
+no instance of a withdrawn cell at either level and with all targets on
+this page met at the new capacitance. The ECO has its own sign-off
+configuration, with the same limits, a frozen table of what it must keep,
+and the updated platform. Its withdrawn-cell check must be seen to fail once
+on a netlist that holds such a cell.
+
+The flow's default minimum buffer is ``BUFx2``, and the ECO's settings name
+``BUFx3`` in its place. The flow's ASAP7 platform already excludes every xp
+cell, which leaves ``BUFx2`` and the x1 drives of ``AOI211``, ``AOI22`` and
+``OAI22`` as the withdrawn cells that a frozen netlist is most likely to hold.
