@@ -1,0 +1,13 @@
+rtl/common/clock_gate.sv
+rtl/common/reset_sync.sv
+rtl/common/schedule_ram.sv
+rtl/common/sync_cell.sv
+rtl/lane_module/stream_crossbar.sv
+rtl/lane_module/schedule_sequencer.sv
+rtl/lane_module/tx_remap.sv
+rtl/lane_module/rx_remap.sv
+rtl/lane_module/phase_fifo.sv
+rtl/lane_module/slip_monitor.sv
+rtl/lane_module/lane_training.sv
+rtl/lane_module/config_slave.sv
+rtl/lane_module/lane_module.sv
