@@ -206,8 +206,8 @@ Receive path
 
 Each physical lane and control track has a 5-entry phase FIFO written on
 every rising edge of ``fwd_clk<m>``. The receive side reads the FIFO at a
-read point that training sets once, so that a word is read exactly three
-cycles after the cycle in which its forwarded edge falls. A forwarded edge
+read point that training sets once, so that the word captured by a forwarded
+edge in cycle n is held in the FIFO read register in cycle n + 3. A forwarded edge
 falls in cycle n if it comes after core edge n and no later than core edge
 n + 1. Word data and control bits must meet 330 ps of input delay against
 the forwarded edge that captures them, at the pin.
@@ -282,7 +282,9 @@ at the stream port in that cycle and every later word. A receive switch
 takes effect at slot 0 of frame F of the module's receive slot count, for
 the received word of that slot and every later word. A bank swap exchanges
 active and shadow, and a map switch copies the shadow map into the active
-map. Each enable bit reads 1 until its switch has taken effect.
+map. Each enable bit reads 1 until its switch is committed, which is at the
+schedule read for the slot-0 word, up to three cycles before that word
+reaches the stage that uses the switch.
 
 A switch fires at the first slot 0 whose frame G satisfies
 (G − F) mod 65536 < 32768, so a switch armed for a frame that has already

@@ -99,8 +99,8 @@ module config_slave (
     map_valid = first_ok && second_ok && ((first < second) || (first == 5'd31 && second == 5'd31));
   endfunction
 
-  function automatic logic reached(input logic [15:0] frame, input logic [15:0] goal);
-    reached = 16'(frame - goal) < 16'h8000;
+  function automatic logic reached(input logic [15:0] count, input logic [15:0] goal);
+    reached = 16'(count - goal) < 16'h8000;
   endfunction
 
   // request, held until acknowledged
