@@ -1,0 +1,2 @@
+write_db $stage_out.odb
+write_def $stage_out.def
