@@ -1,0 +1,55 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set results $::env(D2D_RESULTS)
+file mkdir $results
+
+# floorplan grid
+# outline, origins and pitch on 1.728 um (site, M3, M5, M7) by 2.16 um (row pair step, M4)
+set grid_x 1.728
+set grid_y 2.16
+set site asap7sc7p5t
+
+# partitions
+set partition_master lane_module
+set partition_count 8
+set channel_steps 6
+set west_steps 9
+set south_steps 3
+set row_halo_x 0.054
+set row_halo_y 0.27
+
+# bands and end columns
+set north_band 19.44
+set end_column 10.368
+
+# pins
+set vertical_pin_layer M5
+set horizontal_pin_layer M6
+set pin_step 0.144
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# mesh repeaters
+set repeater_cell BUFx4_ASAP7_75t_R
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.184
+set upper_strap_width 1.6
+set upper_strap_pitch 8.0
+set upper_strap_gap 2.4
+
+# bumps
+set bump_pitch 40.0
+set pad_size 16.0
+set supply_volts 0.63
+
+# placement
+set place_density 0.45
