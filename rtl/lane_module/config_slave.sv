@@ -271,19 +271,6 @@ module config_slave (
       arm_tx_map <= 1'b0;
       arm_rx_map <= 1'b0;
     end else begin
-      if (arm_cancel) begin
-        arm_tx_swap <= 1'b0;
-        arm_rx_swap <= 1'b0;
-        arm_tx_map <= 1'b0;
-        arm_rx_map <= 1'b0;
-      end
-      if (arm_write) begin
-        arm_frame <= request_data[15:0];
-        arm_tx_swap <= request_data[16];
-        arm_rx_swap <= request_data[17];
-        arm_tx_map <= request_data[18];
-        arm_rx_map <= request_data[19];
-      end
       if (tx_due) begin
         arm_tx_swap <= 1'b0;
       end
@@ -293,6 +280,20 @@ module config_slave (
       end
       if (tx_map_pending[1]) begin
         arm_tx_map <= 1'b0;
+      end
+      if (arm_cancel) begin
+        arm_tx_swap <= 1'b0;
+        arm_rx_swap <= 1'b0;
+        arm_tx_map <= 1'b0;
+        arm_rx_map <= 1'b0;
+      end
+      // a new arm wins over a boundary in its own cycle, which it must not meet
+      if (arm_write) begin
+        arm_frame <= request_data[15:0];
+        arm_tx_swap <= request_data[16];
+        arm_rx_swap <= request_data[17];
+        arm_tx_map <= request_data[18];
+        arm_rx_map <= request_data[19];
       end
     end
   end
