@@ -120,7 +120,7 @@ module lane_training (
         tx_slot <= 8'd0;
         tx_next_frame <= frame + 16'd1;
         info_frame <= frame;
-        info_map <= rx_map;
+        info_map <= rx_done ? rx_map : 10'h3FF;
       end else begin
         tx_slot <= tx_slot + 8'd1;
       end
