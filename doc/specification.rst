@@ -34,19 +34,19 @@ and the logic that serves all of them.
      - Copies
      - SRAMs
      - Signal layers
-     - Cells (estimate)
+     - Cells, synthesized and placed
    * - partition
      - ``lane_module``
      - 8
      - 4 ``fakeram_256x64``
      - M1 to M5
-     - 26,000
+     - 16,108 and 22,691
    * - top
      - ``d2d_adapter``
      - 1
      - none
      - M1 to M7
-     - 18,000, likely 20,000 to 22,000 as placed
+     - 14,743 and 34,716
 
 .. list-table:: Units
    :header-rows: 1
@@ -736,30 +736,41 @@ Each chain holds at most about 1,000 flops and has its own ``scan_in`` and
 ``scan_out`` port at the top, 57 chains in all. A partition's chain runs
 from the top's port through port buffers only.
 
-Size estimates
---------------
+Size
+----
+
+The plan estimated 26,000 cells for each partition and 18,000 for the top,
+about 226,000 in all. The first synthesis and placement replace those
+figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cells (estimate)
-     - Basis
+     - Synthesized
+     - Placed
+     - What the placed count holds
    * - partition
-     - about 26,000
-     - planned figure
+     - 16,108
+     - 22,691
+     - about 4,400 tie cells on the scan inputs before stitching, taps and
+       repair buffers
    * - top
-     - 18,000 planned, likely 20,000 to 22,000 as placed
-     - its plain contents already reach the planned figure before any control
-       logic: 4,112 stream registers, 2,048 mesh registers, a buffer at each
-       of about 12,800 switching ports and at least 1,024 mesh repeaters
+     - 14,743
+     - 34,716
+     - 7,239 registers, 11,014 port buffers, 1,024 mesh repeaters
    * - block
-     - about 226,000
-     - 8 x 26,000 + 18,000
+     - 143,607
+     - 216,244
+     - 8 x partition + top
 
-These figures are estimates. The first synthesis and placement of each level
-correct them, and the measured counts will be entered here from the run
-records in runs/.
+The partition is 38% below the plan at ``SEG_WIDTH`` 16, because the
+one-hot crossbars map to AND-OR cells far smaller than the plan assumed.
+The top is 20% below the plan at synthesis and far above it as placed,
+because sign-off wants a buffer at every switching port. The partition
+figures come from the run recorded as Synthesis cell count against the
+segment width, and the top's from the top's first placement on a temporary
+partition abstract (Static IR drop of the first top floorplan).
 
 Power and IR drop
 -----------------
