@@ -1,0 +1,91 @@
+{
+  "top": "lane_module",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/schedule_ram.sv",
+    "rtl/common/sync_cell.sv",
+    "rtl/lane_module/stream_crossbar.sv",
+    "rtl/lane_module/schedule_sequencer.sv",
+    "rtl/lane_module/tx_remap.sv",
+    "rtl/lane_module/rx_remap.sv",
+    "rtl/lane_module/phase_fifo.sv",
+    "rtl/lane_module/slip_monitor.sv",
+    "rtl/lane_module/lane_training.sv",
+    "rtl/lane_module/config_slave.sv",
+    "rtl/lane_module/lane_module.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "fwd_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "d2d_adapter_tb",
+    "files": [
+      "rtl/d2d_adapter/config_master.sv",
+      "rtl/d2d_adapter/core_reset.sv",
+      "rtl/d2d_adapter/mesh_pipeline.sv",
+      "rtl/d2d_adapter/reg_port.sv",
+      "rtl/d2d_adapter/slot_counter.sv",
+      "rtl/d2d_adapter/stream_pipeline.sv",
+      "rtl/d2d_adapter/training_control.sv",
+      "rtl/d2d_adapter/d2d_adapter.sv",
+      "sim/fakeram_256x64.sv",
+      "tb/d2d_tb_pkg.sv",
+      "tb/reg_master.sv",
+      "tb/far_die.sv",
+      "tb/stream_agent.sv",
+      "tb/d2d_adapter_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=swaps +seed=2",
+      "+test=repair +seed=3",
+      "+test=training +seed=4",
+      "+test=phase +seed=5",
+      "+test=clock_faults +seed=6",
+      "+test=control_tracks +seed=7",
+      "+test=resets +seed=8",
+      "+test=registers +seed=9"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/d2d_model/module.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lane_module.mk",
+    "sdc": [
+      "constraints/lane_module/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,318 @@
+Verification plan
+=================
+
+The block is verified at the top by a self-checking testbench,
+``d2d_adapter_tb``, written from the Interface specification alone. It
+observes only the ports of ``d2d_adapter``, which stands once as ``dut``
+with its parameters as built. Each of the eight modules is tested where it
+stands, against its own model of the far die and the PHY. The bench runs in
+Verilator as the sign-off command builds it (``--binary --timing``) and in
+the project's four-state simulator (see tools/).
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``tb/d2d_tb_pkg.sv``
+     - crossbar, remap and pattern rules as functions of the bench, the
+       block's expected state (schedules, banks, maps and armed switches),
+       random streams and the check counters
+   * - ``tb/far_die.sv``
+     - far die and PHY model of one module
+   * - ``tb/stream_agent.sv``
+     - stream ports of one module, with the transmit and receive
+       scoreboards
+   * - ``tb/reg_master.sv``
+     - four-phase register requester on ``reg_clk``
+   * - ``tb/d2d_adapter_tb.sv``
+     - clocks, resets, the mesh check, the register routines and the runs
+   * - ``tb/bench.f``
+     - the bench's files, read after ``rtl/d2d_adapter.f`` and
+       ``sim/fakeram_256x64.sv``
+
+A run is chosen by ``+test=NAME`` and seeded by ``+seed=N``. The core clock
+takes its period from ``+period_ns`` (0.943 ns if absent), ``reg_clk`` runs
+at 10 ns, and each ``fwd_clk<m>`` runs at the core period with its own
+phase. The bench draws its random values from its own generators, so a run
+repeats exactly in either simulator. Every run has a watchdog (100 us of
+simulated time, or 60 errors) that ends it with ``BENCH FAIL``. A run prints
+one ``CHECK`` line for each kind of check with the number made, and ends
+with ``BENCH PASS`` only if no check failed and each check that the run
+relies on was made often enough.
+
+Inputs change after the edge of their clock, inside their budgets: stream
+and mesh inputs 100 ps after the core edge, PHY receive inputs 60 ps after
+the forwarded edge, and register inputs 1 ns after the ``reg_clk`` edge.
+Outputs are sampled on the rising edge of their clock. No output is judged
+before a reset has acted (ten core cycles into the first reset, eight after
+``core_rst_n`` falls later). ``scan_en`` is held at 0 and ``scan_in`` takes
+random values, which must have no effect.
+
+Far die and PHY model
+~~~~~~~~~~~~~~~~~~~~~
+
+The far die keeps its own slot and frame count on its forwarded clock and
+launches one word after each forwarded edge, which the module's FIFO
+captures on the next edge. Its count is set at an offset from the block's
+count. It sends the training pattern and trains its receive side on
+``phy_tx_ctl<m>`` and ``phy_tx_data<m>``, sampled on core edges, by the Seek,
+Check and Map steps of the specification. It sends DONE and its receive map,
+loads its transmit map from the block's information word, and sends LAST
+and then traffic by the rule for leaving the pattern. In traffic it sends
+stream words steered by its own two banks of transmit schedule and by its
+transmit map, and checks the block's frame marks on the track that its
+training selected.
+
+While it follows the block's pattern the far die checks every working lane
+and the selected track in every cycle, the frame number of every 16-slot
+group, that the map reads 31 until DONE, that DONE starts with a frame and
+stays set with an unchanged map, that LAST comes with DONE, at least two
+whole frames after the block's first DONE and after the far die's own DONE
+could have been read, and that the pattern's slot and frame are the top's
+count four cycles earlier.
+
+The PHY model can break each lane and control track in either direction
+(stuck at 0, stuck at 1 or random), change the broken lanes at a given far
+frame, drop forwarded edges, stop and restart the forwarded clock, hold the
+far die in reset or start it later than the module, and move the forwarded
+phase by a few picoseconds per cycle.
+
+Scoreboards
+~~~~~~~~~~~
+
+The bench predicts each output word from the specification's crossbar and
+remap rules, its record of every schedule half, map and ARM write, and the
+firing rule of armed switches (transmit at the top's slot 0, receive at the
+far die's slot 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Output
+     - Check
+   * - ``phy_tx_data<m>``, ``phy_tx_ctl<m>``
+     - In traffic, the word presented four cycles earlier, crossed by the
+       active transmit schedule and remapped by the active transmit map, with
+       0 on unused lanes and the same valid bit and frame mark on both
+       tracks. Data of idle slots is not compared. After reset and after a
+       failed training the data is 0, and in reset data and control are 0.
+   * - ``st_rx_valid<m>``, ``st_rx_data<m>``
+     - Each delivered word equals the next word that the far die sent with
+       valid set, remapped by the module's receive map and crossed by its
+       receive schedule of the word's own slot. No word is lost, repeated,
+       reordered or delivered from an idle slot. Outside traffic valid and
+       data are 0. Data of idle slots in traffic is not compared.
+   * - ``mesh_e_out``, ``mesh_w_out``
+     - ``mesh_e_in`` and ``mesh_w_in`` of two cycles earlier, in every run
+       and through resets
+   * - ``reg_ack``, ``reg_rdata``
+     - Acknowledge within 200 ``reg_clk`` cycles, read data stable while
+       ``reg_ack`` is high, and the values of the register map
+   * - ``DROP_COUNT``
+     - Exactly the valid words presented while the module drops them, or a
+       range where a reset ends in the middle of them
+
+Software can load only a few of the 4,096 schedule words of the block in the
+time of a run, and the SRAMs start unknown. A word presented in a slot whose
+schedule word was not loaded therefore has all its segments equal, so that
+any schedule steers it unchanged. A four-state simulator shows such a word
+as unknown bits, which the bench accepts for these slots alone. Slots with
+loaded schedule words carry random data.
+
+Latency and figures
+~~~~~~~~~~~~~~~~~~~
+
+Transmit latency counts from the cycle of the word at ``st_tx_data<m>`` to
+the cycle at ``phy_tx_data<m>``. Receive latency counts from the core cycle in
+which the PHY word starts, one cycle before the cycle of the forwarded edge
+that captures it, to the cycle at ``st_rx_data<m>``. The bench computes the
+cycle of each forwarded edge from its time. Every run that carries traffic
+prints the latency figures, and the workload also prints the throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Figure
+     - Meaning
+   * - ``module_tx_gbps``, ``module_rx_gbps``
+     - smallest throughput of the eight modules over a steady window of
+       1,024 cycles, from 256 bits per valid word and the core period
+   * - ``block_tx_gbps``, ``block_rx_gbps``
+     - sum over the eight modules
+   * - ``tx_latency_cycles``, ``rx_latency_cycles``
+     - largest latency of any word, in core cycles
+   * - ``tx_latency_spread_cycles``, ``rx_latency_spread_cycles``
+     - largest minus smallest latency over all lanes, modules and repair
+       states
+
+Each word is compared whole, so all lanes of a word have the same latency.
+The receive spread leaves out two cases that the specification allows to
+differ: a forwarded edge within 20 ps of a core edge (6, 7 or 8 cycles, constant
+within one training), and words delivered after the forwarded clock has
+started to wander (6 to 8 cycles). The largest receive latency includes
+them.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 20 14
+
+   * - Run
+     - Drives and checks
+     - Specification
+     - Review
+   * - workload
+     - Trains all modules at random phases and count offsets, loads random
+       words into two slots of each shadow bank in both directions, swaps
+       both banks, and fills every slot of every module both ways. Checks
+       every word, the drop counts and the status, and prints the
+       throughput and latency figures. Its activity serves for power.
+     - Transmit path, Receive path, Schedules
+     -
+   * - swaps
+     - Bank swaps of all modules under full traffic with the far die's count
+       100 to 200 slots off the block's. Halves written in either order and
+       interleaved over two slots. Schedule words rewritten with fewer ones.
+       A schedule write and an ARM write refused while a swap is armed
+       (``EVENTS.REFUSED``, word unchanged). Switches armed for a past frame
+       in each direction (``EVENTS.LATE``). An armed swap cancelled by a write
+       of zero enables. Repair maps changed under traffic on both dies for
+       one frame, with the new lanes broken from that frame.
+     - Schedules, Armed switches
+     - DR-3, DR-5
+   * - repair
+     - 22 trainings of all eight modules, with the PHY model breaking each
+       of the 18 single lanes and 153 pairs once in each direction (stuck at
+       0, stuck at 1 or random). Checks traffic through every map and, in
+       each training, the maps and ``TRAIN_RESULT`` of one module.
+     - Repair remap, Receive training
+     - DR-1
+   * - training
+     - Far die starting 1,200 cycles late with failed lanes both ways. A far
+       die training while its module is left untrained for 1,500 cycles.
+       A module finishing its receive training early in a frame. Frames of
+       the two dies 128 slots apart (no pattern word delivered, no slip).
+       A receive swap armed before the count is loaded (fired before the
+       first word, ``EVENTS.LATE``). Three lanes failing after Seek
+       (``FAILED``, lanes at 0, ``TRAIN_RESULT``). Retraining from traffic.
+     - Training, Hazards
+     - DR-4
+   * - phase
+     - Forwarded edges 2 ps and 30 ps on both sides of the core edge, 10 ps
+       on both sides of half a period, and at a quarter and three quarters.
+       After training, six modules wander by one cycle either way at 3 ps
+       per cycle. Checks a receive latency of 7 cycles on every other
+       module, a constant 6, 7 or 8 on the two near-coincident ones, no lost
+       or repeated word during wander, and no event.
+     - Receive path
+     - DR-2
+   * - clock_faults
+     - One dropped edge (twice), five dropped in a row, three dropped, a clock
+       stopped for 40 cycles and one stopped for 1,500. Words delivered
+       before a fault can be found are not compared. From one frame and 12
+       cycles after a single loss, and from about 24 cycles after three or
+       five losses or a stop, ``st_rx_valid`` and ``st_rx_data`` must be 0.
+       The transmit side keeps its traffic. Checks ``STATUS``,
+       ``EVENTS.SLIP`` after a single loss and ``EVENTS.CLOCK`` otherwise,
+       ``SLIP_COUNT`` and its clearing write, the modules left alone, and
+       traffic after both dies train again.
+     - Slip detection, Hazards
+     - DR-6
+   * - control_tracks
+     - Each control track stuck at 0 and at 1 in the receive direction,
+       stuck tracks in the transmit direction, a module with a track broken
+       each way, and one with both receive tracks broken (``FAILED``).
+       Traffic with half the slots idle both ways. Checks the selected track
+       in ``RX_MAP`` and ``TRAIN_RESULT``.
+     - Receive training
+     - DR-7
+   * - resets
+     - ``core_rst_n`` alone during traffic and a register write: outputs at
+       0, accesses acknowledged with 0 and ``PORT_STATUS.DROPPED``, a write in
+       the first ``reg_clk`` cycle after the release performed or dropped by
+       ``DROPPED``, state back at its reset values, drop counts from the
+       release. ``reg_rst_n`` alone during traffic and a handshake:
+       ``reg_ack`` and ``reg_rdata`` at 0, a read in the first cycle after the
+       release, traffic undisturbed.
+     - Resets, Hazards
+     -
+   * - registers
+     - Reset value and access type of every register, unused addresses,
+       refused maps (``EVENTS.BAD_MAP``), schedule halves read back alone,
+       ``ARM`` read back before and after its switch, a drop count and its
+       clearing write, ``st_frame_start`` agreeing with the count and
+       realigning it (``SLOT_STATUS.REALIGNED``, ``SLOT``), repeated status
+       reads while training changes the status, each of them a state of
+       one cycle, and ``RX_COUNT`` against the far die's count. Three lanes
+       dead from the start give ``FAILED``, and seven keep the module in
+       ``TRAINING``.
+     - Register port, Slots and frames
+     - R2-1
+
+Results
+-------
+
+The table gives the run times on the RTL, with ``+seed=1`` and the core
+period of 0.943 ns. All runs pass in both simulators.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Run
+     - Core cycles
+     - Verilator (s)
+     - Result
+   * - workload
+     - RESULT_ROWS
+
+.. list-table:: Figures of the workload run
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Limit
+   * - ``module_tx_gbps``, ``module_rx_gbps``
+     - 271.47
+     - at least 271
+   * - ``block_tx_gbps``, ``block_rx_gbps``
+     - 2171.79
+     - at least 2170
+   * - ``tx_latency_cycles``
+     - 4
+     - at most 6
+   * - ``rx_latency_cycles``
+     - 7 (8 in the phase run)
+     - at most 9
+   * - ``tx_latency_spread_cycles``, ``rx_latency_spread_cycles``
+     - 0
+     - 0
+
+Limits of the bench
+-------------------
+
+The following are not checked, or are checked under an assumption:
+
+* The crossbar is checked with ``SEG_WIDTH`` at 16, the planned value. A
+  build at 32 needs ``+seg_width=32`` on every run.
+* The pattern that the block sends is taken to follow the top's count with
+  the transmit latency of 4 cycles, which is what keeps its frame marks in
+  place when traffic starts.
+* ``RX_COUNT`` is read only after training. Its value before the receive
+  count is loaded is not stated.
+* ``phy_tx_ctl<m>`` is compared only in traffic and in reset, and
+  ``scan_out`` is not observed.
+* Three lost edges in a row are expected to be found by the monitor, as the
+  Slip detection section states. The hazard table names five or more.
+* Synchroniser uncertainty is not modelled. The bench treats a forwarded
+  edge within 20 ps of a core edge as near-coincident.
