@@ -151,12 +151,14 @@ prints the latency figures, and the workload also prints the throughput.
    * - ``tx_latency_spread_cycles``, ``rx_latency_spread_cycles``
      - largest minus smallest latency over all lanes, modules and repair
        states
+   * - ``cycles``
+     - length of the run in core cycles, printed by every run
 
 Each word is compared whole, so all lanes of a word have the same latency.
 The receive spread leaves out two cases that the specification allows to
-differ: a forwarded edge within 20 ps of a core edge (6, 7 or 8 cycles, constant
-within one training), and words delivered after the forwarded clock has
-started to wander (6 to 8 cycles). The largest receive latency includes
+differ: a forwarded edge within 20 ps of a core edge (6, 7 or 8 cycles,
+constant within one training), and words delivered after the forwarded
+clock has started to wander (6 to 8 cycles). The largest receive latency includes
 them.
 
 Runs
@@ -261,19 +263,69 @@ Runs
 Results
 -------
 
-The table gives the run times on the RTL, with ``+seed=1`` and the core
-period of 0.943 ns. All runs pass in both simulators.
+The runs below are those of the design's bench configuration, on the RTL of
+the latest commit, with the core period of 0.943 ns. Run times are wall-clock
+seconds of the simulation alone, on a shared machine, and the four-state
+times include its compilation. All nine runs pass in both simulators, in
+14.1 s together in Verilator. The RTL faults that the bench found earlier (a
+transmit swap lost when its ``ARM`` write met the top's slot 0, and a
+retrained module sending its old receive map before DONE) are corrected in
+the RTL, and the swaps and repair runs cover them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 34 18 16 16 16
 
    * - Run
      - Core cycles
      - Verilator (s)
+     - Four-state (s)
      - Result
-   * - workload
-     - RESULT_ROWS
+   * - ``+test=workload +seed=1``
+     - 11,378
+     - 1.43
+     - 2.7
+     - pass
+   * - ``+test=swaps +seed=2``
+     - 15,354
+     - 1.95
+     - 3.9
+     - pass
+   * - ``+test=repair +seed=3``
+     - 45,089
+     - 5.37
+     - 6.1
+     - pass
+   * - ``+test=training +seed=4``
+     - 6,775
+     - 0.81
+     - 2.5
+     - pass
+   * - ``+test=phase +seed=5``
+     - 4,039
+     - 0.49
+     - 2.4
+     - pass
+   * - ``+test=clock_faults +seed=6``
+     - 8,674
+     - 1.12
+     - 3.1
+     - pass
+   * - ``+test=control_tracks +seed=7``
+     - 5,079
+     - 0.69
+     - 2.3
+     - pass
+   * - ``+test=resets +seed=8``
+     - 6,700
+     - 0.79
+     - 2.2
+     - pass
+   * - ``+test=registers +seed=9``
+     - 18,059
+     - 1.48
+     - 3.2
+     - pass
 
 .. list-table:: Figures of the workload run
    :header-rows: 1
@@ -292,11 +344,28 @@ period of 0.943 ns. All runs pass in both simulators.
      - 4
      - at most 6
    * - ``rx_latency_cycles``
-     - 7 (8 in the phase run)
+     - 7 (8 in the phase run, after wander)
      - at most 9
    * - ``tx_latency_spread_cycles``, ``rx_latency_spread_cycles``
      - 0
      - 0
+
+Running the bench
+-----------------
+
+From the repository root, with the RTL list, the SRAM model and the bench
+list in this order:
+
+.. code-block:: sh
+
+   verilator --binary --timing --top-module d2d_adapter_tb -Wno-fatal \
+       $(cat rtl/d2d_adapter.f) sim/fakeram_256x64.sv $(cat tb/bench.f)
+   obj_dir/Vd2d_adapter_tb +test=workload +seed=1 +period_ns=0.943
+
+The RTL instantiates the kit's clock-gate cell ``ICGx1_ASAP7_75t_R``. The
+sign-off command supplies its model, and any other run needs a model of that
+cell in the file list, kept outside the repository. tools/ names the
+four-state simulator.
 
 Limits of the bench
 -------------------
