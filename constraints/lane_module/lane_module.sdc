@@ -25,7 +25,13 @@ set_case_analysis $scan_mode [get_ports scan_en]
 
 # drivers and loads
 # every input, clocks included, is driven by a port buffer of the top
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the timing views leave the clock ports undriven, because a view adds the
+# clock port's driver to every arc
+if {[info exists timing_view] && $timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 # north outputs go to a top band register up to 20 um away
 set_load 4 [all_outputs]
 # south outputs go to a port buffer in the 6 um PHY band

@@ -14,4 +14,6 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# clock wires are routed on M4 and M5, not at the platform's 51 ohm/um
+set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)

@@ -71,13 +71,16 @@ puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilizati
 
 # SRAM columns
 # the columns are centred on the outline, which puts them at y = 38 to 122 um of 160 um,
-# and their origins on 2.16 um so that the M4 pins meet the M4 tracks
+# and the lower origins on 2.16 um so that the M4 pins meet the M4 tracks
 set sram_height [expr {[[[lindex $sram_tx 0] getMaster] getHeight] / double($dbu)}]
 set sram_width [expr {[[[lindex $sram_tx 0] getMaster] getWidth] / double($dbu)}]
-set column_bottom [expr {round(($die_height / 2.0 - $sram_height) / $step_y) * $step_y}]
+# the upper SRAM of a column stands five M4 tracks above the lower one, because
+# its lowest pin can't be reached without a spacing fault against an abutting SRAM
+set column_gap 0.24
+set column_bottom [expr {round(($die_height / 2.0 - $sram_height - $column_gap / 2) / $step_y) * $step_y}]
 set east_x [expr {floor(($die_width - $margin - $sram_width) / 0.054) * 0.054}]
 foreach tx $sram_tx rx $sram_rx row {0 1} {
-    set y [expr {$column_bottom + $row * $sram_height}]
+    set y [expr {$column_bottom + $row * ($sram_height + $column_gap)}]
     place_macro -macro_name [$tx getName] -location [list $margin $y] -orientation MY -exact
     place_macro -macro_name [$rx getName] -location [list $east_x $y] -orientation R0 -exact
 }

@@ -3,9 +3,11 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(STAGE_IN).def
 
-# cells, SRAMs, M5 straps and pins, without the rails and the lower layers
-save_image -width 480 \
-    -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
-    -display_option {Layers/M3 false} -display_option {Layers/M4 false} \
-    -display_option {Misc/Instances/Names false} \
-    $::env(IMAGE)
+# cells, SRAMs and the metal layers that IMAGE_LAYERS names
+set options {}
+foreach layer {M1 M2 M3 M4 M5} {
+    if {$layer ni $::env(IMAGE_LAYERS)} {
+        lappend options -display_option [list Layers/$layer false]
+    }
+}
+save_image -width 480 {*}$options -display_option {Misc/Instances/Names false} $::env(IMAGE)

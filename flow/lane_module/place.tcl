@@ -54,6 +54,7 @@ foreach net {VDD VSS} {
 }
 
 # global placement
-global_placement -timing_driven -density 0.6
+set_placement_padding -global -left 1 -right 1
+global_placement -timing_driven -routability_driven -density 0.6
 
 source [file join [file dirname [info script]] save.tcl]

@@ -2,8 +2,21 @@ source [file join [file dirname [info script]] session.tcl]
 
 set_routing_layers -signal M2-M5 -clock M2-M5
 
+# port buffers
+# buffer_ports leaves out scan_en, which case analysis holds, so it gets its own.
+# The buffers are kept from later repairs, which would take some out again.
+buffer_ports
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_port
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+    foreach iterm [[$term getNet] getITerms] {
+        if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
+
 # electrical repair, with scan_en buffered although it is held by case analysis
-# the scan inputs' tie cell is copied for every load until the chains are stitched
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

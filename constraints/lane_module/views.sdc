@@ -1,0 +1,5 @@
+# functional mode for the partition's timing views
+set period 943
+set scan_mode 0
+set timing_view 1
+source [file join [file dirname [info script]] lane_module.sdc]
