@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run of a level's flow, with its record where the run decided
+something. Setup slack is at SS and hold slack at FF, from sign-off once the
+layout is routed and from the flow's own estimate before that. Overflow
+counts the gcell edges over the global router's reduced capacity, DRC the
+faults that the router's checker leaves. Area is that of the cells and
+SRAMs, without fill, as the flow reports it, and from sign-off (taps left
+out) for the last run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - ``lane_module``, placement
+     - placed and stitched, ideal clocks
+     - +49.2 ps
+     - 0
+     - -0.6 ps at SS, before hold repair
+     -
+     -
+     - 5,667 um2
+   * - ``lane_module``, SRAMs abutting (``lane_module_route.rst``)
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 4
+     - 2
+     - not read
+   * - ``lane_module``, hold margin 10 ps (``lane_module_hold_margin.rst``)
+     - routed and filled, sign-off timing groups
+     - +176.6 ps
+     - 0
+     - +6.5 ps
+     - 1
+     - 0
+     - 5,870 um2
+   * - ``lane_module``, hold margin 15 ps (``lane_module_hold_margin.rst``,
+       ``lane_module_signoff.rst``)
+     - routed and filled, whole sign-off
+     - +166.3 ps
+     - 0
+     - +9.4 ps
+     - 8
+     - 0
+     - 5,904 um2

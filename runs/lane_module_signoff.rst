@@ -1,0 +1,61 @@
+Sign-off of the routed partition
+================================
+
+The routed and filled partition (hold margin 15 ps) was run through the
+whole sign-off once, ``signoff run signoff/lane_module.toml -j 4``, in 44
+minutes. Its GDS comes from ``make lane_module-gds`` and its netlists from
+``make lane_module-final``. Before it, the timing groups alone
+(``make lane_module-signoff-timing``) had passed on the same layout in 8
+minutes.
+
+All layout and timing checks passed::
+
+    PASS  placement    4 of 4 items passed, 143 s
+    PASS  grid         7 of 7 items passed, 170 s
+    PASS  lvs          7 of 7 items passed, 177 s
+    PASS  routing      6 of 6 items passed, 1705 s
+    PASS  drc          3 of 3 items passed, 2268 s
+    PASS  slack        42 of 42 items passed, 661 s
+    PASS  clocks       16 of 16 items passed, 1772 s
+    PASS  equiv        6 of 6 items passed, 134 s
+    PASS  gatesim      18 of 18 items passed, 2089 s
+
+Three checks failed, none of them on the layout:
+
+* ``crossings``: the configuration lists no ``[[crossing]]``, so its 1,463
+  crossings are unlisted. They are the FIFO entries read in the core domain,
+  the write-pointer phase into ``u_phase_sync`` and the core reset into the
+  ``fwd_clk`` reset synchroniser, the three schemes of the clock plan. The
+  scan chains keep ``u_phase_sync``'s first stage ahead of its second stage,
+  so no chain ends on it.
+* ``mutants``: the bench caught 25 of 30 mutants (83.3%, at least 85
+  needed) and 12 of 20 in control logic (60%, at least 70), mostly in
+  ``lane_training`` and ``config_slave``.
+* ``record``: ``runs/signoff.csv`` has no row for ``lane_module`` yet.
+
+Not judged: ``antenna`` (ASAP7 has no antenna rules), ``frozen``, ``rebuilt``,
+``levels`` and ``faults``, which the configuration does not use. The DRC deck
+ran on 36 of the die's 128 windows. LVS traced the GDS's metal to the cells'
+pins, since ASAP7 has no LVS deck, and took the SRAMs as their LEF pins.
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, SS / TT / FF
+     - 166.3 / 267.3 / 309.7 ps
+   * - hold slack, func, SS / TT / FF
+     - 33.2 / 20.2 / 9.4 ps
+   * - clock latency (``core_clk``, SS), skew, port skew
+     - 147.8 ps, 7.4 ps, 4.0 ps
+   * - clock slew at TT
+     - 28.7 ps
+   * - placed cells, cell area, SRAMs, utilization
+     - 22,693, 3,094.7 um2, 2,809.0 um2, 48.8%
+   * - wire length, vias, router violations, DRC violations
+     - 227,705 um, 256,680, 0, 0
+   * - power (workload at 943 ps), of it the SRAMs
+     - 36.9 mW, 23.9 mW
+   * - static drop
+     - 0.31% (2.2 mV), limit 0.5%
