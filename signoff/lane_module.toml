@@ -51,3 +51,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# clock-domain crossings between core_clk and fwd_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_phase_fifo.round_mark"]
+reason = "the forwarded write pointer's round mark, sampled on core_clk to set the read point and to watch the forwarded clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the registered core reset enters the forwarded domain only through its own reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_phase_fifo.g_entry[*].word"]
+to = ["u_phase_fifo.read_ctl", "u_phase_fifo.read_data"]
+reason = "FIFO words, read two to three core cycles after their write at a read point set from the synchronised round mark"
