@@ -26,3 +26,44 @@ lib = { slow = "build/lane_module/views/lane_module_slow.lib", typical = "build/
 
 [power]
 macro_mw.fakeram_256x64 = 3.0
+
+# drivers and loads of every port: the neighbours' port cells
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# scan ports, 40% of the period of their chain's clock in either mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# functional ports keep their budgets while the clocks run at 10 ns for shift
+[[timing.port]]
+name = ["phy_rx_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["phy_tx_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.424]
+
+[[timing.port]]
+name = ["st_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+
+[[timing.port]]
+name = ["mesh_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.472]
+output_ns = [0.0, 0.472]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
