@@ -1,0 +1,23 @@
+name,figure,value
+lane_module,bench_block_rx_gbps,2171.79
+lane_module,bench_block_tx_gbps,2171.79
+lane_module,bench_cycles,10710
+lane_module,bench_module_rx_gbps,271.47
+lane_module,bench_module_tx_gbps,271.47
+lane_module,bench_rx_latency_cycles,7
+lane_module,bench_rx_latency_spread_cycles,0
+lane_module,bench_tx_latency_cycles,4
+lane_module,bench_tx_latency_spread_cycles,0
+lane_module,cell_area_um2,3094.74
+lane_module,core_area_um2,12193.1
+lane_module,die_area_um2,12705.4
+lane_module,excepted_endpoints,1180
+lane_module,exceptions,5
+lane_module,hold_slack_ns,0.009374
+lane_module,max_delays_ns,10.943
+lane_module,period_ns,0.943
+lane_module,power_mw,36.9358
+lane_module,setup_slack_ns,0.16629
+lane_module,synth_cells,16076
+lane_module,timed_endpoints,19418
+lane_module,wire_length_um,227705
