@@ -65,7 +65,8 @@
       "+test=clock_faults +seed=6",
       "+test=control_tracks +seed=7",
       "+test=resets +seed=8",
-      "+test=registers +seed=9"
+      "+test=registers +seed=9",
+      "+test=crossbar +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -285,11 +285,13 @@ module d2d_adapter_tb;
     return value;
   endfunction
 
+  // zero enables cancel, and other writes while armed are refused
   task automatic arm(int m, logic [15:0] frame, logic [3:0] bits);
-    bit refused;
-    refused = arm_bits[m] != '0;
+    bit armed;
+    armed = arm_bits[m] != '0;
     write_reg(module_reg(m, ARM), {12'b0, bits, frame});
-    if (refused) return;
+    if (armed && bits == '0) arm_bits[m] = '0;
+    if (armed) return;
     arm_frame[m] = frame;
     arm_bits[m] = bits;
   endtask
@@ -301,6 +303,31 @@ module d2d_adapter_tb;
 
   function automatic logic [15:0] next_far_frame(int m);
     return 16'(far_frame[m] + 16'(((int'(far_slot[m]) + 160) / 256) + 1));
+  endfunction
+
+  // frames at least lead cycles ahead
+  function automatic logic [15:0] top_frame_after(int lead);
+    return top_frame(core_label + lead) + 16'd1;
+  endfunction
+
+  function automatic logic [15:0] far_frame_after(int m, int lead);
+    return 16'(far_frame[m] + 16'((int'(far_slot[m]) + lead) / 256) + 16'd1);
+  endfunction
+
+  // cycles of a frame's slot-0 word
+  function automatic int top_label_of(logic [15:0] frame);
+    return align_label + 256 * int'(16'(frame - align_frame));
+  endfunction
+
+  function automatic int far_label_of(int m, logic [15:0] frame);
+    return far_edge_label[m] + 256 * int'(16'(frame - far_frame[m])) - int'(far_slot[m]);
+  endfunction
+
+  // core cycles of register accesses
+  function automatic int access_span(int count);
+    int span;
+    span = u_reg.access_cycles > 0 ? u_reg.access_cycles : 120;
+    return count * (span + 8);
   endfunction
 
   task automatic wait_arms(logic [7:0] mask);
@@ -615,66 +642,239 @@ module d2d_adapter_tb;
     else rx_map_shadow[m] = map;
   endtask
 
+  // schedule accesses in batches, to share the time of a training
+
+  typedef struct packed {
+    logic read;
+    logic [2:0] m;
+    logic dir;
+    logic [7:0] slot;
+    logic half;
+    logic [31:0] value;
+  } schedule_op_t;
+
+  schedule_op_t schedule_ops [$];
+
+  function automatic void queue_word(int m, int dir, int slot, logic [63:0] value, bit high_first);
+    for (int k = 0; k < 2; k++) begin
+      int half;
+      half = high_first ? 1 - k : k;
+      schedule_ops.push_back({1'b0, 3'(m), 1'(dir), 8'(slot), 1'(half), value[32*half +: 32]});
+    end
+  endfunction
+
+  // one set of rows, then rows 0 and 7 read back
+  function automatic void queue_rows(logic [7:0] mask, int dir, int set);
+    for (int i = 0; i < SET_ROWS; i++) begin
+      for (int m = 0; m < MODULES; m++) begin
+        if (mask[m]) queue_word(m, dir, row_slot(m, i), crossbar_row(set_row(set, i)), (i + m) % 2 == 1);
+      end
+    end
+    for (int m = 0; m < MODULES; m++) begin
+      if (!mask[m]) continue;
+      for (int i = 0; i < SET_ROWS; i += SET_ROWS - 1) begin
+        for (int half = 0; half < 2; half++) schedule_ops.push_back({1'b1, 3'(m), 1'(dir), 8'(row_slot(m, i)), 1'(half), 32'b0});
+      end
+    end
+  endfunction
+
+  task automatic run_schedule_ops(int count);
+    schedule_op_t op;
+    int shadow;
+    while (count != 0 && schedule_ops.size() > 0) begin
+      op = schedule_ops.pop_front();
+      if (op.read) begin
+        shadow = 1 - (op.dir == 1'(TX) ? tx_bank[op.m] : rx_bank[op.m]);
+        expect_module(int'(op.m), (op.dir == 1'(TX) ? TX_SCHEDULE : RX_SCHEDULE) + 2 * int'(op.slot) + int'(op.half),
+                      sched[op.m][op.dir][shadow][op.slot][32*op.half +: 32], '1, "schedule half read back");
+        checked("schedule halves read back");
+      end else begin
+        load_half(int'(op.m), int'(op.dir), int'(op.slot), int'(op.half), op.value);
+      end
+      count--;
+    end
+  endtask
+
+  // ARM and its switches
+
+  function automatic logic [3:0] direction_bits(int dir);
+    return dir == TX ? 4'b0101 : 4'b1010;
+  endfunction
+
+  task automatic expect_arm(int m, logic [3:0] bits, logic [15:0] frame, string what);
+    expect_module(m, ARM, {12'b0, bits, frame}, 32'h000F_FFFF, what);
+  endtask
+
+  typedef struct packed {
+    logic [2:0] m;
+    logic [31:0] request;
+    logic [31:0] ack;
+    logic [31:0] value;
+  } arm_read_t;
+
+  arm_read_t arm_reads [$];
+  logic [15:0] planned_frame [MODULES];
+
+  task automatic record_arm(int m);
+    logic [31:0] value;
+    read_module(m, ARM, value);
+    arm_reads.push_back({3'(m), 32'(u_reg.request_label), 32'(u_reg.ack_label), value});
+  endtask
+
+  // reads that end before the switch show the enables, and reads that start after it show them
+  // cleared
+  task automatic judge_arm_reads(int dir, logic [3:0] bits);
+    arm_read_t read;
+    int at;
+    logic [3:0] shown;
+    while (arm_reads.size() > 0) begin
+      read = arm_reads.pop_front();
+      at = switch_label[read.m][dir];
+      shown = read.value[19:16] & direction_bits(dir);
+      if (read.value[15:0] !== planned_frame[read.m] || (read.value[19:16] & ~direction_bits(dir)) !== 4'b0 || read.value[31:20] !== '0) begin
+        fail($sformatf("module %0d: ARM %h read around a switch for frame %h", read.m, read.value, planned_frame[read.m]));
+      end
+      if (int'(read.ack) < at - 4) begin
+        if (shown !== bits) fail($sformatf("module %0d: ARM %h read at cycles %0d to %0d, before the switch at %0d", read.m, read.value, read.request, read.ack, at));
+        checked("ARM reads just before a switch");
+      end else if (int'(read.request) > at + (dir == TX ? 6 : 14)) begin
+        if (shown !== 4'b0) fail($sformatf("module %0d: ARM %h read at cycles %0d to %0d, after the switch at %0d", read.m, read.value, read.request, read.ack, at));
+        checked("ARM reads just after a switch");
+      end else begin
+        checked("ARM reads across a switch");
+      end
+    end
+  endtask
+
+  // timed bank swap
+  // the maps are armed too, with shadows equal to the active maps, and the switch is two frames
+  // clear of the accesses before it, so that an early one is seen
+  task automatic timed_swap(logic [7:0] mask, int dir, bit refusals, bit reverse);
+    logic [3:0] bits;
+    logic [31:0] value;
+    int count;
+    int lead;
+    int at;
+    int first_at;
+    int last_at;
+    int slot;
+    int shadow;
+    int m;
+
+    bits = direction_bits(dir);
+    count = $countones(mask);
+    lead = access_span(count * (refusals ? 9 : 3)) + 300;
+    first_at = 0;
+    last_at = 0;
+    for (int i = 0; i < MODULES; i++) begin
+      if (!mask[i]) continue;
+      planned_frame[i] = dir == TX ? top_frame_after(lead) : far_frame_after(i, lead);
+      at = dir == TX ? top_label_of(planned_frame[i]) : far_label_of(i, planned_frame[i]);
+      if (first_at == 0 || at < first_at) first_at = at;
+      if (at > last_at) last_at = at;
+    end
+    for (int i = 0; i < MODULES; i++) if (mask[i]) arm(i, planned_frame[i], bits);
+
+    // refused writes
+    if (refusals) begin
+      for (int i = 0; i < MODULES; i++) begin
+        if (!mask[i]) continue;
+        shadow = 1 - (dir == TX ? tx_bank[i] : rx_bank[i]);
+        slot = 0;
+        for (int s = 255; s >= 0; s--) if (known[i][dir][shadow][s] == 2'b11) slot = s;
+        value = known[i][dir][shadow][slot] == 2'b11 ? ~sched[i][dir][shadow][slot][31:0] : 32'h5A5A_0F0F;
+        arm(i, planned_frame[i] + 16'd3, 4'b1111);
+        expect_module(i, EVENTS, 32'h08, 32'h1F, "EVENTS after an ARM write refused while armed");
+        write_reg(module_reg(i, EVENTS), 32'h08);
+        load_half(i, dir, slot, 0, value);
+        expect_module(i, EVENTS, 32'h08, 32'h1F, "EVENTS after a schedule write refused while armed");
+        write_reg(module_reg(i, EVENTS), 32'h08);
+        checked("writes refused while armed", 2);
+      end
+    end
+    for (int i = 0; i < MODULES; i++) if (mask[i]) expect_arm(i, bits, planned_frame[i], "ARM while armed");
+
+    if (core_label + access_span(count) > first_at - 8) fail("the bench planned a switch too close to its ARM writes");
+    while (core_label < first_at - 8 - access_span(count)) @(posedge core_clk);
+    for (int i = 0; i < MODULES; i++) begin
+      m = reverse ? MODULES - 1 - i : i;
+      if (mask[m]) record_arm(m);
+    end
+    while (core_label <= last_at + (dir == TX ? 6 : 14)) @(posedge core_clk);
+    for (int i = 0; i < MODULES; i++) begin
+      m = reverse ? i : MODULES - 1 - i;
+      if (mask[m]) record_arm(m);
+    end
+    wait_arms(mask);
+    judge_arm_reads(dir, bits);
+  endtask
+
+  // realigning strobe
+  // the model's count moves first, so that the stream model sees the new slot 0 in time
+  task automatic realign_at(int label);
+    while (core_label < label - 2) @(posedge core_clk);
+    align_frame = top_frame(label) + 16'd1;
+    align_label = label;
+    @(posedge core_clk);
+    #(0.1);
+    st_frame_start = 1'b1;
+    @(posedge core_clk);
+    #(0.1);
+    st_frame_start = 1'b0;
+  endtask
+
+  // a late switch fires at the next slot 0, so the write is made early in a frame of its count
+  task automatic arm_late(int m, int dir, logic [15:0] frame);
+    if (dir == TX) wait_top_slot(8, 100);
+    else wait_far_slot(m, 8, 100);
+    arm(m, frame, dir == TX ? 4'b0001 : 4'b0010);
+  endtask
+
+  // two words each way in every module
+  task automatic load_pairs();
+    logic [63:0] first;
+    logic [63:0] second;
+    int slot;
+    for (int m = 0; m < MODULES; m++) begin
+      slot = (m % 4 == 1) ? 255 : (40 * m + 10) % 250;
+      for (int d = 0; d < 2; d++) begin
+        first = random_select();
+        second = random_select();
+        case (m % 4)
+          2: begin
+            load_half(m, d, slot, d, first[32*d +: 32]);
+            load_half(m, d, slot + 1, 1 - d, second[32*(1 - d) +: 32]);
+            load_half(m, d, slot, 1 - d, first[32*(1 - d) +: 32]);
+            load_half(m, d, slot + 1, d, second[32*d +: 32]);
+          end
+          default: begin
+            load_word(m, d, slot, first, (m + d) % 2 == 1);
+            load_word(m, d, (slot + 1) % 256, second, (m + d) % 2 == 0);
+          end
+        endcase
+      end
+    end
+  endtask
+
   task automatic run_swaps();
     int offsets [MODULES] = '{100, 100, 100, 100, 156, 156, 200, 37};
     logic [15:0] frame;
-    logic [63:0] first;
-    logic [63:0] second;
+    logic [15:0] late [MODULES];
     logic [63:0] all_ones;
+    int slot;
 
     for (int m = 0; m < MODULES; m++) phase_ps[m] = random_phase();
     bring_up();
     for (int m = 0; m < MODULES; m++) set_far_offset(m, offsets[m]);
     start_training(8'hFF, 8'hFF);
-
-    // halves in either order and interleaved
-    load_word(0, TX, 155, random_select(), 0);
-    load_word(0, TX, 156, random_select(), 1);
-    load_word(0, RX, 155, random_select(), 1);
-    load_word(0, RX, 156, random_select(), 0);
-    load_word(1, TX, 255, random_select(), 1);
-    load_word(1, TX, 0, random_select(), 0);
-    load_word(1, RX, 255, random_select(), 0);
-    load_word(1, RX, 0, random_select(), 1);
-    first = random_select();
-    second = random_select();
-    load_half(2, TX, 10, 0, first[31:0]);
-    load_half(2, TX, 11, 0, second[31:0]);
-    load_half(2, TX, 10, 1, first[63:32]);
-    load_half(2, TX, 11, 1, second[63:32]);
-    first = random_select();
-    second = random_select();
-    load_half(2, RX, 20, 1, first[63:32]);
-    load_half(2, RX, 21, 0, second[31:0]);
-    load_half(2, RX, 20, 0, first[31:0]);
-    load_half(2, RX, 21, 1, second[63:32]);
-    load_word(3, TX, 99, random_select(), 0);
-    load_word(3, TX, 100, random_select(), 1);
-    load_word(3, RX, 99, random_select(), 1);
-    load_word(3, RX, 100, random_select(), 0);
-    load_word(4, TX, 7, random_select(), 0);
+    load_pairs();
     wait_trained(8'hFF, 6000);
     expect_reg(REG_TRAIN_STATUS, 32'h0000_00FF, 32'h00FF_FFFF, "TRAIN_STATUS after training");
 
     // swaps under full traffic
-    frame = top_frame(core_label + 1100) + 16'd1;
-    for (int m = 0; m < MODULES; m++) arm(m, frame, 4'b0011);
-    wait_arms(8'hFF);
+    timed_swap(8'hFF, TX, 1, 0);
+    timed_swap(8'hFF, RX, 0, 1);
     checked("bank swaps under traffic", 16);
-
-    // refused writes while armed
-    frame = top_frame(core_label + 900) + 16'd1;
-    arm(4, frame, 4'b0001);
-    expect_module(4, ARM, {12'b0, 4'b0001, frame}, 32'h000F_FFFF, "ARM while armed");
-    load_half(4, TX, 7, 0, 32'h5A5A_0F0F);
-    arm(4, frame + 16'd3, 4'b1111);
-    expect_module(4, ARM, {12'b0, 4'b0001, frame}, 32'h000F_FFFF, "ARM after a refused write");
-    expect_module(4, EVENTS, 32'h08, 32'h1F, "EVENTS after refused writes");
-    write_reg(module_reg(4, EVENTS), 32'h08);
-    expect_module(4, EVENTS, 32'h00, 32'h1F, "EVENTS after clearing REFUSED");
-    wait_arms(8'h10);
-    expect_module(4, ARM, {12'b0, 4'b0000, frame}, 32'h000F_FFFF, "ARM after its swap");
-    checked("refused writes", 2);
 
     // words rewritten with fewer ones
     all_ones = (seg_width == 16) ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h0000_0000_00FF_FFFF;
@@ -682,114 +882,202 @@ module d2d_adapter_tb;
       for (int d = 0; d < 2; d++) begin
         load_word(m, d, 50 + m, all_ones, d[0]);
         load_word(m, d, 50 + m, random_select() & random_select() & random_select(), !d[0]);
+        for (int half = 0; half < 2; half++) begin
+          expect_module(m, (d == TX ? TX_SCHEDULE : RX_SCHEDULE) + 2 * (50 + m) + half, sched[m][d][0][50 + m][32*half +: 32], '1,
+                        "schedule half rewritten with fewer ones");
+        end
       end
     end
-    frame = top_frame(core_label + 400) + 16'd1;
-    arm(0, frame, 4'b0011);
-    arm(1, frame, 4'b0011);
-    wait_arms(8'h03);
-    cycles(600);
     checked("schedule words rewritten with fewer ones", 4);
 
-    // switches armed for a past frame
-    wait_top_slot(16, 40);
-    arm(3, top_frame(core_label) - 16'd1, 4'b0001);
-    wait_arms(8'h08);
-    wait_far_slot(3, 16, 40);
-    arm(3, far_frame[3] - 16'd1, 4'b0010);
-    wait_arms(8'h08);
-    expect_module(3, EVENTS, 32'h04, 32'h1F, "EVENTS after late switches");
-    write_reg(module_reg(3, EVENTS), 32'h04);
-    checked("late switches", 2);
+    // late switches
+    // the two late frames differ in every bit of the upper byte
+    for (int m = 0; m < MODULES; m++) begin
+      late[m] = 16'hD555 - top_frame(core_label + 120);
+      if (!frame_reached(top_frame(core_label), late[m])) fail("the bench chose a late frame that is not reached");
+      arm_late(m, TX, late[m]);
+    end
+    wait_arms(8'hFF);
+    for (int m = 0; m < MODULES; m++) begin
+      late[m] = 16'hAAAA - far_frame[m];
+      if (!frame_reached(far_frame[m], late[m])) fail("the bench chose a late frame that is not reached");
+      arm_late(m, RX, late[m]);
+    end
+    wait_arms(8'hFF);
+    for (int m = 0; m < MODULES; m++) expect_arm(m, 4'b0000, late[m], "ARM after a late switch");
+    checked("late switches", 16);
 
-    // an armed swap cancelled by zero enables
-    frame = top_frame(core_label + 600) + 16'd1;
-    arm(7, frame, 4'b0001);
-    write_reg(module_reg(7, ARM), {12'b0, 4'b0000, frame});
-    arm_bits[7] = '0;
-    expect_module(7, ARM, 32'h0, 32'h000F_0000, "ARM after a cancelling write");
-    while (top_frame(core_label) != frame + 16'd1) @(posedge core_clk);
-    expect_module(7, STATUS, trained_status(7), 32'hFF, "STATUS after a cancelled swap");
-    checked("cancelled switches");
+    // refused writes and a cancel
+    for (int m = 0; m < MODULES; m++) begin
+      write_map(m, RX, {1'b0, 5'(17 - m), 5'(m)});
+      write_map(m, TX, {1'b0, 5'(NONE), 5'((5 * m + 2) % 18)});
+    end
+    frame = top_frame_after(access_span(9 * MODULES) + 300);
+    for (int m = 0; m < MODULES; m++) arm(m, frame, 4'b1111);
+    for (int m = 0; m < MODULES; m++) begin
+      slot = (m % 4 == 1) ? 255 : (40 * m + 10) % 250;
+      arm(m, frame + 16'd5, 4'b0001);
+      load_half(m, TX, slot, 0, 32'h0F0F_5A5A);
+      load_half(m, RX, slot, 1, 32'hF0F0_A5A5);
+      write_reg(module_reg(m, EVENTS), 32'h08);
+      expect_module(m, EVENTS, 32'h04, 32'h1F, "EVENTS after clearing REFUSED");
+      write_reg(module_reg(m, EVENTS), 32'h04);
+      arm(m, frame, 4'b0000);
+      expect_module(m, ARM, 32'h0, 32'h000F_0000, "ARM after a cancelling write");
+      checked("refused writes", 3);
+      checked("cancelled switches");
+    end
+    if (frame_reached(top_frame(core_label + 8), frame)) fail("the bench planned the cancelled switch too close");
+    while (!frame_reached(top_frame(core_label), frame + 16'd2)) @(posedge core_clk);
+    for (int m = 0; m < MODULES; m++) expect_module(m, STATUS, trained_status(m), 32'hFF, "STATUS after a cancelled switch");
 
-    // map change on both dies, new lanes broken from the same frame
-    write_map(5, RX, {1'b0, 5'd12, 5'd3});
-    write_map(5, TX, {1'b0, 5'd17, 5'd0});
-    write_map(6, RX, {1'b0, 5'd31, 5'd17});
-    write_map(6, TX, {1'b0, 5'd31, 5'd5});
-    frame = top_frame(core_label + 600) + 16'd1;
-    for (int m = 5; m < 7; m++) begin
+    // map change on both dies
+    frame = top_frame_after(access_span(MODULES) + 600);
+    for (int m = 0; m < MODULES; m++) begin
       far_tx_map_shadow[m] = rx_map_shadow[m][9:0];
       far_arm_frame[m] = frame;
       far_arm_bits[m] = 4'b0100;
       for (int p = 0; p < 20; p++) f2b_next[m][p] = failed_of(rx_map_shadow[m][9:0])[p] ? NOISE : GOOD;
-      f2b_next[m][3] = (m == 5) ? STUCK1 : GOOD;
       f2b_next_frame[m] = frame;
       f2b_next_pending[m] = 1;
       arm(m, frame, 4'b1100);
     end
-    wait_arms(8'h60);
-    cycles(300);
-    for (int m = 5; m < 7; m++) begin
+    wait_arms(8'hFF);
+    cycles(600);
+    for (int m = 0; m < MODULES; m++) begin
       expect_module(m, RX_MAP, map_register(rx_map[m]), 32'h7FF, "RX_MAP after the armed change");
       expect_module(m, TX_MAP, map_register({1'b0, tx_map[m]}), 32'h3FF, "TX_MAP after the armed change");
     end
-    checked("repair maps changed under traffic", 4);
+    checked("repair maps changed under traffic", 16);
 
     for (int m = 0; m < MODULES; m++) begin
       expect_module(m, STATUS, trained_status(m), 32'hFF, "STATUS after the swaps");
       expect_module(m, EVENTS, 32'h00, 32'h1F, "EVENTS after the swaps");
     end
+    require("ARM reads just before a switch", 4);
+    require("ARM reads just after a switch", 4);
     require("receive words", 8 * 4000);
     require("transmit words", 8 * 4000);
   endtask
 
-  task automatic run_repair();
-    logic [9:0] maps [171];
-    logic [9:0] map;
-    int count;
-    int index;
-    int rounds;
-    byte mode;
+  // repair maps
+  // over 20 rounds each module trains with every lane as the lowest and as the second failed lane
+  localparam int REPAIR_ROUNDS = 20;
 
-    count = 0;
-    for (int f1 = 0; f1 < LANES; f1++) maps[count++] = {5'(NONE), 5'(f1)};
-    for (int f1 = 0; f1 < LANES; f1++) begin
-      for (int f2 = f1 + 1; f2 < LANES; f2++) maps[count++] = {5'(f2), 5'(f1)};
-    end
-    rounds = (171 + MODULES - 1) / MODULES;
+  function automatic logic [9:0] repair_map(int m, int dir, int round);
+    int i;
+    i = (round + 3 * m + (dir == TX ? 10 : 0)) % REPAIR_ROUNDS;
+    if (i < 17) return {5'(i + 1), 5'(i)};
+    if (i == 17) return {5'(NONE), 5'd17};
+    if (dir == RX) return i == 18 ? {5'd17, 5'd0} : {5'd13, 5'd4};
+    return i == 18 ? {5'd15, 5'd2} : {5'd11, 5'd6};
+  endfunction
+
+  // schedule accesses per training
+  localparam int REPAIR_OPS = 18;
+
+  task automatic run_repair();
+    logic [9:0] map;
+    int index;
+    int stage;
+    byte mode;
 
     for (int m = 0; m < MODULES; m++) phase_ps[m] = random_phase();
     bring_up();
     for (int m = 0; m < MODULES; m++) set_far_offset(m, rand_below(RNG_TEST, 256));
-    for (int round = 0; round < rounds; round++) begin
+
+    // receive words first, then the transmit rows of both banks
+    // the second transmit swap is armed a frame further ahead, so that an early one is seen
+    for (int m = 0; m < MODULES; m++) begin
+      for (int k = 0; k < 2; k++) queue_word(m, RX, 128 * k + (7 * m + 5) % 128, random_select(), k == 1);
+    end
+    stage = 0;
+    for (int round = 0; round < REPAIR_ROUNDS; round++) begin
       for (int m = 0; m < MODULES; m++) begin
         tx_phase[m] = (tx_phase[m] == TXP_TRAINING) ? TXP_SKIP : tx_phase[m];
         rx_phase[m] = RXP_LOOSE;
         heal_lanes(m);
         for (int dir = 0; dir < 2; dir++) begin
+          map = repair_map(m, dir, round);
           index = round * MODULES + m + (dir == TX ? 86 : 0);
-          if (dir == RX && index >= 171) continue;
-          map = maps[index % 171];
           // a noisy lane can look in step by chance, so noise stays above the lowest good lane
           mode = (index % 3 == 0) ? STUCK0 : (index % 3 == 1) ? STUCK1 : (map[4:0] > 1 ? NOISE : STUCK1);
           break_lanes(m, dir, {2'b00, failed_of(map)}, mode);
         end
       end
       start_training(8'hFF, 8'hFF);
+      run_schedule_ops(round == 0 ? -1 : REPAIR_OPS);
       wait_trained(8'hFF, 5000);
-      cycles(40);
+
+      if (schedule_ops.size() == 0 && stage < 3) begin
+        for (int m = 0; m < MODULES; m++) begin
+          if (stage == 0) arm(m, next_far_frame(m), 4'b0010);
+          else arm(m, next_top_frame() + 16'd1, 4'b0001);
+        end
+        wait_arms(8'hFF);
+        if (stage < 2) queue_rows(8'hFF, TX, stage);
+        stage++;
+      end
+
+      // the reads give each round about 200 cycles of traffic
       index = round % MODULES;
-      expect_module(index, RX_MAP, map_register(rx_map[index]), 32'h7FF, "RX_MAP after training");
-      expect_module(index, TX_MAP, map_register({1'b0, tx_map[index]}), 32'h3FF, "TX_MAP after training");
       expect_module(index, TRAIN_RESULT, {12'b0, broken(index, RX)}, 32'h000F_FFFF, "TRAIN_RESULT after training");
+      index = (round + round / MODULES) % MODULES;
+      if (round % 2 == 0) expect_module(index, RX_MAP, map_register(rx_map[index]), 32'h7FF, "RX_MAP after training");
+      else expect_module(index, TX_MAP, map_register({1'b0, tx_map[index]}), 32'h3FF, "TX_MAP after training");
       for (int m = 0; m < MODULES; m++) begin
-        if (round * MODULES + m < 171) checked("receive repair maps trained");
+        checked("receive repair maps trained");
         checked("transmit repair maps trained");
       end
     end
-    require("receive repair maps trained", 171);
-    require("transmit repair maps trained", 171);
+    cycles(600);
+    if (stage < 3) fail($sformatf("only %0d of the 3 schedule batches of the repair run were swapped in", stage));
+    require("receive repair maps trained", MODULES * REPAIR_ROUNDS);
+    require("transmit repair maps trained", MODULES * REPAIR_ROUNDS);
+    require("schedule halves read back", 2 * MODULES * 4);
+  endtask
+
+  // a realigned slot 0 is a slot 0 of the count, so a switch for the new frame fires there
+  task automatic run_realigned_switches();
+    for (int m = 0; m < MODULES; m++) phase_ps[m] = random_phase();
+    bring_up();
+    cycles(300);
+    for (int m = 0; m < MODULES; m++) begin
+      wait_top_slot(8, 40);
+      arm(m, top_frame(core_label + 1) + 16'd1, 4'b0101);
+      realign_at(core_label + 30);
+      cycles(8);
+      expect_arm(m, 4'b0000, arm_frame[m], "ARM after a switch due at a realigned slot 0");
+      expect_module(m, EVENTS, 32'h00, 32'h1F, "EVENTS after a switch due at a realigned slot 0");
+      expect_module(m, STATUS, status_word(0, 0, 0, 0, 0, 0, tx_bank[m], rx_bank[m]), 32'hFF, "STATUS after a switch due at a realigned slot 0");
+      checked("switches due at a realigned slot 0");
+    end
+    require("switches due at a realigned slot 0", MODULES);
+  endtask
+
+  task automatic run_crossbar();
+    int offset;
+
+    for (int m = 0; m < MODULES; m++) phase_ps[m] = random_phase();
+    bring_up();
+    // one far offset for all modules, so that their receive switches meet
+    offset = rand_below(RNG_TEST, 256);
+    for (int m = 0; m < MODULES; m++) set_far_offset(m, offset);
+    start_training(8'hFF, 8'hFF);
+    queue_rows(8'hFF, RX, 0);
+    run_schedule_ops(-1);
+    wait_trained(8'hFF, 6000);
+    timed_swap(8'hFF, RX, 0, 0);
+    queue_rows(8'hFF, RX, 1);
+    run_schedule_ops(-1);
+    timed_swap(8'hFF, RX, 0, 1);
+    cycles(600);
+
+    for (int m = 0; m < MODULES; m++) expect_module(m, EVENTS, 32'h00, 32'h1F, "EVENTS after the receive swaps");
+    require("schedule halves read back", 2 * MODULES * 4);
+    require("ARM reads just before a switch", 2 * MODULES);
+    require("ARM reads just after a switch", 2 * MODULES);
+    require("receive words", 8 * 4000);
   endtask
 
   task automatic run_training();
@@ -861,6 +1149,37 @@ module d2d_adapter_tb;
       expect_module(m, TX_MAP, map_register({1'b0, tx_map[m]}), 32'h3FF, "TX_MAP after training");
       expect_module(m, TRAIN_RESULT, {12'b0, broken(m, RX)}, 32'h000F_FFFF, "TRAIN_RESULT after training");
     end
+
+    // map switch in the first traffic frame
+    // the far die still sends its LAST frame then, whose DONE must no longer load the map, and
+    // seven broken lanes hold each far receive side back until they heal, 300 cycles apart
+    for (int m = 0; m < MODULES; m++) write_map(m, TX, {1'b0, 5'(NONE), 5'(2 * m + 1)});
+    for (int m = 0; m < MODULES; m++) begin
+      rx_phase[m] = RXP_LOOSE;
+      heal_lanes(m);
+      break_lanes(m, TX, 20'h0007F, STUCK0);
+      set_far_offset(m, 16 + 24 * m);
+    end
+    start_training(8'hFF, 8'hFF);
+    for (int m = 0; m < MODULES; m++) begin
+      tx_map[m] = NO_FAILURE;
+      fork
+        automatic int module_index = m;
+        begin
+          cycles(300 * (module_index + 1));
+          break_lanes(module_index, TX, 20'h0007F, GOOD);
+        end
+      join_none
+    end
+    for (int m = 0; m < MODULES; m++) begin
+      while (tx_traffic_label[m] == 0) @(posedge core_clk);
+      if (core_label + access_span(1) > tx_traffic_label[m] - 4) fail($sformatf("module %0d: the bench could not arm for the first frame of traffic", m));
+      arm(m, top_frame(tx_traffic_label[m]), 4'b0100);
+      checked("transmit map switches in the first frame of traffic");
+    end
+    wait_trained(8'hFF, 3000);
+    cycles(300);
+    for (int m = 0; m < MODULES; m++) expect_module(m, TX_MAP, map_register({1'b0, tx_map[m]}), 32'h3FF, "TX_MAP after a switch in the first frame of traffic");
     require("block DONE two whole frames before LAST", 8);
     require("receive words", 8 * 1000);
   endtask
@@ -904,73 +1223,111 @@ module d2d_adapter_tb;
   task automatic run_clock_faults();
     int start;
     int deadline [MODULES];
+    int kind [MODULES];
+    int slips [MODULES];
+    logic [7:0] faulted;
     logic [31:0] events;
 
-    for (int m = 0; m < MODULES; m++) phase_ps[m] = random_phase();
+    for (int m = 0; m < MODULES; m++) begin
+      phase_ps[m] = random_phase();
+      slips[m] = 0;
+    end
     bring_up();
     for (int m = 0; m < MODULES; m++) set_far_offset(m, rand_below(RNG_TEST, 256));
     start_training(8'hFF, 8'hFF);
     wait_trained(8'hFF, 6000);
     cycles(300);
 
-    // forwarded clock faults
-    wait_far_slot(0, 100, 110);
-    start = core_label + 20;
-    for (int m = 0; m < 6; m++) rx_phase[m] = RXP_LOOSE;
-    drop_label[0] = start;
-    drop_edges[0] = 1;
-    drop_label[1] = start;
-    drop_edges[1] = 5;
-    stop_label[2] = start;
-    restart_label[2] = start + 40;
-    drop_label[3] = start + ((250 - int'(far_slot[3])) & 255);
-    drop_edges[3] = 1;
-    stop_label[4] = start;
-    restart_label[4] = start + 1500;
-    drop_label[5] = start;
-    drop_edges[5] = 3;
+    // four rounds of faults, rotated by two modules a round
+    // words delivered before a fault can be found are not compared
+    for (int round = 0; round < 4; round++) begin
+      wait_far_slot(0, 100, 110);
+      start = core_label + 20;
+      faulted = '0;
+      for (int m = 0; m < MODULES; m++) begin
+        kind[m] = (m + 2 * round) % MODULES;
+        case (kind[m])
+          0: begin
+            drop_label[m] = start;
+            drop_edges[m] = 1;
+            deadline[m] = start + 256 + 12;
+          end
+          1: begin
+            drop_label[m] = start + ((250 - int'(far_slot[m])) & 255);
+            drop_edges[m] = 1;
+            deadline[m] = drop_label[m] + 256 + 12;
+          end
+          2: begin
+            stop_label[m] = start;
+            restart_label[m] = start + 40;
+            deadline[m] = start + 24;
+          end
+          3: begin
+            stop_label[m] = start;
+            restart_label[m] = start + 500;
+            deadline[m] = start + 24;
+          end
+          4: begin
+            drop_label[m] = start;
+            drop_edges[m] = 5;
+            deadline[m] = start + 5 + 24;
+          end
+          5: begin
+            drop_label[m] = start;
+            drop_edges[m] = 3;
+            deadline[m] = start + 3 + 24;
+          end
+          default: continue;
+        endcase
+        faulted[m] = 1'b1;
+        rx_phase[m] = RXP_LOOSE;
+        fork
+          automatic int module_index = m;
+          begin
+            while (core_label < deadline[module_index]) @(posedge core_clk);
+            rx_phase[module_index] = RXP_DEAD;
+          end
+        join_none
+      end
+      while (core_label < start + 600) @(posedge core_clk);
+      cycles(100);
 
-    // a lost edge shows at the next frame mark, three or a stopped clock within 7 cycles
-    deadline[0] = start + 256 + 12;
-    deadline[1] = start + 5 + 24;
-    deadline[2] = start + 24;
-    deadline[3] = drop_label[3] + 256 + 12;
-    deadline[4] = start + 24;
-    deadline[5] = start + 3 + 24;
-    for (int m = 0; m < 6; m++) begin
-      fork
-        automatic int module_index = m;
-        begin
-          while (core_label < deadline[module_index]) @(posedge core_clk);
-          rx_phase[module_index] = RXP_DEAD;
+      expect_reg(REG_TRAIN_STATUS, {24'b0, ~faulted}, 32'h00FF_FFFF, "TRAIN_STATUS after clock faults");
+      for (int m = 0; m < MODULES; m++) begin
+        if (!faulted[m]) begin
+          expect_module(m, EVENTS, 32'h00, 32'h1F, "EVENTS without a fault");
+          continue;
         end
-      join_none
-    end
-    while (core_label < start + 1600) @(posedge core_clk);
-    cycles(100);
+        slips[m]++;
+        if (round == 0) expect_module(m, STATUS, status_word(0, 0, 0, 0, 1, 0, 0, 0), 32'h1B, "STATUS after a clock fault");
+        expect_module(m, SLIP_COUNT, 32'(slips[m]), 32'hFFFF, "SLIP_COUNT after clock faults");
+        read_module(m, EVENTS, events);
+        if (kind[m] < 2) begin
+          if (events[4:0] !== 5'h01) fail($sformatf("module %0d: EVENTS %h after a lost edge, SLIP expected", m, events));
+        end else begin
+          if (events[4:0] !== 5'h02) fail($sformatf("module %0d: EVENTS %h after lost edges or a stop, CLOCK expected", m, events));
+        end
+        checked("clock faults found");
+        write_reg(module_reg(m, EVENTS), 32'h1F);
+      end
 
-    for (int m = 0; m < 6; m++) begin
-      expect_module(m, STATUS, status_word(0, 0, 0, 0, 1, 0, 0, 0), 32'h1B, "STATUS after a clock fault");
-      expect_module(m, SLIP_COUNT, 32'h1, 32'hFFFF, "SLIP_COUNT after a clock fault");
-      read_module(m, EVENTS, events);
-      case (m)
-        0, 3: if (events[4:0] !== 5'h01) fail($sformatf("module %0d: EVENTS %h after a lost edge, SLIP expected", m, events));
-        default: if (events[4:0] !== 5'h02) fail($sformatf("module %0d: EVENTS %h after lost edges or a stop, CLOCK expected", m, events));
-      endcase
-      checked("register values");
-    end
-    write_reg(module_reg(0, SLIP_COUNT), 32'h0);
-    expect_module(0, SLIP_COUNT, 32'h0, 32'hFFFF, "SLIP_COUNT after a write");
-    write_reg(module_reg(0, EVENTS), 32'h1F);
-    expect_module(0, EVENTS, 32'h0, 32'h1F, "EVENTS after clearing");
-    expect_reg(REG_TRAIN_STATUS, 32'h0000_00C0, 32'h00FF_FFFF, "TRAIN_STATUS after clock faults");
-    for (int m = 6; m < MODULES; m++) expect_module(m, EVENTS, 32'h00, 32'h1F, "EVENTS without a fault");
+      // the counts are cleared once, so that they are seen to count again from 0
+      if (round == 1) begin
+        for (int m = 0; m < MODULES; m++) begin
+          write_reg(module_reg(m, SLIP_COUNT), 32'h0);
+          expect_module(m, SLIP_COUNT, 32'h0, 32'hFFFF, "SLIP_COUNT after a write");
+          slips[m] = 0;
+        end
+      end
 
-    // training again
-    start_training(8'h3F, 8'h3F);
-    wait_trained(8'hFF, 6000);
-    cycles(300);
+      start_training(faulted, faulted);
+      wait_trained(8'hFF, 6000);
+      cycles(100);
+    end
+
     expect_reg(REG_TRAIN_STATUS, 32'h0000_00FF, 32'h00FF_FFFF, "TRAIN_STATUS after training again");
+    for (int m = 0; m < MODULES; m++) expect_module(m, EVENTS, 32'h00, 32'h1F, "EVENTS after training again");
+    require("clock faults found", 4 * 6);
     require("receive words", 8 * 1500);
   endtask
 
@@ -1028,12 +1385,35 @@ module d2d_adapter_tb;
     logic [31:0] status;
     bit finished;
 
-    for (int m = 0; m < MODULES; m++) phase_ps[m] = random_phase();
+    // one failed lane each way, so that no active map is at its reset value
+    for (int m = 0; m < MODULES; m++) begin
+      phase_ps[m] = random_phase();
+      break_lanes(m, RX, 20'h1 << (2 * m + 1), STUCK0);
+      break_lanes(m, TX, 20'h1 << (16 - 2 * m), STUCK1);
+    end
     bring_up();
     for (int m = 0; m < MODULES; m++) set_far_offset(m, rand_below(RNG_TEST, 256));
     start_training(8'hFF, 8'hFF);
     wait_trained(8'hFF, 6000);
     cycles(200);
+
+    // state for the reset to clear
+    for (int m = 0; m < MODULES; m++) begin
+      write_map(m, RX, {1'b1, 5'(m + 9), 5'(m)});
+      write_map(m, TX, {1'b0, 5'(NONE), 5'(m + 3)});
+      write_map(m, TX, {1'b0, 5'd3, 5'd3});
+      arm(m, top_frame(core_label) + 16'h0100, 4'b1111);
+    end
+    for (int m = 0; m < 4; m++) begin
+      rx_phase[m] = RXP_LOOSE;
+      drop_label[m] = core_label + 20;
+      drop_edges[m] = 3;
+    end
+    cycles(60);
+    for (int m = 0; m < 4; m++) rx_phase[m] = RXP_DEAD;
+    cycles(200);
+    expect_module(0, SLIP_COUNT, 32'h1, 32'hFFFF, "SLIP_COUNT before a core reset");
+    expect_module(7, ARM, {12'b0, 4'b1111, arm_frame[7]}, '1, "ARM before a core reset");
 
     // core reset during traffic and a write
     finished = 0;
@@ -1090,13 +1470,18 @@ module d2d_adapter_tb;
     checked("register values");
     if (status[1] === 1'b0) tx_map_shadow[1] = 10'h224;
     expect_module(7, TX_MAP_SHADOW, 32'h3FF, '1, "TX_MAP_SHADOW written in core reset");
-    for (int m = 0; m < MODULES; m += 7) begin
+    for (int m = 0; m < MODULES; m++) begin
       expect_module(m, STATUS, 32'h0, 32'hFF, "STATUS after a core reset");
       expect_module(m, EVENTS, 32'h0, 32'h1F, "EVENTS after a core reset");
-      expect_module(m, RX_MAP, 32'h3FF, 32'h7FF, "RX_MAP after a core reset");
+      expect_module(m, SLIP_COUNT, 32'h0, '1, "SLIP_COUNT after a core reset");
+      expect_module(m, RX_MAP, 32'h3FF, '1, "RX_MAP after a core reset");
+      expect_module(m, TX_MAP, 32'h3FF, '1, "TX_MAP after a core reset");
+      if (m != 0) expect_module(m, RX_MAP_SHADOW, 32'h3FF, '1, "RX_MAP_SHADOW after a core reset");
+      if (m != 1) expect_module(m, TX_MAP_SHADOW, 32'h3FF, '1, "TX_MAP_SHADOW after a core reset");
       expect_module(m, ARM, 32'h0, '1, "ARM after a core reset");
+      expect_module(m, TRAIN_RESULT, 32'h0, '1, "TRAIN_RESULT after a core reset");
     end
-    for (int m = 2; m < 4; m++) begin
+    for (int m = 0; m < MODULES; m++) begin
       read_module(m, DROP_COUNT, value);
       if (value < drop_expected[m] || value > drop_expected[m] + drop_maybe[m]) begin
         fail($sformatf("module %0d: DROP_COUNT %0d after a core reset, expected %0d to %0d", m, value, drop_expected[m], drop_expected[m] + drop_maybe[m]));
@@ -1162,10 +1547,10 @@ module d2d_adapter_tb;
 
   task automatic run_registers();
     logic [31:0] value;
-    logic [31:0] previous;
     logic [15:0] unused [9];
-    bit seen_training;
-    bit seen_trained;
+    logic [9:0] illegal [6];
+    int read_only [4];
+    logic [10:0] map;
     int label;
 
     for (int m = 0; m < MODULES; m++) begin
@@ -1187,8 +1572,19 @@ module d2d_adapter_tb;
     expect_reg(REG_TRAIN_STATUS, 32'h0, '1, "TRAIN_STATUS after reset");
     check_slot_register("SLOT after reset");
 
-    // module reset values
-    for (int m = 0; m < MODULES; m += 7) begin
+    // read-only writes, then reset values
+    read_only = '{STATUS, RX_MAP, TX_MAP, TRAIN_RESULT};
+    write_reg(REG_ID, 32'hFFFF_FFFF);
+    write_reg(REG_TRAIN_STATUS, 32'hFFFF_FFFF);
+    write_reg(REG_SLOT, 32'hFFFF_FFFF);
+    for (int m = 0; m < MODULES; m++) begin
+      write_reg(module_reg(m, read_only[m % 4]), 32'hFFFF_FFFF);
+      write_reg(module_reg(m, read_only[(m + 1) % 4]), 32'hFFFF_FFFF);
+    end
+    expect_reg(REG_ID, ID_VALUE, '1, "ID after a write");
+    expect_reg(REG_TRAIN_STATUS, 32'h0, '1, "TRAIN_STATUS after a write");
+    check_slot_register("SLOT after a write");
+    for (int m = 0; m < MODULES; m++) begin
       expect_module(m, STATUS, 32'h0, '1, "STATUS after reset");
       expect_module(m, EVENTS, 32'h0, '1, "EVENTS after reset");
       expect_module(m, SLIP_COUNT, 32'h0, '1, "SLIP_COUNT after reset");
@@ -1201,68 +1597,32 @@ module d2d_adapter_tb;
       expect_module(m, TRAIN_RESULT, 32'h0, '1, "TRAIN_RESULT after reset");
     end
 
-    // read-only registers
-    write_reg(REG_ID, 32'hFFFF_FFFF);
-    write_reg(REG_TRAIN_STATUS, 32'hFFFF_FFFF);
-    write_reg(REG_SLOT, 32'hFFFF_FFFF);
-    for (int offset = STATUS; offset <= TRAIN_RESULT; offset++) begin
-      if (offset == EVENTS || offset == SLIP_COUNT || offset == DROP_COUNT || offset == RX_MAP_SHADOW || offset == TX_MAP_SHADOW || offset == ARM) continue;
-      write_reg(module_reg(0, offset), 32'hFFFF_FFFF);
-    end
-    expect_reg(REG_ID, ID_VALUE, '1, "ID after a write");
-    expect_reg(REG_TRAIN_STATUS, 32'h0, '1, "TRAIN_STATUS after a write");
-    check_slot_register("SLOT after a write");
-    expect_module(0, STATUS, 32'h0, '1, "STATUS after a write");
-    expect_module(0, RX_MAP, 32'h3FF, '1, "RX_MAP after a write");
-    expect_module(0, TX_MAP, 32'h3FF, '1, "TX_MAP after a write");
-    expect_module(0, TRAIN_RESULT, 32'h0, '1, "TRAIN_RESULT after a write");
-
     // write-one-to-clear
     write_reg(REG_SLOT_STATUS, 32'h0);
     expect_reg(REG_SLOT_STATUS, 32'h1, '1, "SLOT_STATUS after writing 0");
     write_reg(REG_SLOT_STATUS, 32'h1);
     expect_reg(REG_SLOT_STATUS, 32'h0, '1, "SLOT_STATUS after writing 1");
 
-    // map shadows and refused maps
-    for (int m = 0; m < MODULES; m++) write_map(m, TX, {1'b0, 5'(NONE), 5'(m + 2)});
-    for (int m = 0; m < MODULES; m++) expect_module(m, TX_MAP_SHADOW, {22'b0, 5'(NONE), 5'(m + 2)}, '1, "TX_MAP_SHADOW");
-    write_map(1, RX, {1'b0, 5'd4, 5'd9});
-    expect_module(1, RX_MAP_SHADOW, 32'h3FF, '1, "RX_MAP_SHADOW after a refused map");
-    expect_module(1, EVENTS, 32'h10, '1, "EVENTS after a refused map");
-    write_reg(module_reg(1, EVENTS), 32'h0F);
-    expect_module(1, EVENTS, 32'h10, '1, "EVENTS after writing other bits");
-    write_reg(module_reg(1, EVENTS), 32'h10);
-    expect_module(1, EVENTS, 32'h00, '1, "EVENTS after clearing BAD_MAP");
-    write_map(1, TX, {1'b0, 5'(NONE), 5'd18});
-    write_map(1, TX, {1'b0, 5'd7, 5'd7});
-    write_map(1, RX, {1'b0, 5'd30, 5'd2});
-    expect_module(1, TX_MAP_SHADOW, {22'b0, 5'(NONE), 5'd3}, '1, "TX_MAP_SHADOW after refused maps");
-    expect_module(1, EVENTS, 32'h10, '1, "EVENTS after refused maps");
-    write_reg(module_reg(1, EVENTS), 32'h1F);
-    write_map(1, RX, {1'b0, 5'd17, 5'd0});
-    expect_module(1, RX_MAP_SHADOW, 32'h220, 32'h3FF, "RX_MAP_SHADOW with lanes 0 and 17");
-    expect_module(1, EVENTS, 32'h00, '1, "EVENTS after a legal map");
-
-    // schedule halves
-    write_reg(module_reg(2, TX_SCHEDULE + 6), 32'h1234_5678);
-    write_reg(module_reg(2, TX_SCHEDULE + 7), 32'h9ABC_DEF0);
-    expect_module(2, TX_SCHEDULE + 6, 32'h1234_5678, '1, "TX_SCHEDULE low half");
-    expect_module(2, TX_SCHEDULE + 7, 32'h9ABC_DEF0, '1, "TX_SCHEDULE high half");
-    write_reg(module_reg(2, TX_SCHEDULE + 6), 32'h0F0F_0F0F);
-    expect_module(2, TX_SCHEDULE + 7, 32'h9ABC_DEF0, '1, "TX_SCHEDULE high half after a low write");
-    expect_module(2, TX_SCHEDULE + 6, 32'h0F0F_0F0F, '1, "TX_SCHEDULE low half after a rewrite");
-    write_reg(module_reg(2, RX_SCHEDULE + 401), 32'hCAFE_F00D);
-    write_reg(module_reg(2, RX_SCHEDULE + 400), 32'h0000_0001);
-    write_reg(module_reg(2, RX_SCHEDULE + 401), 32'h0000_0000);
-    expect_module(2, RX_SCHEDULE + 400, 32'h0000_0001, '1, "RX_SCHEDULE low half after a high write");
-    expect_module(2, RX_SCHEDULE + 401, 32'h0000_0000, '1, "RX_SCHEDULE high half rewritten with fewer ones");
-
-    // ARM read back
-    arm(3, next_top_frame() + 16'd1, 4'b0100);
-    expect_module(3, ARM, {12'b0, 4'b0100, arm_frame[3]}, '1, "ARM while armed");
-    wait_arms(8'h08);
-    expect_module(3, ARM, {12'b0, 4'b0000, arm_frame[3]}, '1, "ARM after the switch");
-    expect_module(3, TX_MAP, map_register({1'b0, tx_map_shadow[3]}), '1, "TX_MAP after an armed map switch");
+    // map shadows
+    // three legal maps hold every field bit at both values, and a refused map between the first
+    // two sets BAD_MAP
+    illegal = '{{5'd9, 5'd31}, {5'd4, 5'd9}, {5'd7, 5'd7}, {5'd31, 5'd18}, {5'd30, 5'd2}, {5'd0, 5'd17}};
+    for (int m = 0; m < MODULES; m++) begin
+      for (int dir = 0; dir < 2; dir++) begin
+        map = {dir == RX ? 1'b1 : 1'b0, 5'(m % 2 == 1 ? 16 : 17), 5'd0};
+        write_map(m, dir, map);
+        write_map(m, dir, {1'b0, illegal[(2 * m + dir) % 6]});
+        expect_module(m, dir == TX ? TX_MAP_SHADOW : RX_MAP_SHADOW, {21'b0, map}, '1, "map shadow after a refused map");
+        map = {1'b0, 5'(m % 2 == 1 ? 15 : 14), 5'(m)};
+        write_map(m, dir, map);
+        expect_module(m, dir == TX ? TX_MAP_SHADOW : RX_MAP_SHADOW, {21'b0, map}, '1, "map shadow");
+        map = {1'b0, NO_FAILURE};
+        write_map(m, dir, map);
+        expect_module(m, dir == TX ? TX_MAP_SHADOW : RX_MAP_SHADOW, {21'b0, map}, '1, "map shadow with no failed lane");
+      end
+      expect_module(m, EVENTS, 32'h10, '1, "EVENTS after refused maps");
+      write_reg(module_reg(m, EVENTS), 32'h10);
+    end
 
     // unused addresses
     unused[0] = 16'h0006;
@@ -1277,22 +1637,25 @@ module d2d_adapter_tb;
     foreach (unused[i]) write_reg(unused[i], 32'hFFFF_FFFF);
     foreach (unused[i]) expect_reg(unused[i], 32'h0, '1, "unused address");
     expect_reg(REG_ID, ID_VALUE, '1, "ID after writes to unused addresses");
-    expect_module(0, TX_MAP_SHADOW, 32'h3E2, '1, "TX_MAP_SHADOW after writes to unused addresses");
+    expect_module(0, TX_MAP_SHADOW, 32'h3FF, '1, "TX_MAP_SHADOW after writes to unused addresses");
+    expect_module(5, ARM, 32'h0, '1, "ARM after writes to unused addresses");
     expect_reg(REG_TRAIN_STATUS, 32'h0, '1, "TRAIN_STATUS after writes to unused addresses");
 
-    // drop count
+    // drop counts
     @(posedge core_clk);
-    st_valid_pct[2] = 100;
+    for (int m = 0; m < MODULES; m++) st_valid_pct[m] = 100 - 10 * m;
     cycles(37);
-    st_valid_pct[2] = 0;
+    for (int m = 0; m < MODULES; m++) st_valid_pct[m] = 0;
     cycles(8);
-    expect_module(2, DROP_COUNT, 32'(drop_expected[2]), '1, "DROP_COUNT of an untrained module");
-    if (drop_expected[2] < 36) fail("too few words presented to module 2");
-    write_reg(module_reg(2, DROP_COUNT), 32'h1234);
-    expect_module(2, DROP_COUNT, 32'h0, '1, "DROP_COUNT after a write");
-    drop_expected[2] = 0;
-    write_reg(module_reg(2, SLIP_COUNT), 32'h1234);
-    expect_module(2, SLIP_COUNT, 32'h0, '1, "SLIP_COUNT after a write");
+    for (int m = 0; m < MODULES; m++) begin
+      expect_module(m, DROP_COUNT, 32'(drop_expected[m]), '1, "DROP_COUNT of an untrained module");
+      if (drop_expected[m] < 5) fail($sformatf("too few words presented to module %0d", m));
+      write_reg(module_reg(m, DROP_COUNT), 32'h1234);
+    end
+    for (int m = 0; m < MODULES; m++) begin
+      expect_module(m, DROP_COUNT, 32'h0, '1, "DROP_COUNT after a write");
+      drop_expected[m] = 0;
+    end
 
     // frame strobe
     wait_top_slot(250, 250);
@@ -1319,11 +1682,44 @@ module d2d_adapter_tb;
     check_slot_register("SLOT after a realigning strobe");
     write_reg(REG_SLOT_STATUS, 32'h1);
 
-    // status reads during training
+    // edges of the frame comparison
+    // counted from the next slot 0, targets 1 and 32,767 frames past fire there with LATE, and one
+    // 32,768 frames past stays armed
     for (int m = 0; m < MODULES; m++) begin
-      write_map(m, TX, {1'b0, NO_FAILURE});
-      st_valid_pct[m] = 100;
+      wait_top_slot(8, 100);
+      arm(m, top_frame(core_label + 1), 4'b0001);
     end
+    for (int m = 0; m < MODULES; m++) begin
+      expect_arm(m, 4'b0000, arm_frame[m], "ARM after a switch armed for the current frame");
+      wait_top_slot(8, 100);
+      arm(m, top_frame(core_label + 1) - 16'h7FFE, 4'b0001);
+    end
+    for (int m = 0; m < MODULES; m++) begin
+      expect_arm(m, 4'b0000, arm_frame[m], "ARM after a switch armed 32767 frames back");
+      wait_top_slot(8, 100);
+      arm(m, top_frame(core_label + 1) - 16'h7FFF, 4'b0001);
+    end
+    for (int m = 0; m < MODULES; m++) begin
+      expect_arm(m, 4'b0001, arm_frame[m], "ARM armed 32768 frames back");
+      arm(m, arm_frame[m], 4'b0000);
+      expect_module(m, EVENTS, 32'h04, '1, "EVENTS after late switches");
+    end
+    checked("switches at the edges of the frame comparison", 3 * MODULES);
+
+    // ARM writes around slot 0
+    // each is for the frame after, which the switch must wait for wherever the write lands
+    for (int n = 0; n < MODULES; n++) begin
+      logic [15:0] target;
+      wait_top_slot(226, 226);
+      target = top_frame(core_label + 64) + 16'd1;
+      arm(n % MODULES, target, 4'b0001);
+      expect_arm(n % MODULES, 4'b0001, target, "ARM written at a slot-0 boundary, read before its switch");
+      checked("ARM writes at a slot-0 boundary");
+    end
+    wait_arms(8'hFF);
+
+    // status reads during training
+    for (int m = 0; m < MODULES; m++) st_valid_pct[m] = 100;
     start_training(8'hFF, 8'hFF);
     block_followed[5] = 0;
     fork
@@ -1332,43 +1728,79 @@ module d2d_adapter_tb;
         tx_phase[5] = TXP_FAILED;
       end
     join_none
-    previous = '0;
-    seen_training = 0;
-    seen_trained = 0;
-    for (int i = 0; i < 40 && !seen_trained; i++) begin
-      read_module(0, STATUS, value);
-      if (!legal_status(value[7:0])) fail($sformatf("module 0: STATUS %h is no state of one cycle", value));
-      if (((previous[7:0] & 8'h38) & ~(value[7:0] & 8'h38)) != 8'h00) fail($sformatf("module 0: STATUS went from %h back to %h", previous, value));
-      seen_training |= value[ST_TRAINING];
-      seen_trained |= value[ST_TRAINED];
-      previous = value;
-      checked("status reads during training");
-      read_reg(REG_TRAIN_STATUS, value);
-      if (value[0] && value[16]) fail($sformatf("TRAIN_STATUS %h shows module 0 trained and training", value));
-      checked("status reads during training");
-    end
-    if (!seen_training || !seen_trained) fail("status reads did not see module 0 both training and trained");
+    status_reads(8'h01, 8'h01, 40);
     wait_trained(8'h9F, 6000);
     cycles(100);
 
     // three lanes dead from the start fail training, seven keep the module in Seek
     expect_reg(REG_TRAIN_STATUS, 32'h0040_209F, '1, "TRAIN_STATUS after training");
     expect_module(5, TRAIN_RESULT, 32'h1_0204, '1, "TRAIN_RESULT with three dead lanes");
-    expect_module(6, STATUS, status_word(0, 0, 1, 0, 0, 0, 0, 0), 32'hDF, "STATUS with seven dead lanes");
+    expect_module(6, STATUS, status_word(0, 0, 1, 0, 0, 0, tx_bank[6], rx_bank[6]), 32'hDF, "STATUS with seven dead lanes");
     expect_module(4, TRAIN_RESULT, 32'h0_0040, '1, "TRAIN_RESULT with a failed lane");
     expect_module(4, RX_MAP, 32'h3E6, '1, "RX_MAP with a failed lane");
     expect_module(4, TX_MAP, 32'h3EB, '1, "TX_MAP with a failed lane");
-    read_module(1, RX_COUNT, value);
-    begin
+    for (int m = 0; m < MODULES; m++) begin
       bit found;
+      if (m == 5 || m == 6) continue;
+      read_module(m, RX_COUNT, value);
       found = 0;
       for (int l = u_reg.request_label - 16; l <= u_reg.ack_label + 2; l++) begin
-        if (value == {far_count_log[1][l % 512][23:8], 8'b0, far_count_log[1][l % 512][7:0]}) found = 1;
+        if (value == {far_count_log[m][l % 512][23:8], 8'b0, far_count_log[m][l % 512][7:0]}) found = 1;
       end
-      if (!found) fail($sformatf("module 1: RX_COUNT %h matches no far count of the read's cycles", value));
+      if (!found) fail($sformatf("module %0d: RX_COUNT %h matches no far count of the read's cycles", m, value));
       checked("receive count reads");
     end
     require("status reads during training", 4);
+  endtask
+
+  // status reads until the modules of done_mask are seen trained
+  task automatic status_reads(logic [7:0] read_mask, logic [7:0] done_mask, int limit);
+    logic [31:0] value;
+    logic [31:0] previous [MODULES];
+    logic [7:0] seen_training;
+    logic [7:0] seen_trained;
+    int m;
+    seen_training = '0;
+    seen_trained = '0;
+    for (int i = 0; i < MODULES; i++) previous[i] = '0;
+    m = 0;
+    for (int i = 0; i < limit && (seen_trained & done_mask) != done_mask; i++) begin
+      while (!read_mask[m]) m = (m + 1) % MODULES;
+      read_module(m, STATUS, value);
+      if (!legal_status(value[7:0])) begin
+        fail($sformatf("module %0d: STATUS %h read at cycles %0d to %0d is no state of one cycle", m, value, u_reg.request_label, u_reg.ack_label));
+      end
+      if (((previous[m][7:0] & 8'h38) & ~(value[7:0] & 8'h38)) != 8'h00) fail($sformatf("module %0d: STATUS went from %h back to %h", m, previous[m], value));
+      seen_training[m] |= value[ST_TRAINING];
+      seen_trained[m] |= value[ST_TRAINED];
+      previous[m] = value;
+      checked("status reads during training");
+      if (i % 2 == 0) begin
+        read_reg(REG_TRAIN_STATUS, value);
+        if ((value[7:0] & value[23:16]) != 8'h00) begin
+          fail($sformatf("TRAIN_STATUS %h read at cycles %0d to %0d shows a module trained and training", value, u_reg.request_label, u_reg.ack_label));
+        end
+        checked("status reads during training");
+      end
+      m = (m + 1) % MODULES;
+    end
+    if ((seen_training & done_mask) != done_mask || (seen_trained & done_mask) != done_mask) begin
+      fail($sformatf("status reads saw modules %b training and %b trained", seen_training, seen_trained));
+    end
+  endtask
+
+  // status reads of every module over three trainings
+  task automatic run_status_reads();
+    for (int m = 0; m < MODULES; m++) phase_ps[m] = random_phase();
+    bring_up();
+    for (int m = 0; m < MODULES; m++) set_far_offset(m, rand_below(RNG_TEST, 256));
+    for (int round = 0; round < 3; round++) begin
+      start_training(8'hFF, 8'hFF);
+      status_reads(8'hFF, 8'hFF, 80);
+      wait_trained(8'hFF, 6000);
+      cycles(100);
+    end
+    require("status reads during training", 3 * 16);
   endtask
 
   // each run has a process of its own, because Verilator compiles one large process very slowly
@@ -1385,7 +1817,7 @@ module d2d_adapter_tb;
     init_models();
     $display("run %s, seed %0d, core period %0.3f ns", test, seed, period_ns);
     case (test)
-      "workload", "swaps", "repair", "training", "phase", "clock_faults", "control_tracks", "resets", "registers": test_ready = 1;
+      "workload", "swaps", "repair", "training", "phase", "clock_faults", "control_tracks", "resets", "registers", "crossbar", "realigned_switches", "status_reads": test_ready = 1;
       default: begin
         fail($sformatf("unknown test %s", test));
         finish_run();
@@ -1461,6 +1893,30 @@ module d2d_adapter_tb;
     wait (test_ready);
     if (test == "registers") begin
       run_registers();
+      finish_run();
+    end
+  end
+
+  initial begin : realigned_switches_run
+    wait (test_ready);
+    if (test == "realigned_switches") begin
+      run_realigned_switches();
+      finish_run();
+    end
+  end
+
+  initial begin : status_reads_run
+    wait (test_ready);
+    if (test == "status_reads") begin
+      run_status_reads();
+      finish_run();
+    end
+  end
+
+  initial begin : crossbar_run
+    wait (test_ready);
+    if (test == "crossbar") begin
+      run_crossbar();
       finish_run();
     end
   end

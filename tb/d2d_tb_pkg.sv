@@ -165,6 +165,18 @@ package d2d_tb_pkg;
     return {16{v}};
   endfunction
 
+  // every other word of a loaded slot is the complement of the one before
+  logic [255:0] last_word [MODULES][2][256];
+  bit flip_next [MODULES][2][256];
+
+  function automatic logic [255:0] loaded_word(int m, int dir, logic [7:0] slot, int stream);
+    logic [255:0] word;
+    word = flip_next[m][dir][slot] ? ~last_word[m][dir][slot] : rand256(stream);
+    last_word[m][dir][slot] = word;
+    flip_next[m][dir][slot] = !flip_next[m][dir][slot];
+    return word;
+  endfunction
+
   // results
 
   int errors = 0;
@@ -273,6 +285,7 @@ package d2d_tb_pkg;
 
   function automatic logic [287:0] tx_remap(logic [255:0] logical, logic [9:0] map);
     logic [287:0] physical;
+    if (map == NO_FAILURE) return {32'b0, logical};
     physical = '0;
     for (int l = 0; l < 16; l++) physical[16*physical_of(l, map) +: 16] = logical[16*l +: 16];
     return physical;
@@ -280,12 +293,19 @@ package d2d_tb_pkg;
 
   function automatic logic [255:0] rx_unmap(logic [287:0] physical, logic [9:0] map);
     logic [255:0] logical;
+    if (map == NO_FAILURE) return physical[255:0];
     for (int l = 0; l < 16; l++) logical[16*l +: 16] = physical[16*physical_of(l, map) +: 16];
     return logical;
   endfunction
 
+  // a word of equal segments crosses any crossbar unchanged
+  function automatic bit uniform(logic [255:0] word);
+    return word === {16{word[15:0]}};
+  endfunction
+
   function automatic logic [255:0] tx_crossbar(logic [255:0] word, logic [63:0] select);
     logic [255:0] lanes;
+    if (uniform(word)) return word;
     if (seg_width == 16) begin
       for (int l = 0; l < 16; l++) lanes[16*l +: 16] = word[16*int'(select[4*l +: 4]) +: 16];
     end else begin
@@ -296,12 +316,45 @@ package d2d_tb_pkg;
 
   function automatic logic [255:0] rx_crossbar(logic [255:0] lanes, logic [63:0] select);
     logic [255:0] word;
+    if (uniform(lanes)) return lanes;
     if (seg_width == 16) begin
       for (int k = 0; k < 16; k++) word[16*k +: 16] = lanes[16*int'(select[4*k +: 4]) +: 16];
     end else begin
       for (int k = 0; k < 8; k++) word[32*k +: 32] = lanes[32*int'(select[3*k +: 3]) +: 32];
     end
     return word;
+  endfunction
+
+  // crossbar rows
+  // field f of row r selects f ^ r, so the 16 rows pair every field with every value, and rows
+  // i and 7 - i of a set (even or odd parity) are complements
+  localparam int SET_ROWS = 8;
+
+  function automatic int set_row(int set, int i);
+    int found;
+    found = 0;
+    for (int row = 0; row < 16; row++) begin
+      if (($countones(row) % 2) != set) continue;
+      if (found == i) return row;
+      found++;
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [63:0] crossbar_row(int row);
+    logic [63:0] value;
+    value = '0;
+    if (seg_width == 16) begin
+      for (int f = 0; f < 16; f++) value[4*f +: 4] = 4'(f ^ row);
+    end else begin
+      for (int f = 0; f < 8; f++) value[3*f +: 3] = 3'(f ^ row);
+    end
+    return value;
+  endfunction
+
+  // one slot in every 32, with the low address bits varied
+  function automatic int row_slot(int m, int i);
+    return 32 * i + ((3 + 5 * m + 9 * i) % 32);
   endfunction
 
   // training pattern
@@ -351,8 +404,13 @@ package d2d_tb_pkg;
     return 16'(align_frame - 16'((255 - distance) / 256));
   endfunction
 
-  function automatic void fire_tx_arms(int m, logic [15:0] frame);
+  // cycles of the last switches
+  int switch_label [MODULES][2];
+  int far_edge_label [MODULES];
+
+  function automatic void fire_tx_arms(int m, logic [15:0] frame, int label);
     if ((arm_bits[m][ARM_TX_SWAP] || arm_bits[m][ARM_TX_MAP]) && frame_reached(frame, arm_frame[m])) begin
+      switch_label[m][TX] = label;
       if (arm_bits[m][ARM_TX_SWAP]) tx_bank[m] ^= 1;
       if (arm_bits[m][ARM_TX_MAP]) tx_map[m] = tx_map_shadow[m];
       arm_bits[m][ARM_TX_SWAP] = 1'b0;
@@ -362,6 +420,7 @@ package d2d_tb_pkg;
 
   function automatic void fire_rx_arms(int m, logic [15:0] frame);
     if ((arm_bits[m][ARM_RX_SWAP] || arm_bits[m][ARM_RX_MAP]) && frame_reached(frame, arm_frame[m])) begin
+      switch_label[m][RX] = far_edge_label[m];
       if (arm_bits[m][ARM_RX_SWAP]) rx_bank[m] ^= 1;
       if (arm_bits[m][ARM_RX_MAP]) rx_map[m] = rx_map_shadow[m];
       arm_bits[m][ARM_RX_SWAP] = 1'b0;
@@ -413,7 +472,6 @@ package d2d_tb_pkg;
   logic [9:0] far_tx_map [MODULES];
   logic [7:0] far_slot [MODULES];
   logic [15:0] far_frame [MODULES];
-  int far_edge_label [MODULES];
   int far_done_label [MODULES];
   int far_traffic_label [MODULES];
   int tx_traffic_label [MODULES];

@@ -146,7 +146,7 @@ module far_die
       FT_TRAFFIC: begin
         valid = rand_below(RNG_FAR + M, 100) < far_valid_pct[M];
         bank = rx_bank[M];
-        word = known[M][RX][bank][slot] == 2'b11 ? rand256(RNG_FAR + M) : uniform256(RNG_FAR + M);
+        word = known[M][RX][bank][slot] == 2'b11 ? loaded_word(M, RX, slot, RNG_FAR + M) : uniform256(RNG_FAR + M);
         lanes = tx_remap(tx_crossbar(word, far_sched[M][far_bank[M]][slot]), far_tx_map[M]);
         ctl = control_bits(slot == 8'd0, valid);
         launched_live = 1;

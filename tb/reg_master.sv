@@ -22,6 +22,8 @@ module reg_master
   int accesses;
   bit aborted;
   int last_ack_cycles;
+  int access_cycles;
+  realtime end_time;
 
   // accesses run in the process below, so that each call site compiles small
   bit busy;
@@ -53,15 +55,20 @@ module reg_master
     reg_wdata = '0;
     accesses = 0;
     aborted = 0;
+    access_cycles = 0;
+    end_time = -1.0;
   end
 
   // a reg_rst_n pulse ends the handshake early and sets aborted
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data, output logic [31:0] result);
     int waited;
+    int start_label;
     result = '0;
     aborted = 0;
-    @(posedge reg_clk);
+    // a request that follows at once starts on the edge that saw reg_ack fall
+    if ($realtime != end_time) @(posedge reg_clk);
     if (reg_ack !== 1'b0) fail($sformatf("reg_ack %b before the request to %h", reg_ack, address));
+    start_label = core_label;
     #(DRIVE_NS);
     reg_we = write;
     reg_addr = address;
@@ -99,6 +106,8 @@ module reg_master
       if (reg_ack === 1'b1 && reg_rdata !== result) fail($sformatf("reg_rdata changed while reg_ack was high, address %h", address));
     end while (reg_ack !== 1'b0 && waited < TIMEOUT_CYCLES);
     if (reg_ack !== 1'b0) fail($sformatf("reg_ack stayed high after the request fell, address %h", address));
+    end_time = $realtime;
+    if (core_label - start_label > access_cycles) access_cycles = core_label - start_label;
     accesses++;
     checked("register accesses");
   endtask

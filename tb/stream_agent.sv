@@ -148,7 +148,7 @@ module stream_agent
     bit traffic;
 
     slot = top_slot(label);
-    if (aligned && slot == 8'd0) fire_tx_arms(M, top_frame(label));
+    if (aligned && slot == 8'd0) fire_tx_arms(M, top_frame(label), label);
     bank = tx_bank[M];
     traffic = tx_phase[M] == TXP_TRAINING && tx_traffic_label[M] != 0 && label >= tx_traffic_label[M];
 
@@ -157,7 +157,7 @@ module stream_agent
     word.valid = rand_below(RNG_AGENT + M, 100) < st_valid_pct[M];
     if (tx_phase[M] == TXP_SKIP) word.valid = 1'b0;
     word.exact = known[M][TX][bank][slot] == 2'b11;
-    data = word.exact ? rand256(RNG_AGENT + M) : uniform256(RNG_AGENT + M);
+    data = word.exact ? loaded_word(M, TX, slot, RNG_AGENT + M) : uniform256(RNG_AGENT + M);
     st_tx_data_next = data;
 
     if (traffic) begin
