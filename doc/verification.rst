@@ -260,71 +260,74 @@ Runs
      - Register port, Slots and frames
      - R2-1
 
+   * - crossbar
+     - Receive schedules that steer every segment through every logical
+       lane, loaded into both banks of every module and swapped in under
+       traffic, with each schedule half read back and ``ARM`` read in the
+       cycles just before and after each switch.
+     - Receive path, Schedules, Armed switches
+     - DR-3, DR-5
+
 Results
 -------
 
 The runs below are those of the design's bench configuration, on the RTL of
-the latest commit, with the core period of 0.943 ns. Run times are wall-clock
-seconds of the simulation alone, on a shared machine, and the four-state
-times include its compilation. All nine runs pass in both simulators, in
-14.1 s together in Verilator. The RTL faults that the bench found earlier (a
-transmit swap lost when its ``ARM`` write met the top's slot 0, and a
-retrained module sending its old receive map before DONE) are corrected in
-the RTL, and the swaps and repair runs cover them.
+the latest commit, with the core period of 0.943 ns, as the sign-off
+command's bench check ran them. Run times are the simulator's wall-clock
+seconds on a shared machine. All ten runs pass in both simulators, in 26.7 s
+together in Verilator. Every directed check runs on all eight modules,
+because a fault can sit in one copy of the partition. The RTL faults that the
+bench found earlier (a transmit swap lost when its ``ARM`` write met the
+top's slot 0, and a retrained module sending its old receive map before
+DONE) are corrected in the RTL, and the swaps and repair runs cover them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 16 16 16
+   :widths: 40 20 20 20
 
    * - Run
      - Core cycles
      - Verilator (s)
-     - Four-state (s)
      - Result
    * - ``+test=workload +seed=1``
-     - 11,378
-     - 1.43
-     - 2.7
+     - 10,710
+     - 1.05
      - pass
    * - ``+test=swaps +seed=2``
-     - 15,354
-     - 1.95
-     - 3.9
+     - 45,694
+     - 4.96
      - pass
    * - ``+test=repair +seed=3``
-     - 45,089
-     - 5.37
-     - 6.1
+     - 49,380
+     - 5.30
      - pass
    * - ``+test=training +seed=4``
-     - 6,775
-     - 0.81
-     - 2.5
+     - 12,534
+     - 1.01
      - pass
    * - ``+test=phase +seed=5``
-     - 4,039
-     - 0.49
-     - 2.4
+     - 4,008
+     - 0.28
      - pass
    * - ``+test=clock_faults +seed=6``
-     - 8,674
-     - 1.12
-     - 3.1
+     - 24,411
+     - 2.36
      - pass
    * - ``+test=control_tracks +seed=7``
-     - 5,079
-     - 0.69
-     - 2.3
+     - 5,026
+     - 0.59
      - pass
    * - ``+test=resets +seed=8``
-     - 6,700
-     - 0.79
-     - 2.2
+     - 17,103
+     - 1.77
      - pass
    * - ``+test=registers +seed=9``
-     - 18,059
-     - 1.48
-     - 3.2
+     - 43,859
+     - 4.36
+     - pass
+   * - ``+test=crossbar +seed=10``
+     - 43,605
+     - 5.02
      - pass
 
 .. list-table:: Figures of the workload run
