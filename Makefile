@@ -9,10 +9,10 @@ include tools/tools.mk
 include flow/lane_module.mk
 include flow/d2d_adapter.mk
 
-.PHONY: test model-test function function-lane function-top early check
+.PHONY: test model-test function function-lane function-top layout-checks
 
 # checks run on every landing
-test: model-test function early check
+test: model-test bench-sim function layout-checks
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -25,6 +25,10 @@ function-top:
 function-lane:
 	$(SIGNOFF) run signoff/lane_module.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lane_module.function
 
-early: lane_module-early d2d_adapter-early
-
-check: lane_module-equiv check-floorplan check-floorplan-fails
+# the partition through placement with its checks, then its views for the
+# top, which is placed on them; the top's make include never names the
+# partition's files as prerequisites, so the order is kept here
+layout-checks:
+	$(MAKE) lane_module-place lane_module-place-fails lane_module-equiv lane_module-early
+	$(MAKE) lane_module-views lane_module-scan-sim lane_module-scan-sim-fails
+	$(MAKE) d2d_adapter-place d2d_adapter-early check-floorplan check-floorplan-fails
