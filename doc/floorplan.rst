@@ -13,9 +13,11 @@ so that the pins of every copy lie on the top's tracks.
 .. figure:: images/d2d_adapter_placed.png
    :width: 100%
 
-   The placed top, made by ``make d2d_adapter-image``. The partitions are
-   shown by their abstract, the grey boxes are the placement regions of the
-   north and south bands, the end columns and channels 2, 4 and 6.
+   The placed top, drawn from its DEF by ``make d2d_adapter-image``. The
+   partitions are the grey boxes and the placement regions the dark areas.
+   Each cell has the colour of its region: north bands blue, control hub
+   red, south bands cyan, end columns green, mesh registers orange and mesh
+   repeaters yellow. Cells of no region are white.
 
 Partition
 ---------
@@ -41,15 +43,15 @@ grid moves to 46 x 1.728 = 79.488 um by 74 x 2.16 = 159.84 um (12,705 um2,
    * - width x height
      - 80 x 160 um
      - 79.488 x 159.84 um
-     - pending, first partition floorplan
+     - 79.488 x 159.84 um
    * - width to height
      - 1:2
      - 0.497
-     - pending, first partition floorplan
+     - 0.497
    * - utilization
      - 47%
      - 47.3%
-     - pending, first partition placement
+     - 46.5%, placed
 
 SRAM columns
 ~~~~~~~~~~~~
@@ -83,7 +85,8 @@ Layers and grid
 
 Signals route on M1 to M5. The power grid uses the M1 and M2 rails and M5
 straps, which are the partition's supply pins, and leaves M6 and above to the
-top. The partition's own static drop, from its M5 pins to the rail of a cell,
+top. The straps are 0.12 um wide and run the whole height, VDD at
+x = 2.4 + 3.456k um and VSS 0.192 um west of each VDD strap. The partition's own static drop, from its M5 pins to the rail of a cell,
 is held to 0.5% of the supply.
 
 Top
@@ -147,7 +150,7 @@ region, found in the netlist by what it is connected to.
      - Contents
      - Cell area (estimate)
    * - north band above module m
-     - module m's span, 19.44 um tall
+     - module m's span, 19.44 um tall, modules 3 and 4 without the hub
      - T0 and R4 of module m, their output inverters and its stream port
        buffers, about 1,540 cells
      - about 17%
@@ -163,6 +166,11 @@ region, found in the netlist by what it is connected to.
      - north band west of module 0
      - the ``reg_clk`` registers and the register port buffers
      - about 11%
+   * - control hub
+     - north band, 30 um at the centre
+     - the shared registers of the register port, configuration master,
+       slot counter and training control, 352 registers and 688 gates
+     - about 30%
    * - channels 2 and 6
      - between modules 1 and 2, and 5 and 6
      - 1,024 mesh registers and their output inverters each
@@ -172,12 +180,28 @@ region, found in the netlist by what it is connected to.
      - the 1,024 mesh repeaters
      - about 6%
 
-The configuration master, the slot counter, training control and the clock
-root are not fenced. They connect to every module and settle at the centre of
-the north band and in the free channels. T0 and R4 are kept together with the
-inverters on their outputs, because an inverter left outside every region is
-placed in a free channel, far from both of its pins. In the first placement
-without them the stream outputs missed their budget by 372 ps.
+The configuration master, the slot counter and training control connect to
+every module. Their shared registers stand in the control hub, a region 30 um
+wide at the centre of the north band, between the bands of modules 3 and 4,
+so that no module is more than half the die away. The hub holds the core side
+of the register port, the decode and read multiplexer of the configuration
+master, the slot counter with its per-module copies, and the gates ahead of
+these registers. The other per-module registers of the configuration master
+drive or take a partition pin and stay free, so that they settle between the
+hub and their module and the longest way takes two cycles. The slot counter's
+copies stay in the hub, because ``st_frame_start`` reaches them in its own
+cycle after the fabric's 377 ps.
+
+Legalisation keeps cells of no group out of every region. Cells that a region
+should hold must therefore join its group: T0 and R4 are kept together with
+the inverters on their outputs, the hub with the gates ahead of its
+registers, and new buffers of the placement repair join the region in which
+they are inserted. In the first placement without this, a buffer between a
+port buffer and its port was moved 80 um to a free channel, and the stream
+outputs and mesh outputs missed their budgets by up to 372 and 223 ps. Once
+the cells are placed, the regions are removed ahead of the clock tree, so that
+clock and hold buffers stand beside their loads. Legalisation moves the cells
+that they held very little.
 
 Mesh link
 ~~~~~~~~~
@@ -227,6 +251,34 @@ Pins
        chains 0 to 8
      - north, M5
      - at the centre, over channel 4 next to the clock root
+
+Clock trunk and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight partition ``core_clk`` pins take a balanced binary trunk of their
+own along the north band, apart from the tree of the top's registers. Its
+root stands beside the ``core_clk`` pin at the north centre, its first level
+over channels 2 and 6 and its second over channels 1, 3, 5 and 7, each of
+which drives the pins of its two neighbours. Every pin thus sees the same
+cells and lengths of wire. The tree builder, which hung the pins on its
+register tree, left them 49 ps apart. The register tree has its own root
+buffer beside the trunk's, and a chain of delay buffers at the earlier of the
+two roots makes the top's registers reach their clock when the partitions'
+registers do (Specification, Clock tree targets).
+
+Each ``fwd_clk<m>`` passes one port buffer in the south band below its module
+and no tree, like the receive bits beside it.
+
+The top's scan flops are ordered along one path that sweeps the die from
+west to east in columns of 5 um, up one column and down the next, and the
+path is cut into the eight ``core_clk`` chains of equal length. Each chain
+thus holds one stretch of the die and meets its ports at the north centre by
+one long wire at each end. The ``reg_clk`` flops form chain 8 in the same
+way. A synchroniser's first stage is put right ahead of its own second
+stage, so that it drives no other flop and ends no chain. Scan input and
+enable are joined only at the stitch, after the first placement, because two
+nets of 7,000 pins each drew the mesh registers to the ends of their
+channels.
 
 Layers, grid and bumps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -329,11 +381,13 @@ transmit SRAM moved 10 um down and turned with its pins to the west.
    * - both
      - scan chains
      - once stitched, at most 1,000 flops a chain, one clock domain a chain,
-       each from its ``scan_in`` to its ``scan_out``
+       each from its ``scan_in`` to its ``scan_out``, none ending on a
+       synchroniser's first stage
 
 Chains are traced from each ``scan_in`` port through the SI pins of the
 scan flops, and each flop's clock is traced back to its clock port through
-buffers and clock gates. At the top, chains that enter a partition are left
-to the partition's own check. Before the chains are stitched the check
-reports them as not judged. That is a failure only when it is run with
-``--expect-chains``.
+buffers and clock gates. At the top, chains whose scan net enters a
+partition's ``scan_in`` pin are left to the partition's own check. Before
+the chains are stitched the check reports them as not judged, which is a
+failure only when it is run with ``--expect-chains``. Once any chain is
+stitched, a ``scan_in`` port that reaches no flop fails.

@@ -641,7 +641,7 @@ Hazards
    * - A forwarded clock losing one edge
      - Found at the next frame mark. Up to one frame of words is delivered
        misplaced first
-   * - A forwarded clock losing five or more edges, stopping or restarting
+   * - A forwarded clock losing three or more edges in a row, stopping or restarting
      - Found within 7 cycles. After a restart the module stays untrained
        until training is started again
    * - A switch armed for a frame that has already passed

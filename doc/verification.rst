@@ -385,6 +385,6 @@ The following are not checked, or are checked under an assumption:
 * ``phy_tx_ctl<m>`` is compared only in traffic and in reset, and
   ``scan_out`` is not observed.
 * Three lost edges in a row are expected to be found by the monitor, as the
-  Slip detection section states. The hazard table names five or more.
+  Slip detection section and the hazard table state.
 * Synchroniser uncertainty is not modelled. The bench treats a forwarded
   edge within 20 ps of a core edge as near-coincident.
