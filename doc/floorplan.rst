@@ -219,6 +219,13 @@ about 180 um (32 fF). The stages are found from the ports, whatever the
 registers are called, and the check that every register under ``u_mesh`` is
 on the link stops the flow if one is not.
 
+Each bit's registers, repeater and port buffers stand level with its pins,
+so that its wires run straight along M6. The floorplan puts them there, the
+eastward stages in the west half of their channel and the westward stages in
+the east half, and holds them through global placement, after which
+legalisation may move them. Left to the global placer, the cells of each
+channel and end column gathered in two heaps at its ends.
+
 Pins
 ~~~~
 

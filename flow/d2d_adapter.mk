@@ -1,15 +1,22 @@
 D2D_BUILD = $(BUILD)/d2d_adapter
 D2D_FLOW = flow/d2d_adapter
-D2D_THREADS = 4
+D2D_THREADS = 6
 D2D_PLATFORM = $(FLOW_HOME)/platforms/asap7
 D2D_LIB_DIR = $(D2D_PLATFORM)/lib/NLDM
 D2D_LEF_DIR = $(D2D_PLATFORM)/lef
 
 # partition views
-# the hardened lane_module as seen from the top, from the partition's own flow
+# The hardened lane_module as seen from the top, from the partition's own flow. Its files are never named as
+# prerequisites, because make would then rebuild them in the partition's folder. A list of their hashes stands in.
 D2D_PARTITION_LEF ?= $(BUILD)/lane_module/views/lane_module.lef
 D2D_PARTITION_LIB ?= $(BUILD)/lane_module/views/lane_module_slow.lib
+D2D_PARTITION_FAST_LIB ?= $(BUILD)/lane_module/views/lane_module_fast.lib
 D2D_PARTITION_DEF ?= $(BUILD)/lane_module/7_placed.def
+D2D_PARTITION_GDS ?= $(BUILD)/lane_module/final.gds
+D2D_PARTITION_NETLIST ?= $(BUILD)/lane_module/final.v
+D2D_PARTITION_SPEF_slow ?= $(BUILD)/lane_module/signoff/parasitics/SS.spef
+D2D_PARTITION_SPEF_fast ?= $(BUILD)/lane_module/signoff/parasitics/FF.spef
+D2D_PARTITION_VIEWS = $(D2D_BUILD)/partition.inputs
 
 # synthesis
 # slow corner, RVT first so that it gives the flip-flops
@@ -20,15 +27,17 @@ D2D_SYNTH_LIBS = $(D2D_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	$(D2D_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz) \
 	$(D2D_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	$(D2D_PARTITION_LIB)
-D2D_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+D2D_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 D2D_SOURCES = $(shell grep -v '^-f' rtl/d2d_adapter.f) $(wildcard rtl/d2d_adapter/*.sv)
 
 # layout
 D2D_LAYOUT_ENV = D2D_RESULTS=$(D2D_BUILD) D2D_NETLIST=$(D2D_BUILD)/synth.v \
-	D2D_PARTITION_LEF=$(D2D_PARTITION_LEF) D2D_PARTITION_LIB=$(D2D_PARTITION_LIB)
-D2D_FLOORPLAN_SCRIPTS = $(addprefix $(D2D_FLOW)/,settings.tcl libraries.tcl trace.tcl floorplan_stage.tcl floorplan.tcl \
-	pins.tcl regions.tcl mesh.tcl taps.tcl pdn.tcl bumps.tcl)
+	D2D_PARTITION_LEF=$(D2D_PARTITION_LEF) D2D_PARTITION_LIB=$(D2D_PARTITION_LIB) \
+	D2D_PARTITION_FAST_LIB=$(D2D_PARTITION_FAST_LIB)
+D2D_FLOORPLAN_SCRIPTS = $(addprefix $(D2D_FLOW)/,settings.tcl libraries.tcl trace.tcl geometry.tcl floorplan_stage.tcl floorplan.tcl \
+	scan.tcl pins.tcl regions.tcl mesh.tcl taps.tcl pdn.tcl bumps.tcl)
 D2D_SDC = $(wildcard constraints/d2d_adapter/*.sdc)
+D2D_PICTURE_LEFS = $(foreach flavour,R L,$(D2D_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(D2D_PARTITION_LEF)
 
 # floorplan check
 D2D_CELL_LEFS = $(foreach flavour,R L SL,--lef $(D2D_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -38,54 +47,139 @@ D2D_CHECK_PARTITION = --lef $(D2D_LEF_DIR)/fakeram_256x64.lef $(D2D_CELL_LEFS) -
 
 $(D2D_BUILD)/%: THREADS = $(D2D_THREADS)
 
-.PHONY: d2d_adapter-synth d2d_adapter-floorplan d2d_adapter-place d2d_adapter-ir d2d_adapter-image \
+# timing reports of a stage after the tree, one for each mode and corner
+d2d_timing = $(foreach mode,func shift,$(foreach corner,slow fast,$(D2D_BUILD)/$(1)_$(mode)_$(corner)_timing.txt))
+
+.PHONY: d2d-partition-views d2d_adapter-synth d2d_adapter-floorplan d2d_adapter-place d2d_adapter-cts d2d_adapter-resize d2d_adapter-groute d2d_adapter-route d2d_adapter-gds d2d_adapter-power-sources d2d_adapter-ir d2d_adapter-image \
 	d2d_adapter-early check-floorplan check-floorplan-fails
 
 d2d_adapter-synth: $(D2D_BUILD)/synth.v
 d2d_adapter-floorplan: $(D2D_BUILD)/floorplan.odb
 d2d_adapter-place: $(D2D_BUILD)/func_timing.txt $(D2D_BUILD)/shift_timing.txt
+d2d_adapter-cts: $(D2D_BUILD)/cts_clocks.txt
+d2d_adapter-resize: $(call d2d_timing,resized) $(D2D_BUILD)/resized_clocks.txt
+d2d_adapter-groute: $(call d2d_timing,groute)
+d2d_adapter-route: $(D2D_BUILD)/final.def
+d2d_adapter-gds: $(D2D_BUILD)/final.gds
+d2d_adapter-power-sources: $(D2D_FLOW)/power_sources.toml
 d2d_adapter-ir: $(D2D_BUILD)/ir_summary.txt
 d2d_adapter-image: doc/images/d2d_adapter_placed.png
 
 # the partitions come in through their timing view, so their sources stay out of the top's file list
-$(D2D_BUILD)/synth.v: $(D2D_SOURCES) constraints/d2d_adapter/func.sdc constraints/d2d_adapter/interface.sdc $(D2D_PARTITION_LIB) tools/synth.tcl
+$(D2D_PARTITION_VIEWS): d2d-partition-views
+	@mkdir -p $(D2D_BUILD)
+	@sha256sum $(D2D_PARTITION_LEF) $(D2D_PARTITION_LIB) $(D2D_PARTITION_FAST_LIB) > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(D2D_BUILD)/synth.v: $(D2D_SOURCES) constraints/d2d_adapter/func.sdc constraints/d2d_adapter/interface.sdc $(D2D_PARTITION_VIEWS) tools/synth.tcl
 	mkdir -p $(D2D_BUILD)
-	grep -v '^-f' rtl/d2d_adapter.f > $(D2D_BUILD)/synth.f
-	SYNTH_TOP=d2d_adapter SYNTH_FILELIST=$(D2D_BUILD)/synth.f SYNTH_SDC=constraints/d2d_adapter/func.sdc \
+	grep -v -e '^-f' -e '^rtl/lane_module/' rtl/d2d_adapter.f > $(D2D_BUILD)/synth.f
+	SYNTH_TOP=d2d_adapter SYNTH_FILELIST=$(D2D_BUILD)/synth.f SYNTH_SDC=constraints/d2d_adapter/func.sdc SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(D2D_BUILD)/synth_reports SYNTH_THREADS=$(D2D_THREADS) \
 	SYNTH_LIBS="$(D2D_SYNTH_LIBS)" SYNTH_DONT_USE="$(D2D_DONT_USE)" \
 	$(SYNTH) tools/synth.tcl > $(D2D_BUILD)/synth.log 2>&1 || (tail -20 $(D2D_BUILD)/synth.log; exit 1)
 
-$(D2D_BUILD)/floorplan.odb: $(D2D_BUILD)/synth.v $(D2D_PARTITION_LEF) $(D2D_FLOORPLAN_SCRIPTS) $(D2D_SDC)
+$(D2D_BUILD)/floorplan.odb: $(D2D_BUILD)/synth.v $(D2D_PARTITION_VIEWS) $(D2D_FLOORPLAN_SCRIPTS) $(D2D_SDC)
 	$(D2D_LAYOUT_ENV) D2D_SDC=constraints/d2d_adapter/func.sdc \
 	$(PNR) $(D2D_FLOW)/floorplan_stage.tcl > $(D2D_BUILD)/floorplan.log 2>&1 || (tail -20 $(D2D_BUILD)/floorplan.log; exit 1)
 
-$(D2D_BUILD)/placed.odb: $(D2D_BUILD)/floorplan.odb $(D2D_FLOW)/place.tcl
+$(D2D_BUILD)/placed.odb: $(D2D_BUILD)/floorplan.odb $(D2D_FLOW)/place.tcl $(D2D_FLOW)/stitch.tcl $(D2D_FLOW)/wires.tcl
 	$(D2D_LAYOUT_ENV) D2D_SDC=constraints/d2d_adapter/func.sdc \
 	$(PNR) $(D2D_FLOW)/place.tcl > $(D2D_BUILD)/place.log 2>&1 || (tail -20 $(D2D_BUILD)/place.log; exit 1)
 
 $(D2D_BUILD)/placed.def: $(D2D_BUILD)/placed.odb
 
-$(D2D_BUILD)/%_timing.txt: $(D2D_BUILD)/placed.odb $(D2D_FLOW)/timing.tcl $(D2D_SDC)
-	$(D2D_LAYOUT_ENV) D2D_SDC=constraints/d2d_adapter/$*.sdc \
+# clock trees, and a report of how they meet the clock plan
+$(D2D_BUILD)/cts.odb: $(D2D_BUILD)/placed.odb $(D2D_FLOW)/cts.tcl $(D2D_FLOW)/latency.tcl $(D2D_FLOW)/settings.tcl
+	$(D2D_LAYOUT_ENV) D2D_SDC=constraints/d2d_adapter/func.sdc \
+	$(PNR) $(D2D_FLOW)/cts.tcl > $(D2D_BUILD)/cts.log 2>&1 || (tail -20 $(D2D_BUILD)/cts.log; exit 1)
+
+$(D2D_BUILD)/%_clocks.txt: $(D2D_BUILD)/%.odb $(D2D_FLOW)/clocks.tcl $(D2D_FLOW)/latency.tcl $(D2D_FLOW)/constraints.tcl
+	$(D2D_LAYOUT_ENV) D2D_SDC=constraints/d2d_adapter/func.sdc D2D_STAGE=$* \
+	$(PNR) $(D2D_FLOW)/clocks.tcl > $(D2D_BUILD)/clocks_$*.log 2>&1 || (tail -20 $(D2D_BUILD)/clocks_$*.log; exit 1)
+	cat $@
+
+$(D2D_BUILD)/func_timing.txt $(D2D_BUILD)/shift_timing.txt: $(D2D_BUILD)/%_timing.txt: $(D2D_BUILD)/placed.odb \
+		$(D2D_FLOW)/timing.tcl $(D2D_FLOW)/constraints.tcl $(D2D_FLOW)/wires.tcl $(D2D_SDC)
+	$(D2D_LAYOUT_ENV) D2D_SDC=constraints/d2d_adapter/$*.sdc D2D_STAGE=placed \
 	$(PNR) $(D2D_FLOW)/timing.tcl > $(D2D_BUILD)/timing_$*.log 2>&1 || (tail -20 $(D2D_BUILD)/timing_$*.log; exit 1)
 	cat $@
+
+# repair after the tree: setup and hold at the slow corner, then hold at the fast corner in each mode
+D2D_REPAIR_SCRIPTS = $(D2D_FLOW)/resize.tcl $(D2D_FLOW)/libraries.tcl $(D2D_FLOW)/constraints.tcl $(D2D_FLOW)/wires.tcl $(D2D_FLOW)/settings.tcl $(D2D_SDC)
+D2D_REPAIR_slow := cts func slow "setup hold"
+D2D_REPAIR_fast := resized_slow func fast hold
+D2D_REPAIR_shift := resized_fast shift fast hold
+$(D2D_BUILD)/resized_slow.odb: $(D2D_BUILD)/cts.odb
+$(D2D_BUILD)/resized_fast.odb: $(D2D_BUILD)/resized_slow.odb
+$(D2D_BUILD)/resized_shift.odb: $(D2D_BUILD)/resized_fast.odb
+$(D2D_BUILD)/resized_slow.odb $(D2D_BUILD)/resized_fast.odb $(D2D_BUILD)/resized_shift.odb: $(D2D_BUILD)/resized_%.odb: $(D2D_REPAIR_SCRIPTS)
+	$(D2D_LAYOUT_ENV) D2D_STAGE_IN=$(word 1,$(D2D_REPAIR_$*)) D2D_SDC=constraints/d2d_adapter/$(word 2,$(D2D_REPAIR_$*)).sdc \
+	D2D_CORNERS=$(word 3,$(D2D_REPAIR_$*)) D2D_REPAIRS=$(wordlist 4,5,$(D2D_REPAIR_$*)) D2D_STAGE_OUT=resized_$* \
+	$(PNR) $(D2D_FLOW)/resize.tcl > $(D2D_BUILD)/resize_$*.log 2>&1 || (tail -20 $(D2D_BUILD)/resize_$*.log; exit 1)
+
+$(D2D_BUILD)/resized.odb: $(D2D_BUILD)/resized_shift.odb
+	cp $< $@
+	cp $(<:.odb=.def) $(@:.odb=.def)
+
+# global route and its repairs, setup and hold at the slow corner, then hold at the fast corner
+$(D2D_BUILD)/groute_slow.odb: $(D2D_BUILD)/resized.odb $(D2D_FLOW)/groute.tcl $(D2D_REPAIR_SCRIPTS)
+	$(D2D_LAYOUT_ENV) D2D_STAGE_IN=resized D2D_STAGE_OUT=groute_slow D2D_SDC=constraints/d2d_adapter/func.sdc \
+	D2D_CORNERS=slow D2D_REPAIRS="setup hold" \
+	$(PNR) $(D2D_FLOW)/groute.tcl > $(D2D_BUILD)/groute_slow.log 2>&1 || (tail -20 $(D2D_BUILD)/groute_slow.log; exit 1)
+	grep 'GRT-9038\|GRT-9011' $(D2D_BUILD)/groute_slow.log | tail -2
+
+$(D2D_BUILD)/groute.odb: $(D2D_BUILD)/groute_slow.odb $(D2D_FLOW)/groute.tcl $(D2D_REPAIR_SCRIPTS)
+	$(D2D_LAYOUT_ENV) D2D_STAGE_IN=groute_slow D2D_STAGE_OUT=groute D2D_SDC=constraints/d2d_adapter/func.sdc \
+	D2D_CORNERS=fast D2D_REPAIRS=hold \
+	$(PNR) $(D2D_FLOW)/groute.tcl > $(D2D_BUILD)/groute_fast.log 2>&1 || (tail -20 $(D2D_BUILD)/groute_fast.log; exit 1)
+
+# detailed route, then fill and the final files
+$(D2D_BUILD)/routed.odb: $(D2D_BUILD)/groute.odb $(D2D_FLOW)/route.tcl
+	$(D2D_LAYOUT_ENV) D2D_SDC=constraints/d2d_adapter/func.sdc \
+	$(PNR) $(D2D_FLOW)/route.tcl > $(D2D_BUILD)/route.log 2>&1 || (tail -20 $(D2D_BUILD)/route.log; exit 1)
+	grep -c 'violation type' $(D2D_BUILD)/route_drc.rpt || true
+
+$(D2D_BUILD)/final.def: $(D2D_BUILD)/routed.odb $(D2D_FLOW)/final.tcl
+	$(D2D_LAYOUT_ENV) $(PNR) $(D2D_FLOW)/final.tcl > $(D2D_BUILD)/final.log 2>&1 || (tail -20 $(D2D_BUILD)/final.log; exit 1)
+
+# parasitics of the routed top, and its layout with the partition's layout in each instance
+$(D2D_BUILD)/final.spef: $(D2D_BUILD)/final.def $(D2D_FLOW)/spef.tcl
+	$(D2D_LAYOUT_ENV) $(PNR) $(D2D_FLOW)/spef.tcl > $(D2D_BUILD)/spef.log 2>&1 || (tail -20 $(D2D_BUILD)/spef.log; exit 1)
+
+$(D2D_BUILD)/final.gds: $(D2D_BUILD)/final.def $(D2D_FLOW)/gds.tcl
+	$(D2D_LAYOUT_ENV) D2D_PARTITION_GDS=$(D2D_PARTITION_GDS) \
+	$(PNR) $(D2D_FLOW)/gds.tcl > $(D2D_BUILD)/gds.log 2>&1 || (tail -20 $(D2D_BUILD)/gds.log; exit 1)
+
+# timing of a stage after the tree, one session for each mode and corner
+$(D2D_BUILD)/%_timing.txt: $(D2D_FLOW)/timing.tcl $(D2D_FLOW)/constraints.tcl $(D2D_FLOW)/wires.tcl $(D2D_SDC)
+	$(D2D_LAYOUT_ENV) D2D_STAGE=$(word 1,$(subst _, ,$*)) D2D_SDC=constraints/d2d_adapter/$(word 2,$(subst _, ,$*)).sdc \
+	D2D_CORNERS=$(word 3,$(subst _, ,$*)) $(D2D_TIMING_ENV) \
+	$(PNR) $(D2D_FLOW)/timing.tcl > $(D2D_BUILD)/timing_$*.log 2>&1 || (tail -20 $(D2D_BUILD)/timing_$*.log; exit 1)
+	cat $@
+$(call d2d_timing,resized): $(D2D_BUILD)/resized.odb
+$(call d2d_timing,groute): $(D2D_BUILD)/groute.odb
+$(call d2d_timing,groute): D2D_TIMING_ENV = D2D_PARASITICS=global_routing
 
 $(D2D_BUILD)/ir_summary.txt: $(D2D_BUILD)/placed.odb $(D2D_FLOW)/ir.tcl
 	$(D2D_LAYOUT_ENV) D2D_SDC=constraints/d2d_adapter/func.sdc \
 	$(PNR) $(D2D_FLOW)/ir.tcl > $(D2D_BUILD)/ir.log 2>&1 || (tail -20 $(D2D_BUILD)/ir.log; exit 1)
 	cat $@
 
-doc/images/d2d_adapter_placed.png: $(D2D_BUILD)/placed.def $(D2D_FLOW)/image.tcl
-	$(D2D_LAYOUT_ENV) D2D_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -threads $(D2D_THREADS) -exit $(D2D_FLOW)/image.tcl > $(D2D_BUILD)/image.log 2>&1 || (tail -20 $(D2D_BUILD)/image.log; exit 1)
+# sign-off's feed points, one on each M9 strap under each bump pad, as the floorplan wrote them
+$(D2D_FLOW)/power_sources.toml: $(D2D_BUILD)/floorplan.odb
+	cp $(D2D_BUILD)/power_sources.toml $@
+
+doc/images/d2d_adapter_placed.png: $(D2D_BUILD)/placed.def $(D2D_FLOW)/picture.py
+	$(PYTHON) $(D2D_FLOW)/picture.py $(D2D_BUILD)/placed.def $@ $(addprefix --lef ,$(D2D_PICTURE_LEFS)) \
+		--comment "generated by flow/d2d_adapter/picture.py (make d2d_adapter-image)"
 	test $$(stat -c %s $@) -lt 300000
 
 d2d_adapter-early: $(D2D_BUILD)/placed.def
-	$(SIGNOFF) run signoff/d2d_adapter.toml --early $(D2D_BUILD)/placed.def
+	$(SIGNOFF) run signoff/d2d_adapter.toml --early $(D2D_BUILD)/placed.def --out $(D2D_BUILD)/early -j $(D2D_THREADS)
 
 # both levels against the plan
-check-floorplan: $(D2D_BUILD)/placed.def $(D2D_PARTITION_DEF)
+check-floorplan: $(D2D_BUILD)/placed.def
 	status=0; \
 	$(D2D_CHECK) partition $(D2D_PARTITION_DEF) $(D2D_CHECK_PARTITION) || status=1; \
 	$(D2D_CHECK) top $(D2D_BUILD)/placed.def $(D2D_CHECK_TOP) || status=1; \
@@ -93,13 +187,52 @@ check-floorplan: $(D2D_BUILD)/placed.def $(D2D_PARTITION_DEF)
 
 # The check must fail on a moved partition (off the grid, one channel too wide) and on a transmit SRAM that is
 # moved out of its column and turned with its pins to the west.
-check-floorplan-fails: $(D2D_BUILD)/placed.def $(D2D_PARTITION_DEF)
+check-floorplan-fails: $(D2D_BUILD)/placed.def
 	$(PYTHON) tests/cases/mutate_def.py $(D2D_BUILD)/placed.def $(D2D_BUILD)/bad_top.def u_lane3 --dx 2.0
 	! $(D2D_CHECK) top $(D2D_BUILD)/bad_top.def $(D2D_CHECK_TOP) > $(D2D_BUILD)/bad_top.txt
 	grep '^FAIL partition_grid' $(D2D_BUILD)/bad_top.txt
 	grep '^FAIL channels' $(D2D_BUILD)/bad_top.txt
 	$(PYTHON) tests/cases/mutate_def.py $(D2D_PARTITION_DEF) $(D2D_BUILD)/bad_partition.def \
-		'\S*tx\S*\\\[0\\\]\S*u_ram' --dy -10 --orient N
+		'\S*tx\S*0\S*u_ram' --dy -10 --orient N
 	! $(D2D_CHECK) partition $(D2D_BUILD)/bad_partition.def $(D2D_CHECK_PARTITION) > $(D2D_BUILD)/bad_partition.txt
 	grep '^FAIL sram_column transmit' $(D2D_BUILD)/bad_partition.txt
 	grep '^FAIL sram_orientation transmit' $(D2D_BUILD)/bad_partition.txt
+
+# flat timing across the hierarchy
+# The top's routed netlist with the partition's netlist in every instance, each level annotated from its own
+# extraction, in both modes at the slow and fast corners.
+D2D_FLAT = $(D2D_BUILD)/flat
+d2d_flat_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ_$(vt)_$(1)_nldm_220123.lib INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz,\
+	$(D2D_LIB_DIR)/asap7sc7p5t_$(group))) $(D2D_LIB_DIR)/fakeram_256x64.lib
+D2D_FLAT_LIBS_slow = $(call d2d_flat_libs,SS)
+D2D_FLAT_LIBS_fast = $(call d2d_flat_libs,FF)
+d2d_flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(D2D_FLAT_LIBS_$(2))" FLAT_TOP_NETLIST=$(D2D_BUILD)/final.v \
+	FLAT_TOP_SPEF=$(3) FLAT_PARTITION_NETLIST=$(D2D_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(4) \
+	FLAT_REPORT=$(D2D_FLAT)/$(5).txt $(PNR) scripts/flat_timing.tcl \
+	> $(D2D_FLAT)/$(5).log 2>&1
+
+.PHONY: flat-timing flat-timing-fails
+flat-timing: $(D2D_FLAT)/flat_timing.txt
+flat-timing-fails: THREADS = $(D2D_THREADS)
+
+$(D2D_FLAT)/flat_timing.txt: $(D2D_BUILD)/final.spef scripts/flat_timing.tcl $(D2D_SDC)
+	@mkdir -p $(D2D_FLAT)
+	@rm -f $@
+	@for mode in func shift; do for corner in slow fast; do \
+		spef=$$(test $$corner = slow && echo $(D2D_PARTITION_SPEF_slow) || echo $(D2D_PARTITION_SPEF_fast)); \
+		$(call d2d_flat_run,$$mode,$$corner,$(D2D_BUILD)/final.spef,$$spef,$${mode}_$$corner) \
+			|| { tail -5 $(D2D_FLAT)/$${mode}_$$corner.log; exit 1; }; \
+		cat $(D2D_FLAT)/$${mode}_$$corner.txt >> $@.new; \
+	done; done
+	@mv $@.new $@
+	@cat $@
+
+# it must refuse the partition's parasitics in the place of the top's
+flat-timing-fails: $(D2D_BUILD)/final.spef
+	@mkdir -p $(D2D_FLAT)
+	@if $(call d2d_flat_run,func,slow,$(D2D_PARTITION_SPEF_slow),$(D2D_PARTITION_SPEF_slow),bad_top_spef); then \
+		echo "not refused: the partition's parasitics for the top"; exit 1; \
+	elif grep -q 'have no parasitics\|no such instance\|not found' $(D2D_FLAT)/bad_top_spef.log; then \
+		grep -m1 'flat timing\|Error' $(D2D_FLAT)/bad_top_spef.log; echo "refused: the partition's parasitics for the top"; \
+	else tail -5 $(D2D_FLAT)/bad_top_spef.log; echo "failed for another reason"; exit 1; fi

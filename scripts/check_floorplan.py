@@ -401,6 +401,7 @@ def check_chains(report, design, masters, expected, skip_blocks):
         report.add("scan_chains", not expected, "no scan_in ports")
         return
     stitched = 0
+    unstitched = []
     for port in chains:
         index = re.search(r"\d+", port).group(0)
         net = design["pins"][port]["net"]
@@ -411,7 +412,8 @@ def check_chains(report, design, masters, expected, skip_blocks):
         while True:
             targets = loads(net)
             scan_loads = [(i, p) for i, p in targets if i != "PIN" and p == "SI"]
-            block_loads = [(i, p) for i, p in targets if i != "PIN" and is_block(masters, components[i][0])]
+            block_loads = [(i, p) for i, p in targets
+                           if i != "PIN" and is_block(masters, components[i][0]) and p.startswith("scan_in")]
             if block_loads and skip_blocks:
                 ending = "block"
                 break
@@ -424,6 +426,7 @@ def check_chains(report, design, masters, expected, skip_blocks):
                     ending = "open" if not scan_loads else "branch"
                 break
             flop = scan_loads[0][0]
+            last = flop
             seen.add(flop)
             length += 1
             domains.add(clock_root(by_pin.get((flop, "CLK"))))
@@ -432,6 +435,7 @@ def check_chains(report, design, masters, expected, skip_blocks):
         if ending == "block":
             continue
         if length == 0:
+            unstitched.append(port)
             continue
         stitched += 1
         faults = []
@@ -441,10 +445,14 @@ def check_chains(report, design, masters, expected, skip_blocks):
             faults.append(f"{length} flops, more than {MAX_CHAIN}")
         if len(domains) != 1 or None in domains:
             faults.append(f"clocked from {sorted(str(d) for d in domains)}")
+        if re.search(r"first_stage", last):
+            faults.append(f"ends on the synchroniser stage {last}")
         report.add(f"scan_chain {index}", not faults,
                    "; ".join(faults) if faults else f"{length} flops on {next(iter(domains))}")
     if stitched == 0:
         report.add("scan_chains", not expected, "not judged: chains not stitched")
+    elif unstitched:
+        report.add("scan_chains", False, f"{len(unstitched)} chains reach no flop: {', '.join(unstitched[:5])}")
 
 
 def check_partition(report, design, masters, args):

@@ -24,4 +24,5 @@ create_clock -name mesh_vclk -period 943
 # scan shift is off in functional mode, so every flop takes its functional input
 set_case_analysis 0 [get_ports scan_en]
 
+set sdc_mode func
 source [file join [file dirname [info script]] interface.sdc]

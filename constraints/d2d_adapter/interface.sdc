@@ -41,11 +41,13 @@ set_output_delay -clock phy_vclk -min 0 $phy_outputs
 
 # PHY receive
 # 330 ps input delay against each module's forwarded clock at its own pin (specification, Targets), so the
-# clock has no latency here and the delay is given against the port
+# clock has no latency here and the delay is given against the port. In shift the PHY is idle and the same
+# delay counts from the mean arrival, like every other port of that mode.
 for {set m 0} {$m < 8} {incr m} {
     set phy_inputs [get_ports [list phy_rx_ctl$m* phy_rx_data$m*]]
-    set_input_delay -clock fwd_clk$m -max 330 $phy_inputs
-    set_input_delay -clock fwd_clk$m -min 0 $phy_inputs
+    set phy_clock [expr {$sdc_mode eq "shift" ? [at_mean_arrival fwd_clk$m] : [list -clock fwd_clk$m]}]
+    set_input_delay {*}$phy_clock -max 330 $phy_inputs
+    set_input_delay {*}$phy_clock -min 0 $phy_inputs
 }
 
 # mesh link
@@ -117,12 +119,15 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk] 943
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
-# forwarded clock crossings
-# These paths lie inside the partitions (phase FIFO read and the fwd_clk reset synchroniser), so they exist only
-# where the partitions are read as netlists and nothing matches them against the timing views. The bound of one
-# functional core period keeps a FIFO entry settled before its read pointer can reach it. Hold is not checked,
-# because the clocks are mesochronous with no fixed phase.
+# flat timing across the hierarchy
+# The forwarded clock crossings lie inside the partitions (phase FIFO read and the fwd_clk reset synchroniser),
+# so they exist only where the partitions are read as netlists and nothing matches them against the timing
+# views. The bound of one functional core period keeps a FIFO entry settled before its read pointer can reach
+# it. Hold is not checked, because the clocks are mesochronous with no fixed phase.
 if {[llength [get_cells -quiet u_lane0/*]] > 0} {
+    # the SRAMs inside have a typical view only, so their arcs take twice the derate, as in the partition's own
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
     for {set m 0} {$m < 8} {incr m} {
         set_max_delay -ignore_clock_latency -from [get_clocks fwd_clk$m] -to [get_clocks core_clk] 943
         set_false_path -hold -from [get_clocks fwd_clk$m] -to [get_clocks core_clk]

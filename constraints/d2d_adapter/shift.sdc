@@ -15,4 +15,5 @@ create_clock -name mesh_vclk -period 10000
 # scan shift holds the scan enable high, so every flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
+set sdc_mode shift
 source [file join [file dirname [info script]] interface.sdc]

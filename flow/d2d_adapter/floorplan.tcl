@@ -7,23 +7,10 @@ read_verilog $::env(D2D_NETLIST)
 link_design d2d_adapter
 read_sdc $::env(D2D_SDC)
 
-# partition outline
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set master [[ord::get_db] findMaster $partition_master]
-set width [ord::dbu_to_microns [$master getWidth]]
-set height [ord::dbu_to_microns [$master getHeight]]
-set step_x [expr {round($grid_x * $dbu)}]
-set step_y [expr {round($grid_y * $dbu)}]
-if {[$master getWidth] % $step_x || [$master getHeight] % $step_y} {
-    error "$partition_master outline $width x $height is off the $grid_x x $grid_y um grid"
-}
+source $flow_dir/geometry.tcl
 
 # die
-set channel [expr {$channel_steps * $grid_x}]
-set partition_x0 [expr {$west_steps * $grid_x}]
-set partition_y0 [expr {$south_steps * $grid_y}]
-set partition_pitch [expr {$width + $channel}]
 set die_width [expr {2 * $partition_x0 + $partition_count * $width + ($partition_count - 1) * $channel}]
 set die_height [expr {$partition_y0 + $height + $north_band}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 suppress_message PPL 70
 
-foreach step {floorplan pins regions mesh taps pdn bumps} {
+foreach step {floorplan scan pins regions mesh taps pdn bumps} {
     puts "== $step"
     source $flow_dir/$step.tcl
 }

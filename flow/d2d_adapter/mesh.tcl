@@ -50,6 +50,24 @@ foreach list {channel_2 channel_6} {
 placement_region mesh_channel_2 [channel_box 2] $channel_2
 placement_region mesh_channel_6 [channel_box 6] $channel_6
 
+# mesh register places
+# Each register stands level with its bit's pins, the eastward stages in the west half of the channel and the
+# westward ones in the east half, and is held there through global placement. Left to the placer, the registers
+# of each channel and their port buffers gathered in two heaps at its ends, and the middle stayed empty.
+proc bit_y {bit direction} {
+    lassign [channel_box 2] x1 y1 x2 y2
+    expr {$y1 + ($bit + ($direction eq "e" ? 0.25 : 0.75)) * ($y2 - $y1) / 512.0}
+}
+foreach segment $long_segments {
+    lassign $segment direction bit first second
+    foreach {register number} [list $first [expr {$direction eq "e" ? 2 : 6}] $second [expr {$direction eq "e" ? 6 : 2}]] {
+        lassign [channel_box $number] x1 y1 x2 y2
+        set x [expr {$direction eq "e" ? $x1 + 0.5 : ($x1 + $x2) / 2 + 0.5}]
+        $register setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [bit_y $bit $direction]]
+        $register setPlacementStatus FIRM
+    }
+}
+
 # mesh repeaters
 # A 370 um run of M6 is about 65 fF, more than a register may drive, so each bit gets a buffer in channel 4 right
 # in front of its second register. They are inserted here, ahead of placement, and kept from later repair.
@@ -85,9 +103,8 @@ foreach segment $long_segments {
     $load connect $net
     [$repeater findITerm $repeater_in] connect $feed
     [$repeater findITerm $repeater_out] connect $net
-    set y [expr {$y1 + ($bit + ($direction eq "e" ? 0.25 : 0.75)) * ($y2 - $y1) / 512.0}]
-    $repeater setLocation [ord::microns_to_dbu [expr {($x1 + $x2) / 2}]] [ord::microns_to_dbu $y]
-    $repeater setPlacementStatus PLACED
+    $repeater setLocation [ord::microns_to_dbu [expr {($x1 + $x2) / 2}]] [ord::microns_to_dbu [bit_y $bit $direction]]
+    $repeater setPlacementStatus FIRM
     $repeater setDoNotTouch 1
     lappend repeaters $repeater
 }

@@ -2,19 +2,36 @@ source [file join [file dirname [info script]] settings.tcl]
 read_db $results/floorplan.odb
 source $flow_dir/libraries.tcl
 read_sdc $::env(D2D_SDC)
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+source $flow_dir/wires.tcl
+set_dont_use $dont_use
 
 # global placement
-global_placement -timing_driven -density $place_density
+# Placement is driven by wire length alone. The timed placer buffers while it spreads, and its buffers, which
+# join no region, are kept out of the bands and columns where their pins lie.
+global_placement -density $place_density
+
+# the mesh registers, repeaters and port buffers, held at their bits through global placement, are free again
+foreach inst [[ord::get_db_block] getInsts] {
+    set group [$inst getGroup]
+    if {[$inst getPlacementStatus] eq "FIRM" && $group ne "NULL" && [regexp {^(mesh_channel|west_column|east_column)} [$group getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# scan chains, stitched by the places of the flops
+source $flow_dir/trace.tcl
+source $flow_dir/stitch.tcl
 
 # repair and legalisation
+# scan_en is held by case analysis, and repair leaves such nets unbuffered unless told. Routing added a fifth to
+# the slew of its leaves on the first routed layout, so repairs keep that much in hand.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports -slew_margin $slew_margin
+adopt_new_cells
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+adopt_new_cells
 detailed_placement
 check_placement -verbose
 

@@ -21,6 +21,7 @@ set row_halo_y 0.27
 # bands and end columns
 set north_band 19.44
 set end_column 10.368
+set hub_width 30.0
 
 # pins
 set vertical_pin_layer M5
@@ -30,6 +31,10 @@ set pin_step 0.144
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+set min_clock_layer M4
+
+# port buffers
+set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # mesh repeaters
 set repeater_cell BUFx4_ASAP7_75t_R
@@ -51,5 +56,19 @@ set bump_pitch 40.0
 set pad_size 16.0
 set supply_volts 0.63
 
-# placement
+# placement and repair
 set place_density 0.45
+set slew_margin 25
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+
+# clock trees
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_skew 60
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set delay_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
+set balance_tolerance 8
+set alignment_target 30
+
+# repair after the tree
+set hold_margin 10

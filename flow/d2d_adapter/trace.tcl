@@ -77,6 +77,73 @@ proc downstream_registers {net} {
     lsort -unique $found
 }
 
+# the gates and buffers ahead of a register's data inputs, back to registers, ports, partitions or cells that
+# already belong to a group
+proc fanin_cone {inst} {
+    set found {}
+    set pending {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SI SE} && [$iterm getNet] ne "NULL"} {
+            lappend pending [$iterm getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            set master [$driver getMaster]
+            if {[$master isSequential] || [$master isBlock] || [$driver getGroup] ne "NULL" || [dict exists $found $driver]} {
+                continue
+            }
+            dict set found $driver 1
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
+# whether a register drives or takes a partition pin, through buffers and inverters
+proc partition_register {inst} {
+    foreach net [concat [list [output_net $inst]] [lmap repeater [output_repeaters $inst] {output_net $repeater}]] {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                return 1
+            }
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+            set net [$iterm getNet]
+            while {$net ne "NULL"} {
+                set driver NULL
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+                if {$driver eq "NULL" || ![is_repeater $driver]} {
+                    break
+                }
+                set net [input_net $driver]
+            }
+            if {$driver ne "NULL" && [[$driver getMaster] isBlock]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # the buffers and inverters that a register's output passes before it reaches other logic or a port buffer
 proc output_repeaters {inst} {
     set found {}
@@ -124,4 +191,39 @@ proc placement_region {name box insts} {
         $group addInst $inst
     }
     puts "region $name: [llength $insts] instances in [lmap value $box {format %.3f $value}]"
+}
+
+# cells that repair added inside a region's box join its group
+# Legalisation keeps cells of no group out of every region, so a buffer that repair puts beside a port buffer in
+# a band or column would else be moved to the nearest free channel, far from both of its pins.
+proc adopt_new_cells {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set group [$block findGroup [$region getName]]
+        if {$group eq "NULL"} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+        }
+    }
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach entry $boxes {
+            lassign $entry x1 y1 x2 y2 group
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                $group addInst $inst
+                incr adopted
+                break
+            }
+        }
+    }
+    puts "adopted $adopted new cells into the regions they stand in"
 }

@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] settings.tcl]
+read_db $results/$::env(D2D_STAGE_IN).odb
+source $flow_dir/libraries.tcl
+set ::clock_tree_built 1
+source $flow_dir/constraints.tcl
+source $flow_dir/trace.tcl
+set_dont_use $dont_use
+
+# repairs, one corner a session as sign-off times them, with the port budgets measured from the tree
+# Hold keeps a margin for routing and for the flat timing across the hierarchy, which read hold 4 to 6 ps worse
+# than the views elsewhere. Shift mode repairs hold alone, on the scan paths that functional mode leaves untimed.
+if {"setup" in $::env(D2D_REPAIRS)} {
+    repair_design -case_ports -slew_margin $slew_margin
+    repair_timing -setup
+}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+parasitics
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $results/$::env(D2D_STAGE_OUT).odb
+write_def $results/$::env(D2D_STAGE_OUT).def
