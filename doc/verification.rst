@@ -237,6 +237,29 @@ Runs
        in ``RX_MAP`` and ``TRAIN_RESULT``.
      - Receive training
      - DR-7
+   * - control_tracks
+     - Lane 9 of module 4 broken 541 cycles after the far die's first
+       pattern word, 4 cycles before the check window closes, and lane 9 of
+       module 7 broken 549 cycles after the block's first pattern word when
+       it retrains against a far die that never left its pattern, 4 cycles
+       before that window closes. Both lanes must be in ``RX_MAP`` and
+       ``TRAIN_RESULT``.
+     - Receive training
+     -
+   * - control_tracks
+     - Retraining of every module after the broken tracks are healed.
+       ``TRAIN_RESULT`` bits 19 and 18 must be 0 and track 0 selected in
+       ``RX_MAP``.
+     - Receive training
+     -
+   * - control_tracks
+     - Retraining with exactly six receive lanes broken from the start in
+       modules 0 to 2 (lanes 0 to 5, 6 to 11 and 12 to 17), so that every
+       lane is one of the twelve good lanes of some module. Seek must end
+       and each module must show ``FAILED`` with the six lanes in
+       ``TRAIN_RESULT``.
+     - Receive training
+     -
    * - resets
      - ``core_rst_n`` alone during traffic and a register write: outputs at
        0, accesses acknowledged with 0 and ``PORT_STATUS.DROPPED``, a write in
@@ -382,6 +405,11 @@ The following are not checked, or are checked under an assumption:
   place when traffic starts.
 * ``RX_COUNT`` is read only after training. Its value before the receive
   count is loaded is not stated.
+* The late lane losses in control_tracks are timed from where the check
+  window closes in the present RTL (545 cycles after the far die's first
+  pattern word, 553 after the block's own). The specification allows the
+  Align step to be shorter than 16 cycles, and a design that uses this
+  needs new times.
 * ``phy_tx_ctl<m>`` is compared only in traffic and in reset, and
   ``scan_out`` is not observed.
 * Three lost edges in a row are expected to be found by the monitor, as the

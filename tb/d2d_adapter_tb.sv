@@ -1334,8 +1334,10 @@ module d2d_adapter_tb;
   task automatic run_control_tracks();
     logic [19:0] track0;
     logic [19:0] track1;
+    logic [19:0] late_lane;
     track0 = 20'h40000;
     track1 = 20'h80000;
+    late_lane = 20'h00200;
 
     for (int m = 0; m < MODULES; m++) begin
       phase_ps[m] = random_phase();
@@ -1354,6 +1356,21 @@ module d2d_adapter_tb;
     break_lanes(7, RX, track1, STUCK0);
     bring_up();
     for (int m = 0; m < MODULES; m++) set_far_offset(m, rand_below(RNG_TEST, 256));
+
+    // lane lost late in the check window of module 4
+    // the far die starts after the block, and the window then closes 545 cycles after the first
+    // far pattern word, so the lane breaks 4 cycles before that and must still be found failed
+    fork
+      begin
+        int begun;
+        while (phy_rx_data[4] == '0) @(posedge core_clk);
+        begun = core_label;
+        while (core_label < begun + 541) @(posedge core_clk);
+        break_lanes(4, RX, late_lane, STUCK1);
+        predict_training(4);
+      end
+    join_none
+
     start_training(8'hFF, 8'hFF);
     block_followed[7] = 0;
     fork
@@ -1371,10 +1388,56 @@ module d2d_adapter_tb;
       expect_module(m, TRAIN_RESULT, {12'b0, broken(m, RX)}, 32'h000F_FFFF, "TRAIN_RESULT with a broken control track");
       if (far_rx_track[m] != (broken(m, TX)[18] ? 1 : 0)) fail($sformatf("module %0d: far die selected the wrong track", m));
     end
+    if (rx_map[4][9:5] != 5'(NONE) || rx_map[4][4:0] != 5'd9) fail("module 4: lane 9 was not broken before the check window closed");
+    checked("lanes lost late in the check window");
     expect_module(7, STATUS, status_word(0, 1, 0, 0, 0, 0, 0, 0), 32'hDF, "STATUS with both tracks broken");
     expect_module(7, TRAIN_RESULT, 32'hC_0000, 32'h000F_FFFF, "TRAIN_RESULT with both tracks broken");
     require("transmit idle slots", 7 * 500);
     require("receive words", 7 * 500);
+
+    // retraining with the tracks healed
+    // modules 0 to 2 keep exactly twelve good lanes, a different six broken in each
+    for (int m = 0; m < MODULES; m++) heal_lanes(m);
+    for (int m = 0; m < 3; m++) break_lanes(m, RX, 20'h0003F << (6 * m), STUCK1);
+
+    // module 7 retrains against a far die that never left its pattern, so its check window closes
+    // 553 cycles after the block's first pattern word, and a lane lost 4 cycles before that must be found failed
+    fork
+      begin
+        int begun;
+        while (phy_tx_data[7] == '0) @(posedge core_clk);
+        begun = core_label;
+        block_followed[7] = 1;
+        while (core_label < begun + 549) @(posedge core_clk);
+        break_lanes(7, RX, late_lane, STUCK1);
+        predict_training(7);
+      end
+    join_none
+
+    start_training(8'hFF, 8'h7F);
+    for (int m = 0; m < 3; m++) block_followed[m] = 0;
+    fork
+      begin
+        cycles(1200);
+        for (int m = 0; m < 3; m++) tx_phase[m] = TXP_FAILED;
+      end
+    join_none
+    wait_trained(8'hF8, 6000);
+    cycles(300);
+
+    expect_reg(REG_TRAIN_STATUS, 32'h0000_07F8, 32'h00FF_FFFF, "TRAIN_STATUS after retraining");
+    for (int m = 0; m < 3; m++) begin
+      expect_module(m, STATUS, status_word(0, 1, 0, 0, 0, 0, 0, 0), 32'hDF, "STATUS with six lanes broken");
+      expect_module(m, TRAIN_RESULT, {12'b0, broken(m, RX)}, 32'h000F_FFFF, "TRAIN_RESULT with six lanes broken");
+      checked("trainings failed on twelve good lanes");
+    end
+    for (int m = 3; m < MODULES; m++) begin
+      expect_module(m, RX_MAP, map_register(rx_map[m]), 32'h7FF, "RX_MAP after retraining");
+      expect_module(m, TRAIN_RESULT, {12'b0, broken(m, RX)}, 32'h000F_FFFF, "TRAIN_RESULT after retraining");
+    end
+    if (rx_map[7][9:5] != 5'(NONE) || rx_map[7][4:0] != 5'd9) fail("module 7: lane 9 was not broken before the check window closed");
+    checked("lanes lost late in the check window");
+    require("receive words", 5 * 1000);
   endtask
 
   // cycles until a core reset has acted
