@@ -36,13 +36,15 @@ made (see Status).
 | Static IR drop, partition | 0.5% per rail | 0.31% | partition whole sign-off |
 | Static IR drop, top | 2.0% per rail | 0.62% (estimated power, temporary partition abstract) | runs/top_ir_first_floorplan.rst |
 | Partition routing | M1 to M5, no violation | 0 router and 0 DRC violations | partition whole sign-off |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL on coverage, mutants open; top not run whole | signoff/pending |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 27 of 30 and 14 of 20, top passes both | `make function` |
+| Sign-off | SIGNOFF PASS at both levels | partition: every layout and timing check passes, coverage to be rerun; top not run whole | runs/lane_module_signoff.rst |
 
 The partition figures come from the whole sign-off run of commit 43a50dc
-(runs/lane_module_signoff.rst, runs/signoff.csv). The bench figures come from
-`signoff run --only bench` at the same commit. The mutant draw and the
-coverage build of that run met a bench that was being changed, so those two
-checks are rerun with the next landing.
+(runs/lane_module_signoff.rst, runs/signoff.csv). The bench and mutant
+figures come from `make function` at commit 2691654. The whole run's
+coverage build met a bench that was being changed and failed one run, so
+coverage of the partition is to be run again. `signoff run --only coverage`
+passed at both levels with the bench before its last change.
 
 ## Status
 
@@ -52,10 +54,12 @@ command and in the four-state simulator), constraints for both modes,
 synthesis, the partition from floorplan to a routed, filled GDS with its
 views, and the top placed and routed on those views.
 
-Open, each with its figure in signoff/pending or the run records:
+Open, each with its figure in the run records:
 
-- the mutant score of both levels, and coverage of the partition (a bench
-  run failed in the coverage build);
+- a whole sign-off run of the partition on the current bench (the last one
+  failed coverage on a bench being changed);
+- three surviving mutants at the top: the armed transmit switch's frame
+  comparison in one copy, and two saturating counters;
 - the top's GDS merge, flat timing across the hierarchy and its whole
   sign-off run;
 - RTL freeze, which waits for the items above;
