@@ -59,7 +59,7 @@ d2d_adapter-place: $(D2D_BUILD)/func_timing.txt $(D2D_BUILD)/shift_timing.txt
 d2d_adapter-cts: $(D2D_BUILD)/cts_clocks.txt
 d2d_adapter-resize: $(call d2d_timing,resized) $(D2D_BUILD)/resized_clocks.txt
 d2d_adapter-groute: $(call d2d_timing,groute)
-d2d_adapter-route: $(D2D_BUILD)/final.def
+d2d_adapter-route: $(D2D_BUILD)/final.def $(D2D_BUILD)/routed_clocks.txt
 d2d_adapter-gds: $(D2D_BUILD)/final.gds
 d2d_adapter-power-sources: $(D2D_FLOW)/power_sources.toml
 d2d_adapter-ir: $(D2D_BUILD)/ir_summary.txt
@@ -147,9 +147,16 @@ $(D2D_BUILD)/final.def: $(D2D_BUILD)/routed.odb $(D2D_FLOW)/final.tcl
 $(D2D_BUILD)/final.spef: $(D2D_BUILD)/final.def $(D2D_FLOW)/spef.tcl
 	$(D2D_LAYOUT_ENV) $(PNR) $(D2D_FLOW)/spef.tcl > $(D2D_BUILD)/spef.log 2>&1 || (tail -20 $(D2D_BUILD)/spef.log; exit 1)
 
-$(D2D_BUILD)/final.gds: $(D2D_BUILD)/final.def $(D2D_FLOW)/gds.tcl
-	$(D2D_LAYOUT_ENV) D2D_PARTITION_GDS=$(D2D_PARTITION_GDS) \
-	$(PNR) $(D2D_FLOW)/gds.tcl > $(D2D_BUILD)/gds.log 2>&1 || (tail -20 $(D2D_BUILD)/gds.log; exit 1)
+# the kit's SRAM inside the partition has an abstract and no layout, so it stays an empty cell
+D2D_GDS_LEFS = $(D2D_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach flavour,R L,$(D2D_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(D2D_PARTITION_LEF)
+$(D2D_BUILD)/final.gds: $(D2D_BUILD)/final.def $(D2D_FLOW)/gds.py
+	$(PYTHON_EXE) $(D2D_FLOW)/gds.py $(D2D_PLATFORM)/KLayout/asap7.lyt $< $(D2D_BUILD)/final.tmp.gds \
+		$(addprefix --lef ,$(D2D_GDS_LEFS)) $(foreach flavour,R L,--cells $(D2D_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+		--partition $(D2D_PARTITION_GDS) --allow-empty '^fakeram_256x64$$' > $(D2D_BUILD)/gds.log 2>&1 \
+		|| (tail -20 $(D2D_BUILD)/gds.log; exit 1)
+	mv $(D2D_BUILD)/final.tmp.gds $@
+	tail -1 $(D2D_BUILD)/gds.log
 
 # timing of a stage after the tree, one session for each mode and corner
 $(D2D_BUILD)/%_timing.txt: $(D2D_FLOW)/timing.tcl $(D2D_FLOW)/constraints.tcl $(D2D_FLOW)/wires.tcl $(D2D_SDC)
@@ -185,9 +192,12 @@ check-floorplan: $(D2D_BUILD)/placed.def
 	$(D2D_CHECK) top $(D2D_BUILD)/placed.def $(D2D_CHECK_TOP) || status=1; \
 	exit $$status
 
-# The check must fail on a moved partition (off the grid, one channel too wide) and on a transmit SRAM that is
-# moved out of its column and turned with its pins to the west.
+# The check must fail on a moved partition (off the grid, one channel too wide), on a transmit SRAM that is
+# moved out of its column and turned with its pins to the west, and on a top chain cut from its scan_out port.
 check-floorplan-fails: $(D2D_BUILD)/placed.def
+	sed 's/( PIN scan_out\[3\] ) //' $(D2D_BUILD)/placed.def > $(D2D_BUILD)/bad_chain.def
+	! $(D2D_CHECK) top $(D2D_BUILD)/bad_chain.def $(D2D_CHECK_TOP) > $(D2D_BUILD)/bad_chain.txt
+	grep '^FAIL scan_chain 3: does not reach scan_out\[3\]' $(D2D_BUILD)/bad_chain.txt
 	$(PYTHON) tests/cases/mutate_def.py $(D2D_BUILD)/placed.def $(D2D_BUILD)/bad_top.def u_lane3 --dx 2.0
 	! $(D2D_CHECK) top $(D2D_BUILD)/bad_top.def $(D2D_CHECK_TOP) > $(D2D_BUILD)/bad_top.txt
 	grep '^FAIL partition_grid' $(D2D_BUILD)/bad_top.txt
@@ -218,13 +228,10 @@ flat-timing-fails: THREADS = $(D2D_THREADS)
 
 $(D2D_FLAT)/flat_timing.txt: $(D2D_BUILD)/final.spef scripts/flat_timing.tcl $(D2D_SDC)
 	@mkdir -p $(D2D_FLAT)
-	@rm -f $@
-	@for mode in func shift; do for corner in slow fast; do \
-		spef=$$(test $$corner = slow && echo $(D2D_PARTITION_SPEF_slow) || echo $(D2D_PARTITION_SPEF_fast)); \
-		$(call d2d_flat_run,$$mode,$$corner,$(D2D_BUILD)/final.spef,$$spef,$${mode}_$$corner) \
-			|| { tail -5 $(D2D_FLAT)/$${mode}_$$corner.log; exit 1; }; \
-		cat $(D2D_FLAT)/$${mode}_$$corner.txt >> $@.new; \
-	done; done
+	@rm -f $@.new
+	@$(foreach mode,func shift,$(foreach corner,slow fast,\
+		$(call d2d_flat_run,$(mode),$(corner),$(D2D_BUILD)/final.spef,$(D2D_PARTITION_SPEF_$(corner)),$(mode)_$(corner)) \
+		|| { tail -5 $(D2D_FLAT)/$(mode)_$(corner).log; exit 1; }; cat $(D2D_FLAT)/$(mode)_$(corner).txt >> $@.new;))
 	@mv $@.new $@
 	@cat $@
 

@@ -39,27 +39,32 @@ partitions'. Hold from the partitions' ``st_rx_data`` into R4 then missed by
 22 ps at SS, and hold repair added 8,440 buffers. The balance is now timed on
 a global route of the layout, redone after each trial buffer.
 
-The routes of the trunk's two sides then came out 30 ps apart, the east side
-later, so the balance also trims the trunk: first between the halves of each
-side, then between its sides, then against the register tree. One BUFx2 step
-is 20 to 40 ps, and the delay cell of each step is the one of the RVT and LVT
-BUFx2 that brings the two sides closest. In the tree step::
+The routes of the trunk's two sides then came out 30 ps apart on the global
+routes, the west side later, and the balance was extended to trim the trunk
+too, first between its sides, then against the register tree. The trim put
+two BUFx2 ahead of the east side. Once routed in detail, the east side was
+40 ps later than the west, and the pins were 46 ps apart: the global routes
+had misjudged the trunk, and the detailed route had made its two sides alike.
+The trim between the sides was taken out again. The trunk is left as built,
+and only the gap between the trunk and the register tree is closed, by a
+chain at the earlier root. One BUFx2 step is 20 to 40 ps, and each step takes
+the one of the RVT and LVT BUFx2 that brings the two closest. In the last run
+one step was taken::
 
-    balance: clock_trunk delayed by 2 buffers, 0 1 2 3 ahead of 4 5 6 7 by -6.2 ps
-    balance: clock_register_root delayed by 1 buffers, 0 1 2 3 4 5 6 7 ahead of top by +2.2 ps
+    balance: clock_register_root delayed by 1 buffers, partitions now later than top by -8.9 ps
 
 Results
 -------
 
 The register tree has 359 buffers and, by the tree builder, 275 to 284 ps
 of latency with 8.2 ps of skew on estimated wires. ``reg_clk`` has four
-buffers and 62 to 63 ps. After repair (``resized_clocks.txt``, on a fresh
-global route)::
+buffers and 62 to 63 ps. On the global routes after repair the pins still
+read 39 ps apart. The routed layout (``routed_clocks.txt``, extracted)::
 
-    core_clk top registers 7146, latency min 389.9 mean 406.6 max 427.1 ps
-    core_clk partition pins within 27.4 ps of each other, target 10 ps: missed
-    core_clk top registers' mean within 23.1 ps of every partition's registers, target 30 ps: met
-    fwd_clk<m> within 8.8 ps of its module's receive bits, target 10 ps: met
+    core_clk top registers 7146, latency min 331.6 mean 345.8 max 357.4 ps
+    core_clk partition pins within 10.2 ps of each other, target 10 ps: missed
+    core_clk top registers' mean within 22.0 ps of every partition's registers, target 30 ps: met
+    fwd_clk<m> within 8.9 ps of its module's receive bits, target 10 ps: met
 
 .. list-table:: At SS after the tree
    :header-rows: 1
@@ -79,25 +84,39 @@ global route)::
      - 11.4 ps
      - 43.7 ps
      - 59 ps
-   * - trunk, balance on global routes, after repair
-     - global routes
-     - 27.4 ps
-     - 23.1 ps
-     - 37 ps
+   * - trunk trimmed on global routes
+     - extracted, routed
+     - 45.9 ps
+     - 27.9 ps
+     - 26 ps
+   * - trunk as built, root balanced on global routes, before the last
+       changes of the flow
+     - extracted, routed
+     - 5.7 ps
+     - 4.4 ps
+     - 21 ps
+   * - the same, last run
+     - extracted, routed
+     - 10.2 ps
+     - 22.0 ps
+     - 26 ps
 
-The pins stay 27 ps apart against a target of 10 ps. A fresh global route of
-the same layout put the trunk's west side 20 ps ahead, where the route in the
-tree step had put it 6 ps behind, so the balance is as good as the global
-routes repeat. This is left open. Each partition's registers still lie within
-23 ps of the top's, inside the 30 ps of the plan, and flat timing across the
-hierarchy judges what remains (Route of the top).
+The two routed runs differ only by the repair of the scan enable's tree and
+the way trial buffers are taken out again, and show how far the balance,
+timed on global routes, carries into the routed layout: the pins within 6 to
+10 ps, the registers within 4 to 22 ps. The pins miss their target by 0.2 ps
+in the last run, and this is left open. Lanes 0 and 1 take their clock 8 to
+10 ps after lanes 6 and 7, with 71 ps of slew against 46 ps. The partition's
+own insertion delay is 146 ps in its report and 155 to 158 ps in its view at
+these slews, against the plan's 250 to 300 ps. The top's registers are
+clocked at 346 ps on average, the partition pins at about 174 ps.
 
-Repair at SS and then FF added 2,052 and 2,666 hold buffers, most of them on
+Repair at SS and then FF added 2,048 and 2,192 hold buffers, most of them on
 the stream and mesh inputs, whose minimum input delay of 0 meets a capture
-clock of 400 ps with its 5% late derate. Timing after repair, on estimated
-wires::
+clock of about 350 ps with its 5% late derate. Timing after repair, on
+estimated wires::
 
-    resized func slow setup wns 15.6 tns 0.0 hold wns 24.7 tns 0.0 ps
-    resized func fast setup wns 183.5 tns 0.0 hold wns 10.0 tns 0.0 ps
-    resized shift slow setup wns 371.6 tns 0.0 hold wns 24.7 tns 0.0 ps
-    resized shift fast setup wns 596.8 tns 0.0 hold wns 10.0 tns 0.0 ps
+    resized func slow setup wns 17.3 tns 0.0 hold wns 29.4 tns 0.0 ps
+    resized func fast setup wns 188.4 tns 0.0 hold wns 10.0 tns 0.0 ps
+    resized shift slow setup wns 373.6 tns 0.0 hold wns 29.4 tns 0.0 ps
+    resized shift fast setup wns 598.3 tns 0.0 hold wns 10.0 tns 0.0 ps

@@ -94,8 +94,8 @@ Results
 The placed top, from ``func_timing.txt``, ``shift_timing.txt`` and the
 setup report, estimated wires at SS, ideal clocks::
 
-    placed func slow setup wns 34.8 tns 0.0 hold wns 20.3 tns 0.0 ps
-    placed shift slow setup wns 372.3 tns 0.0 hold wns 20.3 tns 0.0 ps
+    placed func slow setup wns 26.7 tns 0.0 hold wns 20.3 tns 0.0 ps
+    placed shift slow setup wns 371.5 tns 0.0 hold wns 20.3 tns 0.0 ps
 
 .. list-table:: Worst setup slack at placement, SS, func
    :header-rows: 1
@@ -121,13 +121,12 @@ setup report, estimated wires at SS, ideal clocks::
      - 0
      - mesh output
    * - mesh held at its bits (this run)
-     - +34.8 ps
+     - +26.7 ps
      - 0
      - ``u_mesh.west_stage2[273]`` to ``mesh_w_out[273]``
 
-The worst of each group in the last run is +34.8 ps on the mesh outputs,
-+50.1 ps from the PHY receive pins into the partitions, +84.3 ps within
-``core_clk`` and +215.8 ps on the stream outputs. Both modes are within the
+The worst of each group in the last run is +26.7 ps on the mesh outputs and
++50.0 ps from the PHY receive pins into the partitions. Both modes are within the
 target of 5% of the period with room to spare. The first global route of an
 earlier placement read 200 ps worse than the estimate, so the estimate at
 placement is no promise for the routed layout (Clock trees of the top, Route
@@ -151,14 +150,18 @@ The plan counted 18,000 cells for the top, likely 20,000 to 22,000 as placed
      - 7,239
      -
    * - placement, without 12,301 taps and row-end cells
-     - 36,981
+     - 36,983
      - 7,239
-     - 5,499 um2
+     - 5,498 um2
+   * - routed, without taps and fill
+     - 56,296
+     - 7,239
+     - 7,209 um2
 
 Of the placed cells, 11,014 are port buffers, 1,024 mesh repeaters and
-10,190 buffers of the placement repair, which cuts the long wires over the
+10,192 buffers of the placement repair, which cuts the long wires over the
 partitions. The plan's likely figure is exceeded by two thirds, all of it in
-buffers. The area stays small beside the partitions' 102,002 um2.
+buffers, and the clock trees and hold repair add half as much again. The area stays small beside the partitions' 102,002 um2.
 
 What was not checked
 --------------------

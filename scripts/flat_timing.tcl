@@ -49,14 +49,34 @@ foreach inst $instances {
     read_spef -path $inst $::env(FLAT_PARTITION_SPEF)
 }
 
-# every driver must carry parasitics, or the numbers below would be partly guessed
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {(\d+)\s+unannotated} $annotation -> missing] && ![regexp -nocase {unannotated[^0-9]*(\d+)} $annotation -> missing]} {
+# every driver with a load must carry parasitics, or the numbers below would be partly guessed
+# A driver whose net has no load, such as an unused carry output of a full adder, has no wire to annotate.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
     error "flat timing: can't read the annotation report:\n$annotation"
 }
-if {$missing > 0} {
-    error "flat timing: $missing drivers have no parasitics\n$annotation"
+set missing {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+        error "flat timing: can't find the unannotated driver $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend missing $name
+    }
 }
+if {[llength $missing]} {
+    error "flat timing: [llength $missing] drivers have loads and no parasitics, such as [lrange $missing 0 4]"
+}
+puts "flat timing: $count drivers without parasitics, all of them without loads"
 
 # report
 set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]

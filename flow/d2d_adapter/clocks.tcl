@@ -4,11 +4,14 @@ read_db $results/$stage.odb
 source $flow_dir/libraries.tcl
 set ::clock_tree_built 1
 
-# clocks before routing are timed on global routes of a copy, as the balance in the tree step was
+# clocks before routing are timed on global routes of a copy, as the balance in the tree step was, and the
+# routed layout on its extraction
 if {$stage in {cts resized}} {
     source $flow_dir/wires.tcl
     global_route -congestion_iterations 100 -allow_congestion
     set ::env(D2D_PARASITICS) global_routing
+} elseif {$stage eq "routed"} {
+    set ::env(D2D_PARASITICS) extracted
 }
 source $flow_dir/constraints.tcl
 source $flow_dir/latency.tcl

@@ -12,7 +12,9 @@ proc parasitics {} {
             estimate_parasitics -global_routing
         }
         extracted {
-            extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+            extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+            write_spef $::results/extracted.spef
+            read_spef $::results/extracted.spef
         }
         default {
             error "unknown parasitics $source"

@@ -19,6 +19,8 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# clock root, beside the core_clk pin at the north centre
 set core_net [$block findNet core_clk]
 set port_box [[lindex [$core_net getBTerms] 0] getBBox]
 set root_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
@@ -75,7 +77,8 @@ foreach {side channel} {west 2 east 6} {
 }
 
 # register tree
-# the top's registers hang on a root buffer of their own beside the trunk root, which the balance below delays
+# The top's registers hang on a root buffer of their own beside the trunk root. The skew bound keeps the tree
+# builder from spending skew on timing, which would move registers away from the mean that the port budgets use.
 set register_net [clock_net core_clk_registers]
 foreach iterm [$core_net getITerms] {
     if {[$iterm getInst] ne $trunk_root} {
@@ -92,12 +95,11 @@ check_placement -verbose
 
 # balance
 # The top's registers must be clocked when each partition's are, at the trunk's arrival plus the partition's own
-# insertion delay from its view, and the eight pins together. Differences are made up by chains of delay buffers
-# ahead of the earlier side: first between the two halves of each side of the trunk, then between its two
-# sides, then between the trunk and the register tree. Each chain grows one buffer at a time, of the kind that
-# brings the two sides closest, while one does. All is timed on global routes, because estimates from the
-# placement put the register tree 80 ps and the trunk 60 ps early, and the routes of the two sides of the trunk
-# came out 30 ps apart.
+# insertion delay from its view. The difference is made up by a chain of delay buffers ahead of the earlier of
+# the trunk and the register tree, one buffer at a time, of the kind that brings the two closest, while one does.
+# It is timed on global routes, because estimates from the placement put the register tree 80 ps and the trunk
+# 60 ps early. The two sides of the trunk are left as built: global routes once put them 30 ps apart where the
+# detailed route did not, and a trim between them by the global routes left them 40 ps apart once routed.
 source $flow_dir/latency.tcl
 set_propagated_clock [all_clocks]
 
@@ -119,13 +121,24 @@ proc arrivals {partitions} {
     list [mean $registers] [mean $inside]
 }
 
-# gap in ps between two groups of partitions, or between the top's registers (group "top") and all partitions
+# gap in ps between the top's registers (side "top") and all partitions' registers (side "partitions")
 proc gap {late early} {
-    if {"top" in [list $late $early]} {
-        lassign [arrivals {0 1 2 3 4 5 6 7}] registers partitions
-        return [expr {$late eq "top" ? $registers - $partitions : $partitions - $registers}]
+    lassign [arrivals {0 1 2 3 4 5 6 7}] registers partitions
+    expr {$late eq "top" ? $registers - $partitions : $partitions - $registers}
+}
+
+# takes a trial buffer out again and gives its loads back to its input net
+proc take_out {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
     }
-    expr {[lindex [arrivals $late] 1] - [lindex [arrivals $early] 1]}
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
 }
 
 # delays the input of a buffer while that brings the later side's lead down
@@ -137,11 +150,10 @@ proc trim {inst late early label} {
         set place [list [ord::dbu_to_microns [expr {$x - 2000}]] [ord::dbu_to_microns $y]]
         set best {}
         foreach cell $::delay_buffers {
-            begin_trial
-            insert_buffer -load_pins [list [get_pins [$inst getName]/A]] -buffer_cell $cell -location $place \
-                -buffer_name ${label}_delay -net_name ${label}_delay
+            set delay [insert_buffer -load_pins [list [get_pins [$inst getName]/A]] -buffer_cell $cell -location $place \
+                -buffer_name ${label}_trial -net_name ${label}_trial]
             set next [gap $late $early]
-            end_trial -undo
+            take_out [sta::sta_to_db_inst $delay]
             if {abs($next) < abs($gap) && (![llength $best] || abs($next) < abs([lindex $best 1]))} {
                 set best [list $cell $next]
             }
@@ -153,30 +165,18 @@ proc trim {inst late early label} {
             -location $place -buffer_name ${label}_delay -net_name ${label}_delay]
         incr count
         set gap [gap $late $early]
-        puts [format "balance: %s delayed by %d buffers, %s ahead of %s by %+.1f ps" $label $count $late $early $gap]
+        puts [format "balance: %s delayed by %d buffers, %s now later than %s by %+.1f ps" $label $count $late $early $gap]
         set inst [sta::sta_to_db_inst $delay]
         lappend ::trunk_insts $inst
     }
     return $gap
 }
 
-# the earlier side of a pair takes the delay
-proc balance {side_a side_b inst_a inst_b label} {
-    if {[gap $side_a $side_b] > 0} {
-        trim $inst_b $side_a $side_b $label
-    } else {
-        trim $inst_a $side_b $side_a $label
-    }
-}
-foreach {side a b} {west {0 1} {2 3} east {4 5} {6 7}} {
-    balance $a $b [$block findInst clock_trunk_${side}a] [$block findInst clock_trunk_${side}b] clock_trunk_$side
-}
-balance {0 1 2 3} {4 5 6 7} [$block findInst clock_trunk_west] [$block findInst clock_trunk_east] clock_trunk
-set gap [gap top {0 1 2 3 4 5 6 7}]
+set gap [gap top partitions]
 if {$gap > 0} {
-    set gap [trim $trunk_root top {0 1 2 3 4 5 6 7} clock_trunk_root]
+    set gap [trim $trunk_root top partitions clock_trunk_root]
 } else {
-    set gap [expr {-[trim $register_root {0 1 2 3 4 5 6 7} top clock_register_root]}]
+    set gap [expr {-[trim $register_root partitions top clock_register_root]}]
 }
 puts [format "balance: top registers %+.1f ps from the partitions' registers" $gap]
 if {abs($gap) > $alignment_target} {

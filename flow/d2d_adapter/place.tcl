@@ -23,10 +23,13 @@ source $flow_dir/trace.tcl
 source $flow_dir/stitch.tcl
 
 # repair and legalisation
-# scan_en is held by case analysis, and repair leaves such nets unbuffered unless told. Routing added a fifth to
-# the slew of its leaves on the first routed layout, so repairs keep that much in hand.
+# scan_en is held by case analysis in the functional constraints, which leaves its net untimed, so the case is
+# lifted while the repair builds its tree. Routing added a fifth to the slew of its leaves on the first routed
+# layout, so repairs keep that much in hand.
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin $slew_margin
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 adopt_new_cells
 detailed_placement
 estimate_parasitics -placement

@@ -7,10 +7,13 @@ source $flow_dir/trace.tcl
 set_dont_use $dont_use
 
 # repairs, one corner a session as sign-off times them, with the port budgets measured from the tree
+# Setup is repaired in functional mode only, with the case on scan_en lifted for its tree as in the placement.
 # Hold keeps a margin for routing and for the flat timing across the hierarchy, which read hold 4 to 6 ps worse
 # than the views elsewhere. Shift mode repairs hold alone, on the scan paths that functional mode leaves untimed.
 if {"setup" in $::env(D2D_REPAIRS)} {
-    repair_design -case_ports -slew_margin $slew_margin
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $slew_margin
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup
 }
 repair_timing -hold -hold_margin $hold_margin
