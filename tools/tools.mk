@@ -44,4 +44,11 @@ bench-sim:
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then exit 1; fi; \
 	done
 
+# every tool the checks call must be on the path
+.PHONY: tools-check
+tools-check:
+	@for tool in signoff verilator gatesyn laypnr poppy eqcheck openroad; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
 endif
