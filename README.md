@@ -15,15 +15,16 @@ control and the stream and mesh-link pipelines.
 The design is not signed off. The partition is routed and its whole
 sign-off run passes every layout, timing, equivalence, crossing and
 gate-level check, with the mutant score and coverage open. The top is placed
-and routed on the partition's views, and its whole sign-off run has not been
-made (see Status).
+and routed on the partition's views and merged into one GDS, and flat timing
+of the whole block is met in both modes at SS and FF, but the top's whole
+sign-off run has not been made (see Status).
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps | partition +166.3 ps (routed, sign-off) | partition whole sign-off |
-| Hold at FF | 0 ps | partition +9.4 ps (routed, sign-off) | partition whole sign-off |
+| Core clock, setup at SS | 943 ps | partition +166.3 ps (routed, sign-off); whole block flat +9.0 ps | partition whole sign-off; `make flat-timing` |
+| Hold at FF | 0 ps | partition +9.4 ps (routed, sign-off); whole block flat +9.7 ps | partition whole sign-off; `make flat-timing` |
 | Throughput per module | 271 Gb/s each way | 271.47 Gb/s | bench, workload run |
 | Throughput per block | 2.17 Tb/s each way | 2171.8 Gb/s | bench, workload run |
 | Transmit latency | at most 6 cycles | 4 | bench, every run |
@@ -52,7 +53,9 @@ Closed: the specification, the reference model, the RTL of both levels at
 full size, the top-level bench (nine runs, passing under the sign-off
 command and in the four-state simulator), constraints for both modes,
 synthesis, the partition from floorplan to a routed, filled GDS with its
-views, and the top placed and routed on those views.
+views, the top placed, routed and merged on those views, and flat timing of
+the whole block (func and shift, SS and FF) from the routed netlists and
+parasitics of every level.
 
 Open, each with its figure in the run records:
 
@@ -60,8 +63,8 @@ Open, each with its figure in the run records:
   failed coverage on a bench being changed);
 - three surviving mutants at the top: the armed transmit switch's frame
   comparison in one copy, and two saturating counters;
-- the top's GDS merge, flat timing across the hierarchy and its whole
-  sign-off run;
+- the top's whole sign-off run, and the four-state check that no control
+  output is unknown after reset;
 - RTL freeze, which waits for the items above;
 - the late kit update by ECO, not started.
 
