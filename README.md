@@ -45,12 +45,14 @@ The partition figures come from the whole sign-off run of commit 43a50dc
 figures come from `make function` at commit 2691654. The whole run's
 coverage build met a bench that was being changed and failed one run, so
 coverage of the partition is to be run again. `signoff run --only coverage`
-passed at both levels with the bench before its last change.
+passed at both levels with the bench before its last change. The flat
+timing figures come from the routed top and partitions of commit 57eeafd
+(`make flat-timing`, runs/d2d_adapter_route.rst).
 
 ## Status
 
 Closed: the specification, the reference model, the RTL of both levels at
-full size, the top-level bench (nine runs, passing under the sign-off
+full size, the top-level bench (ten runs, passing under the sign-off
 command and in the four-state simulator), constraints for both modes,
 synthesis, the partition from floorplan to a routed, filled GDS with its
 views, the top placed, routed and merged on those views, and flat timing of
@@ -71,8 +73,10 @@ Open, each with its figure in the run records:
 ## Running
 
 `make test` runs what CI runs on every landing: the model's tests, the
-sign-off command's lock, design, bench and mutant checks at both levels, the
-partition's flow through placement with its checks, the equivalence of the
+bench in the four-state simulator, the sign-off command's lock, design,
+bench and mutant checks at both levels, the partition's flow through
+placement with its checks and on to routing for its views, the top's
+placement on those views, the equivalence of the
 placed netlist with the RTL, the early constraint checks of both levels and
 the floorplan checks. `.ci/run` installs the Python packages it needs and
 calls it.
