@@ -105,3 +105,8 @@ max = 0
 [[goal]]
 figure = "bench_max_rx_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: 739.584 x 185.760 um, eight partitions in a row with 10.368 um channels and the bands
+[[goal]]
+figure = "die_area_um2"
+max = 137386.0

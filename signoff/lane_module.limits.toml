@@ -49,3 +49,8 @@ max = 0
 [[goal]]
 figure = "bench_max_rx_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: 79.488 x 159.840 um, which 47% utilization gives at the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 12706.0
