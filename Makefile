@@ -12,8 +12,9 @@ include flow/lane_module.mk
 include flow/d2d_adapter.mk
 include flow/checks.mk
 include flow/eco.mk
+include flow/signoff.mk
 
-.PHONY: test model-test function function-lane function-top layout-checks signoff
+.PHONY: test model-test function function-lane function-top layout-checks
 
 # checks run on every landing
 test: model-test bench-sim reset-check reset-check-fails function layout-checks
@@ -37,25 +38,3 @@ layout-checks:
 	$(MAKE) lane_module-views lane_module-scan-sim lane_module-scan-sim-fails
 	$(MAKE) d2d_adapter-place d2d_adapter-early check-floorplan check-floorplan-fails
 
-# every level from a clean checkout to GDS, each level's whole sign-off run,
-# and the project's own checks; outside CI, about an hour at eight threads
-# The partition's run comes first, because the top's run reads its report and
-# flat timing reads its parasitics. A failing step doesn't stop the others.
-SIGNOFF_STEPS = "lane_module-gds lane_module-views lane_module-final" \
-	lane_module-signoff \
-	"lane_module-scan-sim lane_module-scan-sim-fails" \
-	d2d_adapter-gds \
-	"flat-timing flat-timing-fails" \
-	"d2d_adapter-scan-sim d2d_adapter-scan-sim-fails" \
-	"reset-check reset-check-gates reset-check-fails" \
-	d2d_adapter-signoff \
-	"targets targets-fails"
-
-signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "== $$step"; \
-		$(MAKE) $$step || failed="$$failed [$$step]"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "every step passed"

@@ -55,8 +55,8 @@ D2D_COMMON = $(addprefix $(D2D_FLOW)/,settings.tcl libraries.tcl wires.tcl const
 define d2d_inputs
 $(D2D_BUILD)/$(1).inputs: $(2) FORCE
 	@mkdir -p $(D2D_BUILD)
-	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$$$(mktemp $$@.XXXXXX); { echo '$(3)'; sha256sum $(2); } > $$$$tmp || { rm -f $$$$tmp; exit 1; }; \
+	if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
 $(eval $(call d2d_inputs,synth,$(D2D_SOURCES) rtl/d2d_adapter.f constraints/d2d_adapter/func.sdc \
 	constraints/d2d_adapter/interface.sdc $(D2D_PARTITION_VIEWS) tools/synth.tcl,$(SYNTH) $(D2D_SYNTH_LIBS) $(D2D_DONT_USE)))
@@ -99,8 +99,8 @@ d2d_adapter-image: doc/images/d2d_adapter_placed.png doc/images/d2d_adapter_rout
 # the partitions come in through their timing view, so their sources stay out of the top's file list
 $(D2D_PARTITION_VIEWS): d2d-partition-views
 	@mkdir -p $(D2D_BUILD)
-	@sha256sum $(D2D_PARTITION_LEF) $(D2D_PARTITION_LIB) $(D2D_PARTITION_FAST_LIB) > $@.new || { rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$$(mktemp $@.XXXXXX); sha256sum $(D2D_PARTITION_LEF) $(D2D_PARTITION_LIB) $(D2D_PARTITION_FAST_LIB) > $$tmp \
+		|| { rm -f $$tmp; exit 1; }; if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 
 $(D2D_BUILD)/synth.v: $(D2D_BUILD)/synth.inputs
 	mkdir -p $(D2D_BUILD)

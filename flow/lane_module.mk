@@ -69,8 +69,8 @@ lane_module-gds: $(LANE_DIR)/final.gds
 define lane_inputs
 $(LANE_DIR)/$(1).inputs: $(2) FORCE
 	@mkdir -p $(LANE_DIR)/logs $(LANE_DIR)/reports
-	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$$$(mktemp $$@.XXXXXX); { echo '$(3)'; sha256sum $(2); } > $$$$tmp || { rm -f $$$$tmp; exit 1; }; \
+	if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
 
 $(eval $(call lane_inputs,synth,$(LANE_FILELIST) $(LANE_SOURCES) tools/synth.tcl $(LANE_SDC_FILES),$(SYNTH) $(LANE_PARAMS) $(LANE_LIBS) $(LANE_DONT_USE)))

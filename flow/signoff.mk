@@ -1,0 +1,41 @@
+# every level from a clean checkout to GDS, each level's whole sign-off run and
+# the project's own checks
+# Steps run side by side once the steps they read from have ended. A failing
+# step is recorded and the steps after it still run, so that one run shows
+# every miss. Each step's output goes to its own log under SIGNOFF_RUN.
+SIGNOFF_RUN = $(BUILD)/signoff_run
+SIGNOFF_JOBS ?= 4
+
+signoff_done = $(addprefix $(SIGNOFF_RUN)/,$(addsuffix .done,$(1)))
+
+# name, make targets, steps it reads from
+define signoff_step
+$(SIGNOFF_RUN)/$(1).done: $(call signoff_done,$(3))
+	@start=$$$$(date +%s); echo "$$$$(date +%T) start $(1)"; \
+	if $(MAKE) --no-print-directory -j1 $(2) > $(SIGNOFF_RUN)/$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
+	echo "$$$$result $$$$(( $$$$(date +%s) - start ))" > $$@; \
+	echo "$$$$(date +%T) $$$$result $(1) ($$$$(( ($$$$(date +%s) - start) / 60 )) min)"
+SIGNOFF_STEP_NAMES += $(1)
+endef
+
+$(eval $(call signoff_step,lane,lane_module-gds lane_module-views lane_module-final,))
+$(eval $(call signoff_step,lane-signoff,lane_module-signoff,lane))
+$(eval $(call signoff_step,lane-scan,lane_module-scan-sim lane_module-scan-sim-fails,lane))
+$(eval $(call signoff_step,top,d2d_adapter-gds,lane))
+$(eval $(call signoff_step,top-scan,d2d_adapter-scan-sim d2d_adapter-scan-sim-fails,top))
+$(eval $(call signoff_step,reset,reset-check reset-check-gates reset-check-fails,top))
+$(eval $(call signoff_step,flat,flat-timing flat-timing-fails,top lane-signoff))
+$(eval $(call signoff_step,top-signoff,d2d_adapter-signoff,top lane-signoff))
+$(eval $(call signoff_step,targets,targets targets-fails,top-signoff))
+
+.PHONY: signoff signoff-steps
+
+signoff-steps: $(call signoff_done,$(SIGNOFF_STEP_NAMES))
+
+signoff:
+	@rm -rf $(SIGNOFF_RUN) && mkdir -p $(SIGNOFF_RUN)
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min" | tee $(SIGNOFF_RUN)/time.txt
+	@cd $(SIGNOFF_RUN) && grep -l '^FAIL' *.done | sed 's/\.done$$//' > failed.txt; \
+	if [ -s failed.txt ]; then echo "failed steps: $$(tr '\n' ' ' < failed.txt)"; exit 1; fi; \
+	echo "every step passed"
