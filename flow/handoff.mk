@@ -1,0 +1,206 @@
+# hand-off views of both levels, frozen and after the ECO
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_STATES = frozen eco
+
+# routed levels
+# The databases are checked and hashed in the recipes and never named as
+# prerequisites, so that make does not rebuild them in their own folders.
+HANDOFF_FROZEN ?= $(BUILD)
+HANDOFF_LANE_frozen ?= $(HANDOFF_FROZEN)/lane_module
+HANDOFF_TOP_frozen ?= $(HANDOFF_FROZEN)/d2d_adapter
+HANDOFF_LANE_eco ?= $(BUILD)/lane_module_eco
+HANDOFF_TOP_eco ?= $(BUILD)/d2d_adapter_eco
+# the checkout whose build folder holds the frozen levels
+HANDOFF_CHECKOUT ?= .
+
+# the top's records of the partition files it read
+HANDOFF_RECORDS_frozen ?= $(HANDOFF_TOP_frozen)/partition.inputs $(HANDOFF_TOP_frozen)/gds.inputs
+HANDOFF_RECORDS_eco ?= $(HANDOFF_TOP_eco)/partition.inputs $(HANDOFF_TOP_eco)/gds.inputs
+
+# cell libraries of the top's timing views
+# the frozen top is timed on the kit as installed, the ECO on the updated kit
+HANDOFF_LIB_DIR_frozen ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HANDOFF_LIB_DIR_eco ?= $(BUILD)/kit_update/platform/lib/NLDM
+handoff_top_libs = $(foreach flavour,R L,$(foreach group,INVBUF_$(flavour)VT_$(2)_nldm_220122.lib.gz \
+	AO_$(flavour)VT_$(2)_nldm_211120.lib.gz OA_$(flavour)VT_$(2)_nldm_211120.lib.gz \
+	SIMPLE_$(flavour)VT_$(2)_nldm_211120.lib.gz SEQ_$(flavour)VT_$(2)_nldm_220123.lib,$(1)/asap7sc7p5t_$(group)))
+HANDOFF_CORNER_slow = SS
+HANDOFF_CORNER_typical = TT
+HANDOFF_CORNER_fast = FF
+
+HANDOFF_SCRIPTS = scripts/pin_order.py scripts/handoff_manifest.py
+HANDOFF_LANE_SDC = $(addprefix constraints/lane_module/,func.sdc shift.sdc lane_module.sdc)
+HANDOFF_TOP_SDC = $(addprefix constraints/d2d_adapter/,func.sdc shift.sdc interface.sdc)
+
+# files of each level's build folder, in $(1)
+handoff_lane_files = $(1)/final.gds $(1)/final.def $(1)/final.v $(1)/views/lane_module.lef \
+	$(foreach corner,slow typical fast,$(1)/views/lane_module_$(corner).lib) \
+	$(foreach corner,SS TT FF,$(1)/signoff/parasitics/$(corner).spef)
+handoff_top_files = $(1)/final.gds $(1)/final.def $(1)/final.odb $(1)/final.v \
+	$(foreach corner,SS TT FF,$(1)/signoff/parasitics/$(corner).spef)
+
+# what made a file of a level's folder: $(1) state, $(2) folder, $(3) make target of the frozen flow
+handoff_made = $(if $(filter frozen,$(1)),make $(3),ECO run in $(2))
+
+.PHONY: handoff handoff-views handoff-check handoff-fails handoff-standin
+$(HANDOFF_DIR)/%: THREADS = $(HANDOFF_THREADS)
+
+handoff: handoff-views
+	@$(MAKE) --no-print-directory handoff-check
+
+handoff-views: $(foreach level,lane_module d2d_adapter,$(foreach state,$(HANDOFF_STATES),$(HANDOFF_DIR)/$(level)/$(state)/manifest.csv))
+
+# inputs by content
+# Every file is checked here, so that a missing one stops the run with its
+# name, and the list of hashes is rewritten only when one changes.
+define handoff_inputs
+$(HANDOFF_DIR)/$(1)/$(2).inputs: FORCE
+	@mkdir -p $$(@D)
+	@for file in $(3); do test -f $$$$file || { echo "handoff: missing $$$$file"; exit 1; }; done
+	@tmp=$$$$(mktemp $$@.XXXXXX); { echo '$(4)'; sha256sum $(3); } > $$$$tmp || { rm -f $$$$tmp; exit 1; }; \
+	if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
+endef
+$(foreach state,$(HANDOFF_STATES),$(eval $(call handoff_inputs,lane_module,$(state),\
+	$(call handoff_lane_files,$(HANDOFF_LANE_$(state))) $(HANDOFF_LANE_SDC) $(HANDOFF_SCRIPTS) flow/handoff.mk,\
+	$(HANDOFF_CHECKOUT))))
+$(foreach state,$(HANDOFF_STATES),$(eval $(call handoff_inputs,d2d_adapter,$(state),\
+	$(call handoff_top_files,$(HANDOFF_TOP_$(state))) $(HANDOFF_TOP_SDC) $(HANDOFF_SCRIPTS) scripts/handoff_views.tcl \
+	flow/handoff.mk $(foreach corner,SS TT FF,$(call handoff_top_libs,$(HANDOFF_LIB_DIR_$(state)),$(corner))),\
+	$(HANDOFF_CHECKOUT))))
+
+# a copy, listed with its source and what made it
+handoff_copy = cp $(2) $$folder/$(1) && printf 'copy\t%s\t%s\t%s\n' "$(1)" "$(2)" "$(3)" >> $$sources
+
+# the manifest, then the folder replaces the last one
+define handoff_finish
+	$(PYTHON) scripts/handoff_manifest.py $$folder $$sources --out $$folder/manifest.csv \
+		--source-build $(dir $(1)) --source-checkout $(HANDOFF_CHECKOUT) \
+		$(addprefix --signoff-report ,$(wildcard $(1)/signoff/report.json)) && \
+	rm -rf $(@D) && mv $$folder $(@D)
+endef
+
+# partition
+# Its views are copies of those that the partition's flow wrote, each corner's
+# Liberty in a session of its own, since the top's ECO must read these files.
+$(HANDOFF_DIR)/lane_module/%/manifest.csv: $(HANDOFF_DIR)/lane_module/%.inputs
+	@echo "handoff: lane_module $*"
+	@set -e; lane=$(HANDOFF_LANE_$*); folder=$(@D).new; sources=$(HANDOFF_DIR)/lane_module/$*.sources; \
+	rm -rf $$folder $$sources && mkdir -p $$folder/sdc; \
+	$(call handoff_copy,lane_module.gds,$$lane/final.gds,$(call handoff_made,$*,$$lane,lane_module-gds)); \
+	$(call handoff_copy,lane_module.v,$$lane/final.v,$(call handoff_made,$*,$$lane,lane_module-final)); \
+	$(call handoff_copy,lane_module.lef,$$lane/views/lane_module.lef,$(call handoff_made,$*,$$lane,lane_module-views)); \
+	for corner in slow typical fast; do \
+		$(call handoff_copy,lane_module_$$corner.lib,$$lane/views/lane_module_$$corner.lib,$(call handoff_made,$*,$$lane,lane_module-views)); \
+	done; \
+	for corner in SS TT FF; do \
+		$(call handoff_copy,lane_module_$$corner.spef,$$lane/signoff/parasitics/$$corner.spef,signoff run in $$lane/signoff); \
+	done; \
+	for file in $(HANDOFF_LANE_SDC); do $(call handoff_copy,sdc/$$(basename $$file),$$file,constraints); done; \
+	$(PYTHON) scripts/pin_order.py $$lane/final.def $$folder/lane_module_pins.csv; \
+	printf 'derived\t%s\t%s\t%s\n' lane_module_pins.csv $$lane/final.def 'make handoff, scripts/pin_order.py' >> $$sources; \
+	$(call handoff_finish,$(HANDOFF_LANE_$*))
+
+# a session of the top's views: $(1) state, $(2) corner
+handoff_top_view = env VIEW_LEVEL=d2d_adapter VIEW_CORNER=$(2) VIEWS_DIR=$$folder VIEW_DB=$$top/final.odb \
+	VIEW_LIBS="$(call handoff_top_libs,$(HANDOFF_LIB_DIR_$(1)),$(HANDOFF_CORNER_$(2))) $(HANDOFF_DIR)/lane_module/$(1)/lane_module_$(2).lib" \
+	VIEW_SPEF=$$top/signoff/parasitics/$(HANDOFF_CORNER_$(2)).spef VIEW_SDC=constraints/d2d_adapter/func.sdc \
+	$(PNR) scripts/handoff_views.tcl > $$logs/d2d_adapter_$(1)_$(2).log 2>&1 || { tail -20 $$logs/d2d_adapter_$(1)_$(2).log; exit 1; }; \
+	grep -h '^worst slack' $$logs/d2d_adapter_$(1)_$(2).log | sed 's/^/handoff: d2d_adapter $(1) $(2) /'; \
+	printf 'derived\t%s\t%s\t%s\n' d2d_adapter_$(2).lib $$top/final.odb \
+		"make handoff, scripts/handoff_views.tcl with $(HANDOFF_CORNER_$(2)).spef and lane_module_$(2).lib" >> $$sources;
+
+# top
+# Its LEF and Liberty are written from the routed database with sign-off's
+# parasitics, each corner in a session of its own with that corner's cells and
+# the partition's view of the same corner from the hand-off.
+$(HANDOFF_DIR)/d2d_adapter/%/manifest.csv: $(HANDOFF_DIR)/d2d_adapter/%.inputs $(HANDOFF_DIR)/lane_module/%/manifest.csv
+	@echo "handoff: d2d_adapter $*"
+	@set -e; top=$(HANDOFF_TOP_$*); folder=$(@D).new; sources=$(HANDOFF_DIR)/d2d_adapter/$*.sources; \
+	logs=$(HANDOFF_DIR)/logs; rm -rf $$folder $$sources && mkdir -p $$folder/sdc $$logs; \
+	$(foreach corner,slow typical fast,$(call handoff_top_view,$*,$(corner))) \
+	printf 'derived\t%s\t%s\t%s\n' d2d_adapter.lef $$top/final.odb 'make handoff, scripts/handoff_views.tcl' >> $$sources; \
+	$(call handoff_copy,d2d_adapter.gds,$$top/final.gds,$(call handoff_made,$*,$$top,d2d_adapter-gds)); \
+	$(call handoff_copy,d2d_adapter.v,$$top/final.v,$(call handoff_made,$*,$$top,d2d_adapter-route)); \
+	for corner in SS TT FF; do \
+		$(call handoff_copy,d2d_adapter_$$corner.spef,$$top/signoff/parasitics/$$corner.spef,signoff run in $$top/signoff); \
+	done; \
+	for file in $(HANDOFF_TOP_SDC); do $(call handoff_copy,sdc/$$(basename $$file),$$file,constraints); done; \
+	$(PYTHON) scripts/pin_order.py $$top/final.def $$folder/d2d_adapter_pins.csv; \
+	printf 'derived\t%s\t%s\t%s\n' d2d_adapter_pins.csv $$top/final.def 'make handoff, scripts/pin_order.py' >> $$sources; \
+	$(call handoff_finish,$(HANDOFF_TOP_$*))
+
+# checks
+# The ECO keeps each level's outline, pins and pin order, and the top's ECO
+# must have read the partition's ECO views. The frozen top is held to its
+# own partition views in the same way.
+HANDOFF_COMPARE = $(PYTHON) scripts/handoff_compare.py
+
+handoff-check:
+	@status=0; \
+	for level in lane_module d2d_adapter; do \
+		for state in $(HANDOFF_STATES); do \
+			test -f $(HANDOFF_DIR)/$$level/$$state/manifest.csv || { echo "handoff: no $$level $$state views, run make handoff-views"; exit 1; }; \
+		done; \
+		$(HANDOFF_COMPARE) lef $${level}_lef $(HANDOFF_DIR)/$$level/frozen/$$level.lef $(HANDOFF_DIR)/$$level/eco/$$level.lef || status=1; \
+		$(HANDOFF_COMPARE) pins $${level}_pins $(HANDOFF_DIR)/$$level/frozen/$${level}_pins.csv \
+			$(HANDOFF_DIR)/$$level/eco/$${level}_pins.csv || status=1; \
+	done; \
+	$(HANDOFF_COMPARE) consumed frozen_top_read $(HANDOFF_DIR)/lane_module/frozen/manifest.csv --partition lane_module \
+		--folder $(notdir $(HANDOFF_LANE_frozen)) $(HANDOFF_RECORDS_frozen) || status=1; \
+	$(HANDOFF_COMPARE) consumed eco_top_read $(HANDOFF_DIR)/lane_module/eco/manifest.csv --partition lane_module \
+		--folder $(notdir $(HANDOFF_LANE_eco)) $(HANDOFF_RECORDS_eco) || status=1; \
+	exit $$status
+
+# each check must refuse a bad input, with its own message
+HANDOFF_CASES = $(HANDOFF_DIR)/cases
+HANDOFF_BAD = $(PYTHON) tests/cases/handoff_bad.py
+define handoff_refused
+	if $(2) > $(HANDOFF_CASES)/$(1).txt 2>&1; then \
+		cat $(HANDOFF_CASES)/$(1).txt; echo "not refused: $(1)"; exit 1; \
+	elif grep -q '$(3)' $(HANDOFF_CASES)/$(1).txt; then \
+		grep -m2 '$(3)' $(HANDOFF_CASES)/$(1).txt; echo "refused: $(1)"; \
+	else cat $(HANDOFF_CASES)/$(1).txt; echo "failed for another reason: $(1)"; exit 1; fi
+endef
+
+handoff-fails:
+	@test -f $(HANDOFF_DIR)/lane_module/eco/manifest.csv || { echo "handoff: no lane_module eco views, run make handoff-views"; exit 1; }
+	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
+	@$(HANDOFF_BAD) pin-moved $(HANDOFF_DIR)/lane_module/eco/lane_module_pins.csv $(HANDOFF_CASES)/pin_moved.csv
+	@$(call handoff_refused,pin_moved,$(HANDOFF_COMPARE) pins lane_module_pins \
+		$(HANDOFF_DIR)/lane_module/frozen/lane_module_pins.csv $(HANDOFF_CASES)/pin_moved.csv,^FAIL lane_module_pins: .*: x .* became)
+	@$(HANDOFF_BAD) lef-size $(HANDOFF_DIR)/lane_module/eco/lane_module.lef $(HANDOFF_CASES)/lef_size.lef
+	@$(call handoff_refused,lef_size,$(HANDOFF_COMPARE) lef lane_module_lef \
+		$(HANDOFF_DIR)/lane_module/frozen/lane_module.lef $(HANDOFF_CASES)/lef_size.lef,^FAIL lane_module_lef: lane_module SIZE .* became)
+	@$(HANDOFF_BAD) record-stale $(HANDOFF_DIR)/lane_module/eco/manifest.csv $(notdir $(HANDOFF_LANE_eco)) $(HANDOFF_CASES)/stale.inputs
+	@$(call handoff_refused,stale_view,$(HANDOFF_COMPARE) consumed eco_top_read $(HANDOFF_DIR)/lane_module/eco/manifest.csv \
+		--partition lane_module --folder $(notdir $(HANDOFF_LANE_eco)) $(HANDOFF_CASES)/stale.inputs,^FAIL eco_top_read: .*lane_module.lef was read with sha256)
+	@$(HANDOFF_BAD) record-frozen $(HANDOFF_DIR)/lane_module/eco/manifest.csv $(notdir $(HANDOFF_LANE_frozen)) $(HANDOFF_CASES)/frozen.inputs
+	@$(call handoff_refused,frozen_view,$(HANDOFF_COMPARE) consumed eco_top_read $(HANDOFF_DIR)/lane_module/eco/manifest.csv \
+		--partition lane_module --folder $(notdir $(HANDOFF_LANE_eco)) $(HANDOFF_CASES)/frozen.inputs,^FAIL eco_top_read: .* from $(notdir $(HANDOFF_LANE_frozen)) and not)
+	@mkdir -p $(HANDOFF_CASES)/unlisted && cp tests/cases/handoff_bad.py $(HANDOFF_CASES)/unlisted/extra.py && : > $(HANDOFF_CASES)/unlisted.sources
+	@$(call handoff_refused,unlisted_file,$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_CASES)/unlisted \
+		$(HANDOFF_CASES)/unlisted.sources --out $(HANDOFF_CASES)/unlisted/manifest.csv,not listed in .*: extra.py)
+	@$(call handoff_refused,missing_level,$(MAKE) --no-print-directory $(HANDOFF_DIR)/lane_module/eco.inputs \
+		HANDOFF_LANE_eco=$(HANDOFF_CASES)/lane_module_eco,^handoff: missing $(HANDOFF_CASES)/lane_module_eco/final.gds)
+
+# stand-in for the ECO levels
+# Copies of the frozen levels in the ECO folders' layout, with the records
+# that the top's flow writes of the partition files it reads. The checks then
+# pass on them, while the ECO levels are not yet built.
+HANDOFF_STANDIN = $(BUILD)/handoff_standin
+handoff-standin:
+	@set -e; for file in $(call handoff_lane_files,$(HANDOFF_LANE_frozen)) $(call handoff_top_files,$(HANDOFF_TOP_frozen)); do \
+		test -f $$file || { echo "handoff: missing $$file"; exit 1; }; done; \
+	rm -rf $(HANDOFF_STANDIN) && mkdir -p $(HANDOFF_STANDIN); \
+	for level in lane_module d2d_adapter; do \
+		case $$level in lane_module) from=$(HANDOFF_LANE_frozen); files="$(call handoff_lane_files,.)";; \
+			*) from=$(HANDOFF_TOP_frozen); files="$(call handoff_top_files,.)";; esac; \
+		for file in $$files; do \
+			mkdir -p $$(dirname $(HANDOFF_STANDIN)/$${level}_eco/$$file); cp $$from/$$file $(HANDOFF_STANDIN)/$${level}_eco/$$file; \
+		done; \
+	done; \
+	lane=$(HANDOFF_STANDIN)/lane_module_eco; top=$(HANDOFF_STANDIN)/d2d_adapter_eco; \
+	sha256sum $$lane/views/lane_module.lef $$lane/views/lane_module_slow.lib $$lane/views/lane_module_fast.lib > $$top/partition.inputs; \
+	sha256sum $$top/final.def $$top/partition.inputs $$lane/final.gds > $$top/gds.inputs
+	@echo "handoff: stand-in ECO levels in $(HANDOFF_STANDIN)"
