@@ -65,6 +65,14 @@ foreach segment $long_segments {
         set x [expr {$direction eq "e" ? $x1 + 0.5 : ($x1 + $x2) / 2 + 0.5}]
         $register setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [bit_y $bit $direction]]
         $register setPlacementStatus FIRM
+        # The register's output inverters are held beside it as well. Left free, they drift toward the channel's
+        # ends, and the repair buffers of the long run follow them into the bands and climb back on M7.
+        set offset 2.0
+        foreach repeater [output_repeaters $register] {
+            $repeater setLocation [ord::microns_to_dbu [expr {$x + $offset}]] [ord::microns_to_dbu [bit_y $bit $direction]]
+            $repeater setPlacementStatus FIRM
+            set offset [expr {$offset + 1.0}]
+        }
     }
 }
 
