@@ -15,3 +15,5 @@ block and record how it is built and verified.
    Verification plan <verification>
    Design review <design_review>
    Kit update ECO <eco>
+   Chip integration <integration>
+   Hand-off views <handoff>

@@ -740,37 +740,113 @@ Size
 ----
 
 The plan estimated 26,000 cells for each partition and 18,000 for the top,
-about 226,000 in all. The first synthesis and placement replace those
-figures.
+about 226,000 in all. The table counts the cells of both routed levels by
+kind. A cell's kind is read from its master and, for buffers and inverters,
+from the name that the flow or the repair gave it. Fill cells are counted
+apart and are not placed cells. The SRAMs and the partitions are macros and
+are counted apart too. Sign-off counts placed cells without the taps.
 
-.. list-table::
+.. list-table:: Cells by kind in the routed layouts (``final.def`` of each
+   level, built by the scripts of commit e27f411, whose layout is that of
+   commit a0d9cd1), counted by ``make cell-counts``
    :header-rows: 1
 
-   * - Level
-     - Synthesized
-     - Placed
-     - What the placed count holds
-   * - partition
-     - 16,108
-     - 22,691
-     - about 4,400 tie cells on the scan inputs before stitching, taps and
-       repair buffers
-   * - top
-     - 14,743
-     - 34,716
-     - 7,239 registers, 11,014 port buffers, 1,024 mesh repeaters
-   * - block
-     - 143,607
-     - 216,244
-     - 8 x partition + top
+   * - Kind
+     - Holds
+     - ``lane_module``, one copy
+     - ``d2d_adapter``
+     - block, 8 x ``lane_module`` + ``d2d_adapter``
+   * - logic
+     - synthesized gates, with the gates that timing repair remapped
+     - 11,621
+     - 7,483
+     - 100,451
+   * - sequential
+     - flip-flops, reset synchroniser flops and clock gates
+     - 4,414
+     - 7,239
+     - 42,551
+   * - clock tree
+     - clock buffers and inverters, with the top's partition trunk and
+       balance chain
+     - 201
+     - 377
+     - 1,985
+   * - hold
+     - hold buffers
+     - 2,878
+     - 15,534
+     - 38,558
+   * - repair
+     - buffers and inverters of slew, capacitance, long-wire and setup
+       repair
+     - 2,367
+     - 13,602
+     - 32,538
+   * - port buffers
+     - one buffer for each switching port, ``scan_en`` and each forwarded
+       clock
+     - 1,210
+     - 11,035
+     - 20,715
+   * - mesh repeaters
+     - buffers of the mesh link placed by the floorplan in channel 4
+     - 0
+     - 1,024
+     - 1,024
+   * - taps
+     - tap and row-end cells
+     - 1,722
+     - 12,301
+     - 26,077
+   * - ties
+     - tie cells
+     - 2
+     - 4
+     - 20
+   * - placed cells
+     - all of the above
+     - 24,415
+     - 68,599
+     - 263,919
+   * - placed cells without taps
+     - as sign-off counts them
+     - 22,693
+     - 56,298
+     - 237,842
+   * - SRAMs
+     - ``fakeram_256x64``
+     - 4
+     - 0
+     - 32
+   * - partitions
+     - ``lane_module`` instances
+     - 0
+     - 8
+     - 8
+   * - fill
+     - fill and decap cells, not placed cells
+     - 199,441
+     - 959,148
+     - 2,554,676
 
-The partition is 38% below the plan at ``SEG_WIDTH`` 16, because the
-one-hot crossbars map to AND-OR cells far smaller than the plan assumed.
-The top is 20% below the plan at synthesis and far above it as placed,
-because sign-off wants a buffer at every switching port. The partition
-figures come from the run recorded as Synthesis cell count against the
-segment width, and the top's from the top's first placement on a temporary
-partition abstract (Static IR drop of the first top floorplan).
+The block holds 237,842 placed cells without taps, 5% above the plan's
+226,000, and 263,919 with them. The partition is 13% below its 26,000,
+because the one-hot crossbars map to AND-OR cells far smaller than the plan
+assumed at ``SEG_WIDTH`` 16. The top's logic and registers, 14,722 cells,
+are 18% below its 18,000, but the top as placed is three times the plan.
+Buffers make the difference: 74% of the top's placed cells are hold,
+repair, port, mesh repeater and clock tree cells. Sign-off wants a buffer
+at every switching port, and the long wires over the partitions are cut by
+repair buffers. The hold repair adds the largest share. Traced on the same
+layout from each hold buffer to the register that it feeds, 11,573 of the
+15,534 hold buffers stand ahead of T0, on the stream inputs, whose minimum
+input delay is 0 against a neighbour clocked with the top's registers.
+
+Synthesis gives 16,108 cells for the partition (Synthesis cell count against
+the segment width) and 14,741 for the top (Placement of the top on the
+partition's views, Cell counts). The counts by kind are made again from the
+final layouts by ``make cell-counts``, which writes the table above.
 
 RTL freeze
 ----------

@@ -1,0 +1,239 @@
+Hand-off views
+==============
+
+Chip integration receives each level, the partition ``lane_module`` and the
+top ``d2d_adapter``, as a folder of views. ``make handoff`` builds one folder
+for each level as frozen and one after the kit update ECO, in
+``$(BUILD)/handoff/<level>/frozen`` and ``$(BUILD)/handoff/<level>/eco``, and
+then compares them. The views are built, never committed.
+
+Contents
+--------
+
+Each folder holds the files below, named after its level. The partition's
+views are copies of those its own flow wrote, because the top was built on
+exactly those files. The top's flow writes no views, so the top's are
+written here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Source
+   * - ``<level>.gds``
+     - layout, for the top with the partition's layout in every copy
+     - ``final.gds`` of the level
+   * - ``<level>.lef``
+     - abstract, every layer that the level uses blocked over its outline
+     - partition: its view; top: written from ``final.odb``
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing view at SS, TT and FF
+     - partition: its views; top: written from ``final.odb``
+   * - ``<level>.v``
+     - routed netlist without fill and tap cells
+     - ``final.v`` of the level
+   * - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of each sign-off corner
+     - sign-off's extraction of the level
+   * - ``sdc/func.sdc``, ``sdc/shift.sdc``
+     - constraints of the functional and scan shift modes, with the file
+       that both read (``lane_module.sdc`` or ``interface.sdc``)
+     - ``constraints/<level>``
+   * - ``<level>_pins.csv``
+     - pin order
+     - ``final.def`` of the level
+   * - ``manifest.csv``
+     - every other file of the folder, with its origin
+     - written last
+
+Every timing view is written in a session of its own with only that corner's
+libraries loaded. With several corners loaded, each view would take the slow
+corner's clock-to-output, which hides hold misses at the next level. The
+top's view of a corner is written from its routed database with sign-off's
+parasitics of that corner, the R and L cell libraries of that corner and the
+partition's view of the same corner from the partition's folder of the same
+state. The frozen top is timed on the kit as installed and the ECO top on the
+updated kit (``HANDOFF_LIB_DIR_eco``). Both levels' views are of the
+functional mode, and the clock ports are left undriven, because a timing
+view counts the clock port's driving cell into every arc. The partition's
+views take this from ``constraints/lane_module/views.sdc``. For the top,
+the functional constraints are read with the ``set_driving_cell`` lines
+narrowed to the inputs that carry no clock, since ``interface.sdc`` has no
+switch for a timing view. The router leaves path exceptions with
+``-through`` or ``-to`` out of the top's timing model and warns that the
+model may be too tight.
+
+The constraints are the files that the layout sessions read. They source
+sign-off's port budget helper ``/opt/signoff/sdc.tcl``, which is not part of
+the hand-off, and the port budgets follow the clock tree only when
+``::clock_tree_built`` is set to 1 before they are read.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+are equal, as the manifest's hashes show.
+
+Pin order
+~~~~~~~~~
+
+The pin order is read from the PINS section of the level's routed DEF. Each
+signal pin must touch the die edge. North and south pins are listed from
+west to east, east and west pins from south to north, and the supply pins
+last, with the box around all of their shapes and edge ``-``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``edge``
+     - ``N``, ``E``, ``S`` or ``W``, or ``-`` for a supply pin
+   * - ``order``
+     - position along the edge, from 1
+   * - ``name``, ``direction``, ``use``
+     - as in the DEF
+   * - ``layer``
+     - layers of the pin's shapes
+   * - ``x``, ``y``
+     - centre of the pin's shapes, in um from the die origin
+   * - ``width``, ``height``
+     - size of the box around the pin's shapes, in um
+   * - ``shapes``
+     - number of shapes
+
+Manifest
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``file``
+     - path within the folder
+   * - ``bytes``, ``sha256``
+     - size and hash of the file
+   * - ``source``
+     - the file it was copied from, or the database or DEF it was written from
+   * - ``made_by``
+     - the make target or run folder that made the source, or the script of
+       ``make handoff`` that wrote the file
+   * - ``commit``
+     - for a copy from the build folder, the commit of the checkout that owns
+       that folder (``HANDOFF_CHECKOUT``), otherwise the commit of the
+       checkout that ran ``make handoff``, with ``-dirty`` when the tracked
+       files of that checkout differ from the commit
+   * - ``signoff``
+     - ``as signed off`` when the level's last sign-off run read the source
+       with the same hash, ``changed since sign-off`` when it read another
+       one, and empty when the source was not a sign-off input
+
+The commit of a copy is that of its checkout at the time of the hand-off,
+which is not always the commit it was built from. The ``signoff`` column and
+the ``*.inputs`` records of the level's flow tie it to its inputs. A copy
+whose hash differs from its source after copying stops the manifest, as does
+a file of the folder that is not listed or a listed file that is missing.
+
+Sources
+-------
+
+The levels are found through make variables. Their files are checked and
+hashed in the recipes, never named as prerequisites, so that ``make
+handoff`` never rebuilds a level. A missing file stops the run with its
+name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Holds
+   * - ``HANDOFF_LANE_frozen``, ``HANDOFF_TOP_frozen``
+     - ``$(BUILD)/lane_module``, ``$(BUILD)/d2d_adapter``
+     - the frozen levels
+   * - ``HANDOFF_LANE_eco``, ``HANDOFF_TOP_eco``
+     - ``$(BUILD)/lane_module_eco``, ``$(BUILD)/d2d_adapter_eco``
+     - the levels after the ECO
+   * - ``HANDOFF_RECORDS_frozen``, ``HANDOFF_RECORDS_eco``
+     - ``partition.inputs`` and ``gds.inputs`` of the top's folder
+     - the top's records of the partition files it read
+   * - ``HANDOFF_LIB_DIR_frozen``, ``HANDOFF_LIB_DIR_eco``
+     - the installed kit's and ``$(BUILD)/kit_update/platform/lib/NLDM``
+     - cell libraries of the top's timing views
+   * - ``HANDOFF_CHECKOUT``
+     - ``.``
+     - the checkout whose build folder holds the levels
+
+A level's folder must hold ``final.gds``, ``final.def``, ``final.v`` and
+``signoff/parasitics/{SS,TT,FF}.spef``, the partition's also
+``views/lane_module.lef`` and ``views/lane_module_{slow,typical,fast}.lib``,
+and the top's also ``final.odb``.
+
+Checks
+------
+
+``make handoff`` ends with the checks below, which all run before the
+target fails on any of them. ``make handoff-check`` runs them alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Compares
+     - Passes when
+   * - ``lane_module_lef``, ``d2d_adapter_lef``
+     - the level's abstract, frozen and after the ECO
+     - units, size, class, origin, every pin with its direction, use and
+       shapes, and the obstructions are equal
+   * - ``lane_module_pins``, ``d2d_adapter_pins``
+     - the level's pin order, frozen and after the ECO
+     - every pin has the same edge, position, layer, direction and size,
+       in the same order
+   * - ``frozen_top_read``, ``eco_top_read``
+     - the top's records of the partition files it read with the
+       partition's hand-off of the same state
+     - each record names a file of the partition's folder of that state
+       (``lane_module`` or ``lane_module_eco``) whose hash is that of the
+       hand-off copy, and the records name at least the LEF and one Liberty
+       view
+
+``make handoff-fails`` gives each check a bad input made by
+``tests/cases/handoff_bad.py`` and passes only when the check refuses it
+with its own message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bad input
+     - Expected result
+   * - ``pin_moved``
+     - the partition's ECO pin order with its first north pin moved by
+       one pin step
+     - ``lane_module_pins`` fails and names the pin
+   * - ``lef_size``
+     - the partition's ECO abstract one site wider
+     - ``lane_module_lef`` fails on ``SIZE``
+   * - ``stale_view``
+     - a record of the ECO partition's views with another LEF hash
+     - ``eco_top_read`` fails on the LEF's hash
+   * - ``frozen_view``
+     - a record of the frozen partition's views in the ECO top's place
+     - ``eco_top_read`` fails, the folder is not ``lane_module_eco``
+   * - ``unlisted_file``
+     - a folder with a file that its list of sources leaves out
+     - the manifest is refused
+   * - ``missing_level``
+     - an ECO partition folder that does not exist
+     - the inputs step stops and names ``final.gds``
+
+Stand-in for the ECO
+--------------------
+
+Until the ECO levels are built, ``make handoff-standin`` copies the frozen
+levels to ``$(BUILD)/handoff_standin/{lane_module_eco,d2d_adapter_eco}`` and
+writes the top's records of the partition files as the top's flow writes
+them. With the ECO variables pointed there and ``HANDOFF_LIB_DIR_eco`` at
+the installed kit, since the frozen levels still hold the cells that the
+update withdraws, every check passes and every bad case is refused. This
+shows only that the checks work. It says nothing of the ECO levels, which
+must pass ``make handoff`` themselves once they are built.

@@ -1,0 +1,609 @@
+Chip integration
+================
+
+``d2d_adapter`` is delivered as a hard block. It stands along the die edge
+of the compute die, with the PHY on its south side, the fabric's stream
+ports on its north side and the compute die's mesh link entering and
+leaving at its west and east ends. Inside it, eight copies of the hardened
+partition ``lane_module`` stand in a row. The block uses every metal layer
+of the kit, with signals up to M7 and its power grid on M8 and M9, so no
+chip wire may cross it. Signals join it at the pins on its edges and the
+supplies at its bumps.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 739.584 x 185.760 um, origin at the lower left corner
+   * - partitions
+     - eight ``lane_module`` of 79.488 x 159.840 um in R0, module m at
+       (15.552 + 89.856 m, 6.480) um
+   * - channels between partitions
+     - 10.368 um
+   * - end columns
+     - 15.552 um at each end, the outer 10.368 um of which hold the mesh
+       port buffers
+   * - north band
+     - 19.440 um, from y = 166.320 um to the north edge
+   * - south band
+     - 6.480 um, from the south edge to y = 6.480 um
+   * - signal layers
+     - M2 to M7 at the top, M1 to M5 inside the partitions
+   * - power layers
+     - M1, M2 and M5 in the rows and channels, M8 and M9 over the whole
+       block
+
+Pins
+----
+
+Every pin lies on the die edge, on a track of its layer. Pins on M5 are
+0.024 x 0.084 um and pins on M6 are 0.070 x 0.032 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Place
+   * - PHY
+     - ``phy_tx_ctl<m>``, ``phy_tx_data<m>``, ``phy_rx_ctl<m>``,
+       ``phy_rx_data<m>``
+     - south
+     - M5
+     - straight below the partition pin that each serves, module m within
+       its own span, lanes 0 to 17 from west to east with each lane's
+       transmit and receive bits side by side, the control tracks east of
+       lane 17
+   * - forwarded clocks
+     - ``fwd_clk<m>``
+     - south
+     - M5
+     - at the centre of module m, x = 55.308 + 89.856 m um
+   * - stream
+     - ``st_tx_valid<m>``, ``st_tx_data<m>``, ``st_rx_valid<m>``,
+       ``st_rx_data<m>``
+     - north
+     - M5
+     - straight above the partition pin that each serves, within module
+       m's span
+   * - partition scan chains
+     - ``scan_in[9..56]``, ``scan_out[9..56]``
+     - north
+     - M5
+     - straight above the partition's own scan pin
+   * - mesh link, west
+     - ``mesh_e_in[511:0]``, ``mesh_w_out[511:0]``
+     - west
+     - M6
+     - bit b at y = 6.480 + (b + 0.25) x 0.3122 um for the input and half a
+       step higher for the output, from 6.544 to 166.224 um
+   * - mesh link, east
+     - ``mesh_w_in[511:0]``, ``mesh_e_out[511:0]``
+     - east
+     - M6
+     - as on the west edge
+   * - register port
+     - ``reg_*``, 85 ports
+     - north
+     - M5
+     - in name order from x = 1.020 to 13.116 um at a step of 0.144 um,
+       west of module 0
+   * - clock, reset and test
+     - ``core_clk``, ``core_rst_n``, ``st_frame_start``, ``scan_en``,
+       ``scan_in[0..8]``, ``scan_out[0..8]``
+     - north
+     - M5
+     - in this order from ``core_clk`` at x = 368.220 um, over channel 4
+       beside the clock root
+
+Power
+-----
+
+Bumps
+~~~~~
+
+Bumps stand on a 40 um grid over the whole block, VDD and VSS in a
+checkerboard. The array of 19 x 5 bumps starts at (9.792, 12.880) um and is
+centred on the die. The bump at column i and row j carries VDD where
+i + j is even and VSS where it is odd, which gives 48 VDD and 47 VSS bumps,
+one per 2,923 um2 for each rail. Each bump feeds the M9 straps of its net
+under a pad taken as 16 um square. Because the M8 and M9 straps of one net
+repeat every 8 um, half the pad, every pad covers two straps of its net
+wherever it falls. The floorplan writes the bump list (net and centre in um)
+as ``bumps.csv`` in the top's build folder.
+
+Supply and current
+~~~~~~~~~~~~~~~~~~
+
+Power and static drop are computed at the typical corner, whose supply is
+0.7 V. The currents below are at that voltage. The timing corners are SS
+at 0.63 V and FF, and the flow's own drop estimate uses 0.63 V.
+
+.. list-table:: Power of the routed block (Sign-off of the routed top,
+   Static drop)
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Current in each rail at 0.7 V
+   * - one partition, its four SRAMs at 3 mW each included
+     - 36.94 mW
+     - 52.8 mA
+   * - eight partitions
+     - 295.5 mW
+     - 422.2 mA
+   * - the top's own cells
+     - 64.7 mW
+     - 92.4 mA
+   * - block
+     - 360.2 mW
+     - 514.6 mA
+   * - each VDD bump, mean over 48
+     -
+     - 10.7 mA
+   * - each VSS bump, mean over 47
+     -
+     - 10.9 mA
+   * - the most loaded bump
+     -
+     - to be updated with the reworked grid
+
+Drop budget
+~~~~~~~~~~~
+
+The static drop limit is 2.5% of the supply on each rail, from the bump to
+the rail of a cell. It is split into 0.5% inside the partition, from its M5
+strap pins to its cells, and 2.0% in the top, from the bumps to the
+partitions' pins and to the top's own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Limit
+     - At 0.7 V
+     - Result
+   * - partition
+     - 0.5%
+     - 3.5 mV
+     - 0.30% on VDD and 0.31% on VSS (Sign-off of the routed partition)
+   * - top
+     - 2.0%
+     - 14.0 mV
+     - 3.03% on VDD and 3.24% on VSS at the partitions' pins, 1.43% and
+       1.39% at the top's own cells, over the limit (Sign-off of the routed
+       top, Static drop)
+   * - top, with the reworked grid
+     - 2.0%
+     - 14.0 mV
+     - to be updated with the reworked grid
+   * - block, bump to cell
+     - 2.5%
+     - 17.5 mV
+     - to be updated with the reworked grid
+
+The chip's grid and package must deliver the full supply at every bump pad
+while the block draws its current. Their drop ahead of the bumps is outside
+the block's 2.5% and must be held by the chip's own budget.
+
+Grid
+~~~~
+
+The top's grid is being reworked to bring the drop and the DRC of its via
+stacks within their limits. The geometry below is that of the layout from
+which every other figure on this page was read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+     - Where
+     - With the reworked grid
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - the row pitch
+     - the top's own rows
+     - to be updated with the reworked grid
+   * - M5
+     - straps, VDD and VSS alternating
+     - 0.12 um
+     - 5.184 um for each net
+     - bands, channels and end columns
+     - to be updated with the reworked grid
+   * - M8, M9
+     - straps, 2.4 um apart
+     - 1.6 um
+     - 8 um for each net
+     - the whole block
+     - to be updated with the reworked grid
+   * - M5 to M8
+     - stacked vias, cuts spread at 0.078 um
+     -
+     -
+     - onto the top's M5 straps and the partitions' M5 strap pins
+     - to be updated with the reworked grid
+   * - M8 to M9
+     - vias, cuts spread at 0.114 um
+     -
+     -
+     - every crossing of straps of one net
+     - to be updated with the reworked grid
+
+Inside each partition the M5 strap pins are 0.12 um wide and run the whole
+height, VDD at x = 2.4 + 3.456 k um and VSS 0.192 um west of each VDD
+strap (Floorplan, Layers and grid).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in func
+     - Period in shift
+     - Relation
+   * - ``core_clk``
+     - ``core_clk``
+     - 943 ps
+     - 10 ns
+     - main clock of the block and of its neighbours
+   * - ``fwd_clk0`` to ``fwd_clk7``
+     - ``fwd_clk<m>``
+     - 943 ps
+     - 10 ns
+     - one per module, forwarded by the far die with its receive data,
+       mesochronous to ``core_clk`` and asynchronous in analysis
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 10 ns
+     - 10 ns
+     - asynchronous to every other clock
+   * - ``fabric_vclk``, ``phy_vclk``, ``mesh_vclk``
+     - virtual
+     - 943 ps
+     - 10 ns
+     - the stream, PHY transmit and mesh neighbours, clocked by
+       ``core_clk``
+
+Every register of the block takes the rising edge of its clock.
+
+The neighbours on the stream, PHY transmit and mesh ports are modelled by
+virtual clocks whose source latency is the mean arrival of ``core_clk`` at
+the top's own registers. The port budgets below therefore assume that each
+neighbour's registers are clocked when the block's registers are. The
+chip's clock tree must reach the ``core_clk`` port earlier than the
+neighbours' registers by the block's insertion delay in the table below.
+That delay is 346.8 ps at SS and 211.7 ps at FF, so a chip tree balanced
+at one corner must be checked at the other.
+
+Each ``fwd_clk<m>`` arrives with the receive data of module m. The PHY
+launches the data on a rising edge of ``fwd_clk<m>``, and the data must
+settle within 330 ps of that edge at the pins and hold until the next rising
+edge at the pins, which captures it. The forwarded clocks may have any
+phase against ``core_clk`` and against each other, and each may wander by
+up to one cycle after training (Specification, Latency).
+
+.. list-table:: Insertion delay on the routed top, from the clock report of
+   the routed top (``final.odb`` built by the scripts of commit e27f411) at
+   SS and at FF, midway between early and late arrival
+   :header-rows: 1
+
+   * - Clock port
+     - Reaches
+     - SS
+     - FF
+   * - ``core_clk``
+     - the top's 7,146 rising-edge registers, mean (least and most)
+     - 346.8 ps (331.7 to 358.5)
+     - 211.7 ps (200.7 to 221.6)
+   * - ``core_clk``
+     - the eight partition pins
+     - 170.7 to 178.1 ps
+     - 110.7 to 117.6 ps
+   * - ``core_clk``
+     - the partitions' registers, pin arrival and the partition's view
+     - 326.3 to 335.2 ps
+     - 213.6 to 221.7 ps
+   * - ``fwd_clk<m>``
+     - the partition pin of module m, through one port buffer
+     - 41.3 to 41.7 ps
+     - 21.4 to 21.5 ps
+   * - ``fwd_clk<m>``
+     - the FIFO entries of module m, pin arrival and the partition's view
+     - 145.7 to 146.0 ps
+     - 87.0 to 87.1 ps
+   * - ``reg_clk``
+     - the 93 register port registers, mean (least and most)
+     - 59.9 ps (58.7 to 61.1)
+     - 34.9 ps (34.1 to 35.9)
+
+Port budgets
+------------
+
+Every input, clocks included, is taken as driven by a
+``BUFx4_ASAP7_75t_R``, and every output as loaded by 4 fF. Uncertainty is
+28 ps for setup and 8 ps for hold on every clock, and the derates are 5%
+early and late on cells and nets. A budget counts from the reference named
+in the table, at the block's pins.
+
+.. list-table:: func, ``scan_en`` held at 0
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Reference
+     - Delay, max and min
+   * - ``st_tx_valid<m>``, ``st_tx_data<m>``, ``st_frame_start``
+     - in
+     - ``fabric_vclk``
+     - 377 ps and 0
+   * - ``st_rx_valid<m>``, ``st_rx_data<m>``
+     - out
+     - ``fabric_vclk``
+     - 377 ps and 0
+   * - ``phy_tx_ctl<m>``, ``phy_tx_data<m>``
+     - out
+     - ``phy_vclk``
+     - 424 ps and 0
+   * - ``phy_rx_ctl<m>``, ``phy_rx_data<m>``
+     - in
+     - ``fwd_clk<m>`` at its port, no latency
+     - 330 ps and 0
+   * - ``mesh_e_in``, ``mesh_w_in``
+     - in
+     - ``mesh_vclk``
+     - 472 ps and 0
+   * - ``mesh_e_out``, ``mesh_w_out``
+     - out
+     - ``mesh_vclk``
+     - 472 ps and 0
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - in
+     - ``reg_clk`` at the mean arrival at its registers
+     - 4,000 ps and 0
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - ``reg_clk`` at the mean arrival at its registers
+     - 4,000 ps and 0
+   * - ``core_rst_n``, ``reg_rst_n``
+     - in
+     - ``core_clk`` and ``reg_clk``
+     - 0, and at most 943 ps from the pin to every synchroniser, without
+       a hold check
+   * - ``scan_in[c]``, ``scan_out[c]``
+     - in, out
+     - the clock of chain c at the mean arrival at its registers
+     - 40% of that clock's period (377.2 ps, and 4,000 ps for chain 8) and
+       0
+
+.. list-table:: shift, ``scan_en`` held at 1, every clock at 10 ns
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Delay, max and min
+   * - ``scan_in[c]``, ``scan_out[c]``
+     - the clock of chain c at the mean arrival at its registers
+     - 4,000 ps and 0
+   * - ``phy_rx_ctl<m>``, ``phy_rx_data<m>``
+     - ``fwd_clk<m>`` at the mean arrival at its registers
+     - 330 ps and 0
+   * - ``phy_tx_*``, ``st_*``, ``mesh_*``
+     - their virtual clocks as in func
+     - as in func
+   * - ``reg_*``
+     - ``reg_clk`` at the mean arrival at its registers
+     - 4,000 ps and 0
+   * - ``core_rst_n``, ``reg_rst_n``
+     - as in func
+     - as in func
+
+The minimum delay of 0 on every input is met inside the block by hold
+buffers. On the stream inputs this costs 11,573 buffers ahead of T0
+(Specification, Size). A neighbour that can guarantee a positive minimum
+delay would save most of them in a later build.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Released
+   * - ``core_rst_n``
+     - ``core_clk`` at the top and in every module, and each module's
+       ``fwd_clk`` side through a synchroniser of its own
+     - 2 to 3 core cycles after the pin rises at the top, one core cycle
+       later in the modules, and 2 to 3 ``fwd_clk<m>`` cycles after that on
+       the forwarded side (Specification, Resets)
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 2 to 3 ``reg_clk`` cycles after the pin rises
+
+Both resets are active low, asserted asynchronously and released through a
+synchroniser of their own domain. The functional flops take the reset
+synchronously from the synchroniser, because the kit has no scan flop with
+an asynchronous reset, so a domain's clock must run for its reset to act.
+The core reset control (``core_reset``) registers the synchronised core
+reset once for the top's control logic and once for each module, and each
+partition registers it again at its port, so the modules leave reset one
+core cycle after the top's control logic. The mesh registers and the SRAM
+contents have no reset.
+
+The chip must drive the resets in this order:
+
+#. Hold ``core_rst_n`` and ``reg_rst_n`` low from power-up, with
+   ``scan_en`` at 0.
+#. Run ``core_clk``, ``reg_clk`` and every ``fwd_clk<m>`` while the resets
+   are low. The reset check releases them after 32 core cycles (Verification
+   plan, Reset check), and no shorter reset has been checked.
+#. Release ``core_rst_n`` and ``reg_rst_n``. The two domains are
+   independent and may be released in either order. A register access while
+   the core domain is in reset is acknowledged without effect and sets
+   ``PORT_STATUS.DROPPED``, and ``PORT_STATUS.CORE_READY`` shows when the
+   core domain is out of reset.
+#. Load both schedule banks of each direction, whose contents are unknown
+   at power-up, present ``st_frame_start`` once and then start training
+   (Interface specification, Schedules and Training).
+
+A forwarded clock that is stopped while ``core_rst_n`` is released leaves
+its module's FIFO write side in reset until the clock runs.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Output
+   * - 0 to 7, the top
+     - ``core_clk``
+     - 893
+     - inverted
+   * - 8, the top
+     - ``reg_clk``
+     - 91
+     - inverted
+   * - 9 + 6m, 11 + 6m and 12 + 6m, module m
+     - ``core_clk``
+     - 735
+     - inverted
+   * - 10 + 6m, module m
+     - ``core_clk``
+     - 736
+     - not inverted
+   * - 13 + 6m and 14 + 6m, module m
+     - ``fwd_clk<m>``
+     - 733
+     - inverted
+
+The counts are those of the chain files of the routed layouts, 7,235 flops
+at the top and 4,407 in each partition. Each chain has its own ``scan_in``
+and ``scan_out`` port and never crosses a clock domain. The kit's scan flop
+has only an inverted output, so a chain of an odd number of flops gives its
+data out inverted. The four reset synchroniser flops of the top and the two
+of each partition are left off the chains.
+
+For shift, ``scan_en`` is held at 1, every clock runs at 10 ns and the scan
+ports have 40% of the period at each end, as in the port budgets. In func,
+``scan_en`` is held at 0 by case analysis. ``scan_en`` reaches every scan
+flop through one port buffer and a buffer tree.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level to
+``handoff/<level>/frozen/`` in the build folder, and those of the late kit
+update to ``handoff/<level>/eco/``. Each folder holds the GDS, the LEF, the
+Liberty at SS, TT and FF, the netlist, the SPEF at SS, TT and FF, the SDC of
+each mode, a pin order table and a manifest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - GDS
+     - the layout, merged. The top's GDS holds the eight partitions, so the
+       partition's GDS is needed only to check the partition alone
+   * - LEF
+     - outline, pins and obstructions for the chip's floorplan and router
+   * - Liberty
+     - timing and power of the whole level at its pins, one file for each
+       corner. The top's Liberty was written from the top's layout with the
+       partition's Liberty of the same corner, and covers the partitions
+   * - netlist
+     - the level's cells. The top's netlist instantiates ``lane_module``
+       eight times, whose module is in the partition's netlist
+   * - SPEF
+     - the level's own nets at one corner. The partition's SPEF is read
+       once for each instance (``read_spef -path u_lane<m>``)
+   * - SDC
+     - func and shift, as in the port budgets above
+   * - pin order table
+     - one row for each pin
+   * - manifest
+     - size, sha256, run and commit of every file in the folder
+
+The files of one corner go together. The Liberty at SS, the SPEF at SS and
+the kit's SS Liberty are read with each other, and so at TT and at FF. The
+SDC of each mode is read with every corner. Timing at the chip level reads
+the top's Liberty and needs neither the netlists nor the SPEF. Timing of the
+block as one flat design reads both netlists, the kit's Liberty and the
+SRAM's view, the top's SPEF, and the partition's SPEF once for each of the
+eight instances, under the top's SDC.
+
+The SDCs of both levels take their references from two procedures of the
+sign-off command's SDC library, ``mean_clock_arrival`` and
+``at_mean_arrival``, which they source. Both read the clock arrivals of the
+layout that is loaded, so the budgets follow the built clock tree. A tool
+that reads the SDCs needs that library, or the references written in as
+numbers from the insertion table above.
+
+The pin order table lists every pin with its edge (``N``, ``E``, ``S``, ``W``,
+or ``-`` for a supply pin), its place along that edge, its name, direction,
+use and layers, the centre and size of its shapes in um from the die's lower
+left corner, and the number of its shapes. The manifest gives each file's
+size, sha256, source, the make target or run that made it and the commit.
+The columns, the checks that ``make handoff`` runs on the views and the
+variables that find each level are given in Hand-off views.
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limitation
+     - Figure
+     - Recorded in
+   * - static drop of the top over its share
+     - 3.03% on VDD and 3.24% on VSS against 2.0%, worst at the partitions'
+       pins, so 3.32% and 3.55% from bump to cell against 2.5%
+     - the sign-off pending list, Sign-off of the routed top, Static drop
+   * - DRC of the top grid's M5 to M8 via stacks
+     - 1,695 markers of the M6 largest width and 136 of the V7 enclosure by
+       M7, in 282 of 1,406 windows
+     - the sign-off pending list, Sign-off of the routed top, DRC
+   * - a single lost forwarded edge
+     - found only at the next frame mark, so up to one frame of words (256
+       slots, 241 ns) is delivered misplaced first
+     - Design review, DR-6, Interface specification, Hazards
+   * - retraining and the read point
+     - retraining can move a module's receive latency by one cycle where its
+       forwarded edge lies close to a core edge, within the limit of 9
+       cycles. Keeping the first training's choice is not built
+     - Design review, R2-5, Specification, Latency
+   * - SRAM views
+     - typical only, so every figure that rests on them is an estimate with
+       a 10% derate, and each SRAM is taken at 3 mW
+     - Specification, Schedules and SRAMs
+   * - mesh wires over the partitions
+     - the mesh link's repair buffers stand in the north and south bands,
+       and its runs from the first registers to channel 4 take 14.2 mm and
+       14.4 mm of M7 over modules 3 and 4, 77% and 82% of the M7 there. The
+       proposed fix would also move the ``core_clk`` insertion to the top's
+       registers from 346.8 ps to 311.4 ps at SS
+     - Wire fan at the block's middle
+   * - late kit update
+     - the ECO was not started when these figures were read, and the views
+       under ``eco/`` are final only once its sign-off passes
+     - Kit update ECO
