@@ -67,7 +67,8 @@
       "+test=resets +seed=8",
       "+test=registers +seed=9",
       "+test=crossbar +seed=10",
-      "+test=frames +seed=11"
+      "+test=frames +seed=11",
+      "+test=retrain_edge +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

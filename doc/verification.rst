@@ -319,26 +319,74 @@ Runs
        after the rising edge, after the falling edge.
      - Slots and frames, Armed switches, Training, Receive path
      -
+   * - retrain_edge
+     - Module 0 trains with its forwarded edge 3 ps after a core edge and
+       module 1 with its edge 3 ps before one, the other six at random
+       phases clear of the core edges. At the first training 6, 7 or 8
+       cycles are accepted on modules 0 and 1. Every forwarded clock then
+       drifts by 6 ps in three steps of 2 ps, so that the edges of modules 0
+       and 1 cross the core edge without meeting it, and the latency of the
+       words that follow is recorded. One receive lane of every module is
+       then broken and both dies retrain. Every word after the repair must
+       have exactly the latency recorded before the lane failed, at most 9
+       cycles. Checks ``EVENTS`` after the drift, and ``RX_MAP`` and
+       ``TRAIN_RESULT`` of modules 0 and 1 after the repair.
+     - Receive path, Receive training
+     - R2-5
 
 Results
 -------
 
-The runs below are those of the design's bench configuration, on the RTL of
-the latest commit, with the core period of 0.943 ns. Cycles and run times
-come from the bench check of ``signoff run signoff/lane_module.toml --only
-bench,mutants -j 4 --out build/signoff/bench_lane``, which ran four runs at
-a time on a shared machine, so the times are the simulator's wall-clock
-seconds under that load. All eleven runs pass in Verilator, in 36.6 s
-together, and in the four-state simulator (``make bench-sim``).
+The runs below are those of the design's bench configuration, on the frozen
+RTL, with the core period of 0.943 ns. Cycles and run times come from the
+bench check of ``signoff run signoff/lane_module.toml --only
+design,bench,mutants -j 3 --out build/signoff_lane_mut``, which ran three
+runs at a time on a machine shared with layout jobs, so the times are the
+simulator's wall-clock seconds under that load. The twelve runs took 41.6 s
+together there, and 44.1 s in the top's bench check under a heavier load
+(``--out build/signoff_top_mut``). The eleven runs before retrain_edge took
+34.6 s in ``--only design,bench -j 3 --out build/signoff_lane_base`` under
+a lighter load, and retrain_edge adds about 0.7 s to that, within the
+budget of 40 s. Eleven runs pass in
+Verilator and in the four-state simulator (``make bench-sim``).
+
+retrain_edge fails on the frozen RTL, in Verilator and in the four-state
+simulator alike, because retraining measures the phase again (Design review,
+R2-5). Both modules near a core edge change their count at the repair, and
+the six modules clear of the core edges keep 7 cycles throughout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Module
+     - First training
+     - Before the lane failure
+     - After the repair
+     - Result
+   * - 0
+     - 7 (edge 3 ps after)
+     - 8 (edge 3 ps before)
+     - 7
+     - fail
+   * - 1
+     - 7 (edge 3 ps before)
+     - 6 (edge 3 ps after)
+     - 7
+     - fail
+
+The run is kept as it stands, and is to pass once retraining keeps the
+first training's read point.
 
 Most directed checks run on all eight modules, because a fault can sit in
 one copy of the partition. The late lane losses run on modules 0, 4 and 7,
-the retrainings with six broken lanes on modules 0 to 2, and the
-quarter-period forwarded clock on module 0, the copy that the partition
-configuration names. The RTL faults that the bench found earlier (a transmit
-swap lost when its ``ARM`` write met the top's slot 0, and a retrained module
-sending its old receive map before DONE) are corrected in the RTL, and the
-swaps and repair runs cover them.
+the retrainings with six broken lanes on modules 0 to 2, the
+quarter-period forwarded clock and the retraining near a core edge on
+module 0, the copy that the partition configuration names. The RTL faults
+that the bench found earlier (a transmit swap lost when its ``ARM`` write
+met the top's slot 0, and a retrained module sending its old receive map
+before DONE) are corrected in the RTL, and the swaps and repair runs cover
+them.
 
 .. list-table::
    :header-rows: 1
@@ -350,48 +398,52 @@ swaps and repair runs cover them.
      - Result
    * - ``+test=workload +seed=1``
      - 10,710
-     - 1.19
+     - 1.31
      - pass
    * - ``+test=swaps +seed=2``
      - 45,694
-     - 4.71
+     - 5.93
      - pass
    * - ``+test=repair +seed=3``
      - 49,380
-     - 6.36
+     - 6.29
      - pass
    * - ``+test=training +seed=4``
      - 12,534
-     - 1.56
+     - 2.04
      - pass
    * - ``+test=phase +seed=5``
      - 4,008
-     - 0.51
+     - 0.50
      - pass
    * - ``+test=clock_faults +seed=6``
      - 24,411
-     - 2.84
+     - 3.08
      - pass
    * - ``+test=control_tracks +seed=7``
      - 12,640
-     - 1.50
+     - 1.82
      - pass
    * - ``+test=resets +seed=8``
      - 17,103
-     - 2.58
+     - 2.22
      - pass
    * - ``+test=registers +seed=9``
      - 43,859
-     - 4.65
+     - 4.76
      - pass
    * - ``+test=crossbar +seed=10``
      - 43,605
-     - 5.75
+     - 6.27
      - pass
    * - ``+test=frames +seed=11``
      - 49,596
-     - 4.97
+     - 6.73
      - pass
+   * - ``+test=retrain_edge +seed=12``
+     - 5,238
+     - 0.69
+     - fail (R2-5)
 
 .. list-table:: Figures of the workload run
    :header-rows: 1
@@ -419,12 +471,18 @@ swaps and repair runs cover them.
 Surviving mutants
 -----------------
 
-The partition's figures come from ``signoff run signoff/lane_module.toml
---only bench,mutants -j 4 --out build/signoff/bench_lane``, which caught 29
-of 30 mutants and 17 of 20 in control logic, against bars of 85% and 70%.
-The top's come from the same command on ``signoff/d2d_adapter.toml`` with
-``--out build/signoff/bench_top``, which caught 30 of 30 and 18 of 20. The
-mutants below survived those runs.
+Every run of the mutant check must pass with no mutant on, so the check
+stops before it draws a mutant while retrain_edge fails on the frozen RTL
+(``signoff run signoff/lane_module.toml --only design,bench,mutants -j 3
+--out build/signoff_lane_mut``, and the same on
+``signoff/d2d_adapter.toml`` with ``--out build/signoff_top_mut``). The
+figures therefore come from the same command on the same sources with
+retrain_edge left out of the bench list, and are to be taken again with all
+twelve runs once retrain_edge passes. The partition's check caught 29 of 30
+mutants and 17 of 20 in control logic, against bars of 85% and 70%, in 14
+minutes (``build/signoff_lane_mut11``). The top's caught 30 of 30 and
+18 of 20 in control logic in 21 minutes (``build/signoff_top_mut11``). The mutants below
+survived both.
 
 .. list-table::
    :header-rows: 1
@@ -432,38 +490,142 @@ mutants below survived those runs.
 
    * - Mutant
      - Change
-     - Reason
+     - Why no run can show it
    * - partition 17
      - ``access[1]`` stuck at 1 in ``access == STORE`` of the receive
        shadow enable
-     - The receive shadow bank is also read while the configuration port is
-       idle, at the address of the last access. Every access reads the bank
-       again before it uses the data, so no port shows the extra reads.
+     - Equivalent at the ports: extra reads of the receive shadow bank in
+       idle cycles, whose data no output uses
    * - partition 92 (control)
      - Reset value of the FIFO read pointer inverted in bit 4
        (``5'b10001``)
-     - Two entries are read together only until Align sets the read point.
-       Nothing uses the read data before then, because the receive side is
-       out of traffic and Seek starts after Align.
+     - Equivalent at the ports: two entries are read together only until
+       Align sets the read point, and nothing uses R1 before then
    * - partition 96 (control)
      - Saturation of ``DROP_COUNT`` lost
-     - It needs 2\ :sup:`32` dropped words, and ``DROP_COUNT`` can be
-       cleared but not loaded.
+     - Counter: 2\ :sup:`32` − 1 dropped words, 4.05 s of core time
    * - partition 97 (control)
      - Request fields taken while ``cfg_valid`` is low instead of high
-     - The top drives the address, data and write bit one cycle ahead of
-       ``cfg_valid`` and holds them through the access, so the same fields
-       are taken. Only the partition's own ports could show it, and the
-       bench drives them through the top.
+     - Equivalent under the top's bus timing: the fields change only in the
+       cycle before ``cfg_valid``
    * - top 104 (control)
      - Saturation of ``SLIP_COUNT`` lost (module 4)
-     - It needs 65,535 slips, each after a training of its own, and
-       ``SLIP_COUNT`` can be cleared but not loaded.
+     - Counter: 65,535 slips, each after a training of its own
    * - top 105 (control)
-     - ``DROP_COUNT`` bit 26 stuck at 0 in the upper half's increment
-       (module 5)
-     - It needs 2\ :sup:`26` dropped words, about 63 ms of core time, and
-       ``DROP_COUNT`` can be cleared but not loaded.
+     - ``DROP_COUNT`` bit 26 stuck at 0 in the selection of the upper
+       half's increment (module 5)
+     - Counter: 2\ :sup:`26` dropped words, 63.3 ms of core time
+
+In the arguments below a cycle is named by the core edge that ends it, as in
+the Interface specification, and the signals are those of ``config_slave``,
+``phase_fifo``, ``schedule_sequencer``, ``reg_port`` and ``config_master``.
+The bench runs at about 10,000 core cycles a second in Verilator (the
+workload run, 10,710 cycles in 1.05 s in ``build/signoff_lane_base``), so
+one second of core time would take about 30 hours.
+
+Partition 17
+~~~~~~~~~~~~
+
+With ``access[1]`` held at 1 the comparison reduces to ``access[0] == 0``,
+which is true in IDLE as well as in STORE. ``rx_shadow_enable`` is then also
+high in every idle cycle after an access to a receive address, because
+``receive`` is registered from that access's address and held. In those
+cycles the receive shadow SRAM is read at ``shadow_address``, the address of
+the last access, and the sequencer's ``shadow_bank`` is loaded with the
+inverse of ``rx_bank``. ``shadow_write`` is decoded apart and is not
+changed, so no word is written.
+
+A schedule access starts in cycle c, with ``command`` high in IDLE. The
+design enables the shadow SRAM in cycle c as well, so the read at edge c and
+the load of ``shadow_bank`` are the same in both. In cycle c + 1 (FETCH) the
+enable is low in both, and ``shadow_write_data`` and ``cfg_rdata`` are taken
+from the word read at edge c. A write then stores the same word in both in
+cycle c + 2 (STORE). The extra reads therefore never reach the configuration port. The
+active bank is read through the other SRAM. When ``rx_bank`` changes at
+edge e, ``data_bank`` follows at edge e + 1, so ``slot_word`` takes the old
+active SRAM's read of edge e until e + 1 and the new active SRAM's read of
+edge e + 1 after it. The extra read of the new shadow SRAM, at edge e + 1 at
+the earliest, comes too late to be selected. Every output is the same in
+every cycle.
+
+Partition 92
+~~~~~~~~~~~~
+
+From reset until the first phase tick in Align, the mutant reads entries 0
+and 4 together, each pair rotating with the read pointer, and R1 holds their
+OR. At that tick both load the read point ``5'b00010`` and agree from then
+on, because the reset value is not loaded again before the next reset. R1
+feeds the receive remap, whose word and valid reach R3 only under
+``deliver``, which needs ``RX_TRAFFIC``. The slip monitor's frame mark is
+also gated by ``RX_TRAFFIC``. In ``lane_training`` the lanes in step and
+the steady count act only in Seek, the lane and track errors only in Check,
+and the information bits only in the information groups after Check. After
+reset training is IDLE until ``TRAIN_START``, and Align lasts 16 cycles and
+leaves for Seek only if a tick came. Ticks come every 5 cycles (4 or 6 near
+a core edge), so the first one falls in the first 6 cycles of Align, and
+Seek starts at least 10 cycles later. ``steady`` lies two registers behind
+R1, so the first value that Seek uses was read at least 7 cycles after the
+read point was set. A module whose forwarded clock does not run stays in
+Align and never reads. No output differs.
+
+Partition 96
+~~~~~~~~~~~~
+
+The saturation acts only when ``DROP_COUNT`` holds 2\ :sup:`32` − 1 and
+another word is dropped, when the mutant wraps it to 0. At most one word is
+dropped in a cycle, so this needs 4,294,967,296 cycles, 4.05 s of core time
+at 0.943 ns, or about 5 days of simulation. ``DROP_COUNT`` can be cleared
+but not loaded.
+
+Partition 97
+~~~~~~~~~~~~
+
+``reg_port`` loads ``access_write``, ``access_address`` and ``access_wdata``
+only in the cycle a in which it accepts a request, and holds them until it
+accepts the next one in cycle a'. ``config_master`` registers them into
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` in every cycle, so the new
+fields are on the partition's inputs from cycle a + 2 to cycle a' + 1.
+``access_valid`` is high in cycle a + 1, the module select in a + 2 and
+``cfg_valid`` in a + 3 alone. The design takes the fields at edge a + 3.
+The mutant takes them at every edge with ``cfg_valid`` low, so it holds the
+new fields from edge a + 2, and at each later edge up to a' + 1 it takes
+the same values again. The request registers therefore differ only in cycle
+a + 3, and ``target``, ``schedule`` and ``receive``, which are registered
+from them, only in cycle a + 4.
+
+In cycle a + 3 ``request`` and ``command`` are 0, and in a + 4 ``command``
+is still 0. Every use of the request fields is gated by ``command`` or by a
+schedule access in progress: the register write, refusal and map checks,
+``ARM`` and the clearing writes, the read value and the shadow enables.
+``shadow_address`` differs in cycle a + 3 alone, while both shadow enables
+are low. From cycle a + 5, when ``command`` is high, both hold the same
+fields. The previous access has ended long before a + 2, because
+``reg_port`` accepts a new request only after the acknowledge has crossed to
+``reg_clk`` and the request has fallen and crossed back, more than 20 core
+cycles. A core reset clears ``cfg_valid`` and the access state and leaves
+the fields alone. Only the partition's own ports could show this mutant, and
+the bench drives them through the top.
+
+Top 104
+~~~~~~~
+
+``SLIP_COUNT`` saturates at 65,535 and the mutant wraps it to 0 at the next
+event. An event counts only in traffic, and it clears ``RX_TRAFFIC``, so each
+of the 65,536 events needs a training of both dies. The far die's Seek and
+Check take at least 544 cycles, its DONE must be sent for two whole frames
+(512 cycles) before LAST, and the LAST frame takes 256, so an event comes at
+most once in 1,300 cycles. That is 85 million cycles, 80 ms of core time,
+or about 2.4 hours of simulation. ``SLIP_COUNT`` can be cleared but not
+loaded.
+
+Top 105
+~~~~~~~
+
+The mutant forces one use of ``DROP_COUNT`` bit 26 to 0, which changes
+nothing while the bit is 0. The bit first becomes 1 when 2\ :sup:`26` =
+67,108,864 words have been dropped. At one dropped word a cycle this is
+63.3 ms of core time, or about 1.9 hours of simulation. ``DROP_COUNT`` can
+be cleared but not loaded.
 
 Mutant 99 of the partition ends Align at the first phase tick, so Align is
 shorter than 16 cycles. It is caught only by the late lane loss of module 7
@@ -527,7 +689,15 @@ The following are not checked, or are checked under an assumption:
 * Three lost edges in a row are expected to be found by the monitor, as the
   Slip detection section and the hazard table state.
 * Synchroniser uncertainty is not modelled. The bench treats a forwarded
-  edge within 20 ps of a core edge as near-coincident.
+  edge within 20 ps of a core edge as near-coincident. The retrain_edge run
+  therefore brings out the other choice of read point by moving the edge
+  6 ps across the core edge between the two trainings, well inside the
+  uncertainty that the specification allows. In RTL simulation the phase
+  measurement then resolves to the other cycle, so a design that measures
+  the phase again on retraining fails the run by one cycle, and one that
+  keeps the first training's read point passes it. The latency recorded
+  before the lane fails is that after the drift, with the read point of the
+  first training.
 * The specification states no duty cycle for ``fwd_clk<m>``. Because every
   input is sampled on a rising edge, the bench takes any high time to be
   allowed, and the frames run gives module 0 a high time of a quarter period.

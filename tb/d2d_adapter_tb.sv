@@ -1222,6 +1222,94 @@ module d2d_adapter_tb;
     require("receive words", 8 * 1500);
   endtask
 
+  // retraining near a core edge
+  // the forwarded edges of modules 0 and 1 start 3 ps after and before a core edge and cross it
+  // in steps of 2 ps, so that no edge meets it exactly
+  localparam int EDGE_PS = 3;
+  localparam int DRIFT_STEP_PS = 2;
+
+  task automatic run_retrain_edge();
+    int settled [MODULES];
+    int lane;
+    logic [7:0] near_mask;
+
+    near_mask = 8'h03;
+    phase_ps[0] = EDGE_PS;
+    phase_ps[1] = period_ps - EDGE_PS;
+    for (int m = 2; m < MODULES; m++) phase_ps[m] = random_phase();
+    for (int m = 0; m < MODULES; m++) begin
+      if (near_mask[m]) begin
+        // either count is allowed at the first training
+        rx_lat_low[m] = 6;
+        rx_lat_high[m] = 8;
+        rx_lat_in_figure[m] = 0;
+      end
+    end
+    bring_up();
+    for (int m = 0; m < MODULES; m++) set_far_offset(m, rand_below(RNG_TEST, 256));
+    start_training(8'hFF, 8'hFF);
+    wait_trained(8'hFF, 6000);
+    cycles(300);
+    for (int m = 0; m < 2; m++) begin
+      $display("module %0d: forwarded edge %0d ps from the core edge, receive latency %0d cycles at the first training",
+               m, m == 0 ? EDGE_PS : -EDGE_PS, rx_lat_first[m]);
+    end
+
+    // drift across the core edge, held read point
+    for (int m = 0; m < MODULES; m++) begin
+      rx_lat_constant[m] = 0;
+      if (near_mask[m]) begin
+        rx_lat_low[m] = 5;
+        rx_lat_high[m] = 9;
+      end
+      wander_ps[m] = (m % 2 == 0) ? -DRIFT_STEP_PS : DRIFT_STEP_PS;
+      wander_edges[m] = 2 * EDGE_PS / DRIFT_STEP_PS;
+    end
+    cycles(40);
+    for (int m = 0; m < MODULES; m++) begin
+      rx_lat_first[m] = -1;
+      rx_lat_constant[m] = 1;
+    end
+    cycles(300);
+    for (int m = 0; m < MODULES; m++) begin
+      settled[m] = rx_lat_first[m];
+      if (settled[m] < 0) fail($sformatf("module %0d: no word delivered after the drift", m));
+    end
+    for (int m = 0; m < 2; m++) begin
+      $display("module %0d: forwarded edge %0d ps from the core edge, receive latency %0d cycles before the lane failure",
+               m, m == 0 ? -EDGE_PS : EDGE_PS, settled[m]);
+    end
+    expect_reg(REG_TRAIN_STATUS, 32'h0000_00FF, 32'h00FF_FFFF, "TRAIN_STATUS after the drift");
+    for (int m = 0; m < 2; m++) expect_module(m, EVENTS, 32'h00, 32'h1F, "EVENTS after the drift");
+
+    // one receive lane fails, and both dies retrain
+    for (int m = 0; m < MODULES; m++) begin
+      rx_phase[m] = RXP_LOOSE;
+      lane = (5 + 7 * m) % LANES;
+      break_lanes(m, RX, 20'(1) << lane, (m % 2 == 0) ? STUCK0 : STUCK1);
+    end
+    start_training(8'hFF, 8'hFF);
+    wait_trained(8'hFF, 6000);
+    cycles(300);
+
+    for (int m = 0; m < MODULES; m++) begin
+      if (m < 2) $display("module %0d: receive latency %0d cycles after the repair", m, rx_lat_first[m]);
+      if (rx_lat_first[m] < 0) begin
+        fail($sformatf("module %0d: no word delivered after the repair", m));
+      end else if (rx_lat_first[m] != settled[m]) begin
+        fail($sformatf("module %0d: receive latency %0d cycles after the repair, %0d before the lane failed", m, rx_lat_first[m], settled[m]));
+      end
+      checked("receive latency held over a repair");
+    end
+    expect_reg(REG_TRAIN_STATUS, 32'h0000_00FF, 32'h00FF_FFFF, "TRAIN_STATUS after the repair");
+    for (int m = 0; m < 2; m++) begin
+      expect_module(m, RX_MAP, map_register(rx_map[m]), 32'h7FF, "RX_MAP after the repair");
+      expect_module(m, TRAIN_RESULT, {12'b0, broken(m, RX)}, 32'h000F_FFFF, "TRAIN_RESULT after the repair");
+    end
+    require("receive latency held over a repair", MODULES);
+    require("receive words", 8 * 600);
+  endtask
+
   task automatic run_clock_faults();
     int start;
     int deadline [MODULES];
@@ -1867,9 +1955,9 @@ module d2d_adapter_tb;
     unused[1] = 16'h00FF;
     unused[2] = 16'h0100;
     unused[3] = 16'h0FFF;
-    unused[4] = module_reg(0, 'h00B);
+    unused[4] = module_reg(0, 'h00C);
     unused[5] = module_reg(0, 'h3FF);
-    unused[6] = module_reg(5, 'h00B);
+    unused[6] = module_reg(5, 'h00C);
     unused[7] = 16'h5000;
     unused[8] = 16'hFFFF;
     foreach (unused[i]) write_reg(unused[i], 32'hFFFF_FFFF);
@@ -2055,7 +2143,7 @@ module d2d_adapter_tb;
     init_models();
     $display("run %s, seed %0d, core period %0.3f ns", test, seed, period_ns);
     case (test)
-      "workload", "swaps", "repair", "training", "phase", "clock_faults", "control_tracks", "resets", "registers", "crossbar", "realigned_switches", "status_reads", "frames": test_ready = 1;
+      "workload", "swaps", "repair", "training", "phase", "clock_faults", "control_tracks", "resets", "registers", "crossbar", "realigned_switches", "status_reads", "frames", "retrain_edge": test_ready = 1;
       default: begin
         fail($sformatf("unknown test %s", test));
         finish_run();
@@ -2163,6 +2251,14 @@ module d2d_adapter_tb;
     wait (test_ready);
     if (test == "crossbar") begin
       run_crossbar();
+      finish_run();
+    end
+  end
+
+  initial begin : retrain_edge_run
+    wait (test_ready);
+    if (test == "retrain_edge") begin
+      run_retrain_edge();
       finish_run();
     end
   end
