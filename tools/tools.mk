@@ -33,7 +33,7 @@ tools-versions:
 	@eqcheck --version
 
 # the bench in the four-state simulator, kit cell models read where they lie
-BENCH_RUNS ?= workload:1 swaps:2 repair:3 training:4 phase:5 clock_faults:6 control_tracks:7 resets:8 registers:9 crossbar:10 frames:11
+BENCH_RUNS ?= workload:1 swaps:2 repair:3 training:4 phase:5 clock_faults:6 control_tracks:7 resets:8 registers:9 crossbar:10 frames:11 retrain_edge:12
 SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: bench-sim
