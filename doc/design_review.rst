@@ -174,9 +174,11 @@ more cases.
      - Retraining to repair a lane can move the receive read point by one
        cycle where the forwarded edge is near-coincident with a core edge,
        which changes that module's latency.
-     - Open. The rule to keep the first training's choice is not built
-       yet, and the Interface specification states it as open.
-     - none yet
+     - Fixed. The first training stores the receive offset, and a later
+       training restores the held read point when it lies one cycle from
+       the new one and gives the stored offset, else takes the new point
+       and sets ``EVENTS.MOVED`` if the offset changed.
+     - bench run retrain_edge
    * - R2-6
      - A forwarded clock that loses five edges delivers stale words with
        correctly placed frame marks, which the frame-mark check cannot see.

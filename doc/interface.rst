@@ -206,7 +206,7 @@ Receive path
 
 Each physical lane and control track has a 5-entry phase FIFO written on
 every rising edge of ``fwd_clk<m>``. The receive side reads the FIFO at a
-read point that training sets once, so that the word captured by a forwarded
+read point that training sets, so that the word captured by a forwarded
 edge in cycle n is held in the FIFO read register in cycle n + 3. A forwarded edge
 falls in cycle n if it comes after core edge n and no later than core edge
 n + 1. Word data and control bits must meet 330 ps of input delay against
@@ -228,8 +228,47 @@ edge. The word is then read about 2 or about 3 cycles after its write, both
 of which leave a cycle of margin to the next write of the same entry, and
 the latency is 6, 7 or 8 cycles by the count above (8 when an edge just
 before a core edge is assigned to the later cycle). With one cycle of wander
-added, the receive latency stays within 9 cycles. Retraining can change this
-choice. Keeping the first training's choice on retraining is not built yet.
+added, the receive latency stays within 9 cycles. Later trainings keep the
+choice of the first, as described below, so a repair by retraining does not
+change the latency.
+
+The module holds a receive offset, which is the receive slot count less the
+top's slot count, modulo 256, in the same cycle. It sets the cycle in which
+the word of each far slot is delivered. The first training after
+``core_rst_n``, or after a write to ``RX_OFFSET``, stores it together with
+its read point. Each later training measures the read point again, and at
+the end of Seek it chooses as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - New measurement
+     - Outcome
+   * - the new read point lies one cycle from the held one, and the held one
+       gives the stored offset
+     - the held read point is restored and Seek runs again from it. The
+       offset and the latency are unchanged
+   * - the new read point gives the stored offset
+     - the new read point is taken. The offset and the latency are
+       unchanged
+   * - anything else
+     - the new read point is taken, its offset is stored, ``RX_OFFSET``
+       shows it and ``EVENTS.MOVED`` is set
+
+A restored read point reads each word 1 to 4 cycles after its write, within
+the synchroniser's uncertainty, and leaves the module in traffic on the same
+terms as a new one. Where a forwarded edge falls within the uncertainty of a
+core edge, its cycle n is the one that the storing training assigned, so the
+latency count above is also unchanged. The allowance of one cycle of wander
+counts from the phase at which the offset was stored. A held read point two
+or more cycles from the new one is never restored. A phase change of more
+than one cycle, a restarted far die or a realigned slot count therefore sets
+``EVENTS.MOVED`` whenever it changes the offset, and the module's latency or
+its slot relation to the far die has then changed by the difference of the
+offsets. Software that resets the far die, or sees ``SLOT_STATUS.REALIGNED``
+on either die, writes ``RX_OFFSET`` of the affected modules on both dies
+before it starts training again, because a count change of exactly one slot
+that meets a near-coincident edge can otherwise be taken for a kept phase.
 
 The receive remap is the inverse of the transmit remap under the receive
 map, and takes valid and the frame mark from the control track that training
@@ -365,7 +404,9 @@ The receive side works on the raw physical lanes read from the FIFO:
    seen steadily once 12 or more lanes (not necessarily the same ones) are
    in step in each of 32 cycles running. The receive slot count is then
    loaded from the lowest lane in step. With more than six lanes broken the
-   pattern is never seen, and the module stays in ``TRAINING``.
+   pattern is never seen, and the module stays in ``TRAINING``. Where an
+   offset is stored and the held read point is restored, Seek starts again
+   with it before the count is loaded.
 #. Check. For the next 512 cycles a lane fails if any word differs from p
    and the receive slot count in bits 15 to 3, and a control track fails if
    its frame mark or valid differs from the pattern. Training fails when
@@ -503,7 +544,9 @@ domain is in reset. Every other register needs the core domain.
      - ``EVENTS``
      - W1C
      - 0
-     - bit 0 ``SLIP``, 1 ``CLOCK``, 2 ``LATE``, 3 ``REFUSED``, 4 ``BAD_MAP``
+     - bit 0 ``SLIP``, 1 ``CLOCK``, 2 ``LATE``, 3 ``REFUSED``, 4 ``BAD_MAP``,
+       5 ``MOVED`` (a training stored a new receive offset in place of a
+       held one)
    * - 0x002
      - ``SLIP_COUNT``
      - RO, write clears
@@ -553,6 +596,13 @@ domain is in reset. Every other register needs the core domain.
      - 0
      - bits 17 to 0 failed lanes of the last receive training, bit 18 + t
        failed control track t
+   * - 0x00B
+     - ``RX_OFFSET``
+     - RO, write clears
+     - 0
+     - bits 7 to 0 stored receive offset, bit 8 ``HELD`` (an offset is
+       stored). A write of any value clears both, and the next training
+       stores a new offset without setting ``MOVED``
    * - 0x400 to 0x5FF
      - ``TX_SCHEDULE``
      - RW
@@ -589,8 +639,8 @@ logic behind it is in reset.
      - ``core_clk``, and each module's ``fwd_clk`` through its own
        synchroniser
      - Every module becomes untrained with the active banks at 0 and the maps
-       at no failure, in both the active and the shadow maps. Arms, events
-       and counts clear. Stream words are
+       at no failure, in both the active and the shadow maps. Arms, events,
+       counts and the stored receive offset clear. Stream words are
        dropped, ``st_rx_valid<m>`` and ``phy_tx_*`` are 0, and the FIFOs are
        not written. SRAM contents are kept. The slot count restarts at 0.
        Register accesses are acknowledged without effect, read 0 and set
@@ -653,6 +703,14 @@ Hazards
    * - A switch armed before training has loaded the receive count
      - Fires at the first receive slot 0 after the count is loaded, before
        the first word is delivered
+   * - A retraining that measures a near-coincident forwarded edge on the
+       other side of the core edge
+     - The held read point is restored, and the latency and ``RX_OFFSET``
+       are unchanged
+   * - A retraining after a phase change of more than one cycle, a far die
+       reset or a slot count realignment
+     - The new read point is taken, ``RX_OFFSET`` shows its offset and
+       ``EVENTS.MOVED`` is set
 
 Partition ports
 ---------------

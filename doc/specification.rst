@@ -256,7 +256,8 @@ All 20 FIFOs of a module share one write pointer in the ``fwd_clk`` domain
 and one read pointer in the ``core_clk`` domain. Training measures in which
 core cycle each write falls and sets the read pointer once, so that R1 reads
 a word three cycles after the cycle of its write, whatever the phase of the
-forwarded clock.
+forwarded clock. A retraining measures again but can keep the read point of
+an earlier training (see `Read point on retraining`_).
 
 Latency
 ~~~~~~~
@@ -319,10 +320,74 @@ the count above moves by one cycle for that module.
      - 5 to 9
 
 All cases stay within the limit of 9. A testbench that places a forwarded
-edge within u of a core edge must accept the other count for that module.
-Retraining can make the other choice, and a repair by retraining can then
-move the module's latency by one cycle. Keeping the first training's
-choice on retraining is not built yet (Design review, R2-5).
+edge within u of a core edge must accept the other count for that module
+after its first training. Later trainings keep that choice, so a repair by
+retraining leaves the count as it was.
+
+Read point on retraining
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive offset is the receive slot count less the top's slot count,
+modulo 256, taken in the same cycle. It fixes the core cycle in which the
+word of each far slot reaches R1. It stays constant while the read pointer
+stays, no forwarded edge is lost and neither die's slot count is restarted
+or realigned. The
+first count load after ``core_rst_n``, or after software has cleared
+``RX_OFFSET``, stores the offset. Every count load also copies the read
+pointer into a held pointer, a second 5-entry ring beside it that Align
+leaves alone.
+
+A later training aligns and seeks as usual. At the end of Seek it compares
+the new read pointer with the held one and the new offset with the stored
+one. In the table, d is the number of cycles by which the new point reads
+after the held one (−2 to 2, from the two rings), and Δ is the new offset
+less the stored one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - d and Δ
+     - Usual cause
+     - Outcome
+   * - d = 1 and Δ = −1, or d = −1 and Δ = 1
+     - an edge within u of a core edge measured on the other side, or up to
+       one cycle of wander since the offset was stored
+     - held point restored, offset kept
+   * - Δ = 0
+     - nothing moved, or forwarded edges lost or gained since the last
+       training
+     - new point, offset kept
+   * - any other
+     - a phase change of more than one cycle, or a slot count restarted or
+       realigned on either die
+     - new point, new offset stored, ``EVENTS.MOVED`` set
+
+To restore, the read pointer is loaded from the held pointer, which skips or
+repeats one entry, and Seek starts again. The count is then loaded with the
+held point in place, at least 32 cycles later. Where the forwarded edge lies
+within u of a core edge, the cycle n of a write is taken to be the one that
+the storing training assigned. A restored point therefore keeps the receive
+latency as well as the offset.
+
+The new point reads words 2 − u to 3 + u cycles old. The held point lies one
+cycle away, so it reads them 1 − u to 2 + u or 3 − u to 4 + u cycles old,
+which is inside the range that the FIFO depth allows (`Receive FIFO depth`_).
+A held point two cycles away would not be, and is never restored. The
+allowance of one cycle of wander counts from the phase at which the offset
+was stored, because a restored point may already use part of it.
+
+Both d and Δ come from registers that are steady for the 32 cycles of Seek,
+so the comparison is registered there and adds no stage to the data path.
+The read pointer gains one multiplexer input.
+
+A slot count that changes by exactly one while the phase stays gives d = 0
+and is only reported. If the same retraining measures an edge within u of a
+core edge on the other side, however, d and Δ can match the first row, and
+the held point is restored against the changed count. Software therefore
+clears ``RX_OFFSET`` on both dies, and retrains them, after a reset of the
+far die or a realignment of either slot count. A write to ``RX_OFFSET``
+followed by ``TRAIN_START`` is a full training, which takes the new point as
+the first training after reset does.
 
 Receive FIFO depth
 ~~~~~~~~~~~~~~~~~~

@@ -375,8 +375,11 @@ the six modules clear of the core edges keep 7 cycles throughout:
      - 7
      - fail
 
-The run is kept as it stands, and is to pass once retraining keeps the
-first training's read point.
+With the receive offset held across retrainings (Specification, Read point
+on retraining), retrain_edge passes in the four-state simulator
+(``make bench-sim``): module 0 keeps 8 cycles and module 1 keeps 6 cycles
+after the repair, the counts they had after the drift, and the six other
+modules keep 7.
 
 Most directed checks run on all eight modules, because a fault can sit in
 one copy of the partition. The late lane losses run on modules 0, 4 and 7,

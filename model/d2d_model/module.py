@@ -17,6 +17,7 @@ TX_MAP_SHADOW = 0x007
 ARM = 0x008
 RX_COUNT = 0x009
 TRAIN_RESULT = 0x00A
+RX_OFFSET = 0x00B
 TX_SCHEDULE = 0x400
 RX_SCHEDULE = 0x600
 SCHEDULE_END = 0x800
@@ -26,6 +27,8 @@ CLOCK = 1 << 1
 LATE = 1 << 2
 REFUSED = 1 << 3
 BAD_MAP = 1 << 4
+MOVED = 1 << 5
+OFFSET_HELD = 1 << 8
 
 SLIP_COUNT_MAX = 0xFFFF
 DROP_COUNT_MAX = 0xFFFF_FFFF
@@ -80,6 +83,8 @@ class LaneModule:
         self.slip_count = 0
         self.drop_count = 0
         self.train_result = 0
+        self.held_offset = None
+        self.top_slot = 0
         self.training = False
         self.failed = False
         self.tx_traffic = False
@@ -126,6 +131,7 @@ class LaneModule:
             ARM: self.arm,
             RX_COUNT: self.rx_counter.slot | self.rx_counter.frame << 16,
             TRAIN_RESULT: self.train_result,
+            RX_OFFSET: 0 if self.held_offset is None else self.held_offset | OFFSET_HELD,
         }
         return values.get(offset, 0)
 
@@ -145,6 +151,8 @@ class LaneModule:
             self.slip_count = 0
         elif offset == DROP_COUNT:
             self.drop_count = 0
+        elif offset == RX_OFFSET:
+            self.held_offset = None
         elif offset in (RX_MAP_SHADOW, TX_MAP_SHADOW):
             # an armed map switch does not close the shadow map, so the switch
             # copies whatever the shadow holds when it fires
@@ -218,7 +226,16 @@ class LaneModule:
 
     # core cycle
 
+    def hold_offset(self, slot):
+        # the word-level link has no forwarded phase, so a retraining always finds
+        # the held read point, and only a changed count moves the offset
+        offset = (slot - self.top_slot) % SLOTS_PER_FRAME
+        if self.held_offset is not None and offset != self.held_offset:
+            self.events |= MOVED
+        self.held_offset = offset
+
     def transmit(self, slot, frame, valid, data):
+        self.top_slot = slot
         if slot == 0:
             self.fire(frame, switches.TRANSMIT_ENABLES)
             if self.tx_sending:
@@ -268,5 +285,7 @@ class LaneModule:
 
         if self.rx_training:
             self.receive_trainer.step(lanes, ctl)
+            if self.receive_trainer.loaded is not None:
+                self.hold_offset(self.receive_trainer.loaded)
         self.update_training()
         return 0, 0

@@ -1,5 +1,7 @@
 from dataclasses import dataclass
 
+from .slots import SLOTS_PER_FRAME
+
 CORE_PERIOD_PS = 943
 FIFO_DEPTH = 5
 READ_DISTANCE = 3
@@ -57,15 +59,8 @@ def linear_wander(total_ps, words):
     return lambda i: (total_ps * i) // max(words - 1, 1)
 
 
-def run_fifo(phase_ps, words=40, wander=None, uncertainty_ps=0, choice="nominal",
-             depth=FIFO_DEPTH, margin_ps=0, period=CORE_PERIOD_PS):
-    wander = wander or (lambda i: 0)
-    start = 8 * period + phase_ps
-    writes = [start + i * period + wander(min(i, words - 1)) for i in range(words + depth)]
-
-    # the read point is set once from the first edge and never moved
-    first = training_cycle(writes[0], uncertainty_ps, choice, period)
-
+def read_words(first, writes, words, depth=FIFO_DEPTH, margin_ps=0, period=CORE_PERIOD_PS):
+    # word i is read at the point of word 0 plus i cycles
     reads = []
     for i in range(words):
         when = read_time(first + i, period)
@@ -78,3 +73,69 @@ def run_fifo(phase_ps, words=40, wander=None, uncertainty_ps=0, choice="nominal"
         latency = delivery_cycle(first + i) - phy_start_cycle(writes[i], period)
         reads.append(FifoRead(i, held, age, margin, latency, safe))
     return reads
+
+
+def run_fifo(phase_ps, words=40, wander=None, uncertainty_ps=0, choice="nominal",
+             depth=FIFO_DEPTH, margin_ps=0, period=CORE_PERIOD_PS):
+    wander = wander or (lambda i: 0)
+    start = 8 * period + phase_ps
+    writes = [start + i * period + wander(min(i, words - 1)) for i in range(words + depth)]
+
+    # the read point is set once from the first edge and never moved
+    first = training_cycle(writes[0], uncertainty_ps, choice, period)
+    return read_words(first, writes, words, depth, margin_ps, period)
+
+
+def pointer_distance(cycles):
+    # the read and held pointers are compared as rings of FIFO_DEPTH entries
+    return (cycles + FIFO_DEPTH // 2) % FIFO_DEPTH - FIFO_DEPTH // 2
+
+
+def offset_distance(change):
+    return (change + SLOTS_PER_FRAME // 2) % SLOTS_PER_FRAME - SLOTS_PER_FRAME // 2
+
+
+def keeps_held_point(later, change):
+    # later: cycles by which the new read point reads after the held one
+    # change: receive offset under the new point less the held offset
+    return (later, change) in ((1, -1), (-1, 1))
+
+
+class ReadPoint:
+    # point is the cycle to which training assigns the write of word 0, so that
+    # word i is read at read_time(point + i); far_offset is the far die's slot
+    # of word 0 less the top's count at cycle 0
+    def __init__(self):
+        self.point = None
+        self.held_offset = None
+        self.moved = False
+        self.kept = False
+
+    def clear(self):
+        self.held_offset = None
+
+    def offset(self, far_offset, point=None):
+        point = self.point if point is None else point
+        return (far_offset - point - READ_DISTANCE) % SLOTS_PER_FRAME
+
+    def lose_edges(self, count):
+        # each later word is written into the entry of the word before it, so
+        # the same pointer reads it count cycles sooner
+        self.point -= count
+
+    def train(self, write_ps, word, far_offset, uncertainty_ps=0, choice="nominal",
+              period=CORE_PERIOD_PS):
+        measured = training_cycle(write_ps, uncertainty_ps, choice, period) - word
+        offset = self.offset(far_offset, measured)
+        self.kept = False
+        if self.held_offset is not None and self.point is not None:
+            later = pointer_distance(measured - self.point)
+            change = offset_distance(offset - self.held_offset)
+            if keeps_held_point(later, change):
+                self.kept = True
+                return self.point
+            if change != 0:
+                self.moved = True
+        self.point = measured
+        self.held_offset = offset
+        return self.point

@@ -92,6 +92,7 @@ class ReceiveTrainer:
         self.group = None
         self.far = None
         self.last_seen = False
+        self.loaded = None
         self.counter.clear()
 
     @property
@@ -103,6 +104,7 @@ class ReceiveTrainer:
         return min(p for p in range(PHYSICAL_LANES) if p not in self.bad_lanes)
 
     def step(self, lanes, ctl):
+        self.loaded = None
         if self.state == "seek":
             self.seek(lanes)
         elif self.state == "check":
@@ -123,7 +125,8 @@ class ReceiveTrainer:
         # the lanes in step may differ from cycle to cycle, only their number counts
         self.run = self.run + 1 if len(in_step) >= SEEK_LANES else 0
         if self.run >= SEEK_CYCLES:
-            self.counter.load_slot(lanes[in_step[0]] >> 8)
+            self.loaded = lanes[in_step[0]] >> 8
+            self.counter.load_slot(self.loaded)
             self.state = "check"
 
     def check(self, lanes, ctl):

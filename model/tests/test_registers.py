@@ -4,8 +4,8 @@ from d2d_model import switches
 from d2d_model.adapter import (ID, ID_VALUE, PORT_STATUS, SLOT, SLOT_STATUS, TRAIN_START,
                                TRAIN_STATUS, Adapter, module_address)
 from d2d_model.module import (ARM, BAD_MAP, DROP_COUNT, DROP_COUNT_MAX, EVENTS, REFUSED,
-                              RX_COUNT, RX_MAP, RX_MAP_SHADOW, SLIP_COUNT, SLIP_COUNT_MAX,
-                              STATUS, TRAIN_RESULT, TX_MAP, TX_MAP_SHADOW)
+                              RX_COUNT, RX_MAP, RX_MAP_SHADOW, RX_OFFSET, SLIP_COUNT,
+                              SLIP_COUNT_MAX, STATUS, TRAIN_RESULT, TX_MAP, TX_MAP_SHADOW)
 
 TOP = [
     (ID, "RO", ID_VALUE),
@@ -28,10 +28,11 @@ MODULE = [
     (ARM, "RW", 0),
     (RX_COUNT, "RO", 0),
     (TRAIN_RESULT, "RO", 0),
+    (RX_OFFSET, "RO, write clears", 0),
 ]
 
 UNUSED = [0x0006, 0x00FF, 0x0100, 0x0FFF, 0x5000, 0xFFFF,
-          module_address(0, 0x00B), module_address(3, 0x3FF), module_address(7, 0x0FF)]
+          module_address(0, 0x00C), module_address(3, 0x3FF), module_address(7, 0x0FF)]
 
 
 @pytest.fixture

@@ -4,7 +4,8 @@ import pytest
 
 from d2d_model.adapter import TRAIN_STATUS, module_address
 from d2d_model.link import Link
-from d2d_model.module import DROP_COUNT, EVENTS, RX_MAP, SLIP, SLIP_COUNT, STATUS, TRAIN_RESULT, TX_MAP
+from d2d_model.module import (DROP_COUNT, EVENTS, MOVED, OFFSET_HELD, RX_MAP, RX_OFFSET, SLIP,
+                              SLIP_COUNT, STATUS, TRAIN_RESULT, TX_MAP)
 from d2d_model.remap import NO_LANE, PHYSICAL_LANES, encode_map
 from d2d_model.slots import ReceiveCounter
 from d2d_model.training import (Info, ReceiveTrainer, TransmitTrainer, control_bits,
@@ -221,3 +222,45 @@ def test_realignment_is_reported_as_slip():
     assert far.read(module_address(0, EVENTS)) & SLIP
     assert far.read(module_address(0, SLIP_COUNT)) == 1
     assert far.read(module_address(0, STATUS)) & 0b11001 == 0b10000
+
+
+def retrain(dies):
+    for _ in range(50):
+        dies.cycle()
+    return train(dies)
+
+
+def test_retraining_keeps_the_receive_offset():
+    dies = pair(offset=77)
+    train(dies)
+    offset = dies.far.read(module_address(0, RX_OFFSET))
+    assert offset & OFFSET_HELD
+    retrain(dies)
+    assert dies.far.read(module_address(0, RX_OFFSET)) == offset
+    assert dies.far.read(module_address(0, EVENTS)) & MOVED == 0
+    assert traffic_errors(dies, 300) == []
+
+
+def test_a_far_count_change_is_reported_as_moved():
+    dies = pair(offset=77)
+    train(dies)
+    offset = dies.far.read(module_address(0, RX_OFFSET))
+    dies.near.counter.step()
+    retrain(dies)
+    assert dies.far.read(module_address(0, RX_OFFSET)) == OFFSET_HELD | (offset + 1) & 0xFF
+    assert dies.far.read(module_address(0, EVENTS)) & MOVED
+    assert traffic_errors(dies, 300) == []
+
+
+def test_a_cleared_offset_is_taken_afresh():
+    dies = pair(offset=77)
+    train(dies)
+    dies.far.write(module_address(0, RX_OFFSET), 0)
+    assert dies.far.read(module_address(0, RX_OFFSET)) == 0
+    dies.near.counter.step()
+    retrain(dies)
+    assert dies.far.read(module_address(0, RX_OFFSET)) & OFFSET_HELD
+    assert dies.far.read(module_address(0, EVENTS)) & MOVED == 0
+    dies.far.set_core_reset(True)
+    dies.far.set_core_reset(False)
+    assert dies.far.read(module_address(0, RX_OFFSET)) == 0

@@ -16,6 +16,10 @@ module config_slave (
   input  logic        slip,
   input  logic        clock_lost,
   input  logic        drop,
+  input  logic        offset_moved,
+  input  logic        offset_held,
+  input  logic [7:0]  held_offset,
+  output logic        offset_clear,
 
   input  logic        tx_boundary,
   input  logic [15:0] tx_next_frame,
@@ -52,12 +56,12 @@ module config_slave (
   logic [10:0] request_address;
   logic [31:0] request_data;
   logic        command;
-  logic [10:0] target;
+  logic [11:0] target;
   logic        schedule;
   logic        receive;
   access_t     access;
 
-  logic [4:0]  events;
+  logic [5:0]  events;
   logic [15:0] slip_count;
   logic [31:0] drop_count;
   logic        drop_low_full;
@@ -130,7 +134,7 @@ module config_slave (
   end
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 11; r++) begin
+    for (int r = 0; r < 12; r++) begin
       target[r] <= !request_address[10] && request_address[9:4] == 6'd0 && request_address[3:0] == 4'(r);
     end
     schedule <= request_address[10];
@@ -146,6 +150,7 @@ module config_slave (
   assign bad_map = register_write && (target[6] || target[7]) && !map_valid(request_data[4:0], request_data[9:5]);
   assign clear_slips = register_write && target[2];
   assign clear_drops = register_write && target[3];
+  assign offset_clear = register_write && target[11];
 
   // schedule half-words, read-modify-write of the shadow word
   always_ff @(posedge clk) begin
@@ -187,7 +192,7 @@ module config_slave (
   // register read
   always_comb begin
     register_value = ({32{target[0]}} & {24'd0, rx_bank, tx_bank, train_status})
-                   | ({32{target[1]}} & {27'd0, events})
+                   | ({32{target[1]}} & {26'd0, events})
                    | ({32{target[2]}} & {16'd0, slip_count})
                    | ({32{target[3]}} & drop_count)
                    | ({32{target[4]}} & {21'd0, rx_map})
@@ -196,7 +201,8 @@ module config_slave (
                    | ({32{target[7]}} & {22'd0, tx_map_shadow})
                    | ({32{target[8]}} & {12'd0, arm_rx_map, arm_tx_map, arm_rx_swap, arm_tx_swap, arm_frame})
                    | ({32{target[9]}} & {rx_frame, 8'd0, rx_slot})
-                   | ({32{target[10]}} & {12'd0, train_result});
+                   | ({32{target[10]}} & {12'd0, train_result})
+                   | ({32{target[11]}} & {23'd0, offset_held, held_offset});
   end
 
   // acknowledge
@@ -345,10 +351,10 @@ module config_slave (
   // events, write 1 to clear, a new event wins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      events <= 5'd0;
+      events <= 6'd0;
     end else begin
       if (register_write && target[1]) begin
-        events <= events & ~request_data[4:0];
+        events <= events & ~request_data[5:0];
       end
       if (slip) begin
         events[0] <= 1'b1;
@@ -364,6 +370,9 @@ module config_slave (
       end
       if (bad_map) begin
         events[4] <= 1'b1;
+      end
+      if (offset_moved) begin
+        events[5] <= 1'b1;
       end
     end
   end

@@ -77,6 +77,13 @@ module lane_module #(
   logic         rx_loaded;
   logic         count_load;
   logic [7:0]   count_load_address;
+  logic         point_later;
+  logic         point_earlier;
+  logic         point_restore;
+  logic         offset_clear;
+  logic         offset_moved;
+  logic         offset_held;
+  logic [7:0]   held_offset;
   logic         rx_map_load;
   logic [10:0]  rx_map_value;
   logic         tx_map_load;
@@ -228,16 +235,20 @@ module lane_module #(
 
   // R0 and R1
   phase_fifo u_phase_fifo (
-    .core_clk   (core_clk),
-    .rst_n      (rst_n),
-    .fwd_clk    (fwd_clk),
-    .scan_en    (scan_en),
-    .phy_rx_data(phy_rx_data),
-    .phy_rx_ctl (phy_rx_ctl),
-    .align      (align),
-    .phase_tick (phase_tick),
-    .read_data  (rx_data_r1),
-    .read_ctl   (rx_ctl_r1)
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .fwd_clk      (fwd_clk),
+    .scan_en      (scan_en),
+    .phy_rx_data  (phy_rx_data),
+    .phy_rx_ctl   (phy_rx_ctl),
+    .align        (align),
+    .point_hold   (count_load),
+    .point_restore(point_restore),
+    .phase_tick   (phase_tick),
+    .point_later  (point_later),
+    .point_earlier(point_earlier),
+    .read_data    (rx_data_r1),
+    .read_ctl     (rx_ctl_r1)
   );
 
   // R2
@@ -360,6 +371,13 @@ module lane_module #(
     .rx_loaded         (rx_loaded),
     .count_load        (count_load),
     .count_load_address(count_load_address),
+    .point_later       (point_later),
+    .point_earlier     (point_earlier),
+    .offset_clear      (offset_clear),
+    .point_restore     (point_restore),
+    .offset_moved      (offset_moved),
+    .offset_held       (offset_held),
+    .held_offset       (held_offset),
     .rx_map_load       (rx_map_load),
     .rx_map_value      (rx_map_value),
     .tx_map_load       (tx_map_load),
@@ -387,6 +405,10 @@ module lane_module #(
     .slip               (slip),
     .clock_lost         (clock_lost),
     .drop               (tx_valid_t2 && !tx_traffic),
+    .offset_moved       (offset_moved),
+    .offset_held        (offset_held),
+    .held_offset        (held_offset),
+    .offset_clear       (offset_clear),
     .tx_boundary        (tx_boundary),
     .tx_next_frame      (tx_next_frame),
     .rx_boundary        (rx_boundary && rx_loaded),

@@ -26,6 +26,13 @@ module lane_training (
   output logic         rx_loaded,
   output logic         count_load,
   output logic [7:0]   count_load_address,
+  input  logic         point_later,
+  input  logic         point_earlier,
+  input  logic         offset_clear,
+  output logic         point_restore,
+  output logic         offset_moved,
+  output logic         offset_held,
+  output logic [7:0]   held_offset,
   output logic         rx_map_load,
   output logic [10:0]  rx_map_value,
   output logic         tx_map_load,
@@ -58,6 +65,10 @@ module lane_training (
   logic        steady;
   logic [7:0]  seek_slot;
   logic [7:0]  lowest_slot;
+  logic [7:0]  seek_offset;
+  logic [7:0]  offset_change;
+  logic        seek_done;
+  logic        restore_ready;
 
   logic [17:0] lane_error;
   logic [1:0]  track_error;
@@ -177,8 +188,35 @@ module lane_training (
   end
 
   // seek_slot was read two cycles before the load, so the count takes it plus three
-  assign count_load = (state == SEEK) && steady && (step == 9'd31);
+  assign seek_done = (state == SEEK) && steady && (step == 9'd31);
+  assign count_load = seek_done && !restore_ready;
   assign count_load_address = seek_slot + 8'd4;
+
+  // receive offset, the receive count less the top's count, where tx_slot lags the
+  // top by three cycles and a load adds two to seek_slot - tx_slot
+  always_ff @(posedge clk) begin
+    seek_offset <= seek_slot - tx_slot - 8'd1;
+    offset_change <= seek_offset - held_offset;
+  end
+
+  // a read point one cycle from the held one that brings back the held offset is
+  // taken in place of the new one, and Seek then runs again from the held point
+  assign restore_ready = offset_held && ((point_later && offset_change == 8'hFF) || (point_earlier && offset_change == 8'h01));
+  assign point_restore = seek_done && restore_ready;
+  assign offset_moved = count_load && offset_held && (offset_change != 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset_held <= 1'b0;
+      held_offset <= 8'd0;
+    end else if (offset_clear) begin
+      offset_held <= 1'b0;
+      held_offset <= 8'd0;
+    end else if (count_load) begin
+      offset_held <= 1'b1;
+      held_offset <= seek_offset;
+    end
+  end
 
   // pattern check against the receive count
   always_comb begin
@@ -307,9 +345,11 @@ module lane_training (
             step <= 9'd0;
           end else if (step == 9'd31) begin
             step <= 9'd0;
-            lane_fail <= 18'd0;
-            track_fail <= 2'd0;
-            state <= CHECK;
+            if (!restore_ready) begin
+              lane_fail <= 18'd0;
+              track_fail <= 2'd0;
+              state <= CHECK;
+            end
           end else begin
             step <= step + 9'd1;
           end

@@ -6,7 +6,11 @@ module phase_fifo (
   input  logic [287:0] phy_rx_data,
   input  logic [3:0]   phy_rx_ctl,
   input  logic         align,
+  input  logic         point_hold,
+  input  logic         point_restore,
   output logic         phase_tick,
+  output logic         point_later,
+  output logic         point_earlier,
   output logic [287:0] read_data,
   output logic [3:0]   read_ctl
 );
@@ -18,6 +22,7 @@ module phase_fifo (
   logic phase_sync;
   logic phase_seen;
   logic [4:0] read_select;
+  logic [4:0] held_select;
   logic [291:0] read_word;
 
   // forwarded clock domain
@@ -82,8 +87,32 @@ module phase_fifo (
       read_select <= 5'b00001;
     end else if (align && phase_tick) begin
       read_select <= 5'b00010;
+    end else if (point_restore) begin
+      read_select <= {held_select[3:0], held_select[4]};
     end else begin
       read_select <= {read_select[3:0], read_select[4]};
+    end
+  end
+
+  // read pointer of the last count load, which alignment leaves in place
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      held_select <= 5'b00001;
+    end else if (point_hold) begin
+      held_select <= {read_select[3:0], read_select[4]};
+    end else begin
+      held_select <= {held_select[3:0], held_select[4]};
+    end
+  end
+
+  // the held pointer one entry ahead delivers each word a cycle before the read pointer
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      point_later <= 1'b0;
+      point_earlier <= 1'b0;
+    end else begin
+      point_later <= held_select == {read_select[3:0], read_select[4]};
+      point_earlier <= read_select == {held_select[3:0], held_select[4]};
     end
   end
 
