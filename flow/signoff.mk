@@ -26,9 +26,17 @@ $(eval $(call signoff_step,top-scan,d2d_adapter-scan-sim d2d_adapter-scan-sim-fa
 $(eval $(call signoff_step,reset,reset-check reset-check-gates reset-check-fails,top))
 $(eval $(call signoff_step,flat,flat-timing flat-timing-fails,top lane-signoff))
 $(eval $(call signoff_step,top-signoff,d2d_adapter-signoff,top lane-signoff))
+$(eval $(call signoff_step,top-drc-seed,d2d_adapter-drc-seed,top))
 $(eval $(call signoff_step,targets,targets targets-fails,top-signoff))
 
-.PHONY: signoff signoff-steps
+.PHONY: signoff signoff-steps d2d_adapter-drc-seed
+
+# the top's DRC on another draw of windows, beside the whole run's own draw
+D2D_DRC_SEED ?= 7
+d2d_adapter-drc-seed: THREADS = 4
+d2d_adapter-drc-seed: $(D2D_BUILD)/final.def $(D2D_BUILD)/final.gds
+	$(SIGNOFF) run signoff/d2d_adapter.toml --only drc --seed $(D2D_DRC_SEED) \
+		--out $(D2D_BUILD)/signoff_drc_seed$(D2D_DRC_SEED) -j $(THREADS)
 
 signoff-steps: $(call signoff_done,$(SIGNOFF_STEP_NAMES))
 
