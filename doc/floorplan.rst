@@ -294,30 +294,40 @@ Layers, grid and bumps
 
 The top routes signals on M2 to M7. Its grid has M1 and M2 rails in its own
 rows, M5 straps of 0.12 um at a pitch of 5.184 um in the bands and channels,
-and M8 and M9 straps of 1.6 um with a 2.4 um gap at a pitch of 8 um for each
-net over the whole block. Stacked vias join the M5 straps to M8, and M8 to
-the partitions' M5 strap pins. The M5 to M8 stacks spread their cuts at
-0.078 um and the M8 to M9 vias at 0.114 um, because the default via arrays
-break the PDK's cut spacing.
+and M8 and M9 straps of 2.0 um with a 1.0 um gap at a pitch of 6 um for each
+net over the whole block. These are the largest width and the smallest
+spacing of wide straps that the PDK allows on M8 and M9. The M8 straps start
+at y = 3.9 um, which puts the gap between a VDD and a VSS strap on the
+partitions' centre line (y = 86.4 um), so that a stack of each net stands
+0.5 um from it. The M8 to M9 vias spread their cuts at 0.114 um, because the
+default via arrays break the PDK's cut spacing.
+
+Stacked vias join every M5 strap of the top and every M5 supply pin of a
+partition to each M8 strap of its net that crosses it. The stacks are vias of
+the grid's own, in pieces of 0.61 um along the strap with 0.08 um between
+them, each with one column of eight cuts of V5, V6 and V7 one above the
+other at 0.078 um, on the centre line of the M5 strap or pin. A piece keeps the M6 pad under the PDK's largest M6 width
+of 0.64 um and encloses each V7 in M7 above and below. The crossings next to
+a partition's centre line, where sign-off draws the partition's current, take
+three pieces. All others take one piece, at the middle of the crossing, to
+leave the M6 tracks under the rest of each strap free for the mesh, which
+runs across the partitions on M6. A crossing shorter than one piece, at the
+ends of the bands, takes a single piece of 0.3 um with four cuts.
 
 Bumps stand on a 40 um grid, VDD and VSS in a checkerboard. The array of
 19 x 5 bumps is centred on the die, from (9.792, 12.88) um, and gives 48 VDD
 and 47 VSS bumps, one per 2,923 um2 for each rail (at most 3,200 um2
 planned). Each bump is fed into the M9 straps under its pad. A 16 um pad is
-taken for the footprint, and because the M8 and M9 pitch is half the pad, it
-covers two straps of its net wherever it falls. The flow writes the feed
-points of the drop analysis and of sign-off from the straps that it finds
-under each pad, nine points 1.8 um apart along each strap for sign-off, so
-that the feed covers the pad's footprint.
+taken for the footprint, and it covers at least two M9 straps of its net
+wherever it falls. The flow writes the feed points of sign-off and of its
+own drop analysis from the straps that it finds under each pad, nine points
+1.8 um apart along each strap, so that the feed covers the pad's footprint.
 
 The top's static drop is held to 2.0% of the supply on each rail. The first
-floorplan gave 0.62% on each rail at the estimated 247 mW, before the
-partitions were hardened (runs/top_ir_first_floorplan.rst), and the placed
-top on the partition's real straps 0.56% (runs/d2d_adapter_route.rst).
-Those estimates took M8 and M9 at the resistance of the extraction rules.
-Sign-off takes the PDK's 0.4 ohm a square on M8 and M9 and the routed
-block's own 360 mW, and finds the drop over the limit at the partitions'
-pins (runs/d2d_adapter_signoff.rst). The grid is to be strengthened.
+grid, sized by an analysis that spread each partition's current over all its
+pins, read 3.03% and 3.24% at sign-off. The flow's analysis now draws the
+current where sign-off does and reads about a fifth above it. The present
+grid and its figures are recorded in runs/top_ir_grid.rst.
 
 Taps
 ~~~~

@@ -10,9 +10,9 @@ set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 
 # feed points
-# Each bump feeds the M9 straps under its pad. The source file of the drop analysis takes the pad as a square.
-# Sign-off takes points, each a square of the strap's width, so every M9 strap of the net under the pad gets
-# nine points 1.8 um apart along the pad, and the feed is spread over the footprint as it is on silicon.
+# Each bump feeds the M9 straps under its pad. Sign-off takes points, each a square of the strap's width, so
+# every M9 strap of the net under the pad gets nine points 1.8 um apart along the pad, and the feed is spread
+# over the footprint as it is on silicon. The flow's own drop analysis takes the same points.
 set m9 [[ord::get_db_tech] findLayer M9]
 set sources [open $results/bumps.csv w]
 set points [open $results/power_sources.toml w]
@@ -24,7 +24,8 @@ foreach net {VDD VSS} {
     foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire getTechLayer] eq $m9 && ![$wire isVia]} {
-                lappend m9_straps($net) [list [ord::dbu_to_microns [$wire xMin]] [ord::dbu_to_microns [$wire xMax]]]
+                lappend m9_straps($net) [list [ord::dbu_to_microns [$wire xMin]] [ord::dbu_to_microns [$wire xMax]] \
+                    [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]]
             }
         }
     }
@@ -37,17 +38,18 @@ for {set j 0} {$j < $rows} {incr j} {
         set x [expr {$x0 + $i * $bump_pitch}]
         set y [expr {$y0 + $j * $bump_pitch}]
         puts $sources "$net,$x,$y"
-        set volts [expr {$net eq "VDD" ? $supply_volts : 0.0}]
-        puts $bump_file($net) "$x,$y,$pad_size,$volts"
         set under 0
         foreach strap [lsort -unique $m9_straps($net)] {
-            lassign $strap x1 x2
+            lassign $strap x1 x2 y1 y2
             set centre [expr {($x1 + $x2) / 2}]
             if {abs($centre - $x) <= $pad_size / 2 - ($x2 - $x1) / 2} {
                 for {set k -4} {$k <= 4} {incr k} {
                     set point_y [expr {$y + 1.8 * $k}]
-                    if {$point_y > 0.8 && $point_y < $die_height - 0.8} {
+                    # pdngen ends each M9 strap at the outer M8 strap of its net, so a point must stay inside
+                    if {$point_y - ($x2 - $x1) / 2 >= $y1 && $point_y + ($x2 - $x1) / 2 <= $y2} {
                         lappend feed_points($net) [format {["M9", %.3f, %.3f]} $centre $point_y]
+                        puts $bump_file($net) [format {%.3f,%.3f,%.3f,%.2f} $centre $point_y [expr {$x2 - $x1}] \
+                            [expr {$net eq "VDD" ? $supply_volts : 0.0}]]
                     }
                 }
                 incr under

@@ -47,14 +47,21 @@ set tap_distance 25
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.184
-set upper_strap_width 1.6
-set upper_strap_pitch 8.0
-set upper_strap_gap 2.4
+set upper_strap_width 2.0
+set upper_strap_pitch 6.0
+set upper_strap_gap 1.0
+set m8_offset 3.9
+set m9_offset 0.8
+set stack_pieces 3
+set stack_piece_height 0.61
+set stack_piece_gap 0.08
+set stack_cut_pitch 0.078
+set stack_columns 1
 
 # bumps
 set bump_pitch 40.0
 set pad_size 16.0
-set supply_volts 0.63
+set supply_volts 0.70
 
 # placement and repair
 set place_density 0.45
