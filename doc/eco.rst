@@ -6,8 +6,11 @@ R, L and SL flavours of the ASAP7 library and raises the capacitance of M2 to
 M5 by 8% per unit length (Specification, Late kit update). The frozen design
 was routed on the kit as installed, so both levels hold withdrawn cells and
 are timed at the old capacitance. The ECO brings both levels onto the
-updated kit. Its groundwork, the updated platform and the check for
-withdrawn instances, is in place. The ECO itself is not started.
+updated kit. It is a set of scripts that start from the frozen routed
+databases, as the frozen flows build them, and work on the partition master
+first and then on the top, which reads the partition's ECO views. The RTL,
+constraints and flow scripts of the frozen design are not changed, and the
+ECO changes no function.
 
 Withdrawn cells
 ---------------
@@ -145,8 +148,9 @@ passes.
 ``eco/withdrawn_cells.py`` counts the instances of withdrawn masters in a
 DEF (its COMPONENTS section, whose declared count must match) or in a
 Verilog netlist, by master. It exits with 1 when it finds any and with 2 when
-an input can't be read. ``make withdrawn-cells`` runs it on the routed DEFs of
-both levels and is expected to fail until the ECO is done.
+an input can't be read. ``make withdrawn-cells`` runs it on the frozen routed
+DEFs of both levels, which hold withdrawn cells, and ``make
+eco-withdrawn-cells`` on the ECO's DEFs and netlists.
 
 Withdrawn instances in the frozen layouts
 -----------------------------------------
@@ -260,22 +264,326 @@ The top's dont-use list excludes every xp cell, so only ``BUFx2`` and one
 flops without a scan twin, so the partition holds xp cells as well, most of
 them ``OAI22xp33`` and ``HB1xp67`` to ``HB4xp67``.
 
-Remaining work
---------------
 
-None of the following has been started.
+Replacement cells
+-----------------
 
-- Replacement of every withdrawn instance on the routed partition and then
-  on the routed top, each with a kept cell or pair of cells of the same
-  function, keeping outlines, pins and SRAM placement, and rerouting only
-  the nets touched. An ``HB`` cell on a hold path needs a kept buffer or
-  chain of at least the same delay.
-- The flows' settings for the updated platform. The partition takes its
-  platform through ``PLATFORM_DIR`` and its make include, while the top's
-  settings name the installed platform directly. The minimum buffer becomes
-  ``BUFx3`` and the placement-stage wire RC must be set for the update.
-- Timing repair and sign-off timing at the new capacitance, at both levels
-  and flat, with new partition views for the top.
-- The ECO's own sign-off configuration on the updated platform, with the
-  same limits and a ``[frozen]`` table of what the ECO must keep, and
-  ``withdrawn-cells`` passing at both levels.
+``eco/cell_map.py`` derives the replacement of every withdrawn cell from the
+functions in the installed Liberty of its own flavour, at FF. The candidates
+are the kept single-output combinational cells that the level's dont-use
+list allows. The rule is applied in this order:
+
+1. A kept cell with the same function under some order of its inputs, the
+   smallest by area. Only ``INVxp33`` (to ``INVx1``) and ``BUFx2`` (to
+   ``BUFx3``) have one.
+2. Otherwise a pair of kept cells, the output of the first driving one input
+   of the second, that together give the function with every input used
+   once, the smallest pair by area. Every four-input cell of the update gets
+   a pair.
+3. A hold buffer (``HB1xp67`` to ``HB4xp67``) is replaced by the smallest
+   kept buffer, or pair of buffers or inverters, whose delay at FF lies
+   within 10% of its own, else by the nearest. Delays are compared at an
+   input slew of 20 ps and a load of 1.44 fF, the second cell loading the
+   first with its input pin.
+
+The map is written for each level, so it follows each dont-use list. The
+partition may use the remaining xp cells, while the top's list bars them.
+The top holds no hold buffer, and its map gives one only for completeness.
+
+.. list-table:: Map of the R flavour (L and SL alike, apart from the hold buffers)
+   :header-rows: 1
+
+   * - Withdrawn
+     - Partition
+     - Top
+   * - ``OAI22x1``, ``OAI22xp33``, ``OAI22xp5``
+     - ``OR2x2`` into ``OAI21xp33``
+     - ``OA22x2`` into ``INVx1``
+   * - ``AOI22x1``, ``AOI22xp33``, ``AOI22xp5``
+     - ``AND2x2`` into ``AOI21xp33``
+     - ``AO22x1`` into ``INVx1``
+   * - ``AOI211x1``, ``AOI211xp5``
+     - ``AO21x1`` into ``NOR2xp33``
+     - ``AO21x1`` into ``NOR2x1``
+   * - ``OAI211xp5``
+     - ``OA211x2`` into ``INVx1``
+     - ``OA211x2`` into ``INVx1``
+   * - ``AOI31xp33``, ``AOI31xp67``
+     - ``AND3x1`` into ``NOR2xp33``
+     - ``AND3x1`` into ``NOR2x1``
+   * - ``OAI31xp33``, ``OAI31xp67``
+     - ``OR3x1`` into ``NAND2xp33``
+     - ``OR3x1`` into ``NAND2x1``
+   * - ``A2O1A1Ixp33``
+     - ``AO21x1`` into ``NAND2xp33``
+     - ``AO21x1`` into ``NAND2x1``
+   * - ``O2A1O1Ixp33``, ``O2A1O1Ixp5``
+     - ``OA21x2`` into ``NOR2xp33``
+     - ``OA21x2`` into ``NOR2x1``
+   * - ``INVxp33``
+     - ``INVx1``
+     - ``INVx1``
+   * - ``BUFx2``
+     - ``BUFx3``
+     - ``BUFx3``
+   * - ``HB1xp67`` (20.8 ps)
+     - ``INVx1`` into ``INVx1`` (18.8 ps)
+     - as the partition
+   * - ``HB2xp67`` (29.7 ps)
+     - ``INVxp67`` into ``INVx6`` (28.9 ps)
+     - ``BUFx3`` into ``BUFx3`` (31.8 ps)
+   * - ``HB3xp67`` (38.8 ps)
+     - ``BUFx3`` into ``BUFx4`` (37.3 ps)
+     - as the partition
+   * - ``HB4xp67`` (48.7 ps)
+     - ``INVxp67`` into ``INVx13`` (45.6 ps)
+     - ``BUFx4`` into ``BUFx24`` (44.0 ps)
+
+The map picks the smallest cells, so the replacement is sized for its load
+by the repair that follows: electrical repair at SS, then setup repair,
+which sizes every cell before routing, and hold repair at FF.
+
+Flow
+----
+
+Both levels run the same steps on their frozen routed database. Every
+session takes the updated platform: its Liberty at SS and FF, its
+``setRC.tcl`` for estimated wires and its extraction rules.
+
+1. Replacement (``eco/swap.tcl``). Fill is removed. A withdrawn instance with
+   a one-cell replacement of the same pins is swapped in place and keeps its
+   name. A pair keeps the name for its first cell, the second is named after
+   it with ``_eco`` and the net between them with ``_eco_link``. Port
+   buffers keep their dont-touch mark. The new cells are legalised with every
+   other cell locked, and the nets whose pins changed lose their wires and
+   are routed again incrementally (``global_route -start_incremental`` and
+   ``-end_incremental`` around ``dbWire_destroy``, then
+   ``detailed_route``).
+2. Repair on the global routes (``eco/lane_module_repair.tcl``,
+   ``eco/d2d_adapter_repair.tcl``), with the frozen flows' margins: 15 ps of
+   hold in the partition and 10 ps at the top, and at the top the frozen
+   global route stage's sizing of drivers whose slew is over 256 ps. The
+   partition repairs design rules, setup at SS and hold at FF in functional
+   mode in one session with both corners, then hold in shift mode. The top
+   repairs one corner a session: setup, hold and slew at SS in functional
+   mode, hold at FF in functional mode, then hold at FF in shift mode. A
+   snapshot of every cell and net is taken before each repair. Only added
+   or resized cells move in legalisation, and only nets whose pins changed,
+   or whose cells were resized or moved, are routed again.
+3. Fill, the final database, DEF and netlist, by the frozen flows' own
+   ``final.tcl``.
+4. At the partition, the LEF and the Liberty of SS, TT and FF, each corner in
+   a session of its own from ``views.sdc`` (no ``set_driving_cell``), by the
+   frozen flow's ``views.tcl``. At the top, the GDS merged with the
+   partition's ECO GDS, by the frozen flow's ``gds.py``.
+5. Timing, extracted, in both modes at SS and FF, for four layouts: the
+   frozen layout on the installed kit, the frozen layout with the updated
+   rules (its cells still on the installed Liberty), the layout with every
+   withdrawn cell replaced and before repair, and the final layout.
+
+Outlines, pins, pin order, the SRAMs of the partition and the partitions of
+the top are not touched by any step, and the scan chains are not restitched.
+
+.. list-table:: Files of ``make eco``
+   :header-rows: 1
+
+   * - Folder
+     - Files
+   * - ``$(BUILD)/lane_module_eco``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
+       ``views/lane_module.lef``, ``views/lane_module_slow.lib``,
+       ``views/lane_module_typical.lib``, ``views/lane_module_fast.lib``,
+       ``synth.v``, ``cell_map.txt``, ``reports/timing.txt``
+   * - ``$(BUILD)/d2d_adapter_eco``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``, ``synth.v``,
+       ``cell_map.txt``, ``reports/timing.txt``
+
+``make eco`` runs ``eco-lane_module`` and then ``eco-d2d_adapter``. The
+frozen databases, the frozen synthesized netlists and, for the top, the
+partition's ECO views are never prerequisites: their hashes go into a list
+of inputs, as in the frozen flows, so that a target of the ECO never
+rebuilds the frozen flow. ``ECO_LANE_FROZEN`` and ``ECO_TOP_FROZEN`` name the
+frozen build folders.
+
+Sign-off configuration
+----------------------
+
+``signoff/lane_module_eco.toml`` and ``signoff/d2d_adapter_eco.toml``
+include each level's locked limits unchanged and otherwise repeat the
+frozen configurations, with these differences:
+
+- ``[platform]`` gives the updated cell LEFs and the installed cell GDS.
+  A LEF with the abstracts of the withdrawn cells alone
+  (``$(BUILD)/eco/withdrawn.lef``, from ``eco/withdrawn_lef.py``) is listed
+  last, because the frozen start of ``[frozen]`` still holds those cells and
+  is read with these LEFs. The updated Liberty has none of them.
+- ``[[corner]]`` gives SS, TT and FF the updated Liberty and the updated
+  extraction rules.
+- ``[files] synth`` is the frozen synthesized netlist with the level's cell
+  map applied (``eco/remap_netlist.py``), the reference of the equivalence
+  check. The rtl check compares the layout with the RTL itself.
+- ``[frozen]`` starts from the frozen routed DEF and keeps the ports, the
+  pin shapes, the pin order and the outline, which the top, or at the top
+  the chiplet's neighbours, connect to. The partition also keeps its clock
+  tree, since no clock cell is withdrawn and unchanged cells are locked
+  while new ones are legalised. The top's clock tree is not kept, because
+  its balancing delay buffers are ``BUFx2``.
+- At the top, the partition's ``[[macro]]`` points at the ECO views, the ECO
+  GDS and the ECO sign-off report.
+
+ECO targets
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+   * - ``eco-withdrawn-cells``
+     - no withdrawn instance in the ECO DEF and netlist of either level
+   * - ``eco-sram``
+     - every SRAM of the partition with the master, status, place and
+       orientation of the frozen layout (``eco/sram_check.py``)
+   * - ``eco-sram-fails``
+     - the same check refuses ``tests/cases/eco_sram_moved.def``, in which
+       ``u_tx_ram1.u_ram`` is moved up by 2.16 um
+   * - ``eco-partitions``
+     - every partition instance of the top where the frozen top has it
+   * - ``eco-map-fails``
+     - the map refuses a dont-use list that leaves no replacement, and the
+       netlist step refuses a map without ``OAI22xp33_ASAP7_75t_R``
+   * - ``eco-scan-sim``
+     - scan shift through every chain of the ECO netlists of both levels,
+       with the frozen chain reports
+   * - ``eco-reset-check-gates``
+     - the four-state reset check on the ECO netlists
+   * - ``eco-flat-timing``
+     - flat timing on the updated Liberty, with the top extracted by the
+       updated rules and the partition's parasitics from its ECO sign-off
+       run
+   * - ``eco-targets``
+     - ``scripts/check_targets.py`` on the ECO DEFs and sign-off reports
+   * - ``eco-signoff-lane_module``
+     - the partition's whole sign-off run
+   * - ``eco-signoff-d2d_adapter``
+     - the top's sign-off run by groups (``ECO_TOP_GROUPS``)
+
+Results
+-------
+
+The figures come from the runs recorded in ``runs/eco_lane_module.rst`` and
+``runs/eco_d2d_adapter.rst``, on the frozen layouts of commit e27f411 and the
+ECO scripts of this page. Timing is the router's, extracted with the
+platform of each row.
+
+.. list-table:: Changes
+   :header-rows: 1
+
+   * - Level
+     - Withdrawn instances replaced
+     - Cells added
+     - Cells resized by repair
+     - Cells moved
+     - Nets routed again
+   * - ``lane_module``
+     - 10,198 (948 by one cell, 9,250 by a pair)
+     - 10,735
+     - 451
+     - 7,266
+     - 28,336
+   * - ``d2d_adapter``
+     - 23,007 (23,006 by one cell, 1 by a pair)
+     - 12,363
+     - 3,615
+     - 9,499
+     - 61,833
+
+The counts add up the steps of each level, so a cell or net that two steps
+touch counts twice. Cells resized count only the sizes that repair
+changed, not the replacements.
+
+.. list-table:: Worst slack, extracted (ps)
+   :header-rows: 1
+
+   * - Level and layout
+     - Setup, func, SS
+     - Hold, func, FF
+     - Setup, shift, SS
+     - Hold, shift, FF
+   * - ``lane_module``, frozen, installed kit
+     - 154.2
+     - 9.0
+     - 9,211.2
+     - 9.0
+   * - ``lane_module``, frozen, updated rules
+     - 147.5
+     - 10.1
+     - 9,204.5
+     - 10.1
+   * - ``lane_module``, replaced, before repair
+     - 37.8
+     - 4.2
+     - 9,094.8
+     - 4.2
+   * - ``lane_module``, ECO
+     - 118.1
+     - 13.0
+     - 9,175.1
+     - 13.0
+   * - ``d2d_adapter``, frozen, installed kit
+     - 31.3
+     - 10.1
+     - 275.9
+     - 10.1
+   * - ``d2d_adapter``, frozen, updated rules
+     - 29.2
+     - 10.3
+     - 255.0
+     - 10.3
+   * - ``d2d_adapter``, replaced, before repair
+     - 17.9
+     - 9.5
+     - 257.0
+     - 9.5
+   * - ``d2d_adapter``, ECO
+     - 7.1
+     - 9.6
+     - 253.6
+     - 9.6
+
+In the partition the capacitance costs little and the pairs cost most, and
+repair wins back 80 ps of the 110 lost. At the top the replacement costs
+11 ps of setup, and the repair, whose added cells are all hold buffers,
+takes another 11 ps while it leaves hold at FF where it was.
+
+Sign-off of the partition's ECO layout passed every check of a whole run but
+``record``, which wants the new configuration's first rows in
+``runs/signoff.csv``: +128.2 ps of setup at SS and +12.5 ps of hold at FF.
+Sign-off of the top's ECO layout by groups passed lock, frozen, equiv,
+parasitics, electrical and slack, with +3.6 ps of setup at SS and +9.5 ps of
+hold at FF. Flat timing of the whole block misses setup at SS by 0.9 ps at
+one output port, ``mesh_w_out[449]``. The scan shift through every chain
+and the reset check pass on the ECO netlists of both levels, and neither
+level holds a withdrawn cell.
+
+Open items
+----------
+
+- The partition has no SIGNOFF PASS yet: its whole run is to be made once
+  more with ``--record`` and the rows committed.
+- Flat timing misses setup at ``mesh_w_out[449]`` by 0.9 ps at SS.
+- The top's repair on the global routes added 12,362 hold buffers, 8,456 of
+  them in the two sessions where no endpoint missed the 10 ps margin, to pad
+  endpoints that the repair read as meeting hold too narrowly. It left
+  hold at FF at 9.6 ps on the extracted layout (``reg_req``), under that
+  margin, with setup at SS down from 17.9 to 7.1 ps. A repair on extracted
+  parasitics with a hold margin just under zero for the padding is the next
+  step (``runs/eco_d2d_adapter.rst``).
+- The top's power and drop were not judged on the ECO layout, since the
+  partition's report that they read was being written again, and neither
+  were its DRC, LVS, clocks, crossings, bench and the check of levels.
+  ``eco-targets`` was not run for the same reason.
+- The frozen partition's GDS script writes the time into the GDS, so every
+  new GDS of an unchanged layout has another hash. A sign-off report names
+  the hash of the GDS that it judged, so ``final.gds`` must not be written
+  again between the partition's run and the top's.

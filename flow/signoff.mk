@@ -29,6 +29,19 @@ $(eval $(call signoff_step,top-signoff,d2d_adapter-signoff,top lane-signoff))
 $(eval $(call signoff_step,top-drc-seed,d2d_adapter-drc-seed,top))
 $(eval $(call signoff_step,targets,targets targets-fails,top-signoff))
 
+# the late kit update by ECO on the frozen routed levels, the partition first
+$(eval $(call signoff_step,kit,kit-update kit-update-fails withdrawn-cells-frozen,lane top))
+$(eval $(call signoff_step,eco-lane,eco-lane_module,lane kit))
+$(eval $(call signoff_step,eco-lane-signoff,eco-signoff-lane_module,eco-lane))
+$(eval $(call signoff_step,eco-top,eco-d2d_adapter,top eco-lane))
+$(eval $(call signoff_step,eco-checks,eco-checks eco-scan-sim eco-reset-check-gates,eco-top))
+$(eval $(call signoff_step,eco-flat,eco-flat-timing,eco-top eco-lane-signoff))
+$(eval $(call signoff_step,eco-top-signoff,eco-signoff-d2d_adapter,eco-top eco-lane-signoff))
+$(eval $(call signoff_step,eco-targets,eco-targets,eco-top-signoff))
+
+# hand-off views of both levels, frozen and after the ECO
+$(eval $(call signoff_step,handoff,handoff handoff-fails,lane-signoff top-signoff eco-lane-signoff eco-top-signoff))
+
 .PHONY: signoff signoff-steps d2d_adapter-drc-seed
 
 # the top's DRC on another draw of windows, beside the whole run's own draw

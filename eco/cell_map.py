@@ -1,0 +1,263 @@
+#!/usr/bin/env python3
+"""Map every withdrawn cell to a kept cell, or a pair of kept cells, of the same function."""
+
+import argparse
+import itertools
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from kit_update import (FLAVOURS, LIB_GROUPS, KitError, attribute, base_name, evaluate, own_text,
+                        parse_liberty, read_text)
+
+# delay of a hold buffer and of its replacement is compared at the fast corner, where hold binds,
+# at the input slew and load of a short net between two small cells
+REFERENCE_SLEW_PS = 20.0
+REFERENCE_LOAD_FF = 1.44
+HOLD_TOLERANCE = 0.1
+INTERNAL = "-"
+
+
+class Cell:
+    def __init__(self, name, area, inputs, output, function, capacitance, arcs):
+        self.name, self.area = name, area
+        self.inputs, self.output, self.function = inputs, output, function
+        self.capacitance, self.arcs = capacitance, arcs
+        self.table = truth_table(inputs, function)
+
+
+def truth_table(inputs, function):
+    rows = 0
+    for index, bits in enumerate(itertools.product((False, True), repeat=len(inputs))):
+        if evaluate(function, dict(zip(inputs, bits))):
+            rows |= 1 << index
+    return rows
+
+
+def output(cell, values):
+    """The cell's output for input values given by pin name."""
+    index = 0
+    for pin in cell.inputs:
+        index = index * 2 + values[pin]
+    return (cell.table >> index) & 1
+
+
+def table_of(target, parts):
+    """Truth table, over the target's inputs, of cells joined as the pin maps say."""
+    rows = 0
+    for index, bits in enumerate(itertools.product((0, 1), repeat=len(target.inputs))):
+        nets = dict(zip(target.inputs, bits))
+        for cell, mapping in parts:
+            nets[mapping[cell.output]] = output(cell, {pin: nets[mapping[pin]] for pin in cell.inputs})
+        if nets[target.output]:
+            rows |= 1 << index
+    return rows
+
+
+def numbers(text):
+    return [float(value) for value in re.findall(r"[-+0-9.eE]+", text)]
+
+
+def lookup(table, slew, load):
+    index_1, index_2, values = table
+    def bracket(axis, value):
+        for position in range(1, len(axis)):
+            if value <= axis[position] or position == len(axis) - 1:
+                low, high = axis[position - 1], axis[position]
+                return position - 1, (value - low) / (high - low)
+    row, fraction_row = bracket(index_1, slew)
+    column, fraction_column = bracket(index_2, load)
+    width = len(index_2)
+    corner = [values[(row + i) * width + column + j] for i in (0, 1) for j in (0, 1)]
+    top = corner[0] + (corner[1] - corner[0]) * fraction_column
+    bottom = corner[2] + (corner[3] - corner[2]) * fraction_column
+    return top + (bottom - top) * fraction_row
+
+
+def read_cells(paths):
+    """Single-output combinational cells of the given Liberty files, by name."""
+    cells = {}
+    for path in paths:
+        text = read_text(path)
+        library = parse_liberty(text, path)
+        for group in library.children:
+            if group.kind != "cell":
+                continue
+            kinds = {child.kind for child in group.children}
+            if kinds & {"ff", "latch", "statetable", "ff_bank", "latch_bank"}:
+                continue
+            # the kit writes some areas without a closing semicolon
+            area = re.search(r"\barea\s*:\s*([-+0-9.eE]+)", own_text(text, group))
+            inputs, outputs, capacitance, arcs = [], [], {}, {}
+            for pin in group.children:
+                if pin.kind != "pin":
+                    continue
+                pin_text = own_text(text, pin)
+                direction = attribute(pin_text, "direction")
+                if direction == "input":
+                    inputs.append(pin.name)
+                    capacitance[pin.name] = float(attribute(pin_text, "capacitance") or 0.0)
+                elif direction == "output":
+                    outputs.append((pin.name, attribute(pin_text, "function")))
+                    for timing in pin.children:
+                        if timing.kind != "timing":
+                            continue
+                        related = attribute(own_text(text, timing), "related_pin")
+                        tables = {}
+                        for table in timing.children:
+                            if table.kind in ("cell_rise", "cell_fall"):
+                                table_text = text[table.body_start:table.close]
+                                index_1 = numbers(re.search(r"index_1\s*\(([^)]*)\)", table_text).group(1))
+                                index_2 = numbers(re.search(r"index_2\s*\(([^)]*)\)", table_text).group(1))
+                                values = numbers(re.search(r"values\s*\((.*?)\)\s*;", table_text, re.S).group(1))
+                                if len(values) != len(index_1) * len(index_2):
+                                    raise KitError(f"{path}: {group.name} has a table of {len(values)} values")
+                                tables[table.kind] = (index_1, index_2, values)
+                        if related and tables:
+                            arcs[related] = tables
+            if len(outputs) != 1 or not outputs[0][1] or area is None or not inputs:
+                continue
+            cells[group.name] = Cell(group.name, float(area.group(1)), inputs, outputs[0][0], outputs[0][1], capacitance, arcs)
+    return cells
+
+
+def delay(cell, load):
+    """Mean of rise and fall delay over every arc, at the reference slew."""
+    values = [lookup(table, REFERENCE_SLEW_PS, load) for tables in cell.arcs.values() for table in tables.values()]
+    if not values:
+        raise KitError(f"{cell.name} has no delay table")
+    return sum(values) / len(values)
+
+
+def singles(target, kept):
+    count = len(target.inputs)
+    for cell in kept:
+        if len(cell.inputs) != count:
+            continue
+        for order in itertools.permutations(target.inputs):
+            parts = [(cell, {**dict(zip(cell.inputs, order)), cell.output: target.output})]
+            if table_of(target, parts) == target.table:
+                yield cell.area, parts
+                break
+
+
+def pairs(target, kept):
+    """A first cell whose output drives one input of a second; every input of the target is used once."""
+    count = len(target.inputs)
+    by_inputs = {}
+    for cell in kept:
+        by_inputs.setdefault(len(cell.inputs), []).append(cell)
+    for first_count in range(1, count + 1):
+        second_count = count - first_count + 1
+        for first in by_inputs.get(first_count, []):
+            for second in by_inputs.get(second_count, []):
+                found = False
+                for order in itertools.permutations(target.inputs):
+                    first_map = {**dict(zip(first.inputs, order[:first_count])), first.output: INTERNAL}
+                    for joined in second.inputs:
+                        others = [pin for pin in second.inputs if pin != joined]
+                        second_map = {**dict(zip(others, order[first_count:])), joined: INTERNAL,
+                                      second.output: target.output}
+                        parts = [(first, first_map), (second, second_map)]
+                        if table_of(target, parts) == target.table:
+                            yield first.area + second.area, parts
+                            found = True
+                            break
+                    if found:
+                        break
+
+
+def smallest_of_each_function(cells):
+    """Among cells of one function and pin list, the smallest, so that the search meets each function once."""
+    best = {}
+    for cell in cells:
+        key = (tuple(cell.inputs), cell.table)
+        if key not in best or cell.area < best[key].area:
+            best[key] = cell
+    return list(best.values())
+
+
+def choose(target, kept, hold_buffer):
+    if hold_buffer:
+        # a hold buffer keeps about its delay: the smallest kept buffer, or pair of buffers or inverters,
+        # within a tenth of its delay, else the nearest
+        reference = delay(target, REFERENCE_LOAD_FF)
+        options = list(singles(target, kept)) + list(pairs(target, [cell for cell in kept if len(cell.inputs) == 1]))
+        if not options:
+            return None, reference, None
+        scored = []
+        for option in options:
+            cells = [cell for cell, mapping in option[1]]
+            loads = [cells[position + 1].capacitance[cells[position + 1].inputs[0]] for position in range(len(cells) - 1)]
+            chain = sum(delay(cell, load) for cell, load in zip(cells, loads + [REFERENCE_LOAD_FF]))
+            scored.append((abs(chain - reference) > HOLD_TOLERANCE * reference, option[0], len(cells),
+                           abs(chain - reference), chain, option))
+        best = min(scored, key=lambda item: item[:2] if not item[0] else (True, item[3]))
+        return best[5], reference, best[4]
+    options = list(singles(target, kept))
+    if not options:
+        options = list(pairs(target, smallest_of_each_function(kept)))
+    if not options:
+        return None, None, None
+    return min(options, key=lambda option: (option[0], [cell.name for cell, mapping in option[1]])), None, None
+
+
+def read_withdrawn(path):
+    withdrawn = {}
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        name, flavour, rule = line.split("\t")
+        withdrawn[name] = (flavour, rule)
+    if not withdrawn:
+        raise KitError(f"{path}: no withdrawn cell")
+    return withdrawn
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("withdrawn", help="withdrawn.txt of the updated platform")
+    parser.add_argument("--platform", type=Path, required=True, help="installed ASAP7 platform")
+    parser.add_argument("--corner", default="FF", help="corner of the delay comparison for hold buffers")
+    parser.add_argument("--dont-use", action="append", default=[], help="cell pattern, * as wildcard")
+    parser.add_argument("--output", type=Path, required=True)
+    args = parser.parse_args()
+
+    withdrawn = read_withdrawn(args.withdrawn)
+    lines = ["# withdrawn cell, then each replacement cell with its pins as new=old ('-' is the net between the two)"]
+    report = []
+    for flavour, vt in FLAVOURS.items():
+        paths = [args.platform / "lib/NLDM" / ("asap7sc7p5t_" + pattern.format(vt=vt, corner=args.corner))
+                 for pattern in LIB_GROUPS]
+        cells = read_cells(paths)
+        barred = re.compile("|".join(re.escape(pattern).replace(r"\*", ".*") for pattern in args.dont_use) or "$^")
+        kept = [cell for name, cell in cells.items() if name not in withdrawn and not barred.fullmatch(name)]
+        for name in sorted(cell for cell, (cell_flavour, rule) in withdrawn.items() if cell_flavour == flavour):
+            if name not in cells:
+                raise KitError(f"withdrawn cell {name} not found in the {flavour} Liberty")
+            target = cells[name]
+            hold_buffer = base_name(name)[0].startswith("HB")
+            option, before, after = choose(target, kept, hold_buffer)
+            if option is None:
+                raise KitError(f"no kept cell or pair of cells has the function of {name}")
+            parts = []
+            for cell, mapping in option[1]:
+                pins = ",".join(f"{pin}={mapping[pin]}" for pin in cell.inputs + [cell.output])
+                parts.append(f"{cell.name}\t{pins}")
+            lines.append(name + "\t" + "\t".join(parts))
+            cells_text = " + ".join(cell.name for cell, mapping in option[1])
+            note = f", delay {before:.1f} ps, replacement {after:.1f} ps" if hold_buffer else ""
+            report.append(f"{name} -> {cells_text} (area {target.area:.4f} -> {option[0]:.4f}{note})")
+
+    args.output.write_text("\n".join(lines) + "\n")
+    print("\n".join(report))
+    print(f"cell map: {len(report)} withdrawn cells mapped, written to {args.output}")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (KitError, OSError) as error:
+        print(f"cell_map: {error}", file=sys.stderr)
+        sys.exit(1)

@@ -1,0 +1,199 @@
+Kit update ECO of the top
+=========================
+
+The ECO of ``d2d_adapter`` ran with ``make eco-d2d_adapter`` at two threads
+on the frozen routed top of commit e27f411 (``final.def`` of sha256
+beginning 32c163acfe7a2f80) and on the partition's ECO views of
+``eco_lane_module.rst``, whose LEF equals the frozen one. The layout steps
+took 7 minutes to the filled database, the timing reports of the four
+layouts 9.5 minutes.
+
+Replacement
+-----------
+
+All 23,007 withdrawn instances were replaced: 21,499 ``BUFx2_ASAP7_75t_R``
+and 1,507 ``BUFx2_ASAP7_75t_L`` by ``BUFx3`` of the same flavour, swapped in
+place, and the one ``OAI22x1_ASAP7_75t_R`` by ``OA22x2`` into ``INVx1``.
+``BUFx3`` is one site wider than ``BUFx2``, so legalisation moved 8,010 of the
+swapped cells, and 37,798 nets were routed again. The detailed router took
+114 s and left no violation. The clock tree's balancing buffers were among
+the ``BUFx2`` and are now ``BUFx3``.
+
+What the update did before repair
+---------------------------------
+
+.. list-table:: Timing in the router, extracted (ps)
+   :header-rows: 1
+
+   * - Layout
+     - Setup, func, SS
+     - Hold, func, SS
+     - Hold, func, FF
+     - Setup, shift, SS
+     - Hold, shift, FF
+     - Slew violations, SS
+   * - frozen, installed kit and frozen views
+     - 31.3
+     - 24.0
+     - 10.1
+     - 275.9
+     - 10.1
+     - 0
+   * - frozen, updated rules
+     - 29.2
+     - 22.8
+     - 10.3
+     - 255.0
+     - 10.3
+     - 1
+   * - withdrawn cells replaced, partition's ECO views
+     - 17.9
+     - 30.0
+     - 9.5
+     - 257.0
+     - 9.5
+     - 0
+   * - after repair
+     - 7.1
+     - 31.2
+     - 9.6
+     - 253.6
+     - 9.6
+     - 1
+
+The capacitance cost 2.1 ps of setup at SS and put one pin over the slew
+limit. The replacement cost 11.3 ps more, with the worst path now from the
+mesh's east stage to ``mesh_e_out[363]``, and 0.6 ps of hold at FF, where
+``BUFx3`` is faster than ``BUFx2``. No corner or mode was negative.
+
+Repair
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Cells added
+     - Cells resized
+     - Cells moved
+     - Nets routed again
+     - Router violations
+   * - replacement
+     - 1
+     - 23,006 swapped
+     - 8,010
+     - 37,798
+     - 0
+   * - functional mode at SS: setup, hold, slew
+     - 4,415
+     - 1,703
+     - 526
+     - 8,991
+     - 0
+   * - functional mode at FF: hold
+     - 3,906
+     - 690
+     - 341
+     - 6,665
+     - 0
+   * - shift mode at FF: hold
+     - 4,041
+     - 1,222
+     - 622
+     - 8,379
+     - 0
+
+Setup repair at SS started from +0.9 ps on the global routes and kept none
+of its trials, and the slew pass sized 11 of 13 drivers over 256 ps. Every added cell is a hold
+buffer. At SS and in shift mode no endpoint missed the 10 ps margin, and
+the buffers pad 2,615 and 2,527 endpoints that the repair reads as meeting
+hold too narrowly for coupling and variation, as it does by default for up
+to 0.6% of the area. At FF in functional mode 11 endpoints missed the
+margin on the global routes (9.07 ps at worst).
+
+The repair did not pay off on the extracted layout. Hold at FF stayed at
+9.6 ps, from ``reg_req`` through its port buffer to
+``u_reg_port.request``, under the 10 ps margin, and setup at SS fell to
+7.1 ps on a path from ``u_core_reset.module_rst_n[0]`` to
+``u_stream0.tx_valid_out`` that carries seven hold buffers, four of them
+added by this ECO::
+
+    Fanout   Cap   Slew  Delay   Time   Description
+       1     0.8   10.7   36.5 1004.9 v hold56955/Y (BUFx3_ASAP7_75t_R)
+       1     0.7   10.2   26.3 1031.3 v hold59165/Y (BUFx3_ASAP7_75t_R)
+       1     0.8   15.5   39.3 1070.6 v hold59166/Y (BUFx4_ASAP7_75t_R)
+       1     0.9   10.6   28.5 1099.1 v hold73721/Y (BUFx3_ASAP7_75t_R)
+       1     0.6   15.0   39.1 1138.1 v hold73722/Y (BUFx4_ASAP7_75t_R)
+       1     1.1   16.1   41.7 1179.8 v hold75292/Y (BUFx4_ASAP7_75t_R)
+       1     0.7   15.2   41.3 1221.1 v hold75293/Y (BUFx4_ASAP7_75t_R)
+                                  7.1   slack (MET)
+
+The launch clock arrives 62 ps after the capture clock on that path, so it
+is both near hold and near setup. A repair on extracted parasitics, and a
+hold margin just under zero for the padding, are the next steps.
+
+Sign-off
+--------
+
+``make eco-signoff-d2d_adapter ECO_THREADS=2`` ran the groups lock, frozen,
+equiv, slack, electrical, parasitics, power and ir of
+``signoff/d2d_adapter_eco.toml`` in 23 minutes. Power and ir could not run,
+because the partition's ECO sign-off run, whose report they read, was still
+in progress and had emptied its folder::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 172 s
+    PASS  frozen       4 of 4 items passed, 325 s
+    ERROR power        0 of 1 items passed, 873 s
+            error run: macro.report: there is no file build/lane_module_eco/signoff/report.json
+    ERROR ir           0 of 1 items passed, 873 s
+    PASS  parasitics   3 of 3 items passed, 1391 s
+    PASS  electrical   13 of 13 items passed, 1392 s
+    PASS  slack        42 of 42 items passed, 1393 s
+    figures: period_ns=0.943 setup_slack_ns=0.003568 hold_slack_ns=0.009525
+
+Sign-off's slack is +3.6 ps of setup at SS and +9.5 ps of hold at FF. The
+frozen check counts 12,363 cells added, 23,694 resized (the replacements
+among them), 12,232 moved and 52,222 nets routed again. The pin at SS that
+the router read over the slew limit is within sign-off's.
+
+Flat timing
+-----------
+
+``make eco-flat-timing ECO_THREADS=2`` (5.7 minutes, with the top's
+extraction) timed the top's ECO netlist with the partition's ECO netlist in
+every copy, on the updated Liberty, with the partition's parasitics from
+its ECO sign-off run::
+
+    func  slow setup wns    -0.9 tns      -0.9  hold wns    35.7 tns       0.0 ps
+    func  fast setup wns   197.9 tns       0.0  hold wns     9.6 tns       0.0 ps
+    shift slow setup wns   253.6 tns       0.0  hold wns    35.7 tns       0.0 ps
+    shift fast setup wns   517.0 tns       0.0  hold wns     9.6 tns       0.0 ps
+
+One endpoint fails: ``mesh_w_out[449]`` from ``u_mesh.west_stage2[449]``,
+by 0.93 ps at SS. Its output budget counts from the mean arrival of
+``core_clk`` at every register, the partitions' included, which flat timing
+sees and the top's own sign-off does not. It is open.
+
+Checks of the ECO
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``eco-withdrawn-cells``
+     - 0 withdrawn instances in ``final.def`` (989,812 components) and
+       ``final.v`` (68,669 instances)
+   * - ``eco-partitions``
+     - the 8 partitions in their frozen places
+   * - ``eco-scan-sim``
+     - all 57 chains shift (1,432 cycles), the partition's ECO netlist in
+       every copy
+   * - ``eco-reset-check-gates``
+     - RESET CHECK PASS on the routed ECO netlist with the partition's in
+       every copy
+
+``eco-targets`` was not run, because it reads the static drop from both
+levels' sign-off reports, which no finished run of the ECO layouts has yet.

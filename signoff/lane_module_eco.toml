@@ -1,0 +1,110 @@
+include = "signoff/lane_module.limits.toml"
+design = "designs/lane_module.json"
+
+[vars]
+kit = "build/kit_update/platform"
+
+# the ECO changes no function: the reference is the frozen synthesis with the ECO's cell map applied
+[files]
+synth = "build/lane_module_eco/synth.v"
+def = "build/lane_module_eco/final.def"
+gds = "build/lane_module_eco/final.gds"
+
+# the updated kit: cell LEFs without the withdrawn cells, and the updated extraction rules at every corner
+# The withdrawn cells' abstracts come last, in a file of their own, because the frozen start holds them and is
+# read with these LEFs. No Liberty of the updated kit has them, and make eco-withdrawn-cells counts them.
+[platform]
+lef = ["$kit/lef/asap7_tech_1x_201209.lef", "$kit/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$kit/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+       "build/eco/withdrawn.lef"]
+gds = ["$kit/gds/asap7sc7p5t_28_R_220121a.gds", "$kit/gds/asap7sc7p5t_28_L_220121a.gds",
+       "$kit/gds/asap7sc7p5t_28_SL_220121a.gds"]
+
+[[corner]]
+name = "SS"
+role = "slow"
+lib = ["$kit/lib/NLDM/asap7sc7p5t_*_SS_nldm_*"]
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+lib = ["$kit/lib/NLDM/asap7sc7p5t_*_TT_nldm_*"]
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+lib = ["$kit/lib/NLDM/asap7sc7p5t_*_FF_nldm_*"]
+rcx = "$kit/rcx_patterns.rules"
+
+# what the ECO keeps of the frozen routed partition
+# ports, pins, pin order and outline: the top places eight copies on the frozen abstract and routes to its pins
+# clock_tree: no clock cell was withdrawn, and every cell that no replacement or repair changed is locked while
+# the new ones are legalised
+[frozen]
+start = "build/lane_module/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the late kit update replaces withdrawn cells and repairs timing on the routed partition, which the top instantiates eight times on its frozen abstract"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_module/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_module/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
+
+# partition port budgets, as in the frozen configuration (Lane module port budgets)
+[[timing.port]]
+name = ["st_*", "cfg_*", "ctl_*", "sts_*", "core_rst_n", "scan_in*", "scan_out*"]
+input_ns = [0.0, 0.458]
+output_ns = [0.0, 0.458]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["phy_tx_*"]
+output_ns = [0.0, 0.464]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["phy_rx_*"]
+input_ns = [0.0, 0.330]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["core_clk", "fwd_clk", "scan_en"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# clock-domain crossings between core_clk and fwd_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_phase_fifo.round_mark"]
+reason = "the forwarded write pointer's round mark, sampled on core_clk to set the read point and to watch the forwarded clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the registered core reset enters the forwarded domain only through its own reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_phase_fifo.g_entry[*].word"]
+to = ["u_phase_fifo.read_ctl", "u_phase_fifo.read_data"]
+reason = "FIFO words, read two to three core cycles after their write at a read point set from the synchronised round mark"
