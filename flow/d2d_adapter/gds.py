@@ -49,7 +49,10 @@ def main():
     for cell in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
         cell.prune_cell()
 
-    layout.write(args.gds_file)
+    # no write time in the file, so that the same layout gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.gds_file, options)
     print(f"gds: {args.gds_file}, top {top.name}, {len(used)} cells used, {len(partitions)} partitions")
 
 

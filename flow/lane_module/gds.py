@@ -36,7 +36,10 @@ def main():
         cell.prune_cell()
 
     vias = sum(1 for index in top.called_cells() if layout.cell(index).name.startswith("VIA"))
-    layout.write(out)
+    # no write time in the file, so that the same layout gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(out, options)
     print("gds: %s, top %s, %d cells used, %d via cells" % (out, top.name, len(used), vias))
 
 
