@@ -72,7 +72,8 @@ $(eval $(call d2d_inputs,groute,$(D2D_BUILD)/groute_slow.odb $(D2D_FLOW)/groute.
 $(eval $(call d2d_inputs,routed,$(D2D_BUILD)/groute.odb $(D2D_FLOW)/route.tcl $(D2D_COMMON)))
 $(eval $(call d2d_inputs,final,$(D2D_BUILD)/routed.odb $(D2D_FLOW)/final.tcl $(D2D_COMMON)))
 $(eval $(call d2d_inputs,spef,$(D2D_BUILD)/final.def $(D2D_FLOW)/spef.tcl $(D2D_COMMON)))
-$(eval $(call d2d_inputs,ir,$(D2D_BUILD)/placed.odb $(D2D_FLOW)/ir.tcl $(D2D_COMMON)))
+$(eval $(call d2d_inputs,ir,$(D2D_BUILD)/placed.odb $(D2D_BUILD)/bumps_VDD.vsrc $(D2D_BUILD)/bumps_VSS.vsrc $(D2D_FLOW)/ir.tcl \
+	$(D2D_COMMON)))
 $(eval $(call d2d_inputs,image,$(D2D_BUILD)/placed.def $(D2D_FLOW)/picture.py))
 $(foreach stage,placed cts resized routed final,$(eval $(call d2d_inputs,$(stage)_clocks,$(D2D_BUILD)/$(stage).odb \
 	$(D2D_FLOW)/clocks.tcl $(D2D_COMMON))))
@@ -207,7 +208,8 @@ $(D2D_BUILD)/ir_summary.txt: $(D2D_BUILD)/ir.inputs
 	$(PNR) $(D2D_FLOW)/ir.tcl > $(D2D_BUILD)/ir.log 2>&1 || (tail -20 $(D2D_BUILD)/ir.log; exit 1)
 	cat $@
 
-$(eval $(call d2d_inputs,ir_final,$(D2D_BUILD)/final.odb $(D2D_FLOW)/ir.tcl $(D2D_COMMON)))
+$(eval $(call d2d_inputs,ir_final,$(D2D_BUILD)/final.odb $(D2D_BUILD)/bumps_VDD.vsrc $(D2D_BUILD)/bumps_VSS.vsrc \
+	$(D2D_FLOW)/ir.tcl $(D2D_COMMON)))
 $(D2D_BUILD)/ir_final_summary.txt: $(D2D_BUILD)/ir_final.inputs
 	$(D2D_LAYOUT_ENV) D2D_SDC=constraints/d2d_adapter/func.sdc D2D_IR_STAGE=final D2D_IR_SEGMENTS=1 \
 	$(PNR) $(D2D_FLOW)/ir.tcl > $(D2D_BUILD)/ir_final.log 2>&1 || (tail -20 $(D2D_BUILD)/ir_final.log; exit 1)

@@ -306,7 +306,42 @@ The straps of M8 and M9 stand at the deck's widest width and closest
 spacing, so the next step is in the stacks, which take about a fifth of the
 drop: full three-piece stacks on every crossing within two strap pitches of
 the centre line, where they cost M6 tracks only near the middle of each
-partition. It was not tried.
+partition. Three more grids were judged by the flow's own analysis at
+placement against try 7's 2.52% on VDD and 2.42% on VSS (``make
+d2d_adapter-ir``, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Change from try 7
+     - VDD
+     - VSS
+   * - 8
+     - full stacks at every crossing within 15 um of a partition's centre
+       line (880 VDD stacks full, from 176)
+     - 2.49%
+     - 2.39%
+   * - 9
+     - bump rows moved up 4.88 um, the top row's pads on the north edge, so
+       that a row lies 28.6 um below the centre line instead of 33.5
+     - 2.49%
+     - 2.40%
+   * - 10
+     - 18 columns of bumps from x = 29.3 um, so that the end partitions
+       lie between the bumps of both nets and the far cases fall on inner
+       partitions
+     - 2.53%
+     - 2.45%
+
+None moves the drop by more than a few hundredths of a point in that
+analysis, so none was routed or taken to sign-off. The drop at the
+partitions is set by the M8 and M9 sheet between the bumps and the node on
+the centre line where sign-off draws each partition's current, and the
+straps are at the deck's limits. At the 40 um bump pitch the grid does not
+reach 2.0% on VDD at the end partitions by sign-off's model, and 1.8% on
+neither rail. A finer bump pitch, or supply pins of the partition that
+sign-off can take as a spread load, are the changes that remain.
 
 Global route of try 6 ended without overflow in the final congestion report
 (15 gcell edges short of tracks at the router's reduced capacity, the
