@@ -428,9 +428,9 @@ Resets
    * - ``core_rst_n``
      - ``core_clk`` at the top and in every module, and each module's
        ``fwd_clk`` side through a synchroniser of its own
-     - 2 to 3 core cycles after the pin rises at the top, one core cycle
-       later in the modules, and 2 to 3 ``fwd_clk<m>`` cycles after that on
-       the forwarded side (Specification, Resets)
+     - from the third or fourth core clock edge after the pin rises at the
+       top, one core cycle later in the modules, and 2 to 3 ``fwd_clk<m>``
+       cycles after that on the forwarded side (Specification, Resets)
    * - ``reg_rst_n``
      - ``reg_clk``
      - 2 to 3 ``reg_clk`` cycles after the pin rises

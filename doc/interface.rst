@@ -96,12 +96,12 @@ Ports of the top
      - in, out
      - 1024
      - ``core_clk``
-     - eastbound mesh link, entering west and leaving east
+     - eastbound mesh link, entering west and leaving east two cycles later
    * - ``mesh_w_in[511:0]``, ``mesh_w_out[511:0]``
      - in, out
      - 1024
      - ``core_clk``
-     - westbound mesh link, entering east and leaving west
+     - westbound mesh link, entering east and leaving west two cycles later
    * - ``scan_en``
      - in
      - 1
@@ -117,7 +117,9 @@ Ports of the top
 
 All inputs are sampled on the rising edge of their clock and all outputs
 change only after it. ``scan_en`` must be 0 and ``scan_in`` is ignored in
-functional operation.
+functional operation, where ``scan_out`` has no defined value. The mesh link
+registers have no reset and pass the link through a core reset. The values
+of the other outputs in reset are given under Resets.
 
 Slots, frames and the frame strobe
 ----------------------------------
@@ -145,16 +147,19 @@ Transmit path
 -------------
 
 A word presented at ``st_tx_data<m>`` with ``st_tx_valid<m>`` high in cycle c
-while module m is trained appears on ``phy_tx_data<m>`` in cycle c + 4, with
-valid and the frame mark on both control tracks. Transmit latency is 4
-cycles on every lane, before and after a repair.
+while the transmit side of module m is in traffic (``TX_TRAFFIC``) appears
+on ``phy_tx_data<m>`` in cycle c + 4, with valid and the frame mark on both
+control tracks. A word with ``st_tx_valid<m>`` low is sent the same way with
+valid at 0. Transmit latency is 4 cycles on every lane, before and after a
+repair.
 
 Crossbar
 ~~~~~~~~
 
 The word is cut into 256/S segments of S bits, where S is the parameter
-``SEG_WIDTH`` (16 or 32). Segment k is ``st_tx_data[S*k+S-1:S*k]``. The
-transmit schedule holds one 64-bit slot word per slot.
+``SEG_WIDTH`` (16 or 32) of the partition, which the top leaves at 16.
+Segment k is ``st_tx_data[S*k+S-1:S*k]``. The transmit schedule holds one
+64-bit slot word per slot.
 
 .. list-table::
    :header-rows: 1
@@ -196,10 +201,11 @@ are driven with 0. Both control tracks carry the same two bits: valid, and
 the frame mark, which is 1 in slot 0 of every frame.
 
 While the transmit side of module m is not in traffic (``TX_TRAFFIC`` is 0),
-``phy_tx_data<m>`` carries the training pattern (during training) or 0
-(after reset and after a failed training), and stream words presented at
-``st_tx_data<m>`` are dropped. Each dropped
-word with ``st_tx_valid<m>`` high increments the module's ``DROP_COUNT``.
+``phy_tx_data<m>`` and ``phy_tx_ctl<m>`` carry the training pattern while
+``TRAINING`` is set and 0 otherwise (after reset, after a failed training,
+and after a slip found before the transmit side reached traffic). Stream
+words presented at ``st_tx_data<m>`` are then dropped. Each dropped word
+with ``st_tx_valid<m>`` high increments the module's ``DROP_COUNT``.
 
 Receive path
 ------------
@@ -236,8 +242,10 @@ The module holds a receive offset, which is the receive slot count less the
 top's slot count, modulo 256, in the same cycle. It sets the cycle in which
 the word of each far slot is delivered. The first training after
 ``core_rst_n``, or after a write to ``RX_OFFSET``, stores it together with
-its read point. Each later training measures the read point again, and at
-the end of Seek it chooses as follows.
+its read point at the end of Seek, so a training that then fails in Check
+has stored it too. ``TRAIN_START`` leaves the stored offset in place. Each
+later training measures the read point again, and at the end of Seek it
+chooses as follows.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +302,8 @@ sent under transmit field l = k is therefore received under a receive
 schedule whose field k is l.
 
 ``st_rx_valid<m>`` is 0 while module m's receive side is not in traffic, and
-``st_rx_data<m>`` is then 0.
+``st_rx_data<m>`` is then 0. In traffic, ``st_rx_data<m>`` carries the
+received word also when its valid bit is 0.
 
 Schedules
 ---------
@@ -321,22 +330,41 @@ at the stream port in that cycle and every later word. A receive switch
 takes effect at slot 0 of frame F of the module's receive slot count, for
 the received word of that slot and every later word. A bank swap exchanges
 active and shadow, and a map switch copies the shadow map into the active
-map. Each enable bit reads 1 until its switch is committed, which is at the
-schedule read for the slot-0 word, up to three cycles before that word
-reaches the stage that uses the switch.
+map. A receive map switch also takes the selected control track from bit 10
+of ``RX_MAP_SHADOW``. Each enable bit reads 1 until its switch is committed,
+which is at the schedule read for the slot-0 word, up to three cycles before
+that word reaches the stage that uses the switch. The transmit map bit reads
+1 for two more cycles, until the shadow map is copied, because the transmit
+map is used two stages after the schedule.
 
-A switch fires at the first slot 0 whose frame G satisfies
-(G − F) mod 65536 < 32768, so a switch armed for a frame that has already
-passed fires at the next slot 0 and sets ``EVENTS.LATE``. A receive switch
-that is armed while the receive side is not in traffic fires in the same
-way at the first receive slot 0 after training has loaded the receive frame
-count, which is at least one frame before the first word is delivered.
+A switch fires at the first slot 0 committed after the ``ARM`` write whose
+frame G satisfies (G − F) mod 65536 < 32768, so a switch armed for a frame
+that has already passed fires at the next slot 0 and sets ``EVENTS.LATE``.
+``LATE`` is also set when the write is accepted in or after the cycle in
+which slot 0 of frame F itself is committed, since the switch then fires at
+the slot 0 after it. A receive switch that is armed while the receive side
+is not in traffic fires in the same way at the first receive slot 0 after
+training has loaded the receive frame count, which is at least one frame
+before the first word is delivered. It replaces the map that the Map step
+set, and the information word sent from the next transmit slot 0 carries
+the new map.
 
 Writes to ``ARM`` while any of its enable bits is 1 are refused and set
 ``EVENTS.REFUSED``, except a write of 0 to all four enable bits, which
-cancels the armed switches. Schedule writes to a direction whose bank swap is armed
+cancels the armed switches and leaves the target frame unchanged. A cancel
+in the cycle in which a switch is committed, or while the transmit map bit
+still reads 1 after its commitment, comes too late for that switch, which
+completes. A write with no enable bit set while none is armed only stores
+the target frame. Schedule writes to a direction whose bank swap is armed
 are refused the same way, so that no write can meet a swap. A refused
-write changes nothing else and is acknowledged normally.
+write changes nothing else and is acknowledged normally. Schedule reads are
+never refused, and a read that meets a swap returns the word of the bank
+that was the shadow in the cycle of the read.
+
+Training loads the active transmit map from every information word that
+shows the far side's DONE until ``TX_TRAFFIC`` is set, so a transmit map
+switch that fires before then can be overwritten. Software arms a transmit
+map switch only for a frame after the first frame of traffic.
 
 To change a repair map under traffic, software writes the new map to the
 transmit shadow map of one die and the receive shadow map of the far die, and
@@ -416,13 +444,16 @@ The receive side works on the raw physical lanes read from the FIFO:
 #. Map. The failed lanes become the receive map (f1 < f2, 31 for none) and
    the lowest working control track is selected. The information word is
    read from the lowest working lane over the next 16-slot group that starts
-   at a receive slot that is a multiple of 16. Its frame number, which is the frame of that group, loads the receive
-   frame count at the group's last slot, so that the count rolls into the
-   next frame when that slot is 255. The side sets DONE in its pattern from the next
-   frame on, with its receive map.
-#. Far map. From then on the information word is read in every 16-slot
-   group, the group of the Map step included. Once it shows DONE, the far side's receive map is loaded into this
-   side's active transmit map.
+   at a receive slot that is a multiple of 16. Bits 27 to 0 are read in
+   slots 0 to 9 of the group. Its frame number, which is the frame of that
+   group, loads the receive frame count after slot 9, and ``RX_COUNT`` shows
+   it from slot 11 of the group on. The side sets DONE in its pattern from
+   the next frame on, with its receive map.
+#. Far map. From the next 16-slot group on, the information word is read in
+   every group. The group of the Map step is not checked for DONE. Once a
+   group shows DONE, ``FAR_DONE`` is set and the far side's receive map is
+   loaded into this side's active transmit map, which is loaded again from
+   every later group until ``TX_TRAFFIC`` is set.
 
 Leaving the pattern
 ~~~~~~~~~~~~~~~~~~~
@@ -449,14 +480,18 @@ monitor also requires the forwarded clock's write pointer to come round
 within every 7 cycles. A lost forwarded edge moves the frame mark and is
 found at the next frame mark, so up to one frame of words can be delivered
 misplaced before it is found. Three or more lost edges in a row, or a
-stopped clock, are found by the monitor within 7 cycles. On either event the
-module clears ``RX_TRAFFIC`` (so ``st_rx_valid`` is 0 from the cycle after
-the one in which the event is found), sets the sticky
-bit ``EVENTS.SLIP`` or ``EVENTS.CLOCK``, increments ``SLIP_COUNT`` and stays
-untrained until training is started again. The transmit side continues
-traffic. Retraining is a step for both dies: a die whose far side restarts
-training without it keeps delivering the pattern as traffic, so software
-restarts the module on both dies.
+stopped clock, are found by the monitor within 7 cycles. Until then the
+read point keeps reading entries that are no longer written, so up to five
+words that were already delivered can be delivered again. On either event
+the module clears ``RX_TRAFFIC``, and neither the word whose check found
+the event nor any later word is delivered. It sets the sticky bit
+``EVENTS.SLIP`` or ``EVENTS.CLOCK`` (both when both are found in one cycle),
+increments ``SLIP_COUNT`` once and stays untrained until training is started
+again. The transmit side continues traffic. If it has not reached traffic
+yet, it stops sending the pattern and sends 0 until training is started
+again, because ``TRAINING`` is cleared. Retraining is a step for both dies:
+a die whose far side restarts training without it keeps delivering the
+pattern as traffic, so software restarts the module on both dies.
 
 Register port
 -------------
@@ -466,10 +501,11 @@ requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 stable, and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while
 ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block
 lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. An
-access takes about 10 ``reg_clk`` cycles, and accesses are performed in the
-order of their requests. Writes to read-only registers and reads of
-write-only registers and of unused addresses are acknowledged with no effect
-and read 0.
+access takes about 10 ``reg_clk`` cycles. One access is in progress at a
+time, so accesses to the top and to different modules never overlap and are
+performed in the order of their requests. ``reg_rdata`` is 0 after a write.
+Writes to read-only registers and reads of write-only registers and of
+unused addresses are acknowledged with no effect and read 0.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -509,12 +545,14 @@ and read 0.
      - ``SLOT_STATUS``
      - W1C
      - 0
-     - bit 0 ``REALIGNED``
+     - bit 0 ``REALIGNED``. A realignment in the cycle of a clear leaves it
+       set
    * - 0x0004
      - ``TRAIN_START``
      - WO
      -
-     - bit m starts training of module m
+     - bit m starts training of module m. Bits written together start their
+       modules in the same cycle
    * - 0x0005
      - ``TRAIN_STATUS``
      - RO
@@ -546,17 +584,19 @@ domain is in reset. Every other register needs the core domain.
      - 0
      - bit 0 ``SLIP``, 1 ``CLOCK``, 2 ``LATE``, 3 ``REFUSED``, 4 ``BAD_MAP``,
        5 ``MOVED`` (a training stored a new receive offset in place of a
-       held one)
+       held one). An event in the cycle of a clear leaves its bit set
    * - 0x002
      - ``SLIP_COUNT``
      - RO, write clears
      - 0
-     - bits 15 to 0, saturating
+     - bits 15 to 0, saturating at 0xFFFF. A write in the cycle of an
+       increment leaves 1
    * - 0x003
      - ``DROP_COUNT``
      - RO, write clears
      - 0
-     - bits 31 to 0, saturating
+     - bits 31 to 0, saturating at 0xFFFF_FFFF. A write in the cycle of an
+       increment leaves 1
    * - 0x004
      - ``RX_MAP``
      - RO
@@ -594,8 +634,9 @@ domain is in reset. Every other register needs the core domain.
      - ``TRAIN_RESULT``
      - RO
      - 0
-     - bits 17 to 0 failed lanes of the last receive training, bit 18 + t
-       failed control track t
+     - bits 17 to 0 failed lanes of the last Check, bit 18 + t failed
+       control track t. Written when Check ends, and kept while a later
+       training runs up to then
    * - 0x00B
      - ``RX_OFFSET``
      - RO, write clears
@@ -621,7 +662,8 @@ refused, leaves the shadow unchanged and sets
 ``EVENTS.BAD_MAP``. A map of one failed lane is written with f1 set and f2 at
 31. Training overwrites the active maps directly, and leaves the shadows
 alone. A shadow map written while its switch is armed is copied as it
-stands when the switch fires.
+stands in the cycle in which the enable bit clears, and a write in that
+cycle takes effect after the copy.
 
 Resets
 ------
@@ -641,28 +683,36 @@ logic behind it is in reset.
      - Every module becomes untrained with the active banks at 0 and the maps
        at no failure, in both the active and the shadow maps. Arms, events,
        counts and the stored receive offset clear. Stream words are
-       dropped, ``st_rx_valid<m>`` and ``phy_tx_*`` are 0, and the FIFOs are
-       not written. SRAM contents are kept. The slot count restarts at 0.
-       Register accesses are acknowledged without effect, read 0 and set
-       ``PORT_STATUS.DROPPED``
+       dropped, ``st_rx_valid<m>``, ``st_rx_data<m>`` and ``phy_tx_*`` are 0,
+       and the FIFOs are not written. SRAM contents are kept. The slot count
+       restarts at 0. Register accesses are acknowledged without effect,
+       read 0 and set ``PORT_STATUS.DROPPED``
    * - ``reg_rst_n``
      - ``reg_clk``
-     - ``reg_ack`` goes low and ``reg_rdata`` to 0. The core domain is not
-       reset and keeps its state and traffic. An access that had already
+     - ``reg_ack`` goes low and ``reg_rdata`` to 0 at the next rising edge
+       of ``reg_clk``, and ``PORT_STATUS.DROPPED`` clears. The core domain is
+       not reset and keeps its state and traffic. An access that had already
        reached the core domain completes there once, and its acknowledge is
        discarded. After the reset ends, ``reg_ack`` stays low until the core
        side is idle, so a new request waits at most about 10 cycles of
        ``reg_clk``
 
-The mesh registers have no reset. Each reset is asserted asynchronously and
-released through a synchroniser of its own domain, so the top's part of a
-domain is out of reset two or three cycles of its clock after its reset pin
-rises. The partitions register their reset, so each module leaves reset one
-cycle after the top, and its ``fwd_clk`` side some cycles of ``fwd_clk``
-later through its own synchroniser. An access
-that starts in the first cycle after ``reg_rst_n`` rises is accepted as
-above. A stream word presented in the first cycle after the core domain
-leaves reset is dropped, because no module is trained.
+The mesh registers have no reset. Each reset pin drives a synchroniser of
+its own domain, which asserts at once and releases after two rising edges
+of its clock, or three when the pin rises close to an edge. The flops take
+the reset synchronously from the synchroniser, so the clock must run for a
+reset to act. The core reset is registered once more at the top and again
+at each partition's port. When ``core_rst_n`` falls, ``st_rx_valid<m>`` is
+0 from the second rising edge of ``core_clk``, ``phy_tx_*`` from the third
+and ``st_rx_data<m>`` from the fourth. When it rises, the top's core logic
+is out of reset in the cycle that begins with the third or fourth rising
+edge of ``core_clk``, each module one cycle later, and its ``fwd_clk`` side
+some cycles of ``fwd_clk`` after that through its own synchroniser. The
+register port is out of reset from the second or third rising edge of
+``reg_clk`` after ``reg_rst_n`` rises, and an access that starts in the
+first cycle after ``reg_rst_n`` rises is accepted as above. A stream word
+presented in the first cycle after the core domain leaves reset is dropped,
+because no module is trained.
 
 Hazards
 -------
@@ -680,8 +730,13 @@ Hazards
        word with no loss
    * - Register access while the core domain is in reset
      - Acknowledged, no effect, reads 0, ``PORT_STATUS.DROPPED`` set. A
-       request that meets the start or end of a core reset is either
-       performed once or dropped, never performed twice
+       request that meets the start of a core reset either completes
+       normally or is acknowledged in this way after it may already have
+       been performed. One that is pending when the reset ends is
+       acknowledged in this way and not performed. No request is performed
+       twice
+   * - Accesses to two modules, or to a module and the top
+     - Cannot meet, because one access is in progress at a time
    * - ``reg_rst_n`` in the middle of a handshake
      - As in the reset table
    * - Stream words during reset or training
@@ -692,10 +747,39 @@ Hazards
      - Found at the next frame mark. Up to one frame of words is delivered
        misplaced first
    * - A forwarded clock losing three or more edges in a row, stopping or restarting
-     - Found within 7 cycles. After a restart the module stays untrained
+     - Found within 7 cycles. Up to five words already delivered can be
+       delivered again first. After a restart the module stays untrained
        until training is started again
-   * - A switch armed for a frame that has already passed
+   * - A slip and a lost clock found in the same cycle
+     - Both ``EVENTS`` bits are set and ``SLIP_COUNT`` increments once
+   * - ``TRAIN_START`` in the cycle in which a slip or a lost clock is found
+     - Training restarts, and the event is still recorded in ``EVENTS`` and
+       ``SLIP_COUNT``
+   * - A switch armed for a frame that has already passed, or accepted in
+       or after the cycle that commits slot 0 of its frame
      - Fires at the next slot 0, ``EVENTS.LATE`` set
+   * - A cancel in the cycle in which a switch is committed
+     - That switch completes, and the other armed switches are cancelled
+   * - A shadow map write in the cycle in which its switch copies it
+     - The previous shadow map is copied, and the shadow then holds the
+       written map
+   * - A schedule read in the cycle of a bank swap
+     - Returns the word of the bank that was the shadow in the cycle of the
+       read
+   * - A clear of an ``EVENTS`` or ``SLOT_STATUS`` bit in the cycle of an
+       event that sets it
+     - The bit stays set
+   * - A write to ``SLIP_COUNT`` or ``DROP_COUNT`` in the cycle of an
+       increment
+     - The count is 1 afterwards
+   * - A register write while training runs
+     - Performed as at any other time. Of the registers, training itself
+       writes only ``STATUS``, the active maps, ``RX_COUNT``,
+       ``TRAIN_RESULT``, ``RX_OFFSET`` and ``EVENTS.MOVED``, and
+       ``DROP_COUNT`` counts the words dropped meanwhile
+   * - A transmit map switch that fires while training runs
+     - Overwritten by the far side's receive map from the next information
+       word that shows DONE, until ``TX_TRAFFIC`` is set
    * - One die training while the other is in reset
      - The training die waits in Seek until the far pattern is steady
    * - A configuration read of a module while training changes the status
@@ -711,6 +795,11 @@ Hazards
        reset or a slot count realignment
      - The new read point is taken, ``RX_OFFSET`` shows its offset and
        ``EVENTS.MOVED`` is set
+   * - A write to ``RX_OFFSET`` in the cycle in which Seek ends
+     - As if the write came just after. The training's choice stands,
+       ``EVENTS.MOVED`` included, and the offset is then cleared. After a
+       restore the repeated Seek stores a new offset without setting
+       ``MOVED``, and otherwise the next training does
 
 Partition ports
 ---------------
@@ -727,6 +816,10 @@ partition side.
      - Direction
      - Width
      - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
    * - ``core_rst_n``
      - in
      - 1
@@ -738,8 +831,8 @@ partition side.
    * - ``cfg_ack``, ``cfg_rdata[31:0]``
      - out
      - 33
-     - one-cycle acknowledge with read data. One request is outstanding at
-       a time
+     - one-cycle acknowledge with read data, 0 for a write. One request is
+       outstanding at a time
    * - ``ctl_slot_zero``, ``ctl_frame[15:0]``
      - in
      - 17
@@ -753,7 +846,7 @@ partition side.
    * - ``sts_trained``, ``sts_failed``, ``sts_training``
      - out
      - 3
-     - module status for ``TRAIN_STATUS``
+     - ``STATUS`` bits 0 to 2, one cycle later, for ``TRAIN_STATUS``
    * - ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
      - in, in, out
      - 13
@@ -762,3 +855,8 @@ partition side.
 
 The partition's ``st_tx_data`` is one cycle behind the top's port, because of
 the top's stream register, and its ``st_rx_data`` one cycle ahead.
+
+With ``cfg_valid`` high in cycle v, ``cfg_ack`` is high in cycle v + 3 for a
+register or a refused schedule write, v + 4 for a schedule read and v + 5
+for a schedule write. A register write takes effect at the end of cycle
+v + 2.

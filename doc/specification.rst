@@ -715,7 +715,7 @@ Resets
    * - ``core_rst_n``
      - ``reset_sync`` at the top, on ``core_clk``
      - the top's ``core_clk`` logic
-     - 2 to 3 core cycles after the pin rises
+     - from the third or fourth core clock edge after the pin rises
    * - ``core_rst_n`` of the partition
      - the top's synchronised reset, registered at the partition port
      - the module's ``core_clk`` logic

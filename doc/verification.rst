@@ -710,3 +710,26 @@ The following are not checked, or are checked under an assumption:
   hold for any path, but then no longer meet the cycle before a boundary.
 * After the information lane is cut in the frames run, transmit words are
   not compared, because a torn information word can load any transmit map.
+
+Weaknesses found by reading the RTL
+-----------------------------------
+
+A reading of the Interface specification against the RTL after the R2-5
+change found the weaknesses below. None is covered by a bench run, and the
+first three were found by reasoning alone.
+
+* A transmit map switch armed for the first traffic frame can apply to one
+  word only, when the reload of the map by a group that shows DONE falls in
+  the slot 0 cycle of that frame (``lane_training.sv``, the Map step). The
+  Interface specification tells software to arm a transmit switch only
+  after the first traffic frame.
+* A slip found before transmit traffic clears ``TRAINING``. The module
+  then sends 0 until the next ``TRAIN_START``, and the far die waits with
+  no time limit.
+* A forwarded clock that stops can deliver up to five old words before
+  ``CLOCK`` is raised.
+* The reference model loads the receive frame count at the group's last
+  slot and takes DONE from the Map step's group, where the RTL loads it
+  after slot 9 and does not check that group. The model can therefore set
+  ``FAR_DONE``, and with it ``LAST``, up to one group earlier than the RTL.
+  The bench compares against the specification, not against the model.

@@ -436,7 +436,7 @@ module d2d_adapter_tb;
     align_count();
   endtask
 
-  // the count restarts two or three cycles after the reset, so a strobe realigns it to a known cycle
+  // the count restarts three or four cycles after the reset, so a strobe realigns it to a known cycle
   task automatic align_count();
     @(posedge core_clk);
     align_label = core_label + 1;

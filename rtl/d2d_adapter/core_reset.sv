@@ -13,8 +13,8 @@ module core_reset (
     .rst_out_n(synced_rst_n)
   );
 
-  // Every copy is one register behind the synchroniser. The partitions and the top's
-  // own logic leave reset in the same cycle.
+  // Every copy is one register behind the synchroniser. Each partition registers its
+  // copy once more at its port, so the modules leave reset one cycle after the top.
   always_ff @(posedge clk) begin
     module_rst_n <= {8{synced_rst_n}};
     control_rst_n <= synced_rst_n;
