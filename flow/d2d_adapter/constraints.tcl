@@ -12,7 +12,9 @@ proc parasitics {} {
             estimate_parasitics -global_routing
         }
         extracted {
-            extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+            # the router's own options keep its extraction going past the grid's stack vias, which it cannot read
+            source $::env(PNR_HOOKS)
+            extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}[extraction_options]
             write_spef $::results/extracted.spef
             read_spef $::results/extracted.spef
         }
