@@ -114,46 +114,43 @@ checkerboard. The array of 19 x 5 bumps starts at (9.792, 12.880) um and is
 centred on the die. The bump at column i and row j carries VDD where
 i + j is even and VSS where it is odd, which gives 48 VDD and 47 VSS bumps,
 one per 2,923 um2 for each rail. Each bump feeds the M9 straps of its net
-under a pad taken as 16 um square. Because the M8 and M9 straps of one net
-repeat every 8 um, half the pad, every pad covers two straps of its net
-wherever it falls. The floorplan writes the bump list (net and centre in um)
-as ``bumps.csv`` in the top's build folder.
+under a pad taken as 16 um square, at nine points 1.8 um apart along each
+strap and never past a strap's end (1,002 VDD and 981 VSS points). The M8
+and M9 straps of one net repeat every 6 um, so every pad covers at least
+two straps of its net wherever it falls. The floorplan writes the bump list
+(net and centre in um) as ``bumps.csv`` in the top's build folder.
 
 Supply and current
 ~~~~~~~~~~~~~~~~~~
 
 Power and static drop are computed at the typical corner, whose supply is
 0.7 V. The currents below are at that voltage. The timing corners are SS
-at 0.63 V and FF, and the flow's own drop estimate uses 0.63 V.
+at 0.63 V and FF.
 
-.. list-table:: Power of the routed block (Sign-off of the routed top,
-   Static drop)
+.. list-table:: Power of the routed block (@@POWERRUN@@)
    :header-rows: 1
 
    * - Part
      - Power
      - Current in each rail at 0.7 V
    * - one partition, its four SRAMs at 3 mW each included
-     - 36.94 mW
+     - 36.95 mW
      - 52.8 mA
    * - eight partitions
-     - 295.5 mW
+     - 295.6 mW
      - 422.2 mA
    * - the top's own cells
-     - 64.7 mW
-     - 92.4 mA
+     - @@TOPMW@@ mW
+     - @@TOPMA@@ mA
    * - block
-     - 360.2 mW
-     - 514.6 mA
+     - @@BLOCKMW@@ mW
+     - @@BLOCKMA@@ mA
    * - each VDD bump, mean over 48
      -
-     - 10.7 mA
+     - @@VDDBUMP@@ mA
    * - each VSS bump, mean over 47
      -
-     - 10.9 mA
-   * - the most loaded bump
-     -
-     - to be updated with the reworked grid
+     - @@VSSBUMP@@ mA
 
 Drop budget
 ~~~~~~~~~~~
@@ -161,7 +158,9 @@ Drop budget
 The static drop limit is 2.5% of the supply on each rail, from the bump to
 the rail of a cell. It is split into 0.5% inside the partition, from its M5
 strap pins to its cells, and 2.0% in the top, from the bumps to the
-partitions' pins and to the top's own cells.
+partitions' pins and to the top's own cells. Sign-off draws each
+partition's current at one node on the middle of its supply pins, which is
+the worst case for the top's grid.
 
 .. list-table::
    :header-rows: 1
@@ -173,21 +172,19 @@ partitions' pins and to the top's own cells.
    * - partition
      - 0.5%
      - 3.5 mV
-     - 0.30% on VDD and 0.31% on VSS (Sign-off of the routed partition)
-   * - top
+     - 0.46% (3.2 mV), sign-off of the routed partition in ``make signoff``
+   * - top, at the partitions' pins
      - 2.0%
      - 14.0 mV
-     - 3.03% on VDD and 3.24% on VSS at the partitions' pins, 1.43% and
-       1.39% at the top's own cells, over the limit (Sign-off of the routed
-       top, Static drop)
-   * - top, with the reworked grid
+     - @@TOPIRPART@@
+   * - top, at the top's own cells
      - 2.0%
      - 14.0 mV
-     - to be updated with the reworked grid
+     - @@TOPIRCELLS@@
    * - block, bump to cell
      - 2.5%
      - 17.5 mV
-     - to be updated with the reworked grid
+     - @@BLOCKIR@@
 
 The chip's grid and package must deliver the full supply at every bump pad
 while the block draws its current. Their drop ahead of the bumps is outside
@@ -195,10 +192,6 @@ the block's 2.5% and must be held by the chip's own budget.
 
 Grid
 ~~~~
-
-The top's grid is being reworked to bring the drop and the DRC of its via
-stacks within their limits. The geometry below is that of the layout from
-which every other figure on this page was read.
 
 .. list-table::
    :header-rows: 1
@@ -208,37 +201,34 @@ which every other figure on this page was read.
      - Width
      - Pitch
      - Where
-     - With the reworked grid
    * - M1, M2
      - rails along the rows
      - 0.018 um
      - the row pitch
      - the top's own rows
-     - to be updated with the reworked grid
    * - M5
      - straps, VDD and VSS alternating
      - 0.12 um
      - 5.184 um for each net
      - bands, channels and end columns
-     - to be updated with the reworked grid
    * - M8, M9
-     - straps, 2.4 um apart
-     - 1.6 um
-     - 8 um for each net
+     - straps, 1.0 um apart, the M8 gap on the partitions' centre line
+     - 2.0 um
+     - 6 um for each net
      - the whole block
-     - to be updated with the reworked grid
    * - M5 to M8
-     - stacked vias, cuts spread at 0.078 um
+     - stacked vias of the block's own, in pieces of 0.61 um with one
+       column of 8 cuts on the middle of the M5 strap; 3 pieces next to a
+       partition's centre line, one elsewhere, 0.3 um on short crossings
      -
      -
-     - onto the top's M5 straps and the partitions' M5 strap pins
-     - to be updated with the reworked grid
+     - every crossing of an M8 strap with a top M5 strap or a partition's
+       M5 pin of the same net
    * - M8 to M9
      - vias, cuts spread at 0.114 um
      -
      -
      - every crossing of straps of one net
-     - to be updated with the reworked grid
 
 Inside each partition the M5 strap pins are 0.12 um wide and run the whole
 height, VDD at x = 2.4 + 3.456 k um and VSS 0.192 um west of each VDD
@@ -286,7 +276,7 @@ the top's own registers. The port budgets below therefore assume that each
 neighbour's registers are clocked when the block's registers are. The
 chip's clock tree must reach the ``core_clk`` port earlier than the
 neighbours' registers by the block's insertion delay in the table below.
-That delay is 346.8 ps at SS and 211.7 ps at FF, so a chip tree balanced
+That delay is 313.9 ps at SS and 188.0 ps at FF, so a chip tree balanced
 at one corner must be checked at the other.
 
 Each ``fwd_clk<m>`` arrives with the receive data of module m. The PHY
@@ -296,9 +286,10 @@ edge at the pins, which captures it. The forwarded clocks may have any
 phase against ``core_clk`` and against each other, and each may wander by
 up to one cycle after training (Specification, Latency).
 
-.. list-table:: Insertion delay on the routed top, from the clock report of
-   the routed top (``final.odb`` built by the scripts of commit e27f411) at
-   SS and at FF, midway between early and late arrival
+.. list-table:: Insertion delay on the routed top of ``make signoff`` (commit
+   d5cfac3), from ``flow/d2d_adapter/clocks.tcl`` on its ``final.odb`` at SS
+   and at FF, each with the partition's view of the same corner, midway
+   between early and late arrival
    :header-rows: 1
 
    * - Clock port
@@ -307,28 +298,30 @@ up to one cycle after training (Specification, Latency).
      - FF
    * - ``core_clk``
      - the top's 7,146 rising-edge registers, mean (least and most)
-     - 346.8 ps (331.7 to 358.5)
-     - 211.7 ps (200.7 to 221.6)
+     - 313.9 ps (305.8 to 326.3)
+     - 188.0 ps (179.4 to 201.1)
    * - ``core_clk``
      - the eight partition pins
-     - 170.7 to 178.1 ps
-     - 110.7 to 117.6 ps
+     - 182.2 to 187.9 ps
+     - 121.0 to 126.2 ps
    * - ``core_clk``
      - the partitions' registers, pin arrival and the partition's view
-     - 326.3 to 335.2 ps
-     - 213.6 to 221.7 ps
+     - 341.9 to 348.0 ps
+     - 221.6 to 226.9 ps
    * - ``fwd_clk<m>``
      - the partition pin of module m, through one port buffer
-     - 41.3 to 41.7 ps
-     - 21.4 to 21.5 ps
-   * - ``fwd_clk<m>``
-     - the FIFO entries of module m, pin arrival and the partition's view
-     - 145.7 to 146.0 ps
-     - 87.0 to 87.1 ps
+     - 42.5 to 42.6 ps
+     - 21.9 to 22.1 ps
    * - ``reg_clk``
      - the 93 register port registers, mean (least and most)
-     - 59.9 ps (58.7 to 61.1)
-     - 34.9 ps (34.1 to 35.9)
+     - 61.5 ps (61.0 to 61.9)
+     - 35.9 ps (35.4 to 36.3)
+
+Inside each module ``fwd_clk<m>`` reaches the FIFO entries about 104 ps
+after the partition pin at SS (the partition's own clock report). The top's
+registers are clocked 28 to 34 ps ahead of the partitions' registers at SS
+and 34 to 39 ps at FF, against the clock plan's 30 ps. Flat timing of the
+whole block, which reads both, meets setup and hold with this skew.
 
 Port budgets
 ------------

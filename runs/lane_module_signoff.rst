@@ -84,3 +84,63 @@ control logic. The four survivors (17, 92, 96 and 97) are explained in the
 verification plan (Surviving mutants). The DRC deck again ran on 36 of the
 128 windows, and 16,997 markers in 9 rules that stock blocks also break were
 not judged. ``runs/signoff.csv`` was written by this run.
+
+Whole run after the read-point change
+-------------------------------------
+
+The partition's RTL changed after freeze for review case R2-5 (commit
+65f36b8), and the bench gained the retrain_edge run. The layout was
+rebuilt from synthesis on the same floorplan, outline, pins and SRAM
+places, and signed off by ``make signoff`` from a clean checkout of commit
+d5cfac3 (eight threads, in 29 minutes beside the top's layout)::
+
+    PASS  grid         7 of 7 items passed, 104 s
+    PASS  slack        42 of 42 items passed, 183 s
+    PASS  crossings    5 of 5 items passed, 339 s
+    PASS  power        4 of 4 items passed, 1230 s
+    PASS  coverage     3 of 3 items passed, 1244 s
+    PASS  ir           2 of 2 items passed, 1417 s
+    PASS  drc          3 of 3 items passed, 1462 s
+    PASS  gatesim      24 of 24 items passed, 1624 s
+    PASS  mutants      2 of 2 items passed, 1774 s
+    SIGNOFF PASS lane_module: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen RTL (commit 31015aa)
+     - After R2-5 (commit d5cfac3)
+   * - synthesized cells
+     - 16,076
+     - 16,249
+   * - placed cells, taps left out
+     - 22,691
+     - 22,744
+   * - setup slack at SS
+     - +166.3 ps
+     - +149.2 ps
+   * - hold slack at FF
+     - +9.4 ps
+     - +12.4 ps
+   * - utilization
+     - 48.4%
+     - 48.9%
+   * - power
+     - 36.94 mW
+     - 36.95 mW
+   * - static drop
+     - 0.31%
+     - 0.46% (3.2 mV), limit 0.5%
+   * - coverage, lines and branches
+     - 99.6% and 99.1%
+     - 99.1% and 98.8%
+   * - mutants caught, all and control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 18 of 20
+
+The drop rose from 0.31% to 0.46% with the same grid and nearly the same
+power. The run's drop map was not read for the cause, and the margin to the
+0.5% share is now 0.3 mV. The DRC deck ran on 36 of the 128 windows, and
+17,294 markers in 11 rules that stock blocks also break were not judged.
+``runs/signoff.csv`` holds this run's figures.
