@@ -471,10 +471,16 @@ ECO targets
 Results
 -------
 
-The figures come from the runs recorded in ``runs/eco_lane_module.rst`` and
-``runs/eco_d2d_adapter.rst``, on the frozen layouts of commit e27f411 and the
-ECO scripts of this page. Timing is the router's, extracted with the
-platform of each row.
+The figures below come from the first runs recorded in
+``runs/eco_lane_module.rst`` and ``runs/eco_d2d_adapter.rst``, on the frozen
+layouts of commit e27f411 and the ECO scripts of this page. Timing is the
+router's, extracted with the platform of each row. The same scripts were
+run again on the frozen layouts of ``make signoff`` on commit d5cfac3,
+after the read-point change and with the rebuilt top grid. There the
+partition held 9,786 withdrawn instances and the top 25,203, and the ECO
+ended at +103.8 ps of setup and +13.1 ps of hold in the partition and
++3.8 ps and +4.0 ps in the top. Those runs are recorded in the same files,
+with the partition's whole sign-off of its ECO layout.
 
 .. list-table:: Changes
    :header-rows: 1

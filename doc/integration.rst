@@ -127,7 +127,7 @@ Power and static drop are computed at the typical corner, whose supply is
 0.7 V. The currents below are at that voltage. The timing corners are SS
 at 0.63 V and FF.
 
-.. list-table:: Power of the routed block (@@POWERRUN@@)
+.. list-table:: Power of the routed block (sign-off of the routed top in ``make signoff`` on commit d5cfac3)
    :header-rows: 1
 
    * - Part
@@ -140,17 +140,17 @@ at 0.63 V and FF.
      - 295.6 mW
      - 422.2 mA
    * - the top's own cells
-     - @@TOPMW@@ mW
-     - @@TOPMA@@ mA
+     - 59.5 mW
+     - 85.0 mA
    * - block
-     - @@BLOCKMW@@ mW
-     - @@BLOCKMA@@ mA
+     - 355.1 mW
+     - 507.2 mA
    * - each VDD bump, mean over 48
      -
-     - @@VDDBUMP@@ mA
+     - 10.6 mA
    * - each VSS bump, mean over 47
      -
-     - @@VSSBUMP@@ mA
+     - 10.8 mA
 
 Drop budget
 ~~~~~~~~~~~
@@ -176,15 +176,15 @@ the worst case for the top's grid.
    * - top, at the partitions' pins
      - 2.0%
      - 14.0 mV
-     - @@TOPIRPART@@
+     - 2.15% (15.0 mV) on VDD, over the share, and 1.89% on VSS, at the middle of the end partitions and of ``u_lane4`` (sign-off of the routed top in ``make signoff``)
    * - top, at the top's own cells
      - 2.0%
      - 14.0 mV
-     - @@TOPIRCELLS@@
+     - 1.02% on VDD and 0.92% on VSS (drop run of the same grid, ``make d2d_adapter-signoff-ir``)
    * - block, bump to cell
      - 2.5%
      - 17.5 mV
-     - @@BLOCKIR@@
+     - 2.41% on VDD and 2.34% on VSS (``make targets``)
 
 The chip's grid and package must deliver the full supply at every bump pad
 while the block draws its current. Their drop ahead of the bumps is outside
@@ -568,35 +568,21 @@ Known limitations
    * - Limitation
      - Figure
      - Recorded in
-   * - static drop of the top over its share
-     - 3.03% on VDD and 3.24% on VSS against 2.0%, worst at the partitions'
-       pins, so 3.32% and 3.55% from bump to cell against 2.5%
-     - the sign-off pending list, Sign-off of the routed top, Static drop
-   * - DRC of the top grid's M5 to M8 via stacks
-     - 1,695 markers of the M6 largest width and 136 of the V7 enclosure by
-       M7, in 282 of 1,406 windows
-     - the sign-off pending list, Sign-off of the routed top, DRC
+   * - static drop of the top over its share on VDD
+     - 2.15% on VDD against 2.0% at the middle of the end partitions, 1.89%
+       on VSS; 2.41% and 2.34% from bump to cell against 2.5%
+     - the sign-off pending list, Static drop of the top: the grid rebuilt
    * - a single lost forwarded edge
      - found only at the next frame mark, so up to one frame of words (256
        slots, 241 ns) is delivered misplaced first
      - Design review, DR-6, Interface specification, Hazards
-   * - retraining and the read point
-     - retraining can move a module's receive latency by one cycle where its
-       forwarded edge lies close to a core edge, within the limit of 9
-       cycles. Keeping the first training's choice is not built
-     - Design review, R2-5, Specification, Latency
    * - SRAM views
      - typical only, so every figure that rests on them is an estimate with
        a 10% derate, and each SRAM is taken at 3 mW
      - Specification, Schedules and SRAMs
-   * - mesh wires over the partitions
-     - the mesh link's repair buffers stand in the north and south bands,
-       and its runs from the first registers to channel 4 take 14.2 mm and
-       14.4 mm of M7 over modules 3 and 4, 77% and 82% of the M7 there. The
-       proposed fix would also move the ``core_clk`` insertion to the top's
-       registers from 346.8 ps to 311.4 ps at SS
-     - Wire fan at the block's middle
    * - late kit update
-     - the ECO was not started when these figures were read, and the views
-       under ``eco/`` are final only once its sign-off passes
+     - the partition's ECO layout signs off; the top's ECO layout passes
+       sign-off's timing groups (setup +5.5 ps, hold +3.6 ps) and the
+       project's checks, and its whole sign-off has not been run, so the
+       views under ``eco/`` of the top are not signed off
      - Kit update ECO

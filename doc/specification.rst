@@ -811,9 +811,7 @@ from the name that the flow or the repair gave it. Fill cells are counted
 apart and are not placed cells. The SRAMs and the partitions are macros and
 are counted apart too. Sign-off counts placed cells without the taps.
 
-.. list-table:: Cells by kind in the routed layouts (``final.def`` of each
-   level, built by the scripts of commit e27f411, whose layout is that of
-   commit a0d9cd1), counted by ``make cell-counts``
+.. list-table:: Cells by kind in the routed layouts of make signoff on commit d5cfac3, counted by make cell-counts
    :header-rows: 1
 
    * - Kind
@@ -823,37 +821,34 @@ are counted apart too. Sign-off counts placed cells without the taps.
      - block, 8 x ``lane_module`` + ``d2d_adapter``
    * - logic
      - synthesized gates, with the gates that timing repair remapped
-     - 11,621
-     - 7,483
-     - 100,451
+     - 11,759
+     - 7,485
+     - 101,557
    * - sequential
      - flip-flops, reset synchroniser flops and clock gates
-     - 4,414
+     - 4,448
      - 7,239
-     - 42,551
+     - 42,823
    * - clock tree
-     - clock buffers and inverters, with the top's partition trunk and
-       balance chain
-     - 201
-     - 377
-     - 1,985
+     - clock buffers and inverters, with the top's partition trunk and balance chain
+     - 177
+     - 368
+     - 1,784
    * - hold
      - hold buffers
-     - 2,878
-     - 15,534
-     - 38,558
+     - 2,718
+     - 20,443
+     - 42,187
    * - repair
-     - buffers and inverters of slew, capacitance, long-wire and setup
-       repair
-     - 2,367
-     - 13,602
-     - 32,538
+     - buffers and inverters of slew, capacitance, long-wire and setup repair
+     - 2,429
+     - 9,296
+     - 28,728
    * - port buffers
-     - one buffer for each switching port, ``scan_en`` and each forwarded
-       clock
-     - 1,210
-     - 11,035
-     - 20,715
+     - one buffer for each switching port, ``scan_en`` and each forwarded clock
+     - 1,211
+     - 11,032
+     - 20,720
    * - mesh repeaters
      - buffers of the mesh link placed by the floorplan in channel 4
      - 0
@@ -871,14 +866,14 @@ are counted apart too. Sign-off counts placed cells without the taps.
      - 20
    * - placed cells
      - all of the above
-     - 24,415
-     - 68,599
-     - 263,919
+     - 24,466
+     - 69,192
+     - 264,920
    * - placed cells without taps
      - as sign-off counts them
-     - 22,693
-     - 56,298
-     - 237,842
+     - 22,744
+     - 56,891
+     - 238,843
    * - SRAMs
      - ``fakeram_256x64``
      - 4
@@ -891,27 +886,28 @@ are counted apart too. Sign-off counts placed cells without the taps.
      - 8
    * - fill
      - fill and decap cells, not placed cells
-     - 199,441
-     - 959,148
-     - 2,554,676
+     - 198,967
+     - 960,572
+     - 2,552,308
 
-The block holds 237,842 placed cells without taps, 5% above the plan's
-226,000, and 263,919 with them. The partition is 13% below its 26,000,
+The block holds 238,843 placed cells without taps, 6% above the plan's
+226,000, and 264,920 with them. The partition is 13% below its 26,000,
 because the one-hot crossbars map to AND-OR cells far smaller than the plan
-assumed at ``SEG_WIDTH`` 16. The top's logic and registers, 14,722 cells,
+assumed at ``SEG_WIDTH`` 16. The top's logic and registers, 14,724 cells,
 are 18% below its 18,000, but the top as placed is three times the plan.
 Buffers make the difference: 74% of the top's placed cells are hold,
 repair, port, mesh repeater and clock tree cells. Sign-off wants a buffer
-at every switching port, and the long wires over the partitions are cut by
-repair buffers. The hold repair adds the largest share. Traced on the same
-layout from each hold buffer to the register that it feeds, 11,573 of the
-15,534 hold buffers stand ahead of T0, on the stream inputs, whose minimum
-input delay is 0 against a neighbour clocked with the top's registers.
+at every switching port, and hold repair adds the largest share, most of it
+ahead of the first stream register T0 on the stream inputs, whose minimum
+input delay is 0 against a neighbour clocked with the top's registers (on
+the layout of commit e27f411, 11,573 of 15,534 hold buffers stood there).
+Holding the mesh link's inverters beside their registers took 4,300 repair
+buffers off the long runs and added 4,900 hold buffers.
 
-Synthesis gives 16,108 cells for the partition (Synthesis cell count against
-the segment width) and 14,741 for the top (Placement of the top on the
-partition's views, Cell counts). The counts by kind are made again from the
-final layouts by ``make cell-counts``, which writes the table above.
+Synthesis gives 16,249 cells for the partition after the read-point change
+and 14,735 for the top (sign-off's synthesized counts in ``make signoff``).
+The counts by kind are made again from the final layouts by ``make
+cell-counts``, which writes the table above.
 
 RTL freeze
 ----------

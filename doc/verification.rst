@@ -474,18 +474,17 @@ them.
 Surviving mutants
 -----------------
 
-Every run of the mutant check must pass with no mutant on, so the check
-stops before it draws a mutant while retrain_edge fails on the frozen RTL
-(``signoff run signoff/lane_module.toml --only design,bench,mutants -j 3
---out build/signoff_lane_mut``, and the same on
-``signoff/d2d_adapter.toml`` with ``--out build/signoff_top_mut``). The
-figures therefore come from the same command on the same sources with
-retrain_edge left out of the bench list, and are to be taken again with all
-twelve runs once retrain_edge passes. The partition's check caught 29 of 30
-mutants and 17 of 20 in control logic, against bars of 85% and 70%, in 14
-minutes (``build/signoff_lane_mut11``). The top's caught 30 of 30 and
-18 of 20 in control logic in 21 minutes (``build/signoff_top_mut11``). The mutants below
-survived both.
+The mutant check draws its mutants from the RTL, so the draw changed with
+the read-point change. In the whole runs of ``make signoff`` on commit
+d5cfac3, with all twelve runs, the partition's check caught 29 of 30
+mutants and 18 of 20 in control logic, against bars of 85% and 70%, and the
+top's caught 30 of 30 and 18 of 20. The mutants below survived. The table keeps the
+numbers of that draw. Before the change, with retrain_edge left out
+(``build/signoff_lane_mut11`` and ``build/signoff_top_mut11``), the same
+partition mutants survived as 17, 96 and 97, with 92, a reset value of
+the FIFO read pointer, which survives no longer, and the top's as 104 and
+105. The arguments below name each mutant by its number in the new draw,
+and keep the one for 92 of the earlier draw.
 
 .. list-table::
    :header-rows: 1
@@ -499,15 +498,10 @@ survived both.
        shadow enable
      - Equivalent at the ports: extra reads of the receive shadow bank in
        idle cycles, whose data no output uses
-   * - partition 92 (control)
-     - Reset value of the FIFO read pointer inverted in bit 4
-       (``5'b10001``)
-     - Equivalent at the ports: two entries are read together only until
-       Align sets the read point, and nothing uses R1 before then
-   * - partition 96 (control)
+   * - partition 95 (control)
      - Saturation of ``DROP_COUNT`` lost
      - Counter: 2\ :sup:`32` − 1 dropped words, 4.05 s of core time
-   * - partition 97 (control)
+   * - partition 96 (control)
      - Request fields taken while ``cfg_valid`` is low instead of high
      - Equivalent under the top's bus timing: the fields change only in the
        cycle before ``cfg_valid``
@@ -551,8 +545,8 @@ edge e + 1 after it. The extra read of the new shadow SRAM, at edge e + 1 at
 the earliest, comes too late to be selected. Every output is the same in
 every cycle.
 
-Partition 92
-~~~~~~~~~~~~
+Partition 92 of the earlier draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From reset until the first phase tick in Align, the mutant reads entries 0
 and 4 together, each pair rotating with the read pointer, and R1 holds their
@@ -571,7 +565,7 @@ R1, so the first value that Seek uses was read at least 7 cycles after the
 read point was set. A module whose forwarded clock does not run stays in
 Align and never reads. No output differs.
 
-Partition 96
+Partition 95
 ~~~~~~~~~~~~
 
 The saturation acts only when ``DROP_COUNT`` holds 2\ :sup:`32` − 1 and
@@ -580,7 +574,7 @@ dropped in a cycle, so this needs 4,294,967,296 cycles, 4.05 s of core time
 at 0.943 ns, or about 5 days of simulation. ``DROP_COUNT`` can be cleared
 but not loaded.
 
-Partition 97
+Partition 96
 ~~~~~~~~~~~~
 
 ``reg_port`` loads ``access_write``, ``access_address`` and ``access_wdata``

@@ -97,3 +97,47 @@ out) for the last run.
      - 0
      - 1,831
      - 7,210 um2
+   * - ``lane_module``, whole sign-off after the read-point change, in
+       ``make signoff`` on commit d5cfac3 (``lane_module_signoff.rst``)
+     - routed and filled, whole sign-off, SIGNOFF PASS
+     - +149.2 ps
+     - 0
+     - +12.4 ps
+     -
+     - 0
+     - 3,107 um2
+   * - ``d2d_adapter``, rebuilt grid, try 7 (``top_ir_grid.rst``)
+     - routed and filled, power and drop alone
+     - not read
+     - not read
+     - not read
+     - 3
+     - 0
+     - not read
+   * - ``d2d_adapter``, whole sign-off in ``make signoff`` on commit d5cfac3
+       (``d2d_adapter_signoff.rst``)
+     - routed, filled and merged, whole sign-off, OPEN on ir
+     - +23.7 ps
+     - 0
+     - +6.7 ps
+     -
+     - 0
+     - 7,187 um2
+   * - ``lane_module``, kit update ECO on the layout of commit d5cfac3
+       (``eco_lane_module.rst``)
+     - ECO routed and filled, whole sign-off, SIGNOFF PASS
+     - +106.8 ps
+     - 0
+     - +12.8 ps
+     -
+     - 0
+     - 3,813 um2
+   * - ``d2d_adapter``, kit update ECO on the layout of commit d5cfac3
+       (``eco_d2d_adapter.rst``)
+     - ECO routed and filled, sign-off timing groups
+     - +5.5 ps
+     - 0
+     - +3.6 ps
+     -
+     - 0
+     - not read

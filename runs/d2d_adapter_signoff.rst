@@ -147,3 +147,78 @@ passes every target but the top's drop::
     FAIL ir_drop total VDD: 0.297 + 3.026 = 3.324% of the supply, at most 2.5%
     FAIL ir_drop total VSS: 0.311 + 3.238 = 3.549% of the supply, at most 2.5%
     24 passed, 4 failed
+
+Whole run of make signoff with the rebuilt grid
+-----------------------------------------------
+
+``make signoff`` was run in one piece from a clean checkout of commit
+d5cfac3 with ``build`` a link to an empty folder, ``SIGNOFF_FLAGS=--record``
+and four steps side by side. It holds the read-point change, the mesh
+link's inverters held beside their registers and the rebuilt grid of
+runs/top_ir_grid.rst. The top's whole run took 92 minutes at eight
+threads::
+
+    PASS  crossings    8 of 8 items passed, 286 s
+    PASS  gatesim      24 of 24 items passed, 1334 s
+    PASS  slack        42 of 42 items passed, 1664 s
+    PASS  lvs          7 of 7 items passed, 1700 s
+    PASS  power        12 of 12 items passed, 1936 s
+    OPEN  ir           1 of 2 items passed, 2631 s
+            fail drop/VDD: 2.1469 % (at most 2), 15 mV at u_lane0 (54.3, 86.4)
+    PASS  mutants      2 of 2 items passed, 3585 s
+    PASS  drc          3 of 3 items passed, 4736 s
+    PASS  sdc          29 of 29 items passed, 5047 s
+    SIGNOFF OPEN d2d_adapter (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both DRC rules of the first grid are gone. The deck ran on 282 of the
+1,406 windows, and a second run on another draw (``make
+d2d_adapter-drc-seed``, seed 7) passed as well, so 564 windows were judged
+in all; 171,185 and 169,318 markers in 15 rules that stock blocks also
+break were not judged. The drop is the one open check, at the middle of
+the end partitions (runs/top_ir_grid.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Whole run of commit 534c33b
+     - ``make signoff`` on commit d5cfac3
+   * - setup slack at SS
+     - +25.3 ps
+     - +23.7 ps
+   * - hold slack at FF
+     - +9.9 ps
+     - +6.7 ps
+   * - flat timing of the block, func, setup at SS and hold at FF
+     - +13.0 ps, +10.1 ps
+     - +74.9 ps, +11.7 ps
+   * - static drop at the partitions, VDD and VSS
+     - 3.03%, 3.24%
+     - 2.15%, 1.89%
+   * - DRC markers in judged rules
+     - 1,831 in 282 windows
+     - 0 in 282 windows, and 0 in 282 more
+   * - power
+     - 360.2 mW
+     - 355.1 mW
+   * - coverage, lines and branches
+     - 99.7%, 99.3%
+     - 99.3%, 99.0%
+   * - mutants caught, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+
+Every chain of the block shifts, no control output of either routed level
+is unknown after reset, and flat timing in shift mode reads +418.2 ps of
+setup at SS and +11.7 ps of hold at FF. ``make targets`` passes 27 targets
+and fails the top's share on VDD alone, while the drop from bump to cell is
+2.413% on VDD and 2.343% on VSS against 2.5%::
+
+    FAIL ir_drop top VDD: 2.147% of the supply, at most 2.0%
+    PASS ir_drop top VSS: 1.885% of the supply, at most 2.0%
+    PASS ir_drop total VDD: 0.266 + 2.147 = 2.413% of the supply, at most 2.5%
+    PASS ir_drop total VSS: 0.457 + 1.885 = 2.343% of the supply, at most 2.5%
+
+Hold at FF fell from +9.9 to +6.7 ps with the new layout, and the whole
+``make signoff`` took 124 minutes. ``runs/signoff.csv`` holds the figures of
+this run.

@@ -197,3 +197,53 @@ Checks of the ECO
 
 ``eco-targets`` was not run, because it reads the static drop from both
 levels' sign-off reports, which no finished run of the ECO layouts has yet.
+
+ECO of the top with the new grid
+--------------------------------
+
+The same scripts (commit c9d7ccc) ran on the frozen top of ``make signoff``
+on commit d5cfac3, with the rebuilt power grid, on the partition's ECO
+views of the same run, at four threads. Its layout holds 25,203 withdrawn
+instances: 25,202 were swapped for one cell and one became a pair.
+Legalisation moved 9,043 cells. The router's extraction refuses the grid's
+stack vias, so the timing reports take its extraction for the timer alone
+(``extraction_options`` in the router's hooks), which keeps no coupling
+list, and the SPEF for flat timing comes from OpenROAD.
+
+.. list-table:: Timing in the router, extracted (ps)
+   :header-rows: 1
+
+   * - Layout
+     - Setup, func, SS
+     - Hold, func, FF
+     - Setup, shift, SS
+     - Hold, shift, FF
+   * - frozen, installed kit
+     - 24.1
+     - 8.4
+     - 405.8
+     - 8.4
+   * - frozen, updated rules
+     - 23.8
+     - 10.1
+     - 401.5
+     - 10.1
+   * - withdrawn cells replaced
+     - 3.7
+     - 3.3
+     - 398.6
+     - 3.3
+   * - after repair
+     - 3.8
+     - 4.0
+     - 398.6
+     - 4.0
+
+The update cost 20 ps of setup, because each withdrawn ``BUFx2`` became a
+slower ``BUFx3`` of the kept cells. The repair added 10,192 cells, most of
+them hold buffers, and left setup at +3.8 ps and hold at +4.0 ps, under the
+10 ps that the frozen flow keeps. No withdrawn cell is left, the SRAMs and
+partitions keep their frozen places, every one of the 57 chains shifts and
+the four-state reset check passes on the ECO netlists (``make eco-checks
+eco-scan-sim eco-reset-check-gates``). The ECO top's sign-off and flat
+timing have not been run on this layout.

@@ -204,3 +204,46 @@ Checks of the ECO
      - all 6 chains shift (1,269 cycles)
    * - ``eco-reset-check-gates``
      - RESET CHECK PASS on the routed ECO netlist
+
+ECO of the partition after the read-point change
+------------------------------------------------
+
+The same scripts (commit c9d7ccc) ran on the frozen partition of ``make
+signoff`` on commit d5cfac3, rebuilt after the R2-5 change, at four threads.
+Its layout holds 9,786 withdrawn instances. 632 were swapped for one cell
+and 9,154 became pairs. Legalisation moved 6,308 cells and 24,080 nets were
+routed again, and the detailed router left no violation. No withdrawn cell
+is left in the DEF or the netlist (``make eco-checks``).
+
+.. list-table:: Timing in the router, extracted (ps)
+   :header-rows: 1
+
+   * - Layout
+     - Setup, func, SS
+     - Hold, func, FF
+     - Setup, shift, SS
+     - Slew violations, SS
+   * - frozen, installed kit
+     - 136.4
+     - 12.7
+     - 9,193.4
+     - 0
+   * - frozen, updated rules
+     - 117.1
+     - 12.9
+     - 9,174.1
+     - 0
+   * - withdrawn cells replaced
+     - 9.4
+     - 2.8
+     - 9,066.4
+     - 10
+   * - after repair
+     - 103.8
+     - 13.1
+     - 9,160.8
+     - 0
+
+The repair added 1,059 cells in functional mode and 418 in shift mode,
+resized 612 and moved 280. The scan shift through all six chains and the
+four-state reset check pass on the ECO netlist.
