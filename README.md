@@ -82,7 +82,8 @@ Open, each in signoff/pending or the run records:
   check, but its whole sign-off has not been run. The partition's ECO
   layout draws 39.0 mW against 36.95 mW, so the top's drop after the ECO is
   expected above the frozen 2.15%. `make signoff` now holds the ECO steps
-  and the hand-off, and has not yet been run with them in one piece, so no
+  and the hand-off, and has not yet been run with them in one piece.
+  `make handoff` has run on a stand-in of the ECO levels only, and no
   release is declared.
 - The partition's drop rose from 0.31% to 0.46% (0.50% after the ECO, at
   the 0.5% share) with the read-point change, and its drop map has not been
