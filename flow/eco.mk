@@ -276,6 +276,7 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(ECO_LANE_DIR)/final.gds flo
 		$(addprefix --lef ,$(ECO_TOP_GDS_LEFS)) $(foreach flavour,R L,--cells $(KIT_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
 		--partition $(ECO_LANE_DIR)/final.gds --allow-empty '^fakeram_256x64$$' $(call eco_log,$(ECO_TOP_WORK)/gds)
 	@mv $(ECO_TOP_DIR)/final.tmp.gds $@
+	@sha256sum $(ECO_TOP_DIR)/final.def flow/d2d_adapter/gds.py $(ECO_LANE_DIR)/final.gds > $(ECO_TOP_DIR)/gds.inputs
 	@tail -1 $(ECO_TOP_WORK)/gds.log
 
 # timing before and after, extracted, in both modes at the slow and fast corner, up to $(ECO_THREADS) runs side

@@ -16,7 +16,9 @@ HANDOFF_CHECKOUT ?= .
 
 # the top's records of the partition files it read
 HANDOFF_RECORDS_frozen ?= $(HANDOFF_TOP_frozen)/partition.inputs $(HANDOFF_TOP_frozen)/gds.inputs
-HANDOFF_RECORDS_eco ?= $(HANDOFF_TOP_eco)/partition.inputs $(HANDOFF_TOP_eco)/gds.inputs
+# the top's ECO records the partition views in the inputs of its first step,
+# and the partition GDS beside its own GDS
+HANDOFF_RECORDS_eco ?= $(HANDOFF_TOP_eco)/work/swap.inputs $(HANDOFF_TOP_eco)/gds.inputs
 
 # cell libraries of the top's timing views
 # the frozen top is timed on the kit as installed, the ECO on the updated kit
@@ -201,6 +203,7 @@ handoff-standin:
 		done; \
 	done; \
 	lane=$(HANDOFF_STANDIN)/lane_module_eco; top=$(HANDOFF_STANDIN)/d2d_adapter_eco; \
-	sha256sum $$lane/views/lane_module.lef $$lane/views/lane_module_slow.lib $$lane/views/lane_module_fast.lib > $$top/partition.inputs; \
-	sha256sum $$top/final.def $$top/partition.inputs $$lane/final.gds > $$top/gds.inputs
+	mkdir -p $$top/work; \
+	sha256sum $$lane/views/lane_module.lef $$lane/views/lane_module_slow.lib $$lane/views/lane_module_fast.lib > $$top/work/swap.inputs; \
+	sha256sum $$top/final.def $$lane/final.gds > $$top/gds.inputs
 	@echo "handoff: stand-in ECO levels in $(HANDOFF_STANDIN)"
