@@ -42,7 +42,24 @@ $(eval $(call signoff_step,eco-targets,eco-targets,eco-top-signoff))
 # hand-off views of both levels, frozen and after the ECO
 $(eval $(call signoff_step,handoff,handoff handoff-fails,lane-signoff top-signoff eco-lane-signoff eco-top-signoff))
 
-.PHONY: signoff signoff-steps d2d_adapter-drc-seed
+.PHONY: signoff signoff-steps d2d_adapter-drc-seed release
+
+# the release bars at each level, after make signoff SIGNOFF_FLAGS=--record:
+# every check of a whole run again, its figures compared with runs/signoff.csv,
+# and an open item fails. Each level may start once its own whole run has
+# recorded; the record itself is written in a run of its own.
+RELEASE_LEVELS = lane_module lane_module_eco d2d_adapter d2d_adapter_eco
+RELEASE_THREADS ?= 8
+RELEASE_DIR = $(BUILD)/release
+.PHONY: $(addprefix release-,$(RELEASE_LEVELS))
+$(addprefix release-,$(RELEASE_LEVELS)): release-%:
+	@mkdir -p $(RELEASE_DIR)
+	$(SIGNOFF) run signoff/$*.toml --release --out $(RELEASE_DIR)/$* -j $(RELEASE_THREADS)
+release:
+	@mkdir -p $(RELEASE_DIR)
+	@status=0; for level in $(RELEASE_LEVELS); do \
+		$(MAKE) --no-print-directory release-$$level > $(RELEASE_DIR)/$$level.log 2>&1 || status=1; \
+		tail -1 $(RELEASE_DIR)/$$level.log; done; exit $$status
 
 # the top's DRC on another draw of windows, beside the whole run's own draw
 D2D_DRC_SEED ?= 7

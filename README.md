@@ -119,10 +119,12 @@ command does not measure. It then takes the late kit update by ECO at both
 levels with their sign-off and checks, and builds the hand-off views of
 both levels before and after the ECO (`make handoff`, doc/handoff.rst).
 Steps run side by side as their inputs allow (flow/signoff.mk), each with
-its log under `build/signoff_run`. `make signoff SIGNOFF_FLAGS="--release --record"`
-is the release run: every level's whole sign-off run then applies the
-release bars, under which an open item fails, and writes its figures to
-`runs/signoff.csv`. Build folders belong under a cache
+its log under `build/signoff_run`. With
+`SIGNOFF_FLAGS=--record` its whole runs write their figures to
+`runs/signoff.csv`; `make release` then runs each level's whole sign-off
+again under the release bars, which compare the figures with that record
+and fail on any open item (`make release-LEVEL` starts one level as soon as
+its own whole run has recorded). Build folders belong under a cache
 folder, with `build` a link to a fresh one.
 
 The project needs the installed `signoff` command, which is its sign-off,
