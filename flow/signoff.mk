@@ -36,7 +36,9 @@ $(eval $(call signoff_step,eco-lane-signoff,eco-signoff-lane_module,eco-lane))
 $(eval $(call signoff_step,eco-top,eco-d2d_adapter,top eco-lane))
 $(eval $(call signoff_step,eco-checks,eco-checks eco-scan-sim eco-reset-check-gates,eco-top))
 $(eval $(call signoff_step,eco-flat,eco-flat-timing,eco-top eco-lane-signoff))
-$(eval $(call signoff_step,eco-top-signoff,eco-signoff-d2d_adapter,eco-top eco-lane-signoff))
+# one top-level whole run at a time: each holds up to 18.5 GB, and two of them
+# beside a DRC draw and two partition runs went past the 47 GB of the machine
+$(eval $(call signoff_step,eco-top-signoff,eco-signoff-d2d_adapter,eco-top eco-lane-signoff top-signoff))
 $(eval $(call signoff_step,eco-targets,eco-targets,eco-top-signoff))
 
 # hand-off views of both levels, frozen and after the ECO
