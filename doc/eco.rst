@@ -466,21 +466,16 @@ ECO targets
    * - ``eco-signoff-lane_module``
      - the partition's whole sign-off run
    * - ``eco-signoff-d2d_adapter``
-     - the top's sign-off run by groups (``ECO_TOP_GROUPS``)
+     - the top's whole sign-off run, or the groups in ``ECO_TOP_GROUPS``
 
 Results
 -------
 
-The figures below come from the first runs recorded in
-``runs/eco_lane_module.rst`` and ``runs/eco_d2d_adapter.rst``, on the frozen
-layouts of commit e27f411 and the ECO scripts of this page. Timing is the
-router's, extracted with the platform of each row. The same scripts were
-run again on the frozen layouts of ``make signoff`` on commit d5cfac3,
-after the read-point change and with the rebuilt top grid. There the
-partition held 9,786 withdrawn instances and the top 25,203, and the ECO
-ended at +103.8 ps of setup and +13.1 ps of hold in the partition and
-+3.8 ps and +4.0 ps in the top. Those runs are recorded in the same files,
-with the partition's whole sign-off of its ECO layout.
+The figures below come from ``make signoff`` on a clean checkout of commit
+18ec158, whose frozen layouts equal those of commit d5cfac3 (the same
+``final.def`` hashes). Timing is the router's, extracted with the platform
+of each row; ``runs/eco_lane_module.rst`` and ``runs/eco_d2d_adapter.rst``
+record the first runs of the same scripts on earlier layouts.
 
 .. list-table:: Changes
    :header-rows: 1
@@ -492,21 +487,22 @@ with the partition's whole sign-off of its ECO layout.
      - Cells moved
      - Nets routed again
    * - ``lane_module``
-     - 10,198 (948 by one cell, 9,250 by a pair)
-     - 10,735
-     - 451
-     - 7,266
-     - 28,336
+     - 9,786 (632 by one cell, 9,154 by a pair)
+     - 10,631
+     - 612
+     - 6,588
+     - 27,988
    * - ``d2d_adapter``
-     - 23,007 (23,006 by one cell, 1 by a pair)
-     - 12,363
-     - 3,615
-     - 9,499
-     - 61,833
+     - 25,203 (25,202 by one cell, 1 by a pair)
+     - 10,193
+     - 5,116
+     - 11,274
+     - 65,775
 
-The counts add up the steps of each level, so a cell or net that two steps
-touch counts twice. Cells resized count only the sizes that repair
-changed, not the replacements.
+The counts add up the steps of each level (``work/*.changes.txt`` of each
+ECO folder), so a cell or net that two steps touch counts twice. Cells
+added are the second cells of the pairs and repair's buffers. Cells resized
+count only the sizes that repair changed, not the replacements.
 
 .. list-table:: Worst slack, extracted (ps)
    :header-rows: 1
@@ -517,79 +513,104 @@ changed, not the replacements.
      - Setup, shift, SS
      - Hold, shift, FF
    * - ``lane_module``, frozen, installed kit
-     - 154.2
-     - 9.0
-     - 9,211.2
-     - 9.0
+     - 136.4
+     - 12.7
+     - 9,193.4
+     - 12.7
    * - ``lane_module``, frozen, updated rules
-     - 147.5
-     - 10.1
-     - 9,204.5
-     - 10.1
+     - 117.1
+     - 12.9
+     - 9,174.1
+     - 12.9
    * - ``lane_module``, replaced, before repair
-     - 37.8
-     - 4.2
-     - 9,094.8
-     - 4.2
+     - 9.4
+     - 2.8
+     - 9,066.4
+     - 2.8
    * - ``lane_module``, ECO
-     - 118.1
-     - 13.0
-     - 9,175.1
-     - 13.0
+     - 103.8
+     - 13.1
+     - 9,160.8
+     - 13.1
    * - ``d2d_adapter``, frozen, installed kit
-     - 31.3
-     - 10.1
-     - 275.9
-     - 10.1
+     - 24.1
+     - 8.4
+     - 405.8
+     - 8.4
    * - ``d2d_adapter``, frozen, updated rules
-     - 29.2
-     - 10.3
-     - 255.0
-     - 10.3
+     - 23.8
+     - 10.1
+     - 401.5
+     - 10.1
    * - ``d2d_adapter``, replaced, before repair
-     - 17.9
-     - 9.5
-     - 257.0
-     - 9.5
+     - 3.7
+     - 3.3
+     - 398.6
+     - 3.3
    * - ``d2d_adapter``, ECO
-     - 7.1
-     - 9.6
-     - 253.6
-     - 9.6
+     - 3.8
+     - 4.0
+     - 398.6
+     - 4.0
 
-In the partition the capacitance costs little and the pairs cost most, and
-repair wins back 80 ps of the 110 lost. At the top the replacement costs
-11 ps of setup, and the repair, whose added cells are all hold buffers,
-takes another 11 ps while it leaves hold at FF where it was.
+In the partition the capacitance costs 19 ps of setup and the pairs 108 ps,
+and repair wins back 94 ps; ten pins over the slew limit after the
+replacement are mended. At the top the replacement costs 20 ps of setup,
+because each withdrawn ``BUFx2`` became a slower ``BUFx3``, and the repair,
+whose added cells are nearly all hold buffers, leaves setup where it was
+and hold at FF at 4.0 ps, under the 10 ps that the frozen flow keeps.
 
-Sign-off of the partition's ECO layout passed every check of a whole run but
-``record``, which wants the new configuration's first rows in
-``runs/signoff.csv``: +128.2 ps of setup at SS and +12.5 ps of hold at FF.
-Sign-off of the top's ECO layout by groups passed lock, frozen, equiv,
-parasitics, electrical and slack, with +3.6 ps of setup at SS and +9.5 ps of
-hold at FF. Flat timing of the whole block misses setup at SS by 0.9 ps at
-one output port, ``mesh_w_out[449]``. The scan shift through every chain
-and the reset check pass on the ECO netlists of both levels, and neither
-level holds a withdrawn cell.
+Sign-off of the ECO layouts in the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lane_module_eco``
+     - ``d2d_adapter_eco``
+   * - verdict
+     - SIGNOFF PASS (29 checks)
+     - SIGNOFF FAIL on ir alone (29 checks pass)
+   * - setup slack at SS
+     - +106.8 ps
+     - +5.5 ps
+   * - hold slack at FF
+     - +12.8 ps
+     - +3.6 ps
+   * - static drop
+     - 0.50% (3.5 mV), limit 0.5%
+     - 2.27% on VDD (15.9 mV) over the 2.0% share, 1.99% on VSS
+   * - power
+     - 39.02 mW (36.95 mW frozen)
+     - 380.58 mW for the block (355.05 mW frozen)
+   * - placed cells
+     - 33,375 (22,744 frozen)
+     - 67,084 (56,891 frozen)
+   * - utilization
+     - 54.7% (48.9% frozen)
+     - not a target of the top
+
+Flat timing of the whole ECO block (``make eco-flat-timing``) meets:
++40.2 ps of setup and +11.5 ps of hold in func, +411.1 ps and +11.5 ps in
+shift, with no failing endpoint. No withdrawn cell is left at either level
+(``final.def`` and ``final.v`` of both), the SRAMs and partitions keep their
+frozen places, all 6 partition chains and 57 block chains shift, and the
+four-state reset check passes on the ECO netlists.
 
 Open items
 ----------
 
-- The partition has no SIGNOFF PASS yet: its whole run is to be made once
-  more with ``--record`` and the rows committed.
-- Flat timing misses setup at ``mesh_w_out[449]`` by 0.9 ps at SS.
-- The top's repair on the global routes added 12,362 hold buffers, 8,456 of
-  them in the two sessions where no endpoint missed the 10 ps margin, to pad
-  endpoints that the repair read as meeting hold too narrowly. It left
-  hold at FF at 9.6 ps on the extracted layout (``reg_req``), under that
-  margin, with setup at SS down from 17.9 to 7.1 ps. A repair on extracted
-  parasitics with a hold margin just under zero for the padding is the next
-  step (``runs/eco_d2d_adapter.rst``).
-- The top's power and drop were not judged on the ECO layout, since the
-  partition's report that they read was being written again, and neither
-  were its DRC, LVS, clocks, crossings, bench and the check of levels.
-  ``eco-targets`` was not run for the same reason.
-- The frozen partition's GDS script writes the time into the GDS, so every
-  new GDS of an unchanged layout has another hash. A sign-off report names
-  the hash of the GDS that it judged, so ``final.gds`` must not be written
-  again between the partition's run and the top's.
+- The top's static drop on VDD, 2.27% against its 2.0% share at the middle
+  of ``u_lane0``, and 2.62% from bump to cell against 2.5%. The ECO keeps
+  the frozen grid and bumps, whose drop already misses the share (2.15%),
+  and the partitions draw 5.6% more power after the replacement and repair.
+  VSS meets both, at 1.99% and 2.49%.
+- The partition's utilization, 54.3% of its core against the 45 to 49% of
+  ``make targets``. The ECO keeps the outline, and the pairs and repair
+  buffers add 706 um2 of cells.
+- Hold at FF at the top is +3.6 ps at sign-off, under the 10 ps margin of
+  the frozen flow.
+- The partition's drop, 0.50% (3.48 mV), meets its 0.5% share by 0.02 mV.
+
+Each miss is listed in signoff/pending, under ``d2d_adapter_eco:ir`` and
+``eco-targets``.

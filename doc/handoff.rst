@@ -153,9 +153,13 @@ name.
    * - ``HANDOFF_LANE_eco``, ``HANDOFF_TOP_eco``
      - ``$(BUILD)/lane_module_eco``, ``$(BUILD)/d2d_adapter_eco``
      - the levels after the ECO
-   * - ``HANDOFF_RECORDS_frozen``, ``HANDOFF_RECORDS_eco``
-     - ``partition.inputs`` and ``gds.inputs`` of the top's folder
-     - the top's records of the partition files it read
+   * - ``HANDOFF_RECORDS_frozen``
+     - ``partition.inputs`` and ``gds.inputs`` of the frozen top's folder
+     - the frozen top's records of the partition files it read
+   * - ``HANDOFF_RECORDS_eco``
+     - ``work/swap.inputs`` and ``gds.inputs`` of the ECO top's folder
+     - the ECO top's records of the partition views that its first step
+       read and of the partition GDS that its merge read
    * - ``HANDOFF_LIB_DIR_frozen``, ``HANDOFF_LIB_DIR_eco``
      - the installed kit's and ``$(BUILD)/kit_update/platform/lib/NLDM``
      - cell libraries of the top's timing views
@@ -229,11 +233,31 @@ with its own message.
 Stand-in for the ECO
 --------------------
 
-Until the ECO levels are built, ``make handoff-standin`` copies the frozen
-levels to ``$(BUILD)/handoff_standin/{lane_module_eco,d2d_adapter_eco}`` and
-writes the top's records of the partition files as the top's flow writes
-them. With the ECO variables pointed there and ``HANDOFF_LIB_DIR_eco`` at
-the installed kit, since the frozen levels still hold the cells that the
-update withdraws, every check passes and every bad case is refused. This
-shows only that the checks work. It says nothing of the ECO levels, which
-must pass ``make handoff`` themselves once they are built.
+``make handoff-standin`` copies the frozen levels to
+``$(BUILD)/handoff_standin/{lane_module_eco,d2d_adapter_eco}`` and writes
+the top's records of the partition files in the places where the ECO top
+writes them. With the ECO variables pointed there and
+``HANDOFF_LIB_DIR_eco`` at the installed kit, the checks can be tried
+before the ECO levels are built. It shows only that the checks work.
+
+Runs
+----
+
+``make handoff`` ran as a step of ``make signoff`` on commit 18ec158, on the
+real levels before and after the ECO, in 5 minutes at two threads, and
+again in 2 minutes once the top's ECO run had been made again
+(runs/release_1_0.rst). All six checks passed and all six bad cases were
+refused::
+
+    PASS lane_module_lef: lane_module 79.488 BY 159.84, 1215 pins and obstructions equal
+    PASS lane_module_pins: 1215 pins (N 628, S 585, - 2) in the same order and places
+    PASS d2d_adapter_lef: d2d_adapter 739.584 BY 185.76, 11045 pins and obstructions equal
+    PASS d2d_adapter_pins: 11045 pins (N 4315, E 1024, S 4680, W 1024, - 2) in the same order and places
+    PASS frozen_top_read: 4 files as read (lane_module.gds, lane_module.lef, lane_module_fast.lib, lane_module_slow.lib)
+    PASS eco_top_read: 4 files as read (lane_module.gds, lane_module.lef, lane_module_fast.lib, lane_module_slow.lib)
+
+The frozen top's SPEF in that hand-off comes from the parasitics step of
+the top's whole run in the same build, which the kernel stopped later for
+want of memory. Its three files equal those of the whole run of commit
+d5cfac3 on the same layout, apart from the date line. The frozen top's
+manifest names no sign-off report for the same reason.

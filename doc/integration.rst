@@ -127,30 +127,44 @@ Power and static drop are computed at the typical corner, whose supply is
 0.7 V. The currents below are at that voltage. The timing corners are SS
 at 0.63 V and FF.
 
-.. list-table:: Power of the routed block (sign-off of the routed top in ``make signoff`` on commit d5cfac3)
+.. list-table:: Power of the routed block (sign-off of the routed top: frozen in ``make signoff`` on commit d5cfac3, after the ECO on commit 18ec158)
    :header-rows: 1
 
    * - Part
-     - Power
-     - Current in each rail at 0.7 V
+     - Power, frozen
+     - Current in each rail, frozen
+     - Power after the ECO
+     - Current in each rail after the ECO
    * - one partition, its four SRAMs at 3 mW each included
      - 36.95 mW
      - 52.8 mA
+     - 39.02 mW
+     - 55.7 mA
    * - eight partitions
      - 295.6 mW
      - 422.2 mA
+     - 312.1 mW
+     - 445.9 mA
    * - the top's own cells
      - 59.5 mW
      - 85.0 mA
+     - 68.5 mW
+     - 97.8 mA
    * - block
      - 355.1 mW
      - 507.2 mA
+     - 380.6 mW
+     - 543.7 mA
    * - each VDD bump, mean over 48
      -
      - 10.6 mA
+     -
+     - 11.3 mA
    * - each VSS bump, mean over 47
      -
      - 10.8 mA
+     -
+     - 11.6 mA
 
 Drop budget
 ~~~~~~~~~~~
@@ -172,19 +186,25 @@ the worst case for the top's grid.
    * - partition
      - 0.5%
      - 3.5 mV
-     - 0.46% (3.2 mV), sign-off of the routed partition in ``make signoff``
+     - 0.46% (3.2 mV), sign-off of the routed partition in ``make signoff``;
+       0.50% (3.48 mV) after the ECO
    * - top, at the partitions' pins
      - 2.0%
      - 14.0 mV
-     - 2.15% (15.0 mV) on VDD, over the share, and 1.89% on VSS, at the middle of the end partitions and of ``u_lane4`` (sign-off of the routed top in ``make signoff``)
+     - 2.15% (15.0 mV) on VDD, over the share, and 1.89% on VSS, at the
+       middle of the end partitions and of ``u_lane4`` (sign-off of the
+       routed top in ``make signoff``); after the ECO 2.27% (15.9 mV) on VDD
+       at the middle of ``u_lane0``, over the share, and 1.99% on VSS
    * - top, at the top's own cells
      - 2.0%
      - 14.0 mV
-     - 1.02% on VDD and 0.92% on VSS (drop run of the same grid, ``make d2d_adapter-signoff-ir``)
+     - 1.02% on VDD and 0.92% on VSS (drop run of the frozen grid, ``make
+       d2d_adapter-signoff-ir``); not run apart after the ECO
    * - block, bump to cell
      - 2.5%
      - 17.5 mV
-     - 2.41% on VDD and 2.34% on VSS (``make targets``)
+     - 2.41% on VDD and 2.34% on VSS (``make targets``); after the ECO 2.62%
+       on VDD, over the limit, and 2.49% on VSS (``make eco-targets``)
 
 The chip's grid and package must deliver the full supply at every bump pad
 while the block draws its current. Their drop ahead of the bumps is outside
@@ -569,8 +589,9 @@ Known limitations
      - Figure
      - Recorded in
    * - static drop of the top over its share on VDD
-     - 2.15% on VDD against 2.0% at the middle of the end partitions, 1.89%
-       on VSS; 2.41% and 2.34% from bump to cell against 2.5%
+     - frozen 2.15% on VDD against 2.0% at the middle of the end partitions,
+       1.89% on VSS, 2.41% and 2.34% from bump to cell against 2.5%; after
+       the ECO 2.27% and 1.99%, and 2.62% and 2.49% from bump to cell
      - the sign-off pending list, Static drop of the top: the grid rebuilt
    * - a single lost forwarded edge
      - found only at the next frame mark, so up to one frame of words (256
@@ -580,9 +601,9 @@ Known limitations
      - typical only, so every figure that rests on them is an estimate with
        a 10% derate, and each SRAM is taken at 3 mW
      - Specification, Schedules and SRAMs
-   * - late kit update
-     - the partition's ECO layout signs off; the top's ECO layout passes
-       sign-off's timing groups (setup +5.5 ps, hold +3.6 ps) and the
-       project's checks, and its whole sign-off has not been run, so the
-       views under ``eco/`` of the top are not signed off
+   * - partition utilization after the ECO
+     - 54.3% of the core against the floorplan's 47%, the outline kept
+     - Kit update ECO
+   * - hold margin of the top after the ECO
+     - +3.6 ps at FF in sign-off, +6.9 ps in the hand-off's FF view
      - Kit update ECO

@@ -141,3 +141,21 @@ out) for the last run.
      -
      - 0
      - not read
+   * - ``lane_module`` and ``lane_module_eco``, ``make signoff`` and the
+       release runs on commit 18ec158 (``release_1_0.rst``)
+     - whole sign-off and release bars, SIGNOFF PASS in all four
+     - +149.2 ps and +106.8 ps
+     - 0
+     - +12.4 ps and +12.8 ps
+     -
+     - 0
+     - 3,107 and 3,813 um2
+   * - ``d2d_adapter_eco``, whole sign-off in ``make signoff`` on commit
+       18ec158 (``eco_d2d_adapter.rst``, ``release_1_0.rst``)
+     - ECO routed and filled, whole sign-off, FAIL on ir alone
+     - +5.5 ps
+     - 0
+     - +3.6 ps
+     -
+     - 0
+     - 8,512 um2

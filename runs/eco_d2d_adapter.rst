@@ -245,5 +245,59 @@ them hold buffers, and left setup at +3.8 ps and hold at +4.0 ps, under the
 10 ps that the frozen flow keeps. No withdrawn cell is left, the SRAMs and
 partitions keep their frozen places, every one of the 57 chains shifts and
 the four-state reset check passes on the ECO netlists (``make eco-checks
-eco-scan-sim eco-reset-check-gates``). The ECO top's sign-off and flat
-timing have not been run on this layout.
+eco-scan-sim eco-reset-check-gates``).
+
+Whole sign-off of the ECO layout
+--------------------------------
+
+``make signoff`` on a clean checkout of commit 18ec158 built the same ECO
+layout (``final.def`` of the same sha256) and ran its whole sign-off with
+``--record`` in 89 minutes at eight threads, after a first attempt was
+killed for want of memory (runs/release_1_0.rst). It failed on the static
+drop alone::
+
+    PASS  frozen       4 of 4 items passed, 727 s
+    PASS  slack        42 of 42 items passed, 1486 s
+    PASS  power        12 of 12 items passed, 1671 s
+    FAIL  ir           1 of 2 items passed, 2434 s
+            fail drop/VDD: 2.2674 % (at most 2), 15.9 mV at u_lane0 (54.3, 86.4)
+    PASS  drc          3 of 3 items passed, 4666 s
+    SIGNOFF FAIL d2d_adapter_eco (not signed off): 29 passed; failed: ir; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (commit d5cfac3)
+     - ECO (commit 18ec158)
+   * - setup slack at SS
+     - +23.7 ps
+     - +5.5 ps
+   * - hold slack at FF
+     - +6.7 ps
+     - +3.6 ps
+   * - placed cells
+     - 56,891
+     - 67,084
+   * - power of the block
+     - 355.05 mW
+     - 380.58 mW
+   * - static drop, VDD and VSS
+     - 2.15% and 1.89%
+     - 2.27% and 1.99%
+   * - from bump to cell, VDD and VSS (``make targets``)
+     - 2.41% and 2.34%
+     - 2.62% and 2.49%
+   * - DRC on 282 of 1,406 windows
+     - none
+     - none
+   * - flat timing, func setup at SS and hold at FF
+     - +74.9 ps and +11.7 ps
+     - +40.2 ps and +11.5 ps
+
+The drop rises with the partitions' power, 39.02 mW each against 36.95 mW,
+on a grid and bump plan that the ECO keeps. It is listed in signoff/pending
+as ``d2d_adapter_eco:ir``, with the targets that follow from it and the
+partition's utilization of 54.3% under ``eco-targets``. Hold at FF is
++3.6 ps at sign-off and +4.0 ps in the router, below the 10 ps margin of the
+frozen flow, and positive.

@@ -247,3 +247,15 @@ is left in the DEF or the netlist (``make eco-checks``).
 The repair added 1,059 cells in functional mode and 418 in shift mode,
 resized 612 and moved 280. The scan shift through all six chains and the
 four-state reset check pass on the ECO netlist.
+
+``make signoff`` on a clean checkout of commit 18ec158 built the same ECO
+layout (``final.def`` of the same sha256) and its whole sign-off run gave
+SIGNOFF PASS with 29 checks in 46 minutes, with figures equal to the
+recorded ones: +106.8 ps of setup at SS, +12.8 ps of hold at FF, 0.50%
+(3.5 mV) of drop against the 0.5% share and 39.02 mW. Its run under the
+release bars (``make release-lane_module_eco``) passed 30 checks, ``record``
+among them (runs/release_1_0.rst). The worst drop lies at the same knot of
+repair buffers beside the left SRAM column as in the frozen layout
+(``lane_module_signoff.rst``), so the share is met with 0.02 mV to spare.
+``make eco-targets`` fails the partition's utilization, 54.3% of the core
+against 45 to 49%, since the ECO keeps the outline.

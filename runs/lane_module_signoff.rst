@@ -140,7 +140,18 @@ d5cfac3 (eight threads, in 29 minutes beside the top's layout)::
      - 29 of 30, 18 of 20
 
 The drop rose from 0.31% to 0.46% with the same grid and nearly the same
-power. The run's drop map was not read for the cause, and the margin to the
-0.5% share is now 0.3 mV. The DRC deck ran on 36 of the 128 windows, and
+power, and the margin to the 0.5% share is now 0.3 mV. The run's node
+voltages (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the sign-off
+folder), read in tiles of 10 um, place the worst node at x 20.4 um, y 115.0 um,
+on the right edge of the left SRAM column: 3.2 mV on VSS and 1.9 mV on VDD.
+Away from it no tile drops more than 1.4 mV. The node sits in a knot of 77
+cells between x 19.5 and 23 um and y 112.5 and 117 um that draws 144 uW,
+about three times the partition's mean power density. Most of them are the
+repair buffers and inverters (BUFx3, INVx3, about 3.5 uW each against a
+median cell's 0.15 uW) of the transmit sequencer's broadcast nets, each
+of which drives 16 gates across the partition. The map of the earlier layout
+was not kept, so the knot is the cause read on this layout, not a
+comparison of the two. The partition's ECO layout has its worst node at the
+same place (3.5 mV on VSS, 0.50%). The DRC deck ran on 36 of the 128 windows, and
 17,294 markers in 11 rules that stock blocks also break were not judged.
 ``runs/signoff.csv`` holds this run's figures.

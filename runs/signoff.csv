@@ -21,6 +21,28 @@ d2d_adapter,setup_slack_ns,0.023711
 d2d_adapter,synth_cells,14735
 d2d_adapter,timed_endpoints,49868
 d2d_adapter,wire_length_um,1.17854e+06
+d2d_adapter_eco,bench_block_rx_gbps,2171.79
+d2d_adapter_eco,bench_block_tx_gbps,2171.79
+d2d_adapter_eco,bench_cycles,10710
+d2d_adapter_eco,bench_module_rx_gbps,271.47
+d2d_adapter_eco,bench_module_tx_gbps,271.47
+d2d_adapter_eco,bench_rx_latency_cycles,7
+d2d_adapter_eco,bench_rx_latency_spread_cycles,0
+d2d_adapter_eco,bench_tx_latency_cycles,4
+d2d_adapter_eco,bench_tx_latency_spread_cycles,0
+d2d_adapter_eco,cell_area_um2,8511.63
+d2d_adapter_eco,core_area_um2,137385
+d2d_adapter_eco,die_area_um2,137385
+d2d_adapter_eco,excepted_endpoints,360
+d2d_adapter_eco,exceptions,8
+d2d_adapter_eco,hold_slack_ns,0.003596
+d2d_adapter_eco,max_delays_ns,0.943
+d2d_adapter_eco,period_ns,0.943
+d2d_adapter_eco,power_mw,380.585
+d2d_adapter_eco,setup_slack_ns,0.005483
+d2d_adapter_eco,synth_cells,14736
+d2d_adapter_eco,timed_endpoints,49868
+d2d_adapter_eco,wire_length_um,1.19861e+06
 lane_module,bench_block_rx_gbps,2171.79
 lane_module,bench_block_tx_gbps,2171.79
 lane_module,bench_cycles,10710
