@@ -173,6 +173,6 @@ Release runs
      -
      -
    * - ``d2d_adapter_eco``
-     - ECO_TOP_RELEASE
-     - ECO_TOP_RELEASE_MIN
-     - ECO_TOP_RELEASE_FAIL
+     - started at 04:24, once the whole run had recorded; not recorded here
+     -
+     -
