@@ -904,6 +904,12 @@ the layout of commit e27f411, 11,573 of 15,534 hold buffers stood there).
 Holding the mesh link's inverters beside their registers took 4,300 repair
 buffers off the long runs and added 4,900 hold buffers.
 
+After the late kit update the block holds 334,084 placed cells without
+taps, 33,375 in each partition and 67,084 in the top (``make eco-targets``
+in ``make signoff`` on commit 18ec158). The second cells of the partition's
+9,154 replacement pairs and the repair's buffers make the difference
+(Kit update ECO, Results).
+
 Synthesis gives 16,249 cells for the partition after the read-point change
 and 14,735 for the top (sign-off's synthesized counts in ``make signoff``).
 The counts by kind are made again from the final layouts by ``make

@@ -153,6 +153,12 @@ whole run apart from the date line.
 Release runs
 ------------
 
+A first start of ``make signoff`` on commit b18090b, with ``--release`` and
+``--record`` in one run, was refused by the sign-off command at its first
+whole run, because the record must be written in a run of its own. It was
+stopped, and commit 18ec158 added ``make release`` for the runs under the
+release bars.
+
 .. list-table::
    :header-rows: 1
 
