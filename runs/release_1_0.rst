@@ -179,6 +179,7 @@ release bars.
      -
      -
    * - ``d2d_adapter_eco``
-     - started at 04:24, once the whole run had recorded; not recorded here
-     -
-     -
+     - SIGNOFF FAIL, 30 checks pass, ``record`` among them
+     - 90 (at eight threads)
+     - ir: VDD 2.27% (15.9 mV) at the middle of ``u_lane0`` against 2.0%, as
+       in the whole run
