@@ -137,8 +137,8 @@ top-level whole run beside it, and so were the steps after it.
 ``flow/signoff.mk`` now starts the top's ECO run only after the frozen top's
 run, so that make signoff never holds two top-level whole runs at once.
 
-The frozen top's whole run was not made again, in this build or under the
-release bars, because one top-level whole run takes about 90 minutes alone
+The frozen top's whole run was not made again in this build, and its run
+under the release bars did not finish (table below), because one top-level whole run takes about 90 minutes alone
 and the session's time left room for one more after the ECO's. That run
 went to the top's ECO layout, which is what the release hands over. The
 frozen top's layout is the one of ``make signoff`` on commit d5cfac3, whose
@@ -175,9 +175,11 @@ release bars.
      - 125 (at four threads, beside the steps above)
      - none
    * - ``d2d_adapter``
-     - not run (see above)
+     - not finished: started at 04:31 at four threads beside the top ECO's,
+       it had passed 24 checks and failed ir (the frozen VDD share) when it
+       was stopped at 06:55 with drc, levels, goals and record still to run
      -
-     -
+     - ir
    * - ``d2d_adapter_eco``
      - SIGNOFF FAIL, 30 checks pass, ``record`` among them
      - 90 (at eight threads)

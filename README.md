@@ -20,8 +20,8 @@ routed databases of both levels.
 Release 1.0 is the design and flow of commit 18ec158. `make signoff` ran on
 a clean checkout of it, frozen levels and ECO levels together, and `make
 release-LEVEL` then ran the whole sign-off of three of the four
-configurations again under the release bars. The frozen top's was not run
-again, for want of time after its whole run was killed for want of memory
+configurations again under the release bars. The frozen top's was started
+beside them and did not finish, for want of time after its whole run was killed for want of memory
 (runs/release_1_0.rst). Its layout is the one of commit d5cfac3, whose
 whole run stands. Every figure below comes from the build of 18ec158 unless
 its Run column names another commit. The commits after 18ec158 change only
@@ -44,7 +44,7 @@ ECO, 54.3%, misses the floorplan's 47%, because the ECO keeps the outline.
 |---|---|---|
 | `lane_module` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) |
 | `lane_module_eco` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
-| `d2d_adapter` | killed for want of memory; the layout's whole run on commit d5cfac3 is SIGNOFF OPEN, ir alone | not run |
+| `d2d_adapter` | killed for want of memory; the layout's whole run on commit d5cfac3 is SIGNOFF OPEN, ir alone | stopped unfinished: 24 checks passed and ir failed before drc ended |
 | `d2d_adapter_eco` | SIGNOFF FAIL, ir alone (29 checks pass) | SIGNOFF FAIL, ir alone (30 checks pass, `record` among them) |
 
 ## Targets and results
