@@ -176,7 +176,7 @@ release bars.
      - none
    * - ``d2d_adapter``
      - not finished: started at 04:31 at four threads beside the top ECO's,
-       it had passed 24 checks and failed ir (the frozen VDD share) when it
+       it had passed 25 checks and failed ir (the frozen VDD share) when it
        was stopped at 06:55 with drc, levels, goals and record still to run
      -
      - ir

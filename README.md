@@ -44,7 +44,7 @@ ECO, 54.3%, misses the floorplan's 47%, because the ECO keeps the outline.
 |---|---|---|
 | `lane_module` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) |
 | `lane_module_eco` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
-| `d2d_adapter` | killed for want of memory; the layout's whole run on commit d5cfac3 is SIGNOFF OPEN, ir alone | stopped unfinished: 24 checks passed and ir failed before drc ended |
+| `d2d_adapter` | killed for want of memory; the layout's whole run on commit d5cfac3 is SIGNOFF OPEN, ir alone | stopped unfinished: 25 checks passed and ir failed before drc ended |
 | `d2d_adapter_eco` | SIGNOFF FAIL, ir alone (29 checks pass) | SIGNOFF FAIL, ir alone (30 checks pass, `record` among them) |
 
 ## Targets and results
