@@ -1026,9 +1026,21 @@ bump rows serve from about 35 um away. The grid, its figures at sign-off and
 the tries that led to it are recorded in runs/top_ir_grid.rst.
 
 Each SRAM is taken at 3 mW, 96 mW for the 32 SRAMs of the block. Its
-typical view gives 1.345 pJ per clock edge and 129 uW of leakage, about
-1.6 mW when it is read in each cycle at 1.06 GHz. The 3 mW figure leaves
-margin for the view, which has no corners.
+typical view charges 1.345 pJ to each edge of its clock, rising and falling,
+0.013 pJ to each transition of an input and 129 uW of leakage. Clocked in
+every cycle at 1.06 GHz it draws 2.979 mW in the partition's power run
+(2.850 mW internal and 0.129 mW leakage), of which the inputs give under
+1 uW at the workload. Sign-off adds the configuration's ``macro_mw`` to the
+power of the view and does not replace it, so both partition configurations
+set it to the remaining 0.021 mW. An earlier setting of 3 mW counted each
+SRAM twice, at 5.98 mW.
+
+The figure is set by the SRAM's clock and not by its traffic. A workload that
+reads and writes more changes it only through the inputs' 0.013 pJ a
+transition, at most 1.0 mW if all 74 inputs toggled in every cycle, and a
+gated SRAM clock would lower it. ``make targets`` therefore fails when an
+SRAM's view power plus ``macro_mw`` in the partition's power table is more
+than 1% from 3 mW, and ``macro_mw`` must then be derived again.
 
 Late kit update
 ---------------

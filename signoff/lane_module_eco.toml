@@ -60,7 +60,8 @@ name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
 [power]
-macro_mw.fakeram_256x64 = 3.0
+# the 3 mW of each SRAM less the 2.979 mW that its view gives at the workload
+macro_mw.fakeram_256x64 = 0.021
 
 # partition port budgets, as in the frozen configuration (Lane module port budgets)
 [[timing.port]]

@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
 # The partition's power is the figure of its own sign-off run, its four SRAMs included. The top's own power is
 # the routed top's figure less the partitions, spread evenly over its logic cells, because sign-off's workload
 # gives no cell of the top much more than the others.
-set partition_mw 36.94
+set partition_mw 25.03
 set top_mw 64.7
 set partitions {}
 set top_insts {}
