@@ -234,8 +234,9 @@ doc/images/d2d_adapter_placed.png: $(D2D_BUILD)/image.inputs
 
 # the top's whole sign-off run, after the partition's (its report is read for the check of levels)
 .PHONY: d2d_adapter-signoff
+D2D_SIGNOFF_THREADS ?= $(THREADS)
 d2d_adapter-signoff: $(D2D_BUILD)/final.def $(D2D_BUILD)/final.gds
-	$(SIGNOFF) run signoff/d2d_adapter.toml --out $(D2D_BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/d2d_adapter.toml --out $(D2D_BUILD)/signoff -j $(D2D_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # picture of the routed top, M6 and M7
 $(eval $(call d2d_inputs,routed_image,$(D2D_BUILD)/final.def $(D2D_FLOW)/image.tcl flow/lane_module/png_palette.py \

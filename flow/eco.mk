@@ -79,8 +79,10 @@ withdrawn-cells-clean: $(KIT_WITHDRAWN)
 # Each level starts from its frozen routed database, which is hashed into a list of inputs rather than named as
 # a prerequisite, so that make never rebuilds the frozen flow from here.
 ECO_THREADS ?= 4
-# each level's whole sign-off run of the ECO layout, at the frozen levels' count
+# each level's whole sign-off run of the ECO layout
 ECO_SIGNOFF_THREADS ?= 8
+ECO_LANE_SIGNOFF_THREADS ?= $(ECO_SIGNOFF_THREADS)
+ECO_TOP_SIGNOFF_THREADS ?= $(ECO_SIGNOFF_THREADS)
 ECO_LANE_FROZEN ?= $(BUILD)/lane_module
 ECO_TOP_FROZEN ?= $(BUILD)/d2d_adapter
 ECO_LANE_DIR = $(BUILD)/lane_module_eco
@@ -414,15 +416,16 @@ eco-flat-timing: $(ECO_TOP_DIR)/final.spef
 
 eco-targets:
 	@$(MAKE) --no-print-directory targets TARGETS_PARTITION_DEF=$(ECO_LANE_DIR)/final.def TARGETS_TOP_DEF=$(ECO_TOP_DIR)/final.def \
-		TARGETS_PARTITION_REPORT=$(ECO_LANE_SIGNOFF)/report.json TARGETS_TOP_REPORT=$(ECO_TOP_DIR)/signoff/report.json
+		TARGETS_PARTITION_REPORT=$(ECO_LANE_SIGNOFF)/report.json TARGETS_TOP_REPORT=$(ECO_TOP_DIR)/signoff/report.json \
+		TARGETS_PARTITION_CONFIG=signoff/lane_module_eco.toml
 
 # sign-off of the ECO layouts, each level's whole run; ECO_TOP_GROUPS limits the top's to some groups
 eco-signoff-lane_module: $(ECO_WITHDRAWN_LEF)
 	@$(call eco_layouts,$(ECO_LANE_DIR)/final.def $(ECO_LANE_DIR)/final.gds)
-	$(SIGNOFF) run signoff/lane_module_eco.toml --out $(ECO_LANE_SIGNOFF) -j $(ECO_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/lane_module_eco.toml --out $(ECO_LANE_SIGNOFF) -j $(ECO_LANE_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 ECO_TOP_GROUPS ?=
 eco-signoff-d2d_adapter: $(ECO_WITHDRAWN_LEF)
 	@$(call eco_layouts,$(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.gds)
 	$(SIGNOFF) run signoff/d2d_adapter_eco.toml $(if $(ECO_TOP_GROUPS),--only $(ECO_TOP_GROUPS)) --out $(ECO_TOP_DIR)/signoff \
-		-j $(ECO_SIGNOFF_THREADS) $(if $(ECO_TOP_GROUPS),,$(SIGNOFF_FLAGS))
+		-j $(ECO_TOP_SIGNOFF_THREADS) $(if $(ECO_TOP_GROUPS),,$(SIGNOFF_FLAGS))

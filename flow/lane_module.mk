@@ -301,8 +301,9 @@ lane_module-signoff-timing: $(LANE_DIR)/final.def
 	$(SIGNOFF) run signoff/lane_module.toml --only slack,electrical,clocks,sdc,constrained \
 		--out $(LANE_DIR)/signoff_timing -j $(THREADS)
 
+LANE_SIGNOFF_THREADS ?= $(THREADS)
 lane_module-signoff: $(LANE_DIR)/final.def $(LANE_DIR)/final.gds
-	$(SIGNOFF) run signoff/lane_module.toml --out $(LANE_DIR)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/lane_module.toml --out $(LANE_DIR)/signoff -j $(LANE_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # picture of the routed partition
 doc/images/lane_module_routed.png: $(LANE_DIR)/final.def $(LANE_SCRIPTS)/image.tcl $(LANE_SCRIPTS)/png_palette.py
