@@ -63,11 +63,13 @@ TARGETS_PARTITION_DEF ?= $(BUILD)/lane_module/final.def
 TARGETS_TOP_DEF ?= $(BUILD)/d2d_adapter/final.def
 TARGETS_PARTITION_REPORT ?= $(BUILD)/lane_module/signoff/report.json
 TARGETS_TOP_REPORT ?= $(BUILD)/d2d_adapter/signoff/report.json
+TARGETS_PARTITION_CONFIG ?= signoff/lane_module.toml
 TARGETS_CHECK = $(PYTHON) scripts/check_targets.py --tech-lef $(TARGETS_LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(foreach flavour,R L SL,--lef $(TARGETS_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	--lef $(TARGETS_LEF_DIR)/fakeram_256x64.lef --lef $(BUILD)/lane_module/views/lane_module.lef
 targets_inputs = --partition-def $(or $(1),$(TARGETS_PARTITION_DEF)) --top-def $(or $(2),$(TARGETS_TOP_DEF)) \
-	--partition-report $(or $(3),$(TARGETS_PARTITION_REPORT)) --top-report $(TARGETS_TOP_REPORT)
+	--partition-report $(or $(3),$(TARGETS_PARTITION_REPORT)) --top-report $(TARGETS_TOP_REPORT) \
+	--partition-config $(or $(4),$(TARGETS_PARTITION_CONFIG))
 
 .PHONY: targets targets-fails
 
@@ -75,8 +77,8 @@ targets:
 	$(TARGETS_CHECK) $(call targets_inputs)
 
 # The check must fail on a partition moved 2 um east (one channel of 12.368 um), on half the partition's
-# RVT and LVT cells swapped to SLVT, on one partition signal wire moved from M5 to M6 and on a partition
-# report without the static drop.
+# RVT and LVT cells swapped to SLVT, on one partition signal wire moved from M5 to M6, on a partition
+# report without the static drop and on a configuration that adds the SRAM's 3 mW to its view's power.
 targets-fails:
 	mkdir -p $(TARGETS_BUILD)
 	$(PYTHON) tests/cases/mutate_def.py $(TARGETS_TOP_DEF) $(TARGETS_BUILD)/wide_channel.def u_lane3 --dx 2.0
@@ -94,3 +96,6 @@ targets-fails:
 	grep '^FAIL ir_drop partition VDD: missing' $(TARGETS_BUILD)/no_ir.txt
 	grep '^FAIL ir_drop partition VSS: missing' $(TARGETS_BUILD)/no_ir.txt
 	grep '^TARGETS FAIL' $(TARGETS_BUILD)/no_ir.txt
+	sed 's/^macro_mw.fakeram_256x64 = .*/macro_mw.fakeram_256x64 = 3.0/' $(TARGETS_PARTITION_CONFIG) > $(TARGETS_BUILD)/sram_twice.toml
+	! $(TARGETS_CHECK) $(call targets_inputs,,,,$(TARGETS_BUILD)/sram_twice.toml) > $(TARGETS_BUILD)/sram_twice.txt
+	grep '^FAIL sram_power: 4 SRAMs at 5.9' $(TARGETS_BUILD)/sram_twice.txt

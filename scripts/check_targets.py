@@ -4,6 +4,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import (MAX_CHANNEL, PARTITION_MASTER, PARTITION_RATIO, PARTITION_RATIO_TOLERANCE,
@@ -21,6 +22,9 @@ SLVT_SUFFIX = "_SL"
 RAILS = ("VDD", "VSS")
 IR_LIMITS = {"partition": 0.5, "top": 2.0}
 IR_TOTAL = 2.5
+SRAM_MASTER = "fakeram_256x64"
+SRAM_MW = 3.0
+SRAM_TOLERANCE = 0.01
 COUNTING_RULE = "logic cells, without fill, tap, decap and macros"
 WIRE_STARTS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 WIRE_OPTIONS = ("SHAPE", "MASK", "STYLE")
@@ -276,6 +280,34 @@ def check_ir(report, args):
                    f"at most {IR_TOTAL}%")
 
 
+# sign-off adds the configuration's macro_mw to the power that the SRAM's view gives at the workload
+def check_sram_power(report, config_path, partition_report):
+    with open(config_path, "rb") as source:
+        config = tomllib.load(source)
+    added = config.get("power", {}).get("macro_mw", {}).get(SRAM_MASTER)
+    if added is None:
+        raise Unreadable(f"{config_path} gives no power.macro_mw.{SRAM_MASTER}")
+    table = os.path.join(os.path.dirname(partition_report), "power", "instances.tsv")
+    if not os.path.isfile(table):
+        raise Unreadable(f"no file {table}")
+    with open(table) as source:
+        header = source.readline().rstrip("\n").split("\t")
+        if "cell" not in header or "total_w" not in header:
+            raise Unreadable(f"{table} has no cell or total_w column")
+        cell, total = header.index("cell"), header.index("total_w")
+        drawn = {}
+        for line in source:
+            fields = line.rstrip("\n").split("\t")
+            if fields[cell] == SRAM_MASTER:
+                drawn[fields[0]] = float(fields[total]) * 1000 + added
+    if not drawn:
+        raise Unreadable(f"{table} lists no {SRAM_MASTER}")
+    worst = max(drawn, key=lambda name: abs(drawn[name] - SRAM_MW))
+    report.add("sram_power", abs(drawn[worst] - SRAM_MW) <= SRAM_MW * SRAM_TOLERANCE,
+               f"{len(drawn)} SRAMs at {min(drawn.values()):.3f} to {max(drawn.values()):.3f} mW "
+               f"(view and {added} mW added), {SRAM_MW} mW within {SRAM_TOLERANCE:.0%}")
+
+
 def run(report, label, step, *inputs):
     try:
         return step(*inputs)
@@ -311,6 +343,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell, SRAM and partition LEF files (repeat)")
     parser.add_argument("--partition-report", required=True, help="report.json of the partition's sign-off run")
     parser.add_argument("--top-report", required=True, help="report.json of the top's sign-off run")
+    parser.add_argument("--partition-config", required=True, help="the partition's sign-off configuration")
     args = parser.parse_args()
 
     report = Report()
@@ -345,6 +378,7 @@ def main():
         report.add("slvt_share", False, "not counted: a DEF could not be read")
 
     check_ir(report, args)
+    run(report, "sram_power", check_sram_power, report, args.partition_config, args.partition_report)
 
     status = report.finish()
     print("TARGETS FAIL" if status else "TARGETS PASS")
