@@ -61,17 +61,42 @@ cells around it and not through the SRAMs' pins.
 Top
 ---
 
-A top run of the power and drop groups alone cannot show the change: the top
-takes each partition's power from the partition's whole run, and with only a
-partial partition report beside it the top's run counted the partitions at
-0 mW (59.49 mW for the block, the top's own cells alone, 0.51% VDD and 0.60%
-VSS). The whole runs of make signoff give the top's figures (Release 1.1).
+The top takes each partition's power from the partition's whole run. A top
+run of the power and drop groups beside a partial partition report counted
+the partitions at 0 mW (59.49 mW for the block, the top's own cells alone),
+so the partition's whole run was made first on the new setting (28 checks
+passed, and ``record`` failed only on the power against the 36.95 mW of
+``runs/signoff.csv``). ``make d2d_adapter-signoff-ir`` on the frozen top's
+routed layout of commit 8189661 then gave:
 
-Static drop is linear in the currents, so the old runs bound the new figure.
-The partitions now draw 0.677 of their old current (0.695 after the ECO) and
-the top's own cells the same, so at the node where sign-off loads a
-partition the new drop is at most 0.677 times the old drop plus 0.323 times
-the top's own drop there. With the old 2.147% on VDD and the top's own
-0.511% at its worst node this gives at most 1.62% for the frozen top. After
-the ECO, with the old 2.267% and the top's own cells at 68.5 mW, it gives at
-most 1.76%. Both lie under the top's 2.0%.
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Block power
+     - Partitions
+     - VDD drop
+     - VSS drop
+     - Bump to cell, VDD and VSS
+   * - ``macro_mw = 3.0`` (whole run on commit d5cfac3)
+     - 355.1 mW
+     - 295.6 mW
+     - 2.147% at ``u_lane0``
+     - 1.885%
+     - 2.41% and 2.34%
+   * - ``macro_mw = 0.021``
+     - 259.7 mW
+     - 200.2 mW
+     - 1.457% (10.2 mV) at ``u_lane0``
+     - 1.280% (8.96 mV) at ``u_lane3``
+     - 1.72% and 1.74%
+
+The drop fell by 32% with the partitions' current, as static drop must, and
+the worst node stays at the middle of the end partition that the nearest
+VDD bumps serve from about 35 um. The run failed only on the pending row
+``d2d_adapter:ir``, which no longer has a miss under it and was removed.
+
+After the ECO the partitions draw 0.695 of their old current. By the same
+linearity the ECO top's drop is at most 0.695 times its old 2.267% plus
+0.305 times its own cells' share, about 1.76% on VDD, which the whole runs of
+Release 1.1 measure.
