@@ -13,15 +13,36 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
+
+# cut and pad sizes
+set v5_width [expr {round(0.024 * $dbu)}]
+set v6_width [expr {round(0.032 * $dbu)}]
+set v7_width [expr {round(0.032 * $dbu)}]
+# every cut also has a square of M5 under it and one of M8 over it, the size of a V6 or V7 cut
+set cut_widths [dict create M5 $v6_width V5 $v5_width V6 $v6_width V7 $v7_width M8 $v7_width]
+# V5 is as long as M6 is wide (V5.M6.AUX.2), and V6 and V7 are square
+set cut_length [expr {round(0.032 * $dbu)}]
+# V5.M5.EN.1, V6.M6.EN.1 and V7.M7.EN.1
+set cut_enclosure [expr {round(0.011 * $dbu)}]
+# a piece holds a column of cuts with this enclosure at both ends
+set cut_span [expr {$cut_length + 2 * $cut_enclosure}]
+# M7 is as wide as the cuts of V6 and V7 (V6.M7.AUX.2)
+set m7_half [expr {round(0.032 * $dbu) / 2}]
+# the M6 and M8 pads reach one enclosure past the outer cuts below them
+set m6_reach [expr {$v5_width / 2 + $cut_enclosure}]
+set m8_reach [expr {$v7_width / 2 + $cut_enclosure}]
+set m5_half [expr {round($m5_width * $dbu) / 2}]
+
 proc stack_box {via layer x1 x2 y1 y2} {
     odb::dbBox_create $via [$::tech findLayer $layer] [expr {round($x1)}] [expr {round($y1)}] [expr {round($x2)}] [expr {round($y2)}]
 }
 proc stack_via {name pieces height} {
     global block dbu stack_piece_gap stack_cut_pitch stack_columns
+    global cut_widths cut_length cut_span m5_half m6_reach m7_half m8_reach
     set height [expr {round($height * $dbu)}]
     set step [expr {$height + round($stack_piece_gap * $dbu)}]
     set pitch [expr {round($stack_cut_pitch * $dbu)}]
-    set cuts [expr {($height - 54) / $pitch + 1}]
+    set cuts [expr {($height - $cut_span) / $pitch + 1}]
     set half_span [expr {($pieces * $height + ($pieces - 1) * ($step - $height)) / 2.0}]
     set column_half [expr {($stack_columns - 1) * $pitch / 2.0}]
     set columns {}
@@ -37,26 +58,26 @@ proc stack_via {name pieces height} {
             set y2 [expr {$centre + $height / 2.0}]
             foreach layer $layers {
                 if {$layer eq "M6"} {
-                    stack_box $via M6 [expr {-$column_half - 23}] [expr {$column_half + 23}] $y1 $y2
+                    stack_box $via M6 [expr {-$column_half - $m6_reach}] [expr {$column_half + $m6_reach}] $y1 $y2
                     continue
                 }
                 foreach x $columns {
                     if {$layer eq "M7"} {
-                        stack_box $via M7 [expr {$x - 16}] [expr {$x + 16}] $y1 $y2
+                        stack_box $via M7 [expr {$x - $m7_half}] [expr {$x + $m7_half}] $y1 $y2
                         continue
                     }
-                    set cut_half [expr {$layer eq "V5" ? 12 : 16}]
+                    set cut_half [expr {[dict get $cut_widths $layer] / 2}]
                     for {set k 0} {$k < $cuts} {incr k} {
                         set y [expr {$centre + ($k - ($cuts - 1) / 2.0) * $pitch}]
-                        stack_box $via $layer [expr {$x - $cut_half}] [expr {$x + $cut_half}] [expr {$y - 16}] [expr {$y + 16}]
+                        stack_box $via $layer [expr {$x - $cut_half}] [expr {$x + $cut_half}] [expr {$y - $cut_length / 2}] [expr {$y + $cut_length / 2}]
                     }
                 }
             }
         }
         if {$pair eq "56"} {
-            stack_box $via M5 -60 60 -$half_span $half_span
+            stack_box $via M5 -$m5_half $m5_half -$half_span $half_span
         } elseif {$pair eq "78"} {
-            stack_box $via M8 [expr {-$column_half - 27}] [expr {$column_half + 27}] -$half_span $half_span
+            stack_box $via M8 [expr {-$column_half - $m8_reach}] [expr {$column_half + $m8_reach}] -$half_span $half_span
         }
     }
     return [expr {2 * $half_span}]
