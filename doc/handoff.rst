@@ -37,9 +37,9 @@ written here.
      - parasitics of each sign-off corner
      - sign-off's extraction of the level
    * - ``sdc/func.sdc``, ``sdc/shift.sdc``
-     - constraints of the functional and scan shift modes, with the file
-       that both read (``lane_module.sdc`` or ``interface.sdc``)
-     - ``constraints/<level>``
+     - constraints of the functional and scan shift modes, flat, with the
+       port budgets resolved on the level's layout
+     - written from ``constraints/<level>`` and ``final.def`` of the level
    * - ``<level>_pins.csv``
      - pin order
      - ``final.def`` of the level
@@ -64,10 +64,60 @@ switch for a timing view. The router leaves path exceptions with
 ``-through`` or ``-to`` out of the top's timing model and warns that the
 model may be too tight.
 
-The constraints are the files that the layout sessions read. They source
-sign-off's port budget helper ``/opt/signoff/sdc.tcl``, which is not part of
-the hand-off, and the port budgets follow the clock tree only when
-``::clock_tree_built`` is set to 1 before they are read.
+Constraints
+~~~~~~~~~~~
+
+The project's constraints source sign-off's port budget helper, which is
+not part of the hand-off. Their port delays count from the clock arrival at
+a register near the mean arrival of the port's clock (``-reference_pin``),
+and the top's neighbour clocks take the mean arrival at the ``core_clk``
+registers as their source latency. Both are measured on the layout as the
+constraints are read, so they differ from one corner to the next.
+
+The hand-off SDC of each mode is written by OpenSTA's ``write_sdc`` from two
+sessions on the level's routed DEF with sign-off's parasitics, one at SS and
+one at FF, each reading the constraints as sign-off does, after the
+parasitics and with ``::clock_tree_built`` set. The two are then joined
+into one file, which needs nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - In the hand-off SDC
+   * - port delay against a reference pin
+     - a delay from the clock source, with the reference register's clock
+       arrival added at an input and subtracted at an output. The ``-max``
+       value takes the late arrival at SS and the ``-min`` value the early
+       arrival at FF, which are the arrivals that OpenSTA uses for setup
+       and hold. Each corner keeps its own reference register.
+   * - source latency of ``phy_vclk``, ``fabric_vclk`` and ``mesh_vclk``
+     - taken into the port delays against those clocks in the same way,
+       the mean at SS into ``-max`` and the mean at FF into ``-min``. The
+       clocks have no latency of their own in the file. Given the two means
+       as ``-max`` and ``-min`` source latency, OpenSTA took the FF mean for
+       the capturing edge of an output's setup check, 127 ps off at the
+       frozen top, so the corners can't be kept apart on the clocks.
+   * - propagated clocks
+     - ``set_propagated_clock`` on every clock with a port, which the
+       helper sets in the constraints
+   * - every other constraint
+     - as written, and it must be the same at both corners
+
+Any other difference between the corners stops the step. The file holds
+setup at SS and hold at FF. Setup at FF, hold at SS and either check at TT
+take the clock arrivals of the other corner and are not exact. The
+exceptions appear without the comments that give their reasons in
+``constraints/<level>``, and the file's first lines name the constraints and
+the layout that it was written from.
+
+Each file is then read alone at SS and at FF, in a session that stops if the
+helper's procedures are loaded, and must give the constraints' figures:
+the worst slack and the total negative slack, setup at SS and hold at FF,
+and for each check and capture clock the number of endpoints, the worst
+slack and the total negative slack, within 0.001 ps. A file that differs
+stops the folder. The figures are counted per clock so that a lost clock
+shows even where the worst path lies elsewhere.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 are equal, as the manifest's hashes show.
@@ -162,7 +212,10 @@ name.
        read and of the partition GDS that its merge read
    * - ``HANDOFF_LIB_DIR_frozen``, ``HANDOFF_LIB_DIR_eco``
      - the installed kit's and ``$(BUILD)/kit_update/platform/lib/NLDM``
-     - cell libraries of the top's timing views
+     - cell libraries of the top's timing views and of the SDC sessions
+   * - ``HANDOFF_LEF_DIR_frozen``, ``HANDOFF_LEF_DIR_eco``
+     - the installed kit's and ``$(BUILD)/kit_update/platform/lef``
+     - cell abstracts of the SDC sessions
    * - ``HANDOFF_CHECKOUT``
      - ``.``
      - the checkout whose build folder holds the levels
@@ -175,8 +228,10 @@ and the top's also ``final.odb``.
 Checks
 ------
 
-``make handoff`` ends with the checks below, which all run before the
-target fails on any of them. ``make handoff-check`` runs them alone.
+While a folder is written, each hand-off SDC is compared with the
+constraints (``<level>_<state>_<mode>_<corner>``, as above). ``make
+handoff`` ends with the checks below, which all run before the target fails
+on any of them. ``make handoff-check`` runs them alone.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +284,10 @@ with its own message.
    * - ``missing_level``
      - an ECO partition folder that does not exist
      - the inputs step stops and names ``final.gds``
+   * - ``clock_dropped``
+     - the ECO partition's ``sdc/func.sdc`` without ``fwd_clk`` and every
+       command that names it
+     - ``lane_module_eco_func_slow`` fails on the ``fwd_clk`` groups
 
 Stand-in for the ECO
 --------------------

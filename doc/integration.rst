@@ -550,7 +550,9 @@ each mode, a pin order table and a manifest.
      - the level's own nets at one corner. The partition's SPEF is read
        once for each instance (``read_spef -path u_lane<m>``)
    * - SDC
-     - func and shift, as in the port budgets above
+     - func and shift, as in the port budgets above, with every budget
+       resolved on the level's layout, so that each file reads alone.
+       Exact for setup at SS and hold at FF (Hand-off views, Constraints)
    * - pin order table
      - one row for each pin
    * - manifest

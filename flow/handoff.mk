@@ -31,9 +31,17 @@ HANDOFF_CORNER_slow = SS
 HANDOFF_CORNER_typical = TT
 HANDOFF_CORNER_fast = FF
 
-HANDOFF_SCRIPTS = scripts/pin_order.py scripts/handoff_manifest.py
+HANDOFF_SCRIPTS = scripts/pin_order.py scripts/handoff_manifest.py scripts/handoff_sdc.tcl scripts/handoff_sdc.py
 HANDOFF_LANE_SDC = $(addprefix constraints/lane_module/,func.sdc shift.sdc lane_module.sdc)
 HANDOFF_TOP_SDC = $(addprefix constraints/d2d_adapter/,func.sdc shift.sdc interface.sdc)
+HANDOFF_MODES = func shift
+
+# cell views of the hand-off SDC sessions, the partition's on every flavour and its SRAM
+HANDOFF_LEF_DIR_frozen ?= $(FLOW_HOME)/platforms/asap7/lef
+HANDOFF_LEF_DIR_eco ?= $(BUILD)/kit_update/platform/lef
+handoff_lane_lefs = $(1)/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(1)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(1)/fakeram_256x64.lef
+handoff_top_lefs = $(1)/asap7_tech_1x_201209.lef $(foreach flavour,R L,$(1)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
 # files of each level's build folder, in $(1)
 handoff_lane_files = $(1)/final.gds $(1)/final.def $(1)/final.v $(1)/views/lane_module.lef \
@@ -64,15 +72,59 @@ $(HANDOFF_DIR)/$(1)/$(2).inputs: FORCE
 	if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
 $(foreach state,$(HANDOFF_STATES),$(eval $(call handoff_inputs,lane_module,$(state),\
-	$(call handoff_lane_files,$(HANDOFF_LANE_$(state))) $(HANDOFF_LANE_SDC) $(HANDOFF_SCRIPTS) flow/handoff.mk,\
+	$(call handoff_lane_files,$(HANDOFF_LANE_$(state))) $(HANDOFF_LANE_SDC) $(HANDOFF_SCRIPTS) flow/handoff.mk \
+	$(call handoff_lane_lefs,$(HANDOFF_LEF_DIR_$(state))) $(foreach corner,SS FF,$(call eco_libs,$(HANDOFF_LIB_DIR_$(state)),$(corner))),\
 	$(HANDOFF_CHECKOUT))))
 $(foreach state,$(HANDOFF_STATES),$(eval $(call handoff_inputs,d2d_adapter,$(state),\
 	$(call handoff_top_files,$(HANDOFF_TOP_$(state))) $(HANDOFF_TOP_SDC) $(HANDOFF_SCRIPTS) scripts/handoff_views.tcl \
+	$(call handoff_top_lefs,$(HANDOFF_LEF_DIR_$(state))) \
 	flow/handoff.mk $(foreach corner,SS TT FF,$(call handoff_top_libs,$(HANDOFF_LIB_DIR_$(state)),$(corner))),\
 	$(HANDOFF_CHECKOUT))))
 
 # a copy, listed with its source and what made it
 handoff_copy = cp $(2) $$folder/$(1) && printf 'copy\t%s\t%s\t%s\n' "$(1)" "$(2)" "$(3)" >> $$sources
+
+# hand-off SDC
+# Each mode's constraints are read at the slow and the fast corner as sign-off
+# reads them and written flat, with each port budget's reference register
+# replaced by its clock arrival and each neighbour clock's source latency by
+# its number, the slow corner's as -max and the fast corner's as -min. Read
+# back alone, the file must give the constraints' setup figures at the slow
+# corner and hold figures at the fast one. In a recipe: $(1) level, $(2)
+# state, $(3) LEF files, $(4) Liberty files with CORNER for SS or FF and VIEW
+# for slow or fast, $(5) routed DEF, $(6) folder of sign-off's parasitics.
+HANDOFF_SDC_WORK = $(HANDOFF_DIR)/sdc
+handoff_sdc_session = env SDC_ROLE=$(1) SDC_CORNER=$(2) SDC_LEFS="$(3)" \
+	SDC_LIBS="$$(echo '$(4)' | sed "s|CORNER|$$(test $(2) = slow && echo SS || echo FF)|g; s|VIEW|$(2)|g")" \
+	SDC_DEF=$(strip $(5)) SDC_SPEF=$(strip $(6))/$$(test $(2) = slow && echo SS || echo FF).spef SDC_FILE=$(strip $(7)) \
+	SDC_OUT=$(strip $(8)) openroad -exit -no_init -threads $(THREADS) scripts/handoff_sdc.tcl > $(strip $(8)).log 2>&1 \
+	|| { tail -5 $(strip $(8)).log; exit 1; }
+define handoff_sdc
+	work=$(HANDOFF_SDC_WORK)/$(1)_$(2); rm -rf $$work && mkdir -p $$work; \
+	for mode in $(HANDOFF_MODES); do \
+		for corner in slow fast; do \
+			$(call handoff_sdc_session,resolve,$$corner,$(3),$(4),$(5),$(6),constraints/$(1)/$$mode.sdc,$$work/$${mode}_$$corner); \
+		done; \
+		$(PYTHON) scripts/handoff_sdc.py merge --out $$folder/sdc/$$mode.sdc \
+			--slow $$work/$${mode}_slow.sdc --slow-refs $$work/$${mode}_slow.refs \
+			--fast $$work/$${mode}_fast.sdc --fast-refs $$work/$${mode}_fast.refs \
+			--header "$(1) $$mode mode, written by make handoff with scripts/handoff_sdc.tcl and scripts/handoff_sdc.py" \
+			--header "from constraints/$(1)/$$mode.sdc on $(strip $(5)) with the parasitics in $(strip $(6))." \
+			--header "Port delays are counted from the clock source, and -max values hold the slow corner's clock" \
+			--header "arrivals and -min values the fast corner's. Times in ps, capacitances in fF." \
+			> $$work/$$mode.merge || { cat $$work/$$mode.merge; exit 1; }; \
+		sed 's/^/handoff: /' $$work/$$mode.merge; \
+		for corner in slow fast; do \
+			$(call handoff_sdc_session,check,$$corner,$(3),$(4),$(5),$(6),$$folder/sdc/$$mode.sdc,$$work/$${mode}_$${corner}_handoff); \
+			$(PYTHON) scripts/handoff_sdc.py compare $(1)_$(2)_$${mode}_$$corner $$work/$${mode}_$$corner.figures \
+				$$work/$${mode}_$${corner}_handoff.figures > $$work/$${mode}_$$corner.compare \
+				|| { cat $$work/$${mode}_$$corner.compare; exit 1; }; \
+			sed 's/^/handoff: /' $$work/$${mode}_$$corner.compare; \
+		done; \
+		printf 'derived\t%s\t%s\t%s\n' sdc/$$mode.sdc constraints/$(1)/$$mode.sdc \
+			"make handoff, scripts/handoff_sdc.tcl and scripts/handoff_sdc.py on $(strip $(5))" >> $$sources; \
+	done
+endef
 
 # the manifest, then the folder replaces the last one
 define handoff_finish
@@ -98,7 +150,8 @@ $(HANDOFF_DIR)/lane_module/%/manifest.csv: $(HANDOFF_DIR)/lane_module/%.inputs
 	for corner in SS TT FF; do \
 		$(call handoff_copy,lane_module_$$corner.spef,$$lane/signoff/parasitics/$$corner.spef,signoff run in $$lane/signoff); \
 	done; \
-	for file in $(HANDOFF_LANE_SDC); do $(call handoff_copy,sdc/$$(basename $$file),$$file,constraints); done; \
+	$(call handoff_sdc,lane_module,$*,$(call handoff_lane_lefs,$(HANDOFF_LEF_DIR_$*)),$(call eco_libs,$(HANDOFF_LIB_DIR_$*),CORNER),\
+		$$lane/final.def,$$lane/signoff/parasitics); \
 	$(PYTHON) scripts/pin_order.py $$lane/final.def $$folder/lane_module_pins.csv; \
 	printf 'derived\t%s\t%s\t%s\n' lane_module_pins.csv $$lane/final.def 'make handoff, scripts/pin_order.py' >> $$sources; \
 	$(call handoff_finish,$(HANDOFF_LANE_$*))
@@ -127,7 +180,9 @@ $(HANDOFF_DIR)/d2d_adapter/%/manifest.csv: $(HANDOFF_DIR)/d2d_adapter/%.inputs $
 	for corner in SS TT FF; do \
 		$(call handoff_copy,d2d_adapter_$$corner.spef,$$top/signoff/parasitics/$$corner.spef,signoff run in $$top/signoff); \
 	done; \
-	for file in $(HANDOFF_TOP_SDC); do $(call handoff_copy,sdc/$$(basename $$file),$$file,constraints); done; \
+	$(call handoff_sdc,d2d_adapter,$*,$(call handoff_top_lefs,$(HANDOFF_LEF_DIR_$*)) $(HANDOFF_DIR)/lane_module/$*/lane_module.lef,\
+		$(call handoff_top_libs,$(HANDOFF_LIB_DIR_$*),CORNER) $(HANDOFF_DIR)/lane_module/$*/lane_module_VIEW.lib,\
+		$$top/final.def,$$top/signoff/parasitics); \
 	$(PYTHON) scripts/pin_order.py $$top/final.def $$folder/d2d_adapter_pins.csv; \
 	printf 'derived\t%s\t%s\t%s\n' d2d_adapter_pins.csv $$top/final.def 'make handoff, scripts/pin_order.py' >> $$sources; \
 	$(call handoff_finish,$(HANDOFF_TOP_$*))
@@ -185,6 +240,12 @@ handoff-fails:
 		$(HANDOFF_CASES)/unlisted.sources --out $(HANDOFF_CASES)/unlisted/manifest.csv,not listed in .*: extra.py)
 	@$(call handoff_refused,missing_level,$(MAKE) --no-print-directory $(HANDOFF_DIR)/lane_module/eco.inputs \
 		HANDOFF_LANE_eco=$(HANDOFF_CASES)/lane_module_eco,^handoff: missing $(HANDOFF_CASES)/lane_module_eco/final.gds)
+	@$(HANDOFF_BAD) clock-dropped $(HANDOFF_DIR)/lane_module/eco/sdc/func.sdc fwd_clk $(HANDOFF_CASES)/clock_dropped.sdc
+	@$(call handoff_refused,clock_dropped,$(call handoff_sdc_session,check,slow,$(call handoff_lane_lefs,$(HANDOFF_LEF_DIR_eco)),\
+		$(call eco_libs,$(HANDOFF_LIB_DIR_eco),CORNER),$(HANDOFF_LANE_eco)/final.def,$(HANDOFF_LANE_eco)/signoff/parasitics,\
+		$(HANDOFF_CASES)/clock_dropped.sdc,$(HANDOFF_CASES)/clock_dropped) && $(PYTHON) scripts/handoff_sdc.py compare \
+		lane_module_eco_func_slow $(HANDOFF_SDC_WORK)/lane_module_eco/func_slow.figures $(HANDOFF_CASES)/clock_dropped.figures,\
+		^FAIL lane_module_eco_func_slow: .* fwd_clk: .* none with the hand-off SDC)
 
 # stand-in for the ECO levels
 # Copies of the frozen levels in the ECO folders' layout, with the records

@@ -58,15 +58,41 @@ def record(manifest, folder, target, stale):
     print(f"handoff_bad: record of {folder}" + (", with the LEF's hash changed" if stale else ""))
 
 
+def clock_dropped(source, clock, target):
+    """The SDC without the clock and every command that names it."""
+    names = re.compile(r"(-name\s+|\[get_clocks \{[^}]*?)\b" + re.escape(clock) + r"\b|\s" + re.escape(clock) + r"$")
+    kept = []
+    dropped = 0
+    command = []
+    with open(source) as handle:
+        for line in handle:
+            command.append(line)
+            if line.rstrip("\n").endswith("\\"):
+                continue
+            text = "".join(command).replace("\\\n", " ").rstrip()
+            if names.search(text):
+                dropped += 1
+            else:
+                kept.extend(command)
+            command = []
+    if not any(line.startswith(f"create_clock -name {clock} ") for line in open(source)):
+        sys.exit(f"handoff_bad: no clock {clock} in {source}")
+    with open(target, "w") as handle:
+        handle.writelines(kept + command)
+    print(f"handoff_bad: clock {clock} and {dropped - 1} commands that name it dropped")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("case", choices=["pin-moved", "lef-size", "record-stale", "record-frozen"])
+    parser.add_argument("case", choices=["pin-moved", "lef-size", "record-stale", "record-frozen", "clock-dropped"])
     parser.add_argument("inputs", nargs="+")
     args = parser.parse_args()
     if args.case == "pin-moved":
         pin_moved(*args.inputs)
     elif args.case == "lef-size":
         lef_size(*args.inputs)
+    elif args.case == "clock-dropped":
+        clock_dropped(*args.inputs)
     else:
         record(*args.inputs, stale=args.case == "record-stale")
 
