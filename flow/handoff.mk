@@ -86,9 +86,9 @@ handoff_copy = cp $(2) $$folder/$(1) && printf 'copy\t%s\t%s\t%s\n' "$(1)" "$(2)
 
 # hand-off SDC
 # Each mode's constraints are read at the slow and the fast corner as sign-off
-# reads them and written flat, with each port budget's reference register
-# replaced by its clock arrival and each neighbour clock's source latency by
-# its number, the slow corner's as -max and the fast corner's as -min. Read
+# reads them and written flat. The clock arrival at a port budget's reference
+# register, or a neighbour clock's source latency, is taken into the port
+# delay, the slow corner's into -max and the fast corner's into -min. Read
 # back alone, the file must give the constraints' setup figures at the slow
 # corner and hold figures at the fast one. In a recipe: $(1) level, $(2)
 # state, $(3) LEF files, $(4) Liberty files with CORNER for SS or FF and VIEW
