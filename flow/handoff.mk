@@ -244,8 +244,8 @@ handoff-fails:
 	@$(call handoff_refused,clock_dropped,$(call handoff_sdc_session,check,slow,$(call handoff_lane_lefs,$(HANDOFF_LEF_DIR_eco)),\
 		$(call eco_libs,$(HANDOFF_LIB_DIR_eco),CORNER),$(HANDOFF_LANE_eco)/final.def,$(HANDOFF_LANE_eco)/signoff/parasitics,\
 		$(HANDOFF_CASES)/clock_dropped.sdc,$(HANDOFF_CASES)/clock_dropped) && $(PYTHON) scripts/handoff_sdc.py compare \
-		lane_module_eco_func_slow $(HANDOFF_SDC_WORK)/lane_module_eco/func_slow.figures $(HANDOFF_CASES)/clock_dropped.figures,\
-		^FAIL lane_module_eco_func_slow: .* fwd_clk: .* none with the hand-off SDC)
+		lane_module_eco_func_slow $(HANDOFF_SDC_WORK)/lane_module_eco/func_slow.figures \
+		$(HANDOFF_CASES)/clock_dropped.figures,^FAIL lane_module_eco_func_slow: .* fwd_clk: .* none with the hand-off SDC)
 
 # stand-in for the ECO levels
 # Copies of the frozen levels in the ECO folders' layout, with the records
