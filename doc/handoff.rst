@@ -115,7 +115,8 @@ Each file is then read alone at SS and at FF, in a session that stops if the
 helper's procedures are loaded, and must give the constraints' figures:
 the worst slack and the total negative slack, setup at SS and hold at FF,
 and for each check and capture clock the number of endpoints, the worst
-slack and the total negative slack, within 0.001 ps. A file that differs
+slack and the total negative slack, within 0.01 ps, ten times the step of
+OpenSTA's single-precision times at the 10 ns shift period. A file that differs
 stops the folder. The figures are counted per clock so that a lost clock
 shows even where the worst path lies elsewhere.
 

@@ -7,8 +7,9 @@ import os
 import re
 import sys
 
-# a difference of a float's last digits, far below any reported slack
-TOLERANCE_PS = 0.001
+# OpenSTA keeps times in single precision, which at the 10 ns shift period
+# is a step of about 0.001 ps
+TOLERANCE_PS = 0.01
 
 REFERENCE = re.compile(r" -reference_pin \[get_pins \{([^}]+)\}\]")
 DELAY = re.compile(r"^(set_input_delay|set_output_delay) (\S+) (.*) (\[get_\w+ \{[^}]*\}\])$")
