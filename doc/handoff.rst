@@ -321,3 +321,44 @@ the top's whole run in the same build, which the kernel stopped later for
 want of memory. Its three files equal those of the whole run of commit
 d5cfac3 on the same layout, apart from the date line. The frozen top's
 manifest names no sign-off report for the same reason.
+
+``make handoff`` and ``make handoff-fails`` ran again on commit 792e37e at
+two threads, with every level rebuilt in one build folder, in 19 minutes.
+The partitions' SPEF came from their whole sign-off runs, both signed off.
+The tops' SPEF came from sign-off runs of the ``parasitics`` check alone,
+because no whole run of the top was made, and the tops' manifests name those
+partial runs' reports. Each hand-off SDC gave the figures of the
+constraints, with a largest difference of 0.00089 ps (ECO top, shift, SS).
+TNS was 0 throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup WNS at SS, frozen and ECO (ps)
+     - Hold WNS at FF, frozen and ECO (ps)
+   * - ``lane_module``
+     - func
+     - 149.176, 106.825
+     - 12.438, 12.777
+   * - ``lane_module``
+     - shift
+     - 9208.224, 9165.318
+     - 15.079, 15.331
+   * - ``d2d_adapter``
+     - func
+     - 23.711, 5.483
+     - 6.716, 3.596
+   * - ``d2d_adapter``
+     - shift
+     - 408.249, 400.712
+     - 6.716, 3.596
+
+The partition's figures at func equal those of its whole sign-off runs
+(setup 0.14918 and 0.10683 ns, hold 0.012438 and 0.012777 ns). The LEF, pin
+order and record checks passed as before, and all seven bad cases were
+refused, ``clock_dropped`` on the groups of ``fwd_clk``::
+
+    FAIL lane_module_eco_func_slow: output setup fwd_clk: 2 endpoints, WNS 135.143 ps, TNS 0.000 ps with the constraints, none with the hand-off SDC
+    FAIL lane_module_eco_func_slow: recovery fwd_clk: 2 endpoints, WNS 687.735 ps, TNS 0.000 ps with the constraints, none with the hand-off SDC
