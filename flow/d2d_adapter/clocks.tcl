@@ -5,12 +5,12 @@ source $flow_dir/libraries.tcl
 set ::clock_tree_built 1
 
 # clocks before routing are timed on global routes of a copy, as the balance in the tree step was, and the
-# routed layout on its extraction
+# routed and filled layouts on their extraction
 if {$stage in {cts resized}} {
     source $flow_dir/wires.tcl
     global_route -congestion_iterations 100 -allow_congestion
     set ::env(D2D_PARASITICS) global_routing
-} elseif {$stage eq "routed"} {
+} elseif {$stage in {routed final}} {
     set ::env(D2D_PARASITICS) extracted
 }
 source $flow_dir/constraints.tcl
