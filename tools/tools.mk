@@ -10,7 +10,7 @@ SYNTH = gatesyn --no-guess
 
 # place and route, by OpenROAD's commands, run as $(PNR) script.tcl; the
 # router's own options come from the hooks
-PNR = PNR_HOOKS=tools/pnr_hooks.tcl laypnr -exit -no_init -threads $(THREADS)
+PNR = PNR_HOOKS=tools/pnr_hooks.tcl PNR_HOLD_HOOKS=tools/hold_hooks.tcl laypnr -exit -no_init -threads $(THREADS)
 
 # equivalence of a netlist with the RTL
 EQUIV = $(PYTHON) tools/equiv.py --threads $(THREADS)
