@@ -69,7 +69,8 @@ $(eval $(call d2d_inputs,resized_fast,$(D2D_BUILD)/resized_slow.odb $(D2D_FLOW)/
 $(eval $(call d2d_inputs,resized_shift,$(D2D_BUILD)/resized_fast.odb $(D2D_FLOW)/resize.tcl $(D2D_COMMON)))
 $(eval $(call d2d_inputs,groute_slow,$(D2D_BUILD)/resized.odb $(D2D_FLOW)/groute.tcl $(D2D_COMMON)))
 $(eval $(call d2d_inputs,groute,$(D2D_BUILD)/groute_slow.odb $(D2D_FLOW)/groute.tcl $(D2D_COMMON)))
-$(eval $(call d2d_inputs,routed,$(D2D_BUILD)/groute.odb $(D2D_FLOW)/route.tcl $(D2D_COMMON)))
+$(eval $(call d2d_inputs,routed,$(D2D_BUILD)/groute.odb $(D2D_FLOW)/route.tcl $(D2D_FLOW)/hold.tcl eco/reroute.tcl \
+	tools/hold_hooks.tcl $(D2D_COMMON)))
 $(eval $(call d2d_inputs,final,$(D2D_BUILD)/routed.odb $(D2D_FLOW)/final.tcl $(D2D_COMMON)))
 $(eval $(call d2d_inputs,spef,$(D2D_BUILD)/final.def $(D2D_FLOW)/spef.tcl $(D2D_COMMON)))
 $(eval $(call d2d_inputs,ir,$(D2D_BUILD)/placed.odb $(D2D_BUILD)/bumps_VDD.vsrc $(D2D_BUILD)/bumps_VSS.vsrc $(D2D_FLOW)/ir.tcl \
@@ -166,11 +167,17 @@ $(D2D_BUILD)/groute.odb: $(D2D_BUILD)/groute.inputs
 	D2D_CORNERS=fast D2D_REPAIRS=hold \
 	$(PNR) $(D2D_FLOW)/groute.tcl > $(D2D_BUILD)/groute_fast.log 2>&1 || (tail -20 $(D2D_BUILD)/groute_fast.log; exit 1)
 
-# detailed route, then fill and the final files
+# detailed route, hold on the routed wires at the fast corner in each mode, then fill and the final files
 $(D2D_BUILD)/routed.odb: $(D2D_BUILD)/routed.inputs
 	$(D2D_LAYOUT_ENV) D2D_SDC=constraints/d2d_adapter/func.sdc \
 	$(PNR) $(D2D_FLOW)/route.tcl > $(D2D_BUILD)/route.log 2>&1 || (tail -20 $(D2D_BUILD)/route.log; exit 1)
 	grep -c 'violation type' $(D2D_BUILD)/route_drc.rpt || true
+	$(D2D_LAYOUT_ENV) D2D_STAGE_IN=detailed D2D_STAGE_OUT=routed_func D2D_SDC=constraints/d2d_adapter/func.sdc \
+	D2D_CORNERS=fast $(PNR) $(D2D_FLOW)/hold.tcl > $(D2D_BUILD)/hold_func.log 2>&1 || (tail -20 $(D2D_BUILD)/hold_func.log; exit 1)
+	$(D2D_LAYOUT_ENV) D2D_STAGE_IN=routed_func D2D_STAGE_OUT=routed D2D_SDC=constraints/d2d_adapter/shift.sdc \
+	D2D_CORNERS=fast $(PNR) $(D2D_FLOW)/hold.tcl > $(D2D_BUILD)/hold_shift.log 2>&1 || (tail -20 $(D2D_BUILD)/hold_shift.log; exit 1)
+	cat $(D2D_BUILD)/routed_func.changes.txt $(D2D_BUILD)/routed.changes.txt
+	grep -c 'violation type' $(D2D_BUILD)/routed_func.drc.rpt $(D2D_BUILD)/routed.drc.rpt || true
 
 $(D2D_BUILD)/final.def: $(D2D_BUILD)/final.inputs
 	$(D2D_LAYOUT_ENV) $(PNR) $(D2D_FLOW)/final.tcl > $(D2D_BUILD)/final.log 2>&1 || (tail -20 $(D2D_BUILD)/final.log; exit 1)

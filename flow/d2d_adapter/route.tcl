@@ -12,5 +12,4 @@ detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $min_rou
 # ASAP7's technology LEF has no antenna rules, so this finds nothing there by design
 check_antennas -report_file $results/route_antenna.rpt
 
-write_db $results/routed.odb
-write_def $results/routed.def
+write_db $results/detailed.odb

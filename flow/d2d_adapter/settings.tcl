@@ -79,4 +79,5 @@ set alignment_target 30
 
 # repair after the tree
 set hold_margin 10
+set routed_hold_margin 12
 set routed_slew_limit 256
