@@ -1,10 +1,14 @@
 source eco/d2d_adapter_session.tcl
 source eco/reroute.tcl
+source $::env(PNR_HOLD_HOOKS)
 set repairs $::env(D2D_REPAIRS)
 
+# Repairs marked extracted time the routed start on its extraction and mend only the ends under the routed
+# margin, as the frozen flow does after its detailed route.
 source $flow_dir/wires.tcl
 global_route -start_incremental
-set ::env(D2D_PARASITICS) global_routing
+set extracted [expr {"extracted" in $repairs}]
+set ::env(D2D_PARASITICS) [expr {$extracted ? "extracted" : "global_routing"}]
 source $flow_dir/constraints.tcl
 source $flow_dir/trace.tcl
 set_dont_use $dont_use
@@ -16,7 +20,11 @@ eco_snapshot
 if {"setup" in $repairs} {
     repair_timing -setup
 }
-repair_timing -hold -hold_margin $hold_margin
+if {$extracted} {
+    repair_timing -hold -hold_margin $routed_hold_margin {*}[routed_hold_options]
+} else {
+    repair_timing -hold -hold_margin $hold_margin
+}
 
 # slew on the global routes, as the frozen flow sizes drivers there: every driver whose net is over a limit
 # a fifth under the library's goes to the next drive of the same cell, while one exists

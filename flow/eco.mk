@@ -221,7 +221,7 @@ ECO_TOP_WORK = $(ECO_TOP_DIR)/work
 ECO_TOP_VIEWS = $(ECO_LANE_DIR)/views
 ECO_TOP_ENV = ECO_PLATFORM=$(KIT_PLATFORM) D2D_PARTITION_LIB=$(ECO_TOP_VIEWS)/lane_module_slow.lib \
 	D2D_PARTITION_FAST_LIB=$(ECO_TOP_VIEWS)/lane_module_fast.lib
-ECO_TOP_REPAIR = eco/d2d_adapter_repair.tcl eco/d2d_adapter_session.tcl eco/reroute.tcl $(D2D_COMMON)
+ECO_TOP_REPAIR = eco/d2d_adapter_repair.tcl eco/d2d_adapter_session.tcl eco/reroute.tcl tools/hold_hooks.tcl $(D2D_COMMON)
 
 eco-d2d_adapter: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/reports/timing.txt $(ECO_TOP_DIR)/synth.v
 
@@ -247,10 +247,15 @@ $(ECO_TOP_WORK)/1_swapped.odb: $(ECO_TOP_WORK)/swap.inputs
 ECO_TOP_REPAIR_2_slow = 1_swapped func slow setup hold
 ECO_TOP_REPAIR_3_fast = 2_slow func fast hold
 ECO_TOP_REPAIR_4_shift = 3_fast shift fast hold
+ECO_TOP_REPAIR_5_func_routed = 4_shift func fast hold extracted
+ECO_TOP_REPAIR_6_shift_routed = 5_func_routed shift fast hold extracted
 $(ECO_TOP_WORK)/2_slow.odb: $(ECO_TOP_WORK)/1_swapped.odb $(ECO_TOP_REPAIR)
 $(ECO_TOP_WORK)/3_fast.odb: $(ECO_TOP_WORK)/2_slow.odb $(ECO_TOP_REPAIR)
 $(ECO_TOP_WORK)/4_shift.odb: $(ECO_TOP_WORK)/3_fast.odb $(ECO_TOP_REPAIR)
-$(ECO_TOP_WORK)/2_slow.odb $(ECO_TOP_WORK)/3_fast.odb $(ECO_TOP_WORK)/4_shift.odb: $(ECO_TOP_WORK)/%.odb:
+$(ECO_TOP_WORK)/5_func_routed.odb: $(ECO_TOP_WORK)/4_shift.odb $(ECO_TOP_REPAIR)
+$(ECO_TOP_WORK)/6_shift_routed.odb: $(ECO_TOP_WORK)/5_func_routed.odb $(ECO_TOP_REPAIR)
+$(ECO_TOP_WORK)/2_slow.odb $(ECO_TOP_WORK)/3_fast.odb $(ECO_TOP_WORK)/4_shift.odb $(ECO_TOP_WORK)/5_func_routed.odb \
+		$(ECO_TOP_WORK)/6_shift_routed.odb: $(ECO_TOP_WORK)/%.odb:
 	@echo "d2d_adapter ECO: repair $*"
 	@env $(ECO_TOP_ENV) D2D_RESULTS=$(ECO_TOP_WORK)/scratch_$* ECO_IN=$(ECO_TOP_WORK)/$(word 1,$(ECO_TOP_REPAIR_$*)).odb \
 	D2D_SDC=constraints/d2d_adapter/$(word 2,$(ECO_TOP_REPAIR_$*)).sdc D2D_CORNERS=$(word 3,$(ECO_TOP_REPAIR_$*)) \
@@ -259,7 +264,7 @@ $(ECO_TOP_WORK)/2_slow.odb $(ECO_TOP_WORK)/3_fast.odb $(ECO_TOP_WORK)/4_shift.od
 	@cat $(ECO_TOP_WORK)/$*.changes.txt
 
 # fill and the final files, by the frozen flow's own script, which reads routed.odb from its results folder
-$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_WORK)/4_shift.odb flow/d2d_adapter/final.tcl
+$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_WORK)/6_shift_routed.odb flow/d2d_adapter/final.tcl
 	@echo "d2d_adapter ECO: fill"
 	@cp $< $(ECO_TOP_DIR)/routed.odb
 	@D2D_RESULTS=$(ECO_TOP_DIR) $(PNR) flow/d2d_adapter/final.tcl $(call eco_log,$(ECO_TOP_WORK)/final)
