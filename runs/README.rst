@@ -159,3 +159,20 @@ out) for the last run.
      -
      - 0
      - 8,512 um2
+   * - ``d2d_adapter``, hold on the routed wires (``top_clock_skew.rst``)
+     - routed and filled, sign-off timing groups
+     - +23.7 ps
+     - 0
+     - +11.7 ps
+     -
+     - 0
+     - not read
+   * - ``d2d_adapter_eco``, hold on the routed wires after the ECO's repairs
+       (``top_clock_skew.rst``)
+     - ECO routed and filled, sign-off timing groups
+     - +10.3 ps
+     - 0
+     - +12.4 ps
+     -
+     - 0
+     - not read
