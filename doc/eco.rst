@@ -369,7 +369,10 @@ session takes the updated platform: its Liberty at SS and FF, its
    mode, hold at FF in functional mode, then hold at FF in shift mode. A
    snapshot of every cell and net is taken before each repair. Only added
    or resized cells move in legalisation, and only nets whose pins changed,
-   or whose cells were resized or moved, are routed again.
+   or whose cells were resized or moved, are routed again. The top then
+   times its routed layout on the extraction, at FF in each mode, and
+   mends only the ends under its routed margin of 12 ps, as its frozen flow
+   does after the detailed route.
 3. Fill, the final database, DEF and netlist, by the frozen flows' own
    ``final.tcl``.
 4. At the partition, the LEF and the Liberty of SS, TT and FF, each corner in

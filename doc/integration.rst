@@ -296,7 +296,7 @@ the top's own registers. The port budgets below therefore assume that each
 neighbour's registers are clocked when the block's registers are. The
 chip's clock tree must reach the ``core_clk`` port earlier than the
 neighbours' registers by the block's insertion delay in the table below.
-That delay is 313.9 ps at SS and 188.0 ps at FF, so a chip tree balanced
+That delay is 329.5 ps at SS and 199.9 ps at FF, so a chip tree balanced
 at one corner must be checked at the other.
 
 Each ``fwd_clk<m>`` arrives with the receive data of module m. The PHY
@@ -306,10 +306,11 @@ edge at the pins, which captures it. The forwarded clocks may have any
 phase against ``core_clk`` and against each other, and each may wander by
 up to one cycle after training (Specification, Latency).
 
-.. list-table:: Insertion delay on the routed top of ``make signoff`` (commit
-   d5cfac3), from ``flow/d2d_adapter/clocks.tcl`` on its ``final.odb`` at SS
-   and at FF, each with the partition's view of the same corner, midway
-   between early and late arrival
+.. list-table:: Insertion delay on the routed top of commit 151eb9d, from
+   ``flow/d2d_adapter/clocks.tcl`` on its extracted ``final.odb`` at SS and
+   at FF, each with the partition's view of the same corner, midway between
+   early and late arrival (Hold margin and clock skew of the top, Boundary
+   skew)
    :header-rows: 1
 
    * - Clock port
@@ -318,30 +319,33 @@ up to one cycle after training (Specification, Latency).
      - FF
    * - ``core_clk``
      - the top's 7,146 rising-edge registers, mean (least and most)
-     - 313.9 ps (305.8 to 326.3)
-     - 188.0 ps (179.4 to 201.1)
+     - 329.5 ps (315.0 to 340.9)
+     - 199.9 ps (186.2 to 213.4)
    * - ``core_clk``
      - the eight partition pins
-     - 182.2 to 187.9 ps
-     - 121.0 to 126.2 ps
+     - 155.4 to 160.2 ps
+     - 99.5 to 103.8 ps
    * - ``core_clk``
      - the partitions' registers, pin arrival and the partition's view
-     - 341.9 to 348.0 ps
-     - 221.6 to 226.9 ps
+     - 313.9 to 319.7 ps
+     - 199.0 to 204.1 ps
    * - ``fwd_clk<m>``
      - the partition pin of module m, through one port buffer
-     - 42.5 to 42.6 ps
-     - 21.9 to 22.1 ps
+     - 41.6 to 42.0 ps
+     - 21.5 to 21.8 ps
    * - ``reg_clk``
      - the 93 register port registers, mean (least and most)
-     - 61.5 ps (61.0 to 61.9)
-     - 35.9 ps (35.4 to 36.3)
+     - 60.1 ps (59.2 to 61.2)
+     - 35.2 ps (34.4 to 36.0)
 
 Inside each module ``fwd_clk<m>`` reaches the FIFO entries about 104 ps
-after the partition pin at SS (the partition's own clock report). The top's
-registers are clocked 28 to 34 ps ahead of the partitions' registers at SS
-and 34 to 39 ps at FF, against the clock plan's 30 ps. Flat timing of the
-whole block, which reads both, meets setup and hold with this skew.
+after the partition pin at SS (the partition's own clock report). On the
+extracted wires the top's registers are clocked 9.8 to 15.6 ps after the
+partitions' registers at SS and between 4.1 ps before and 0.9 ps after them
+at FF, within the clock plan's 30 ps. After the kit update ECO they are 5.1
+to 10.6 ps after at SS and 2.3 to 7.2 ps before at FF. Flat timing of the
+whole block, which reads both, meets setup at SS and hold at FF with this
+skew (+74.9 and +12.4 ps frozen, +60.2 and +12.8 ps after the ECO).
 
 Port budgets
 ------------
@@ -605,5 +609,7 @@ Known limitations
      - 54.3% of the core against the floorplan's 47%, the outline kept
      - Kit update ECO
    * - hold margin of the top after the ECO
-     - +3.6 ps at FF in sign-off, +6.9 ps in the hand-off's FF view
-     - Kit update ECO
+     - +12.4 ps at FF in sign-off's timing groups since hold is mended on
+       the routed wires, against +3.6 ps before; the hand-off views were
+       last built before that change (+6.9 ps in their FF view)
+     - Kit update ECO, Hold margin and clock skew of the top
