@@ -8,22 +8,16 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from kit_update import (FLAVOURS, LIB_GROUPS, KitError, attribute, base_name, evaluate, own_text,
+from kit_update import (FLAVOURS, LIB_GROUPS, KitError, attribute, evaluate, own_text,
                         parse_liberty, read_text)
 
-# delay of a hold buffer and of its replacement is compared at the fast corner, where hold binds,
-# at the input slew and load of a short net between two small cells
-REFERENCE_SLEW_PS = 20.0
-REFERENCE_LOAD_FF = 1.44
-HOLD_TOLERANCE = 0.1
 INTERNAL = "-"
 
 
 class Cell:
-    def __init__(self, name, area, inputs, output, function, capacitance, arcs):
+    def __init__(self, name, area, inputs, output, function):
         self.name, self.area = name, area
         self.inputs, self.output, self.function = inputs, output, function
-        self.capacitance, self.arcs = capacitance, arcs
         self.table = truth_table(inputs, function)
 
 
@@ -55,26 +49,6 @@ def table_of(target, parts):
     return rows
 
 
-def numbers(text):
-    return [float(value) for value in re.findall(r"[-+0-9.eE]+", text)]
-
-
-def lookup(table, slew, load):
-    index_1, index_2, values = table
-    def bracket(axis, value):
-        for position in range(1, len(axis)):
-            if value <= axis[position] or position == len(axis) - 1:
-                low, high = axis[position - 1], axis[position]
-                return position - 1, (value - low) / (high - low)
-    row, fraction_row = bracket(index_1, slew)
-    column, fraction_column = bracket(index_2, load)
-    width = len(index_2)
-    corner = [values[(row + i) * width + column + j] for i in (0, 1) for j in (0, 1)]
-    top = corner[0] + (corner[1] - corner[0]) * fraction_column
-    bottom = corner[2] + (corner[3] - corner[2]) * fraction_column
-    return top + (bottom - top) * fraction_row
-
-
 def read_cells(paths):
     """Single-output combinational cells of the given Liberty files, by name."""
     cells = {}
@@ -89,7 +63,7 @@ def read_cells(paths):
                 continue
             # the kit writes some areas without a closing semicolon
             area = re.search(r"\barea\s*:\s*([-+0-9.eE]+)", own_text(text, group))
-            inputs, outputs, capacitance, arcs = [], [], {}, {}
+            inputs, outputs = [], []
             for pin in group.children:
                 if pin.kind != "pin":
                     continue
@@ -97,37 +71,12 @@ def read_cells(paths):
                 direction = attribute(pin_text, "direction")
                 if direction == "input":
                     inputs.append(pin.name)
-                    capacitance[pin.name] = float(attribute(pin_text, "capacitance") or 0.0)
                 elif direction == "output":
                     outputs.append((pin.name, attribute(pin_text, "function")))
-                    for timing in pin.children:
-                        if timing.kind != "timing":
-                            continue
-                        related = attribute(own_text(text, timing), "related_pin")
-                        tables = {}
-                        for table in timing.children:
-                            if table.kind in ("cell_rise", "cell_fall"):
-                                table_text = text[table.body_start:table.close]
-                                index_1 = numbers(re.search(r"index_1\s*\(([^)]*)\)", table_text).group(1))
-                                index_2 = numbers(re.search(r"index_2\s*\(([^)]*)\)", table_text).group(1))
-                                values = numbers(re.search(r"values\s*\((.*?)\)\s*;", table_text, re.S).group(1))
-                                if len(values) != len(index_1) * len(index_2):
-                                    raise KitError(f"{path}: {group.name} has a table of {len(values)} values")
-                                tables[table.kind] = (index_1, index_2, values)
-                        if related and tables:
-                            arcs[related] = tables
             if len(outputs) != 1 or not outputs[0][1] or area is None or not inputs:
                 continue
-            cells[group.name] = Cell(group.name, float(area.group(1)), inputs, outputs[0][0], outputs[0][1], capacitance, arcs)
+            cells[group.name] = Cell(group.name, float(area.group(1)), inputs, outputs[0][0], outputs[0][1])
     return cells
-
-
-def delay(cell, load):
-    """Mean of rise and fall delay over every arc, at the reference slew."""
-    values = [lookup(table, REFERENCE_SLEW_PS, load) for tables in cell.arcs.values() for table in tables.values()]
-    if not values:
-        raise KitError(f"{cell.name} has no delay table")
-    return sum(values) / len(values)
 
 
 def singles(target, kept):
@@ -178,29 +127,13 @@ def smallest_of_each_function(cells):
     return list(best.values())
 
 
-def choose(target, kept, hold_buffer):
-    if hold_buffer:
-        # a hold buffer keeps about its delay: the smallest kept buffer, or pair of buffers or inverters,
-        # within a tenth of its delay, else the nearest
-        reference = delay(target, REFERENCE_LOAD_FF)
-        options = list(singles(target, kept)) + list(pairs(target, [cell for cell in kept if len(cell.inputs) == 1]))
-        if not options:
-            return None, reference, None
-        scored = []
-        for option in options:
-            cells = [cell for cell, mapping in option[1]]
-            loads = [cells[position + 1].capacitance[cells[position + 1].inputs[0]] for position in range(len(cells) - 1)]
-            chain = sum(delay(cell, load) for cell, load in zip(cells, loads + [REFERENCE_LOAD_FF]))
-            scored.append((abs(chain - reference) > HOLD_TOLERANCE * reference, option[0], len(cells),
-                           abs(chain - reference), chain, option))
-        best = min(scored, key=lambda item: item[:2] if not item[0] else (True, item[3]))
-        return best[5], reference, best[4]
+def choose(target, kept):
     options = list(singles(target, kept))
     if not options:
         options = list(pairs(target, smallest_of_each_function(kept)))
     if not options:
-        return None, None, None
-    return min(options, key=lambda option: (option[0], [cell.name for cell, mapping in option[1]])), None, None
+        return None
+    return min(options, key=lambda option: (option[0], [cell.name for cell, mapping in option[1]]))
 
 
 def read_withdrawn(path):
@@ -219,7 +152,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("withdrawn", help="withdrawn.txt of the updated platform")
     parser.add_argument("--platform", type=Path, required=True, help="installed ASAP7 platform")
-    parser.add_argument("--corner", default="FF", help="corner of the delay comparison for hold buffers")
     parser.add_argument("--dont-use", action="append", default=[], help="cell pattern, * as wildcard")
     parser.add_argument("--output", type=Path, required=True)
     args = parser.parse_args()
@@ -228,7 +160,7 @@ def main():
     lines = ["# withdrawn cell, then each replacement cell with its pins as new=old ('-' is the net between the two)"]
     report = []
     for flavour, vt in FLAVOURS.items():
-        paths = [args.platform / "lib/NLDM" / ("asap7sc7p5t_" + pattern.format(vt=vt, corner=args.corner))
+        paths = [args.platform / "lib/NLDM" / ("asap7sc7p5t_" + pattern.format(vt=vt, corner="FF"))
                  for pattern in LIB_GROUPS]
         cells = read_cells(paths)
         barred = re.compile("|".join(re.escape(pattern).replace(r"\*", ".*") for pattern in args.dont_use) or "$^")
@@ -237,8 +169,7 @@ def main():
             if name not in cells:
                 raise KitError(f"withdrawn cell {name} not found in the {flavour} Liberty")
             target = cells[name]
-            hold_buffer = base_name(name)[0].startswith("HB")
-            option, before, after = choose(target, kept, hold_buffer)
+            option = choose(target, kept)
             if option is None:
                 raise KitError(f"no kept cell or pair of cells has the function of {name}")
             parts = []
@@ -247,8 +178,7 @@ def main():
                 parts.append(f"{cell.name}\t{pins}")
             lines.append(name + "\t" + "\t".join(parts))
             cells_text = " + ".join(cell.name for cell, mapping in option[1])
-            note = f", delay {before:.1f} ps, replacement {after:.1f} ps" if hold_buffer else ""
-            report.append(f"{name} -> {cells_text} (area {target.area:.4f} -> {option[0]:.4f}{note})")
+            report.append(f"{name} -> {cells_text} (area {target.area:.4f} -> {option[0]:.4f})")
 
     args.output.write_text("\n".join(lines) + "\n")
     print("\n".join(report))

@@ -11,14 +11,16 @@ report_worst_slack -min
 eco_snapshot
 
 # repairs at the slow and fast corners with the frozen flow's margins
-# hold keeps 15 ps in hand for extraction and for the top's flat timing
+# hold is repaired to 12 ps on the global routes, because extraction read 2 ps less than these in the
+# previous ECO and sign-off asks for 10 ps at FF
 if {"design" in $repairs} {
     repair_design
 }
 if {"setup" in $repairs} {
     repair_timing -setup
 }
-repair_timing -hold -hold_margin 15
+
+repair_timing -hold -hold_margin 12
 eco_legalise
 eco_reroute $stage_out
 

@@ -39,6 +39,62 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $fillers fillers removed"
 
+# hold buffers
+# Those that repair put in are taken out, their input and output nets joined, and hold is repaired again at
+# the updated capacitance with the kept cells. Port buffers are dont_touch and take the map's cell instead.
+set touched_nets [dict create]
+set changed [dict create]
+set hold_buffers {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
+    foreach pattern $::env(ECO_REMOVE) {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend hold_buffers $inst
+            break
+        }
+    }
+}
+foreach inst $hold_buffers {
+    set input NULL
+    set output NULL
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$iterm isInputSignal]} {
+            set input $net
+        } elseif {[$iterm isOutputSignal]} {
+            set output $net
+        }
+    }
+    if {$input eq "NULL" || $output eq "NULL"} {
+        error "eco: hold buffer [$inst getName] is not connected on both sides"
+    }
+    # the net with a port keeps its name
+    set keep $input
+    set gone $output
+    if {[llength [$output getBTerms]] > 0} {
+        if {[llength [$input getBTerms]] > 0} {
+            error "eco: hold buffer [$inst getName] joins two ports"
+        }
+        set keep $output
+        set gone $input
+    }
+    odb::dbInst_destroy $inst
+    # a port buffer on the far side stays dont_touch once it is connected again
+    foreach iterm [$gone getITerms] {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        odb::dbITerm_connect $iterm $keep
+        $load setDoNotTouch $kept
+    }
+    dict unset touched_nets [$gone getName]
+    odb::dbNet_destroy $gone
+    dict set touched_nets [$keep getName] $keep
+}
+puts $report "hold buffers removed: [llength $hold_buffers]"
+
 proc same_pins {inst master} {
     set old [lsort [lmap mterm [[$inst getMaster] getMTerms] {$mterm getName}]]
     set new [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
@@ -48,8 +104,6 @@ proc same_pins {inst master} {
 # replacement
 # A cell with the same pins is swapped in place and keeps its name. A pair takes the name for its first cell,
 # the second is named after it with _eco, and the net between them with _eco_link.
-set touched_nets [dict create]
-set changed [dict create]
 set swapped 0
 set paired 0
 set by_master [dict create]

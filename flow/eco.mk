@@ -86,6 +86,8 @@ ECO_TOP_FROZEN ?= $(BUILD)/d2d_adapter
 ECO_LANE_DIR = $(BUILD)/lane_module_eco
 ECO_TOP_DIR = $(BUILD)/d2d_adapter_eco
 ECO_INSTALLED_LIB_DIR = $(KIT_INSTALLED)/lib/NLDM
+# hold buffers that repair put in are taken out, and hold is repaired again with the kept cells
+ECO_HOLD_BUFFERS = HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*
 ECO_LIB_DIR = $(KIT_PLATFORM)/lib/NLDM
 
 $(ECO_LANE_DIR)/%: THREADS = $(ECO_THREADS)
@@ -134,11 +136,11 @@ $(ECO_LANE_DIR)/cell_map.txt: $(KIT_WITHDRAWN) eco/cell_map.py eco/kit_update.py
 		--output $@ > $(ECO_LANE_DIR)/cell_map.log 2>&1 || { cat $(ECO_LANE_DIR)/cell_map.log; exit 1; }
 	@tail -1 $(ECO_LANE_DIR)/cell_map.log
 
-$(eval $(call eco_inputs,$(ECO_LANE_WORK)/swap.inputs,eco/swap.tcl $(ECO_LANE_DIR)/cell_map.txt,$(ECO_LANE_START)))
+$(eval $(call eco_inputs,$(ECO_LANE_WORK)/swap.inputs,eco/swap.tcl $(ECO_LANE_DIR)/cell_map.txt,$(ECO_LANE_START),$(ECO_HOLD_BUFFERS)))
 
 $(ECO_LANE_WORK)/1_swapped.odb: $(ECO_LANE_WORK)/swap.inputs
 	@echo "lane_module ECO: replacement of withdrawn cells"
-	@ECO_IN=$(ECO_LANE_START) ECO_MAP=$(ECO_LANE_DIR)/cell_map.txt ECO_OUT=$(ECO_LANE_WORK)/1_swapped \
+	@ECO_IN=$(ECO_LANE_START) ECO_MAP=$(ECO_LANE_DIR)/cell_map.txt ECO_OUT=$(ECO_LANE_WORK)/1_swapped ECO_REMOVE="$(ECO_HOLD_BUFFERS)" \
 	ECO_LAYERS="-signal M2-M5 -clock M4-M5" ECO_ROUTE_ARGS= $(PNR) eco/swap.tcl $(call eco_log,$(ECO_LANE_WORK)/1_swapped)
 	@cat $(ECO_LANE_WORK)/1_swapped.changes.txt
 
@@ -233,11 +235,11 @@ $(ECO_TOP_DIR)/cell_map.txt: $(KIT_WITHDRAWN) eco/cell_map.py eco/kit_update.py
 
 # the partition's views are hashed with the frozen top, so that a new partition ECO redoes the top's
 $(eval $(call eco_inputs,$(ECO_TOP_WORK)/swap.inputs,eco/swap.tcl $(ECO_TOP_DIR)/cell_map.txt,$(ECO_TOP_START) \
-	$(ECO_TOP_VIEWS)/lane_module.lef $(ECO_TOP_VIEWS)/lane_module_slow.lib $(ECO_TOP_VIEWS)/lane_module_fast.lib))
+	$(ECO_TOP_VIEWS)/lane_module.lef $(ECO_TOP_VIEWS)/lane_module_slow.lib $(ECO_TOP_VIEWS)/lane_module_fast.lib,$(ECO_HOLD_BUFFERS)))
 
 $(ECO_TOP_WORK)/1_swapped.odb: $(ECO_TOP_WORK)/swap.inputs
 	@echo "d2d_adapter ECO: replacement of withdrawn cells"
-	@ECO_IN=$(ECO_TOP_START) ECO_MAP=$(ECO_TOP_DIR)/cell_map.txt ECO_OUT=$(ECO_TOP_WORK)/1_swapped \
+	@ECO_IN=$(ECO_TOP_START) ECO_MAP=$(ECO_TOP_DIR)/cell_map.txt ECO_OUT=$(ECO_TOP_WORK)/1_swapped ECO_REMOVE="$(ECO_HOLD_BUFFERS)" \
 	ECO_LAYERS="-signal M2-M7 -clock M4-M7" ECO_ROUTE_ARGS="-bottom_routing_layer M2 -top_routing_layer M7" \
 	$(PNR) eco/swap.tcl $(call eco_log,$(ECO_TOP_WORK)/1_swapped)
 	@cat $(ECO_TOP_WORK)/1_swapped.changes.txt
