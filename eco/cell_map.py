@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Map every withdrawn cell to a kept cell, or a pair of kept cells, of the same function."""
+"""Map every withdrawn cell to a kept cell, a kept cell with one input tied, or a pair of kept cells, of the same function."""
 
 import argparse
 import itertools
@@ -12,6 +12,7 @@ from kit_update import (FLAVOURS, LIB_GROUPS, KitError, attribute, evaluate, own
                         parse_liberty, read_text)
 
 INTERNAL = "-"
+CONSTANTS = ("0", "1")
 
 
 class Cell:
@@ -41,7 +42,7 @@ def table_of(target, parts):
     """Truth table, over the target's inputs, of cells joined as the pin maps say."""
     rows = 0
     for index, bits in enumerate(itertools.product((0, 1), repeat=len(target.inputs))):
-        nets = dict(zip(target.inputs, bits))
+        nets = {**dict(zip(target.inputs, bits)), "0": 0, "1": 1}
         for cell, mapping in parts:
             nets[mapping[cell.output]] = output(cell, {pin: nets[mapping[pin]] for pin in cell.inputs})
         if nets[target.output]:
@@ -91,6 +92,28 @@ def singles(target, kept):
                 break
 
 
+def tied(target, kept):
+    """A cell with one input more than the target, that input held at 0 or 1 by a tie cell."""
+    count = len(target.inputs)
+    for cell in kept:
+        if len(cell.inputs) != count + 1:
+            continue
+        found = False
+        for held in cell.inputs:
+            others = [pin for pin in cell.inputs if pin != held]
+            for value in CONSTANTS:
+                for order in itertools.permutations(target.inputs):
+                    parts = [(cell, {**dict(zip(others, order)), held: value, cell.output: target.output})]
+                    if table_of(target, parts) == target.table:
+                        yield cell.area, parts
+                        found = True
+                        break
+                if found:
+                    break
+            if found:
+                break
+
+
 def pairs(target, kept):
     """A first cell whose output drives one input of a second; every input of the target is used once."""
     count = len(target.inputs)
@@ -130,7 +153,8 @@ def smallest_of_each_function(cells):
 def choose(target, kept):
     options = list(singles(target, kept))
     if not options:
-        options = list(pairs(target, smallest_of_each_function(kept)))
+        # the ties are shared by the cells around them, so their area is left out
+        options = list(tied(target, kept)) + list(pairs(target, smallest_of_each_function(kept)))
     if not options:
         return None
     return min(options, key=lambda option: (option[0], [cell.name for cell, mapping in option[1]]))
@@ -157,7 +181,8 @@ def main():
     args = parser.parse_args()
 
     withdrawn = read_withdrawn(args.withdrawn)
-    lines = ["# withdrawn cell, then each replacement cell with its pins as new=old ('-' is the net between the two)"]
+    lines = ["# withdrawn cell, then each replacement cell with its pins as new=old ('-' is the net between the two,"
+             " 0 and 1 a tie cell)"]
     report = []
     for flavour, vt in FLAVOURS.items():
         paths = [args.platform / "lib/NLDM" / ("asap7sc7p5t_" + pattern.format(vt=vt, corner="FF"))

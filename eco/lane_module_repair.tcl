@@ -11,8 +11,8 @@ report_worst_slack -min
 eco_snapshot
 
 # repairs at the slow and fast corners with the frozen flow's margins
-# hold is repaired to 13 ps on the global routes, since extraction has read up to 3 ps less than these and
-# sign-off asks for 10 ps at FF
+# hold is repaired to 14 ps on the global routes, since extraction read up to 3.3 ps less than these on
+# scan links that repair left unbuffered, and sign-off asks for 10 ps at FF
 if {"design" in $repairs} {
     repair_design
 }
@@ -20,15 +20,7 @@ if {"setup" in $repairs} {
     repair_timing -setup
 }
 
-# area recovery
-# Cells are sized down on paths with setup slack beyond 30 ps at SS, which leaves about 3% of the period for
-# extraction and for the top's flat timing. Hold is repaired after it.
-if {"recover" in $repairs} {
-    repair_timing -recover_power 100 -setup_margin 30
-    report_design_area
-}
-
-repair_timing -hold -hold_margin 13
+repair_timing -hold -hold_margin 14
 eco_legalise
 eco_reroute $stage_out
 

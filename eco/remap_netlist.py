@@ -65,7 +65,7 @@ def main():
         for index, (new_master, pins) in enumerate(parts):
             connections = []
             for new, old in pins:
-                net = link if old == "-" else nets.get(old)
+                net = link if old == "-" else {"0": "1'b0", "1": "1'b1"}.get(old, nets.get(old))
                 if net is not None:
                     connections.append(f"    .{new}({net})")
             new_name = name if index == 0 else suffixed(name, "_eco")

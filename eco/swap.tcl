@@ -95,6 +95,36 @@ foreach inst $hold_buffers {
 }
 puts $report "hold buffers removed: [llength $hold_buffers]"
 
+# ties for inputs that the map holds at 0 or 1
+# Cells in one square of 8.64 um and of one flavour share a tie, placed where the first of them stood.
+set tie_square 8640
+set ties [dict create]
+proc tie_net {value flavour x y} {
+    global ties tie_square block db changed touched_nets
+    set key [list $value $flavour [expr {$x / $tie_square}] [expr {$y / $tie_square}]]
+    if {[dict exists $ties $key]} {
+        return [dict get $ties $key]
+    }
+    set master [$db findMaster [expr {$value ? "TIEHIx1" : "TIELOx1"}]_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} {
+        error "eco: no tie cell of flavour $flavour"
+    }
+    set name eco_tie[dict size $ties]
+    set tie [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+            odb::dbITerm_connect [$tie findITerm [$mterm getName]] $net
+        }
+    }
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    dict set changed $name 1
+    dict set touched_nets $name $net
+    dict set ties $key $net
+    return $net
+}
+
 proc same_pins {inst master} {
     set old [lsort [lmap mterm [[$inst getMaster] getMTerms] {$mterm getName}]]
     set new [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
@@ -102,9 +132,10 @@ proc same_pins {inst master} {
 }
 
 # replacement
-# A cell with the same pins is swapped in place and keeps its name. A pair takes the name for its first cell,
-# the second is named after it with _eco, and the net between them with _eco_link.
+# A cell with the same pins is swapped in place and keeps its name. A cell with a tied input, or a pair, takes
+# the name for its first cell, the second is named after it with _eco, and the net between them with _eco_link.
 set swapped 0
+set tied 0
 set paired 0
 set by_master [dict create]
 foreach inst [$block getInsts] {
@@ -135,15 +166,22 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set orient [$inst getOrient]
     odb::dbInst_destroy $inst
-    set inner [odb::dbNet_create $block ${inst_name}_eco_link]
-    dict set touched_nets [$inner getName] $inner
+    if {[llength $parts] > 1} {
+        set inner [odb::dbNet_create $block ${inst_name}_eco_link]
+        dict set touched_nets [$inner getName] $inner
+    }
     set index 0
     foreach part $parts {
         lassign $part master_name map
         set master [$db findMaster $master_name]
         set new_name [expr {$index == 0 ? $inst_name : "${inst_name}_eco"}]
         set new [odb::dbInst_create $block $master $new_name]
+        regexp {_ASAP7_75t_(\w+)$} $master_name -> flavour
         foreach {pin old} $map {
+            if {$old in {0 1}} {
+                odb::dbITerm_connect [$new findITerm $pin] [tie_net $old $flavour $x $y]
+                continue
+            }
             set net [expr {$old eq "-" ? $inner : ([dict exists $nets $old] ? [dict get $nets $old] : "NULL")}]
             if {$net eq "NULL"} continue
             odb::dbITerm_connect [$new findITerm $pin] $net
@@ -157,10 +195,16 @@ foreach inst [$block getInsts] {
         dict set changed $new_name 1
         incr index
     }
-    incr paired
+    if {[llength $parts] == 1} {
+        incr tied
+    } else {
+        incr paired
+    }
 }
 global_connect
+puts $report "tie cells added: [dict size $ties]"
 puts $report "replaced by one cell: $swapped"
+puts $report "replaced by one cell with a tied input: $tied"
 puts $report "replaced by a pair: $paired"
 foreach name [lsort [dict keys $by_master]] {
     puts $report "  $name [dict get $by_master $name]"

@@ -144,8 +144,8 @@ $(ECO_LANE_WORK)/1_swapped.odb: $(ECO_LANE_WORK)/swap.inputs
 	ECO_LAYERS="-signal M2-M5 -clock M4-M5" ECO_ROUTE_ARGS= $(PNR) eco/swap.tcl $(call eco_log,$(ECO_LANE_WORK)/1_swapped)
 	@cat $(ECO_LANE_WORK)/1_swapped.changes.txt
 
-# repair in functional mode (design rules, setup at SS, area recovery, hold at FF), then hold in shift mode
-ECO_LANE_REPAIR_2_func = 1_swapped func design setup recover hold
+# repair in functional mode (design rules, setup at SS, hold at FF), then hold in shift mode
+ECO_LANE_REPAIR_2_func = 1_swapped func design setup hold
 ECO_LANE_REPAIR_3_shift = 2_func shift hold
 $(ECO_LANE_WORK)/2_func.odb: $(ECO_LANE_WORK)/1_swapped.odb $(ECO_LANE_REPAIR)
 $(ECO_LANE_WORK)/3_shift.odb: $(ECO_LANE_WORK)/2_func.odb $(ECO_LANE_REPAIR)
