@@ -11,8 +11,7 @@ report_worst_slack -min
 eco_snapshot
 
 # repairs at the slow and fast corners with the frozen flow's margins
-# hold is repaired to 14 ps on the global routes, since extraction read up to 3.3 ps less than these on
-# scan links that repair left unbuffered, and sign-off asks for 10 ps at FF
+# hold is repaired to 12 ps on the global routes, and then on the extracted routes below
 if {"design" in $repairs} {
     repair_design
 }
@@ -20,9 +19,21 @@ if {"setup" in $repairs} {
     repair_timing -setup
 }
 
-repair_timing -hold -hold_margin 14
+repair_timing -hold -hold_margin 12
 eco_legalise
 eco_reroute $stage_out
+
+# hold again on the extracted routes
+# The global routes misjudge the clock arrival at scan links by up to 4 ps, which left 9.3 to 9.8 ps of
+# hold at FF on links that repair had not buffered. The ends that extraction finds under 11 ps are mended
+# here, which keeps 1 ps for the sign-off's own extraction.
+eco_snapshot
+global_route -start_incremental
+extract_parasitics {*}[extraction_options] -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -min
+repair_timing -hold -hold_margin 11
+eco_legalise
+eco_reroute ${stage_out}_extracted
 
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -144,7 +144,8 @@ $(ECO_LANE_WORK)/1_swapped.odb: $(ECO_LANE_WORK)/swap.inputs
 	ECO_LAYERS="-signal M2-M5 -clock M4-M5" ECO_ROUTE_ARGS= $(PNR) eco/swap.tcl $(call eco_log,$(ECO_LANE_WORK)/1_swapped)
 	@cat $(ECO_LANE_WORK)/1_swapped.changes.txt
 
-# repair in functional mode (design rules, setup at SS, hold at FF), then hold in shift mode
+# repair in functional mode (design rules, setup at SS, hold at FF), then hold in shift mode, each with hold
+# repaired again on the extracted routes
 ECO_LANE_REPAIR_2_func = 1_swapped func design setup hold
 ECO_LANE_REPAIR_3_shift = 2_func shift hold
 $(ECO_LANE_WORK)/2_func.odb: $(ECO_LANE_WORK)/1_swapped.odb $(ECO_LANE_REPAIR)
@@ -155,7 +156,7 @@ $(ECO_LANE_WORK)/2_func.odb $(ECO_LANE_WORK)/3_shift.odb: $(ECO_LANE_WORK)/%.odb
 	SDC_FILE=constraints/lane_module/$(word 2,$(ECO_LANE_REPAIR_$*)).sdc ECO_REPAIRS="$(wordlist 3,9,$(ECO_LANE_REPAIR_$*))" \
 	STAGE_IN=$(ECO_LANE_WORK)/$(word 1,$(ECO_LANE_REPAIR_$*)) STAGE_OUT=$(ECO_LANE_WORK)/$* \
 	$(PNR) eco/lane_module_repair.tcl $(call eco_log,$(ECO_LANE_WORK)/$*)
-	@cat $(ECO_LANE_WORK)/$*.changes.txt
+	@cat $(ECO_LANE_WORK)/$*.changes.txt $(ECO_LANE_WORK)/$*_extracted.changes.txt
 
 # fill and the final files, by the frozen flow's own script
 $(ECO_LANE_DIR)/final.odb: $(ECO_LANE_WORK)/3_shift.odb flow/lane_module/final.tcl
