@@ -12,6 +12,8 @@ eco_snapshot
 
 # repairs at the slow and fast corners with the frozen flow's margins
 # hold is repaired to 12 ps on the global routes, and then on the extracted routes below
+# Buffers go only to ends that miss, because the 10 ps that sign-off asks for at FF comes on top of the
+# constraints' 8 ps of hold uncertainty.
 if {"design" in $repairs} {
     repair_design
 }
@@ -19,7 +21,7 @@ if {"setup" in $repairs} {
     repair_timing -setup
 }
 
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 12 {*}[hold_repair_options]
 eco_legalise
 eco_reroute $stage_out
 
@@ -31,7 +33,7 @@ eco_snapshot
 global_route -start_incremental
 extract_parasitics {*}[extraction_options] -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -min
-repair_timing -hold -hold_margin 11
+repair_timing -hold -hold_margin 11 {*}[hold_repair_options]
 eco_legalise
 eco_reroute ${stage_out}_extracted
 
