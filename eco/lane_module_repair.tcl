@@ -32,6 +32,11 @@ eco_reroute $stage_out
 eco_snapshot
 global_route -start_incremental
 extract_parasitics {*}[extraction_options] -ext_model_file $platform/rcx_patterns.rules
+
+# Sign-off's extraction read the hold of paths into the SRAMs 4.1 ps under this one, and of paths into
+# registers 0.4 ps under it, so the SRAMs' clock pins take 4 ps more hold uncertainty for this repair.
+set srams [get_cells -filter "ref_name == fakeram_256x64" *]
+set_clock_uncertainty -hold 12 [get_pins -of_objects $srams -filter "lib_pin_name == clk"]
 report_worst_slack -min
 repair_timing -hold -hold_margin 11 {*}[hold_repair_options]
 eco_legalise

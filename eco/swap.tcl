@@ -109,9 +109,10 @@ proc tie_net {value flavour x y} {
     if {$master eq "NULL"} {
         error "eco: no tie cell of flavour $flavour"
     }
+    # a net of the same name as its tie would share its entry in the SPEF name map
     set name eco_tie[dict size $ties]
     set tie [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
             odb::dbITerm_connect [$tie findITerm [$mterm getName]] $net
@@ -120,7 +121,7 @@ proc tie_net {value flavour x y} {
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
     dict set changed $name 1
-    dict set touched_nets $name $net
+    dict set touched_nets [$net getName] $net
     dict set ties $key $net
     return $net
 }
