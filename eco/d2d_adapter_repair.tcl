@@ -16,7 +16,9 @@ eco_snapshot
 if {"setup" in $repairs} {
     repair_timing -setup
 }
-repair_timing -hold -hold_margin $hold_margin
+# The partition's ECO views ask up to 5 ps more hold at its inputs than the frozen ones, since its own
+# repair now pads to 11 to 12 ps where the frozen partition kept 15, so the top keeps 5 ps more in hand.
+repair_timing -hold -hold_margin [expr {$hold_margin + 5}]
 
 # slew on the global routes, as the frozen flow sizes drivers there: every driver whose net is over a limit
 # a fifth under the library's goes to the next drive of the same cell, while one exists
