@@ -269,56 +269,63 @@ Replacement cells
 -----------------
 
 ``eco/cell_map.py`` derives the replacement of every withdrawn cell from the
-functions in the installed Liberty of its own flavour, at FF. The candidates
-are the kept single-output combinational cells that the level's dont-use
-list allows. The rule is applied in this order:
+functions in the installed Liberty of its own flavour. The candidates are
+the kept single-output combinational cells that the level's dont-use list
+allows. The rule is applied in this order:
 
 1. A kept cell with the same function under some order of its inputs, the
-   smallest by area. Only ``INVxp33`` (to ``INVx1``) and ``BUFx2`` (to
-   ``BUFx3``) have one.
-2. Otherwise a pair of kept cells, the output of the first driving one input
-   of the second, that together give the function with every input used
-   once, the smallest pair by area. Every four-input cell of the update gets
-   a pair.
-3. A hold buffer (``HB1xp67`` to ``HB4xp67``) is replaced by the smallest
-   kept buffer, or pair of buffers or inverters, whose delay at FF lies
-   within 10% of its own, else by the nearest. Delays are compared at an
-   input slew of 20 ps and a load of 1.44 fF, the second cell loading the
-   first with its input pin.
+   smallest by area. ``INVxp33`` (to ``INVx1``), ``BUFx2`` and the hold
+   buffers ``HB1xp67`` to ``HB4xp67`` (to ``BUFx3``) have one.
+2. Otherwise the smallest of two kinds of replacement. One is a kept cell
+   with one input more, held at 0 or 1 by a tie cell, such as ``OAI221xp5``
+   with ``C`` high for ``OAI22xp33``. The other is a pair of kept cells, the
+   output of the first driving one input of the second, that together give
+   the function with every input used once. The area of the tie is left out
+   of the comparison, because the cells of one flavour in a square of
+   8.64 um share one.
+
+A hold buffer keeps no delay of its own in the map. Only the port buffers,
+which are dont_touch, are replaced by it. Every other instance of a hold
+buffer is removed by the replacement step, and hold is repaired again with
+the kept cells at the updated capacitance (see Flow). The kept buffers give
+about half the delay per area of the withdrawn hold buffers at FF. In the
+installed FF Liberty, at 20 ps of input slew and 1.5 fF of load,
+``BUFx4`` takes 22 ps and ``HB4xp67`` of the same area 49 ps, so a replacement matched to each buffer's delay cost more area than
+a repair that pads only the ends that miss.
 
 The map is written for each level, so it follows each dont-use list. The
-partition may use the remaining xp cells, while the top's list bars them.
-The top holds no hold buffer, and its map gives one only for completeness.
+partition may use the remaining xp cells, while the top's list bars them,
+and with them every cell that a tie would make smaller than a pair.
 
-.. list-table:: Map of the R flavour (L and SL alike, apart from the hold buffers)
+.. list-table:: Map of the R flavour (L and SL alike)
    :header-rows: 1
 
    * - Withdrawn
      - Partition
      - Top
    * - ``OAI22x1``, ``OAI22xp33``, ``OAI22xp5``
-     - ``OR2x2`` into ``OAI21xp33``
+     - ``OAI221xp5``, ``C`` tied high
      - ``OA22x2`` into ``INVx1``
    * - ``AOI22x1``, ``AOI22xp33``, ``AOI22xp5``
-     - ``AND2x2`` into ``AOI21xp33``
+     - ``AOI221xp5``, ``C`` tied low
      - ``AO22x1`` into ``INVx1``
    * - ``AOI211x1``, ``AOI211xp5``
-     - ``AO21x1`` into ``NOR2xp33``
+     - ``AOI221xp5``, ``A1`` tied high
      - ``AO21x1`` into ``NOR2x1``
    * - ``OAI211xp5``
-     - ``OA211x2`` into ``INVx1``
+     - ``OAI221xp5``, ``A1`` tied low
      - ``OA211x2`` into ``INVx1``
    * - ``AOI31xp33``, ``AOI31xp67``
-     - ``AND3x1`` into ``NOR2xp33``
+     - ``AOI311xp33``, ``B`` tied low
      - ``AND3x1`` into ``NOR2x1``
    * - ``OAI31xp33``, ``OAI31xp67``
-     - ``OR3x1`` into ``NAND2xp33``
+     - ``OAI311xp33``, ``B1`` tied high
      - ``OR3x1`` into ``NAND2x1``
    * - ``A2O1A1Ixp33``
-     - ``AO21x1`` into ``NAND2xp33``
+     - ``A2O1A1O1Ixp25``, ``D`` tied low
      - ``AO21x1`` into ``NAND2x1``
    * - ``O2A1O1Ixp33``, ``O2A1O1Ixp5``
-     - ``OA21x2`` into ``NOR2xp33``
+     - ``A2O1A1O1Ixp25``, ``A1`` tied high
      - ``OA21x2`` into ``NOR2x1``
    * - ``INVxp33``
      - ``INVx1``
@@ -326,22 +333,15 @@ The top holds no hold buffer, and its map gives one only for completeness.
    * - ``BUFx2``
      - ``BUFx3``
      - ``BUFx3``
-   * - ``HB1xp67`` (20.8 ps)
-     - ``INVx1`` into ``INVx1`` (18.8 ps)
-     - as the partition
-   * - ``HB2xp67`` (29.7 ps)
-     - ``INVxp67`` into ``INVx6`` (28.9 ps)
-     - ``BUFx3`` into ``BUFx3`` (31.8 ps)
-   * - ``HB3xp67`` (38.8 ps)
-     - ``BUFx3`` into ``BUFx4`` (37.3 ps)
-     - as the partition
-   * - ``HB4xp67`` (48.7 ps)
-     - ``INVxp67`` into ``INVx13`` (45.6 ps)
-     - ``BUFx4`` into ``BUFx24`` (44.0 ps)
+   * - ``HB1xp67`` to ``HB4xp67``
+     - ``BUFx3`` for a port buffer, otherwise removed
+     - as the partition (the top holds none)
 
 The map picks the smallest cells, so the replacement is sized for its load
 by the repair that follows: electrical repair at SS, then setup repair,
-which sizes every cell before routing, and hold repair at FF.
+which sizes every cell before routing, and hold repair at FF. In the
+reference netlist of the equivalence check (``eco/remap_netlist.py``) a tied
+input is a constant.
 
 Flow
 ----
@@ -350,26 +350,42 @@ Both levels run the same steps on their frozen routed database. Every
 session takes the updated platform: its Liberty at SS and FF, its
 ``setRC.tcl`` for estimated wires and its extraction rules.
 
-1. Replacement (``eco/swap.tcl``). Fill is removed. A withdrawn instance with
-   a one-cell replacement of the same pins is swapped in place and keeps its
-   name. A pair keeps the name for its first cell, the second is named after
-   it with ``_eco`` and the net between them with ``_eco_link``. Port
-   buffers keep their dont-touch mark. The new cells are legalised with every
-   other cell locked, and the nets whose pins changed lose their wires and
-   are routed again incrementally (``global_route -start_incremental`` and
-   ``-end_incremental`` around ``dbWire_destroy``, then
+1. Replacement (``eco/swap.tcl``). Fill is removed. Every hold buffer that
+   is not dont_touch (``ECO_HOLD_BUFFERS``) is taken out and its input and
+   output nets are joined, under the name of the net with a port, if any. A
+   withdrawn instance with a one-cell replacement of the same pins is
+   swapped in place and keeps its name. A cell with a tied input, or a pair,
+   keeps the name for its first cell. The second cell of a pair is named
+   after it with ``_eco`` and the net between them with ``_eco_link``. Tied
+   inputs go to a ``TIEHIx1`` or ``TIELOx1`` of the cell's flavour, one for
+   each square of 8.64 um, placed where the first cell that needs it stood.
+   A tie ``eco_tieN`` drives the net ``eco_tieN_net``, since a net of the
+   instance's own name would share its entry in the SPEF name map. Port
+   buffers keep their dont-touch mark. The new cells are legalised with
+   every other cell locked, and the nets whose pins changed lose their wires
+   and are routed again incrementally (``global_route -start_incremental``
+   and ``-end_incremental`` around ``dbWire_destroy``, then
    ``detailed_route``).
 2. Repair on the global routes (``eco/lane_module_repair.tcl``,
-   ``eco/d2d_adapter_repair.tcl``), with the frozen flows' margins: 15 ps of
-   hold in the partition and 10 ps at the top, and at the top the frozen
-   global route stage's sizing of drivers whose slew is over 256 ps. The
-   partition repairs design rules, setup at SS and hold at FF in functional
-   mode in one session with both corners, then hold in shift mode. The top
-   repairs one corner a session: setup, hold and slew at SS in functional
-   mode, hold at FF in functional mode, then hold at FF in shift mode. A
-   snapshot of every cell and net is taken before each repair. Only added
-   or resized cells move in legalisation, and only nets whose pins changed,
-   or whose cells were resized or moved, are routed again.
+   ``eco/d2d_adapter_repair.tcl``). The partition repairs design rules,
+   setup at SS and hold at FF in functional mode in one session with both
+   corners, then hold in shift mode. Hold is repaired to 12 ps on the global
+   routes, with buffers only at ends that miss. After the reroute each
+   session extracts the routes and repairs hold again to 11 ps, because the
+   global routes misjudge the clock arrival at scan links by up to 4 ps,
+   and routes the touched nets once more. For this pass the SRAMs' clock
+   pins take 4 ps more hold uncertainty, since the sign-off's extraction
+   reads the hold of paths into them 4.1 ps shorter. Sign-off asks for
+   10 ps at FF on top of the constraints' 8 ps of hold uncertainty. The top
+   repairs hold to 15 ps, 5 ps over the frozen flow's margin, because the
+   partition's ECO views ask up to 5 ps more hold at its inputs than the
+   frozen views did. It keeps the frozen global route stage's sizing of
+   drivers whose slew is over 256 ps, and repairs one corner a session:
+   setup, hold and slew at SS in functional mode, hold at FF in functional
+   mode, then hold at FF in shift mode. A snapshot of every cell and net is
+   taken before each repair. Only added or resized cells move in
+   legalisation, and only nets whose pins changed, or whose cells were
+   resized or moved, are routed again.
 3. Fill, the final database, DEF and netlist, by the frozen flows' own
    ``final.tcl``.
 4. At the partition, the LEF and the Liberty of SS, TT and FF, each corner in
@@ -475,7 +491,12 @@ The figures below come from ``make signoff`` on a clean checkout of commit
 18ec158, whose frozen layouts equal those of commit d5cfac3 (the same
 ``final.def`` hashes). Timing is the router's, extracted with the platform
 of each row; ``runs/eco_lane_module.rst`` and ``runs/eco_d2d_adapter.rst``
-record the first runs of the same scripts on earlier layouts.
+record the first runs of the same scripts on earlier layouts. These figures
+predate the removal of the hold buffers, the tied cells and the hold repair
+on extracted routes. The partition's ECO with these is described in the
+run record Kit update ECO of the partition, section Area recovery: 3,331.3
+um2 of cells (50.4%), +48.6 ps of setup at SS and +11.1 ps of hold at FF in
+the router's extracted timing.
 
 .. list-table:: Changes
    :header-rows: 1
@@ -605,9 +626,12 @@ Open items
   the frozen grid and bumps, whose drop already misses the share (2.15%),
   and the partitions draw 5.6% more power after the replacement and repair.
   VSS meets both, at 1.99% and 2.49%.
-- The partition's utilization, 54.3% of its core against the 45 to 49% of
-  ``make targets``. The ECO keeps the outline, and the pairs and repair
-  buffers add 706 um2 of cells.
+- The partition's utilization, 50.4% of its core against the 45 to 49% of
+  ``make targets`` (54.3% before the hold buffers were removed and the
+  four-input cells tied). The ECO keeps the outline, and the withdrawn
+  cells cost 224.5 um2 over the frozen 3,106.8 um2: the tied four-input
+  cells and their ties, hold padding with kept buffers, which give half the
+  delay per area of the withdrawn hold buffers, and the port buffers.
 - Hold at FF at the top is +3.6 ps at sign-off, under the 10 ps margin of
   the frozen flow.
 - The partition's drop, 0.50% (3.48 mV), meets its 0.5% share by 0.02 mV.

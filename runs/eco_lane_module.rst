@@ -259,3 +259,288 @@ repair buffers beside the left SRAM column as in the frozen layout
 (``lane_module_signoff.rst``), so the share is met with 0.02 mV to spare.
 ``make eco-targets`` fails the partition's utilization, 54.3% of the core
 against 45 to 49%, since the ECO keeps the outline.
+
+Area recovery
+-------------
+
+The ECO above leaves the partition at 54.3% utilization against the 45 to
+49% of ``make eco-targets``, since it keeps the outline of 12,193 um2 of
+core and adds 706 um2 of cells to the frozen 3,106.8 um2 (the SRAMs add
+2,808.9 um2 to both). Utilization is taken as ``scripts/check_targets.py``
+takes it: standard cells without fill, tap and decap, plus the SRAMs, over
+the die less the row margin on each side. 49% allows 3,165.7 um2 of cells.
+
+The area came from four places, counted by master between the frozen
+``final.def`` and the ECO's, both built on commit 8189661, and by the cell
+map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Area (um2)
+   * - 4,595 ``OAI22xp33`` as ``OR2x2`` into ``OAI21xp33``
+     - +343
+   * - hold buffers as delay-matched pairs, port buffers among them
+     - +208
+   * - repair's 1,477 buffers, nearly all for hold, and its sizing
+     - about +130
+   * - the other four-input cells, ``BUFx2`` to ``BUFx3``
+     - about +25
+
+Of the 4,220 hold buffers in the frozen layout, 1,467 are dont_touch port
+buffers (``HB1xp67``, 1,210 of them SLVT) and 2,753 were put in by hold
+repair. These are chains in front of the 292 ``phy_rx`` inputs, whose
+minimum input delay of 0 ps meets 76 ps of clock insertion at FF, and
+single ``HB1xp67`` on 1,002 scan links from ``QN`` to ``SI``.
+
+Attempts
+~~~~~~~~
+
+Each attempt is a commit of this branch and ran ``make eco-lane_module`` at
+four threads on the same frozen layout. Timing is the flow's own, extracted
+(``reports/timing.txt`` of the ECO folder); the hold figures are those at
+FF and are equal in func and shift mode in every attempt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Cell area (um2)
+     - Utilization
+     - Setup, func, SS (ps)
+     - Hold, FF (ps)
+   * - 8189661
+     - ECO as recorded above
+     - 3,812.6
+     - 54.3%
+     - 103.8
+     - 13.1
+   * - e3544a7
+     - hold buffers removed, port buffers to ``BUFx3``, hold repaired to
+       12 ps on the global routes
+     - 3,657.5
+     - 53.0%
+     - 109.9
+     - 9.3
+   * - bfd5007
+     - area recovery (``repair_timing -recover_power 100``, 30 ps of setup
+       kept), hold to 13 ps
+     - 3,672.5
+     - 53.2%
+     - 73.7
+     - 9.7
+   * - a2300b9
+     - four-input cells as one kept cell with a tied input, no recovery,
+       hold to 14 ps
+     - 3,429.7
+     - 51.2%
+     - 48.5
+     - 9.8
+   * - 27c6676
+     - hold repaired again to 11 ps on the extracted routes, 12 ps on the
+       global routes
+     - 3,468.0
+     - 51.5%
+     - 48.4
+     - 15.4
+   * - 9d0d49a
+     - hold buffers only at ends that miss, in both passes
+     - 3,328.1
+     - 50.3%
+     - 48.6
+     - 11.1
+   * - 4a6f65c
+     - ties drive nets of their own names, the SRAMs' clock pins take 4 ps
+       more hold uncertainty in the extracted pass
+     - 3,331.3
+     - 50.4%
+     - 48.6
+     - 11.1
+
+Removing the hold buffers and repairing hold again gained 155 um2, but
+repair put 3,394 buffers back in functional mode, mostly ``BUFx4``. In
+front of each ``phy_rx`` input it builds a chain of about eight buffers
+where the frozen layout had about three hold buffers, because the kept
+buffers give about half the delay per area at FF.
+
+The area recovery removed 145 buffers and inserted 78. It spent 36 ps of
+setup on power and gave no area, so it was dropped.
+
+The tied cells took the largest share, 242.8 um2 with the change of hold
+margin: ``OAI221xp5`` with ``C`` high (0.102 um2) in place of a pair of
+0.160 um2. Electrical repair added 417 ties to the 97 shared ones, where a
+tie held too many pins or too much wire (22.5 um2 in all). Setup at SS
+fell from 109.9 to 48.5 ps, and no path misses. Before repair the tied
+cells were 14.6 ps slower than the pairs, but the worst path after repair
+runs through cells that the ECO did not replace, and its loss was not
+traced further.
+
+Hold repaired to 12 to 14 ps on the global routes read 9.3 to 9.8 ps
+extracted, on scan links that repair had not buffered, whose clock arrival
+the global routes misjudge by up to 4 ps. A second pass on the extracted
+routes mends these. Its default padding of ends that meet narrowly added
+453 buffers for 25 failing ends in functional mode and 429 in shift mode,
+and keeping buffers to the ends that miss gave commit 9d0d49a.
+
+Sign-off's timing of that layout failed in two ways. Its parasitics check
+found 92 of the 97 tie nets without parasitics, because each tie and its
+net had one name and so one entry in the SPEF name map. Its hold at FF was
+7.7 ps into ``u_rx_ram1.u_ram``, where the router's extraction read
+11.8 ps: 1.8 ps less data delay and 2.5 ps more clock skew. Paths into
+registers read 0.4 ps less. The last commit names the tie nets apart and
+repairs hold into the SRAMs with 4 ps more in hand.
+
+Result
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO before
+     - ECO after
+   * - withdrawn instances replaced
+     - 9,786 (632 by one cell, 9,154 by a pair)
+     - 7,033 (2,099 by one cell, 4,934 by a cell with a tied input)
+   * - hold buffers removed
+     - 0
+     - 2,753
+   * - cells added
+     - 10,631 (9,154 second cells, 1,477 by repair)
+     - 3,347 (97 ties, then 3,250 by repair, 417 ties among them)
+   * - placed cells without fill and tap
+     - 33,375
+     - 23,338 (22,744 frozen)
+   * - cell area
+     - 3,812.6 um2
+     - 3,331.3 um2 (3,106.8 frozen)
+   * - utilization
+     - 54.3%
+     - 50.4% (48.5% frozen)
+   * - setup, func, SS
+     - 103.8 ps
+     - 48.6 ps
+   * - setup, shift, SS
+     - 9,160.8 ps
+     - 9,105.6 ps
+   * - hold, func, FF
+     - 13.1 ps
+     - 11.1 ps
+   * - hold, shift, FF
+     - 13.1 ps
+     - 11.1 ps
+   * - router violations
+     - 0
+     - 0 in each of the five routing passes
+
+No step left a slew or capacitance violation. The worst setup path at SS
+runs from ``u_training.lane_fail[0]`` to ``u_training.info_lane[16]``
+through a chain of NAND2 and NOR2 cells that the ECO did not replace. The
+worst hold path at FF is the scan link from
+``u_phase_fifo.g_entry[4].word[84]`` to ``u_phase_fifo.g_entry[3].word[84]``,
+with 13.4 ps of clock skew.
+
+Sign-off timing and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lane_module_eco.toml --only timing -j 4 --out
+build/signoff/lane_eco_timing`` ran on the layout of commit 4a6f65c
+(``final.def`` of sha256 beginning f3143a58d80511e9). Its eight checks
+passed, so the verdict is SIGNOFF PARTIAL::
+
+    PASS  electrical   13 of 13 items passed, 118 s
+    PASS  parasitics   3 of 3 items passed, 118 s
+    PASS  slack        42 of 42 items passed, 119 s
+    PASS  corners      17 of 17 items passed, 128 s
+    PASS  clocks       16 of 16 items passed, 263 s
+    PASS  exceptions   3 of 3 items passed, 263 s
+    PASS  constrained  19 of 19 items passed, 263 s
+    PASS  sdc          21 of 21 items passed, 264 s
+
+.. list-table:: Sign-off slack (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - func
+     - +66.4
+     - +29.0
+     - +10.6
+   * - shift
+     - +9,123.4
+     - +29.0
+     - +10.6
+
+The worst hold path at FF is the scan link from
+``u_phase_fifo.g_entry[4].word[4]`` to ``u_phase_fifo.g_entry[3].word[33]``,
+and the paths into the SRAMs now meet 13.3 ps and more. The same run on
+the layout of commit 9d0d49a had failed the parasitics check on the tie
+nets and read 7.7 ps of hold into ``u_rx_ram1.u_ram``.
+
+.. list-table:: Checks of the ECO on this layout
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``eco-checks``
+     - passes: 0 withdrawn instances in the DEFs and netlists of both
+       levels, the 4 SRAMs and 8 partitions in their frozen places, and the
+       three refusals
+   * - ``withdrawn-cells-frozen``, ``withdrawn-cells-clean``
+     - refused with 9,786 and 25,203 instances; 0 in the clean cases
+   * - ``eco-scan-sim``
+     - all 6 chains of the partition and all 57 of the block shift, the
+       latter on the top of commit 7c33ba0
+   * - ``eco-targets``
+     - fails: utilization 50.4%, and the drop items, which read the
+       partition's whole sign-off report from ``lane_module_eco/signoff``
+       of the build folder, where no run wrote one
+
+Effect on the top
+~~~~~~~~~~~~~~~~~
+
+``make eco-d2d_adapter`` builds on these views and GDS. The views ask up to
+5 ps more hold at the partition's inputs than the frozen ones, since the
+partition now pads to 11 to 12 ps instead of 15, and with its frozen 10 ps
+margin the top's extracted hold at FF read -0.9 ps, from ``scan_in[19]``
+into ``u_lane1``. With 15 ps (commit 7c33ba0) the top reads +10.5 ps of hold
+at FF and +12.3 ps of setup at SS in both modes, against +4.0 and +3.8 ps
+in the recorded top ECO. Its repairs added 11,702 cells, 1,105 more than
+with 10 ps, and the router left no violation.
+
+Floor
+~~~~~
+
+49% is not reached under the ECO's rules: the outline, pins and SRAMs kept,
+no new synthesis, only touched nets routed again. The last attempt is
+165.6 um2 over it. What sets the floor is the cells that the update takes
+away, each of which costs area to replace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Area over the frozen layout (um2)
+   * - four-input cells as ``OAI221xp5``, ``AOI221xp5`` and kin
+     - +72.7
+   * - their 514 ties
+     - +22.5
+   * - buffers from repair, against the 2,753 hold buffers removed
+     - +86.0
+   * - 1,467 port buffers from ``HB1xp67`` to ``BUFx3``
+     - +42.8
+   * - ``BUFx2`` to ``BUFx3`` and the rest
+     - +0.5
+
+No kept cell gives more delay per area at FF than about 225 ps per um2
+(``NOR2xp33`` and ``NAND2xp33``, which invert), against 480 for
+``HB4xp67``, so hold padding can't come back to its frozen area, and no
+kept cell with four or five inputs is smaller than ``OAI221xp5``. Every
+cell outside the hold buffers that has a smaller variant of the same
+function would give 55.3 um2 if all went to that variant, which still
+leaves the partition at 49.9%.
+
