@@ -10,7 +10,7 @@ report_worst_slack -max
 report_worst_slack -min
 eco_snapshot
 
-# repairs at the slow and fast corners with the frozen flow's margins
+# repairs at the slow and fast corners
 # hold is repaired to 12 ps on the global routes, and then on the extracted routes below
 # Buffers go only to ends that miss, because the 10 ps that sign-off asks for at FF comes on top of the
 # constraints' 8 ps of hold uncertainty.
