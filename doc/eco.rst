@@ -635,6 +635,9 @@ Open items
 - Hold at FF at the top is +3.6 ps at sign-off, under the 10 ps margin of
   the frozen flow.
 - The partition's drop, 0.50% (3.48 mV), meets its 0.5% share by 0.02 mV.
+  After the area recovery it is 0.52% (3.63 mV) on VSS at the same knot of
+  repair buffers, over the share, in the partition's whole run recorded
+  under Area recovery.
 
 Each miss is listed in signoff/pending, under ``d2d_adapter_eco:ir`` and
 ``eco-targets``.

@@ -602,7 +602,8 @@ Known limitations
        a 10% derate, and each SRAM is taken at 3 mW
      - Specification, Schedules and SRAMs
    * - partition utilization after the ECO
-     - 54.3% of the core against the floorplan's 47%, the outline kept
+     - 50.4% of the core after the area recovery (54.3% before it) against
+       the floorplan's 47%, the outline kept
      - Kit update ECO
    * - hold margin of the top after the ECO
      - +3.6 ps at FF in sign-off, +6.9 ps in the hand-off's FF view

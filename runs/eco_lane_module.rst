@@ -500,6 +500,63 @@ nets and read 7.7 ps of hold into ``u_rx_ram1.u_ram``.
        partition's whole sign-off report from ``lane_module_eco/signoff``
        of the build folder, where no run wrote one
 
+Whole sign-off run
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lane_module_eco.toml -j 4 --out
+build/signoff/lane_module_eco`` ran whole on the same layout and a GDS of
+it (sha256 beginning 0ada85d15814b53d) in 25 minutes. It passed 28 checks
+and failed two::
+
+    FAIL  ir           1 of 2 items passed, 1128 s
+            fail drop/VSS: 0.518 % (at most 0.5), 3.63 mV at rebuffer2134 (20.385, 115.02)
+    FAIL  record       21 of 24 items passed, 0 s
+            fail cell_area_um2: 3331.3, recorded as 3812.6 (within 76.3)
+            fail setup_slack_ns: 0.066409, recorded as 0.10683 (within 0.0189)
+            fail synth_cells: 16249, recorded as 21190 (within 424)
+    SIGNOFF FAIL lane_module_eco (not signed off): 28 passed; failed: ir, record; not applicable: antenna, rebuilt, levels, faults
+
+``frozen`` finds no change of ports, pins, pin order, outline or clock tree,
+``equiv`` proves all 4,443 registers and 585 outputs equal to the
+synthesized netlist with the map's constants, ``gatesim`` passes all 24
+runs, ``routing`` finds no open, short or rule violation and ``drc`` none.
+The record fails because its rows hold the ECO before this one. They are
+renewed by a whole run with ``--record``, which was not made.
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - Figure
+     - Before (make signoff on commit 18ec158)
+     - After
+   * - setup slack, func, SS
+     - +106.8 ps
+     - +66.4 ps
+   * - hold slack, FF
+     - +12.8 ps
+     - +10.6 ps
+   * - placed cells, cell area, utilization
+     - 33,375, 3,812.6 um2, 54.7%
+     - 23,338, 3,331.3 um2, 50.8%
+   * - cells added, removed
+     - 10,631, 0
+     - 3,347, 2,753
+   * - power
+     - 39.02 mW
+     - 38.71 mW
+   * - static drop, VDD and VSS
+     - 0.35% and 0.50% (3.48 mV)
+     - 0.37% and 0.52% (3.63 mV)
+
+The drop on VSS misses the partition's 0.5% share by 0.13 mV at the knot
+of repair buffers beside the left SRAM column, where the ECO before met it
+by 0.02 mV. Power fell by 0.31 mW in all, but the current at that knot
+rose: within 8 um of it stand 105 ``OAI221xp5`` in place of 104
+``OAI22xp33`` and 10 more repair inverters, with 2.7 um2 more cell area
+(53.6 against 50.9 um2). The
+cause was not traced further. Sign-off counts 50.8% utilization over the
+core with the SRAMs' own outline, where ``make eco-targets`` counts 50.4%.
+
 Effect on the top
 ~~~~~~~~~~~~~~~~~
 
