@@ -447,7 +447,9 @@ Sign-off timing and checks
 
 ``signoff run signoff/lane_module_eco.toml --only timing -j 4 --out
 build/signoff/lane_eco_timing`` ran on the layout of commit 4a6f65c
-(``final.def`` of sha256 beginning f3143a58d80511e9). Its eight checks
+(``final.def`` of sha256 beginning f3143a58d80511e9). ``make
+eco-lane_module`` on commit 5eb5555, whose repair script differs only in a
+comment, rebuilt the same ``final.def`` and GDS. Its eight checks
 passed, so the verdict is SIGNOFF PARTIAL::
 
     PASS  electrical   13 of 13 items passed, 118 s
