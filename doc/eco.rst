@@ -371,7 +371,7 @@ session takes the updated platform: its Liberty at SS and FF, its
    setup at SS and hold at FF in functional mode in one session with both
    corners, then hold in shift mode. Hold is repaired to 12 ps on the global
    routes, with buffers only at ends that miss. After the reroute each
-   session extracts the routes and repairs hold again to 11 ps, because the
+   repair step extracts the routes and repairs hold again to 11 ps, because the
    global routes misjudge the clock arrival at scan links by up to 4 ps,
    and routes the touched nets once more. For this pass the SRAMs' clock
    pins take 4 ps more hold uncertainty, since the sign-off's extraction
