@@ -338,20 +338,20 @@ FF and are equal in func and shift mode in every attempt.
      - 51.2%
      - 48.5
      - 9.8
-   * - 27c6676
+   * - 71e2db1
      - hold repaired again to 11 ps on the extracted routes, 12 ps on the
        global routes
      - 3,468.0
      - 51.5%
      - 48.4
      - 15.4
-   * - 9d0d49a
+   * - 6012420
      - hold buffers only at ends that miss, in both passes
      - 3,328.1
      - 50.3%
      - 48.6
      - 11.1
-   * - 4a6f65c
+   * - c431816
      - ties drive nets of their own names, the SRAMs' clock pins take 4 ps
        more hold uncertainty in the extracted pass
      - 3,331.3
@@ -382,7 +382,7 @@ extracted, on scan links that repair had not buffered, whose clock arrival
 the global routes misjudge by up to 4 ps. A second pass on the extracted
 routes mends these. Its default padding of ends that meet narrowly added
 453 buffers for 25 failing ends in functional mode and 429 in shift mode,
-and keeping buffers to the ends that miss gave commit 9d0d49a.
+and keeping buffers to the ends that miss gave commit 6012420.
 
 Sign-off's timing of that layout failed in two ways. Its parasitics check
 found 92 of the 97 tie nets without parasitics, because each tie and its
@@ -446,9 +446,9 @@ Sign-off timing and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/lane_module_eco.toml --only timing -j 4 --out
-build/signoff/lane_eco_timing`` ran on the layout of commit 4a6f65c
+build/signoff/lane_eco_timing`` ran on the layout of commit c431816
 (``final.def`` of sha256 beginning f3143a58d80511e9). ``make
-eco-lane_module`` on commit 5eb5555, whose repair script differs only in a
+eco-lane_module`` on commit d7385a5, whose repair script differs only in a
 comment, rebuilt the same ``final.def`` and GDS. Its eight checks
 passed, so the verdict is SIGNOFF PARTIAL::
 
@@ -480,7 +480,7 @@ passed, so the verdict is SIGNOFF PARTIAL::
 The worst hold path at FF is the scan link from
 ``u_phase_fifo.g_entry[4].word[4]`` to ``u_phase_fifo.g_entry[3].word[33]``,
 and the paths into the SRAMs now meet 13.3 ps and more. The same run on
-the layout of commit 9d0d49a had failed the parasitics check on the tie
+the layout of commit 6012420 had failed the parasitics check on the tie
 nets and read 7.7 ps of hold into ``u_rx_ram1.u_ram``.
 
 .. list-table:: Checks of the ECO on this layout
@@ -496,7 +496,7 @@ nets and read 7.7 ps of hold into ``u_rx_ram1.u_ram``.
      - refused with 9,786 and 25,203 instances; 0 in the clean cases
    * - ``eco-scan-sim``
      - all 6 chains of the partition and all 57 of the block shift, the
-       latter on the top of commit 7c33ba0
+       latter on the top of commit 1ebf502
    * - ``eco-targets``
      - fails: utilization 50.4%, and the drop items, which read the
        partition's whole sign-off report from ``lane_module_eco/signoff``
@@ -566,7 +566,7 @@ Effect on the top
 5 ps more hold at the partition's inputs than the frozen ones, since the
 partition now pads to 11 to 12 ps instead of 15, and with its frozen 10 ps
 margin the top's extracted hold at FF read -0.9 ps, from ``scan_in[19]``
-into ``u_lane1``. With 15 ps (commit 7c33ba0) the top reads +10.5 ps of hold
+into ``u_lane1``. With 15 ps (commit 1ebf502) the top reads +10.5 ps of hold
 at FF and +12.3 ps of setup at SS in both modes, against +4.0 and +3.8 ps
 in the recorded top ECO. Its repairs added 11,702 cells, 1,105 more than
 with 10 ps, and the router left no violation.

@@ -110,7 +110,7 @@ Open, each in signoff/pending or the run records:
 - The partition's utilization after the ECO, 54.3% against 45 to 49%
   (`eco-targets`), since the ECO keeps the outline and the pairs and repair
   buffers add 706 um2 of cells. The area recovery of commits e3544a7 to
-  7c33ba0 (hold buffers removed and hold repaired again, four-input cells as
+  1ebf502 (hold buffers removed and hold repaired again, four-input cells as
   kept cells with a tied input) brings it to 50.4% in `make eco-targets`,
   which is the floor under the ECO's rules; its whole partition run fails
   the VSS drop share (0.52%) and the record, and `make signoff` has not run
