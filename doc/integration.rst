@@ -608,7 +608,8 @@ Known limitations
        a 10% derate, and each SRAM is taken at 3 mW
      - Specification, Schedules and SRAMs
    * - partition utilization after the ECO
-     - 54.3% of the core against the floorplan's 47%, the outline kept
+     - 50.4% of the core after the area recovery (54.3% before it) against
+       the floorplan's 47%, the outline kept
      - Kit update ECO
    * - hold margin of the top after the ECO
      - +12.4 ps at FF in sign-off's timing groups since hold is mended on

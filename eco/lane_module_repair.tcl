@@ -10,17 +10,37 @@ report_worst_slack -max
 report_worst_slack -min
 eco_snapshot
 
-# repairs at the slow and fast corners with the frozen flow's margins
-# hold keeps 15 ps in hand for extraction and for the top's flat timing
+# repairs at the slow and fast corners
+# hold is repaired to 12 ps on the global routes, and then on the extracted routes below
+# Buffers go only to ends that miss, because the 10 ps that sign-off asks for at FF comes on top of the
+# constraints' 8 ps of hold uncertainty.
 if {"design" in $repairs} {
     repair_design
 }
 if {"setup" in $repairs} {
     repair_timing -setup
 }
-repair_timing -hold -hold_margin 15
+
+repair_timing -hold -hold_margin 12 {*}[hold_repair_options]
 eco_legalise
 eco_reroute $stage_out
+
+# hold again on the extracted routes
+# The global routes misjudge the clock arrival at scan links by up to 4 ps, which left 9.3 to 9.8 ps of
+# hold at FF on links that repair had not buffered. The ends that extraction finds under 11 ps are mended
+# here, which keeps 1 ps for the sign-off's own extraction.
+eco_snapshot
+global_route -start_incremental
+extract_parasitics {*}[extraction_options] -ext_model_file $platform/rcx_patterns.rules
+
+# Sign-off's extraction read the hold of paths into the SRAMs 4.1 ps under this one, and of paths into
+# registers 0.4 ps under it, so the SRAMs' clock pins take 4 ps more hold uncertainty for this repair.
+set srams [get_cells -filter "ref_name == fakeram_256x64" *]
+set_clock_uncertainty -hold 12 [get_pins -of_objects $srams -filter "lib_pin_name == clk"]
+report_worst_slack -min
+repair_timing -hold -hold_margin 11 {*}[hold_repair_options]
+eco_legalise
+eco_reroute ${stage_out}_extracted
 
 estimate_parasitics -global_routing
 report_worst_slack -max

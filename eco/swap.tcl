@@ -39,6 +39,93 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $fillers fillers removed"
 
+# hold buffers
+# Those that repair put in are taken out, their input and output nets joined, and hold is repaired again at
+# the updated capacitance with the kept cells. Port buffers are dont_touch and take the map's cell instead.
+set touched_nets [dict create]
+set changed [dict create]
+set hold_buffers {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
+    foreach pattern $::env(ECO_REMOVE) {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend hold_buffers $inst
+            break
+        }
+    }
+}
+foreach inst $hold_buffers {
+    set input NULL
+    set output NULL
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$iterm isInputSignal]} {
+            set input $net
+        } elseif {[$iterm isOutputSignal]} {
+            set output $net
+        }
+    }
+    if {$input eq "NULL" || $output eq "NULL"} {
+        error "eco: hold buffer [$inst getName] is not connected on both sides"
+    }
+    # the net with a port keeps its name
+    set keep $input
+    set gone $output
+    if {[llength [$output getBTerms]] > 0} {
+        if {[llength [$input getBTerms]] > 0} {
+            error "eco: hold buffer [$inst getName] joins two ports"
+        }
+        set keep $output
+        set gone $input
+    }
+    odb::dbInst_destroy $inst
+    # a port buffer on the far side stays dont_touch once it is connected again
+    foreach iterm [$gone getITerms] {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        odb::dbITerm_connect $iterm $keep
+        $load setDoNotTouch $kept
+    }
+    dict unset touched_nets [$gone getName]
+    odb::dbNet_destroy $gone
+    dict set touched_nets [$keep getName] $keep
+}
+puts $report "hold buffers removed: [llength $hold_buffers]"
+
+# ties for inputs that the map holds at 0 or 1
+# Cells in one square of 8.64 um and of one flavour share a tie, placed where the first of them stood.
+set tie_square 8640
+set ties [dict create]
+proc tie_net {value flavour x y} {
+    global ties tie_square block db changed touched_nets
+    set key [list $value $flavour [expr {$x / $tie_square}] [expr {$y / $tie_square}]]
+    if {[dict exists $ties $key]} {
+        return [dict get $ties $key]
+    }
+    set master [$db findMaster [expr {$value ? "TIEHIx1" : "TIELOx1"}]_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} {
+        error "eco: no tie cell of flavour $flavour"
+    }
+    # a net of the same name as its tie would share its entry in the SPEF name map
+    set name eco_tie[dict size $ties]
+    set tie [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+            odb::dbITerm_connect [$tie findITerm [$mterm getName]] $net
+        }
+    }
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    dict set changed $name 1
+    dict set touched_nets [$net getName] $net
+    dict set ties $key $net
+    return $net
+}
+
 proc same_pins {inst master} {
     set old [lsort [lmap mterm [[$inst getMaster] getMTerms] {$mterm getName}]]
     set new [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
@@ -46,11 +133,10 @@ proc same_pins {inst master} {
 }
 
 # replacement
-# A cell with the same pins is swapped in place and keeps its name. A pair takes the name for its first cell,
-# the second is named after it with _eco, and the net between them with _eco_link.
-set touched_nets [dict create]
-set changed [dict create]
+# A cell with the same pins is swapped in place and keeps its name. A cell with a tied input, or a pair, takes
+# the name for its first cell, the second is named after it with _eco, and the net between them with _eco_link.
 set swapped 0
+set tied 0
 set paired 0
 set by_master [dict create]
 foreach inst [$block getInsts] {
@@ -81,15 +167,22 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set orient [$inst getOrient]
     odb::dbInst_destroy $inst
-    set inner [odb::dbNet_create $block ${inst_name}_eco_link]
-    dict set touched_nets [$inner getName] $inner
+    if {[llength $parts] > 1} {
+        set inner [odb::dbNet_create $block ${inst_name}_eco_link]
+        dict set touched_nets [$inner getName] $inner
+    }
     set index 0
     foreach part $parts {
         lassign $part master_name map
         set master [$db findMaster $master_name]
         set new_name [expr {$index == 0 ? $inst_name : "${inst_name}_eco"}]
         set new [odb::dbInst_create $block $master $new_name]
+        regexp {_ASAP7_75t_(\w+)$} $master_name -> flavour
         foreach {pin old} $map {
+            if {$old in {0 1}} {
+                odb::dbITerm_connect [$new findITerm $pin] [tie_net $old $flavour $x $y]
+                continue
+            }
             set net [expr {$old eq "-" ? $inner : ([dict exists $nets $old] ? [dict get $nets $old] : "NULL")}]
             if {$net eq "NULL"} continue
             odb::dbITerm_connect [$new findITerm $pin] $net
@@ -103,10 +196,16 @@ foreach inst [$block getInsts] {
         dict set changed $new_name 1
         incr index
     }
-    incr paired
+    if {[llength $parts] == 1} {
+        incr tied
+    } else {
+        incr paired
+    }
 }
 global_connect
+puts $report "tie cells added: [dict size $ties]"
 puts $report "replaced by one cell: $swapped"
+puts $report "replaced by one cell with a tied input: $tied"
 puts $report "replaced by a pair: $paired"
 foreach name [lsort [dict keys $by_master]] {
     puts $report "  $name [dict get $by_master $name]"
