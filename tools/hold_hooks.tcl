@@ -7,3 +7,8 @@
 proc routed_hold_options {} {
     return {-hold_missed_only}
 }
+
+# the partition ECO's hold repairs, on the global and on the extracted routes
+proc hold_repair_options {} {
+    return {-hold_missed_only}
+}

@@ -19,9 +19,3 @@ proc extraction_options {} {
 proc design_repair_options {} {
     return {-case_ports}
 }
-
-# repair_timing -hold: laypnr also pads ends that meet the margin narrowly,
-# and -hold_missed_only keeps its buffers to the ends that miss
-proc hold_repair_options {} {
-    return {-hold_missed_only}
-}
