@@ -1,5 +1,6 @@
 source flow/lane_module/session.tcl
 source eco/reroute.tcl
+source $::env(PNR_HOLD_HOOKS)
 set repairs $::env(ECO_REPAIRS)
 
 set_routing_layers -signal M2-M5 -clock M4-M5

@@ -126,7 +126,7 @@ ECO_LANE_ENV = PLATFORM_DIR=$(KIT_PLATFORM) DONT_USE_CELLS="$(LANE_DONT_USE)" CL
 ECO_LANE_SS = $(call eco_libs,$(ECO_LIB_DIR),SS)
 ECO_LANE_FF = $(call eco_libs,$(ECO_LIB_DIR),FF)
 ECO_LANE_REPAIR = eco/lane_module_repair.tcl eco/reroute.tcl flow/lane_module/session.tcl flow/lane_module/constraints.tcl \
-	flow/lane_module/save.tcl $(LANE_SDC_FILES)
+	flow/lane_module/save.tcl tools/hold_hooks.tcl $(LANE_SDC_FILES)
 
 eco-lane_module: $(ECO_LANE_DIR)/final.gds $(ECO_LANE_DIR)/views/lane_module.lef $(ECO_LANE_DIR)/reports/timing.txt \
 	$(ECO_LANE_DIR)/synth.v
