@@ -185,3 +185,51 @@ more cases.
      - Fixed. The forwarded-clock monitor requires the write pointer to
        come round within every 7 cycles.
      - bench run clock_faults
+
+The first sign-off of the whole block and its kit update found three more
+cases, each fixed in the flow or the sign-off configuration.
+
+.. list-table:: Sign-off review
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - S-1
+     - Sign-off adds a configuration's ``macro_mw`` to the power of the
+       macro's view. With 3 mW set, each SRAM was drawn at its view's
+       2.979 mW plus 3 mW, the partition at 36.95 mW and the block at
+       355 mW, and the top's drop read 2.15% on VDD against 2.0%.
+     - ``macro_mw`` is 0.021 mW in both partition configurations, so each
+       SRAM is drawn at the specified 3 mW. The partition then takes
+       25.03 mW, and the frozen top's drop is 1.46% on VDD.
+     - ``sram_power`` in ``make targets``, which fails on the 3 mW setting;
+       runs/sram_power.rst and the whole runs of Release 1.1
+   * - S-2
+     - The kit update ECO replaced each withdrawn hold buffer by a pair of
+       matching delay (``HB4xp67`` by ``INVxp67`` and ``INVx13``) and each
+       four-input cell by a pair. It added 706 um2 of cells, and the
+       partition's utilization rose to 54.3% against 45 to 49%.
+     - The ECO takes the hold buffers out and repairs hold again with the
+       kept cells, buffering only the ends that miss the margin, and maps a
+       four-input cell to one kept cell with a tied input where that is
+       smaller than a pair. Utilization is 50.4%, over the range by the
+       floor that the tied cells, the slower kept buffers and the port
+       buffers set.
+     - ``make eco-targets``; runs/eco_lane_module.rst
+   * - S-3
+     - The top's hold at FF was +6.7 ps frozen and +3.6 ps after the ECO,
+       under the flow's 10 ps margin, at ``scan_in[19]`` into chain 4 of
+       ``u_lane1``: repair on the global routes left 10.4 ps there, the
+       routed extraction read 8.4 ps and sign-off 6.7 ps. The clock report
+       timed the final layout on placement estimates and put the top's
+       registers 28 to 34 ps ahead of the partitions'.
+     - After the detailed route, and at the end of the top's ECO, the top is
+       timed on its extraction at FF in each mode and only the ends under
+       12 ps are mended, with the touched nets routed again. The clock
+       report reads the extraction, which puts the top's registers 10 to
+       16 ps after the partitions' at SS.
+     - the whole runs of both top configurations and flat timing in
+       Release 1.1; runs/top_clock_skew.rst
