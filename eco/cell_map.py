@@ -16,8 +16,8 @@ CONSTANTS = ("0", "1")
 
 
 class Cell:
-    def __init__(self, name, area, inputs, output, function):
-        self.name, self.area = name, area
+    def __init__(self, name, area, inputs, output, function, capacitance):
+        self.name, self.area, self.capacitance = name, area, capacitance
         self.inputs, self.output, self.function = inputs, output, function
         self.table = truth_table(inputs, function)
 
@@ -64,7 +64,7 @@ def read_cells(paths):
                 continue
             # the kit writes some areas without a closing semicolon
             area = re.search(r"\barea\s*:\s*([-+0-9.eE]+)", own_text(text, group))
-            inputs, outputs = [], []
+            inputs, outputs, capacitance = [], [], {}
             for pin in group.children:
                 if pin.kind != "pin":
                     continue
@@ -72,11 +72,16 @@ def read_cells(paths):
                 direction = attribute(pin_text, "direction")
                 if direction == "input":
                     inputs.append(pin.name)
+                    value = attribute(pin_text, "capacitance")
+                    if value is None:
+                        raise KitError(f"{path}: {group.name} pin {pin.name} has no capacitance")
+                    capacitance[pin.name] = float(value)
                 elif direction == "output":
                     outputs.append((pin.name, attribute(pin_text, "function")))
             if len(outputs) != 1 or not outputs[0][1] or area is None or not inputs:
                 continue
-            cells[group.name] = Cell(group.name, float(area.group(1)), inputs, outputs[0][0], outputs[0][1])
+            cells[group.name] = Cell(group.name, float(area.group(1)), inputs, outputs[0][0], outputs[0][1],
+                                     capacitance)
     return cells
 
 
@@ -92,26 +97,33 @@ def singles(target, kept):
                 break
 
 
+def load_rise(target, cell, mapping):
+    """The largest and the summed rise of input capacitance over the target's pins."""
+    rises = [cell.capacitance[pin] - target.capacitance[net] for pin, net in mapping.items()
+             if net in target.capacitance]
+    return max(rises), sum(rises)
+
+
 def tied(target, kept):
     """A cell with one input more than the target, that input held at 0 or 1 by a tie cell."""
     count = len(target.inputs)
     for cell in kept:
         if len(cell.inputs) != count + 1:
             continue
-        found = False
+        # Of the pin orders that give the function, the one that adds least load to any net is taken. The
+        # first order found put the net on the target's lightest pin onto the cell's heaviest, which raised
+        # the current of the drivers that feed many such pins.
+        options = []
         for held in cell.inputs:
             others = [pin for pin in cell.inputs if pin != held]
             for value in CONSTANTS:
                 for order in itertools.permutations(target.inputs):
-                    parts = [(cell, {**dict(zip(others, order)), held: value, cell.output: target.output})]
+                    mapping = {**dict(zip(others, order)), held: value}
+                    parts = [(cell, {**mapping, cell.output: target.output})]
                     if table_of(target, parts) == target.table:
-                        yield cell.area, parts
-                        found = True
-                        break
-                if found:
-                    break
-            if found:
-                break
+                        options.append((load_rise(target, cell, mapping), parts))
+        if options:
+            yield cell.area, min(options, key=lambda option: option[0])[1]
 
 
 def pairs(target, kept):
