@@ -39,7 +39,26 @@ set srams [get_cells -filter "ref_name == fakeram_256x64" *]
 set_clock_uncertainty -hold 12 [get_pins -of_objects $srams -filter "lib_pin_name == clk"]
 report_worst_slack -min
 repair_timing -hold -hold_margin 11 {*}[hold_repair_options]
-eco_legalise
+
+# spread the broadcast drivers beside the left SRAM column
+# The repair buffers of the transmit sequencer's broadcast nets stand in a column against the SRAM's right
+# edge, where they set the partition's worst VSS drop. Those in the box below are padded and left free to
+# move, so that their current is shared by more of the rail.
+set knot {}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    if {$x < 19.5 * $dbu || $x > 23.5 * $dbu || $y < 110.5 * $dbu || $y > 118.5 * $dbu} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 8} {
+            lappend knot $inst
+        }
+    }
+}
+puts "broadcast drivers padded: [llength $knot]"
+set_placement_padding -instances $knot -left 4 -right 4
+eco_legalise [lmap inst $knot {$inst getName}]
 eco_reroute ${stage_out}_extracted
 
 estimate_parasitics -global_routing

@@ -16,13 +16,13 @@ proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 
-# only cells that repair added or resized move; the rest are locked meanwhile
-proc eco_legalise {} {
+# only cells that repair added or resized, and those named free, move; the rest are locked meanwhile
+proc eco_legalise {{free {}}} {
     set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::eco_insts $name]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::eco_insts $name] && $name ni $free
             && [lindex [dict get $::eco_insts $name] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
