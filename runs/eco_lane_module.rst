@@ -556,8 +556,120 @@ by 0.02 mV. Power fell by 0.31 mW in all, but the current at that knot
 rose: within 8 um of it stand 105 ``OAI221xp5`` in place of 104
 ``OAI22xp33`` and 10 more repair inverters, with 2.7 um2 more cell area
 (53.6 against 50.9 um2). The
-cause was not traced further. Sign-off counts 50.8% utilization over the
+cause is read in the next section. Sign-off counts 50.8% utilization over the
 core with the SRAMs' own outline, where ``make eco-targets`` counts 50.4%.
+
+VSS drop at the broadcast drivers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The instances within 5 um of ``rebuffer2134`` were compared between the
+frozen partition's sign-off run and the whole run above, by their power in
+``power/instances.tsv`` and their place in ``ir/VSS.voltage.csv``. The box
+draws 277.4 uW against 248.4 uW frozen. Almost all of the 29 uW is
+switching power of the same 48 ``INVx3`` and 17 ``BUFx3`` repair buffers,
+which were neither moved nor resized (21.2 and 6.1 uW more). The added,
+removed and swapped cells in the box account for about 1 uW. Each of these
+buffers drives 16 gates of a broadcast net of the transmit sequencer. The
+ECO turned those gates from ``OAI22xp33`` into ``OAI221xp5``, and the map
+kept the pin names, so the broadcast net, which reaches ``B1``, met the
+new cell's heaviest input:
+
+.. list-table:: Input capacitance at TT (fF)
+   :header-rows: 1
+
+   * - Cell
+     - A1
+     - A2
+     - B1
+     - B2
+   * - ``OAI22xp33``
+     - 0.423
+     - 0.447
+     - 0.381
+     - 0.413
+   * - ``OAI221xp5``
+     - 0.469
+     - 0.434
+     - 0.514
+     - 0.484
+
+The reroute of these nets, whose pins all changed, also lengthened some of
+them. In the TT SPEF ``net2134`` carries 18.0 fF frozen and 18.3 fF in the
+ECO before, and ``net2145`` 17.7 and 20.9 fF.
+
+Two changes were made. The cell map now takes, among the pin orders that
+give a tied cell its function, the one whose largest rise of input
+capacitance over the replaced cell is least (commit b99fb67). For
+``OAI22xp33`` this swaps the two OR groups, so ``B1`` goes to ``A2``.
+Sign-off's power and drop on that layout read 0.504% (3.53 mV) on VSS at
+the same node. The wire of the rerouted nets kept most of the rise, so the
+knot's drivers were then spread in the last legalisation of each repair
+step (commit 0caff34). The 73 drivers of signal nets with more than eight
+pins in the box from x 19.5 to 23.5 um and y 110.5 to 118.5 um get four
+sites of padding each side and may move. In functional mode 54 cells
+moved, the farthest by 1.6 um (median 0.3 um), and 228 nets were routed
+again with no router violation. The clock buffer in the box is not a
+signal driver and stays.
+
+``signoff run signoff/lane_module_eco.toml --only power,ir -j 4 --out
+build/signoff/lane_eco_ir2`` on the layout of commit 0caff34 gave::
+
+    PASS  power        4 of 4 items passed, 299 s
+    FAIL  ir           2 of 3 items passed, 372 s
+            fail pending/drop/VSS: nothing fails under the pending row lane_module_eco:ir:drop/VSS: remove the row
+
+The row was removed from the pending list. The drop solver's own summary
+of that run::
+
+    VSS  Worstcase IR drop: 2.08e-03 V   Percentage drop  : 0.30 %
+    VDD  Worstcase IR drop: 2.16e-03 V   Percentage drop  : 0.31 %
+
+.. list-table:: Drop and timing of the partition ECO
+   :header-rows: 1
+
+   * - Figure
+     - Area recovery (commit 1ebf502)
+     - Pin order (b99fb67)
+     - Drivers spread (0caff34)
+   * - VSS drop
+     - 0.518% (3.63 mV)
+     - 0.504% (3.53 mV)
+     - 0.30% (2.08 mV)
+   * - VDD drop
+     - 0.37%
+     - not read
+     - 0.31% (2.16 mV)
+   * - power
+     - 38.71 mW
+     - 38.70 mW
+     - 38.70 mW
+   * - setup, func, SS, router
+     - 48.6 ps
+     - 94.6 ps
+     - 94.3 ps
+   * - hold, FF, router
+     - 11.1 ps
+     - 11.1 ps
+     - 11.1 ps
+   * - setup and hold, sign-off
+     - +66.4 and +10.6 ps
+     - +111.7 and +10.4 ps
+     - +111.5 and +10.4 ps
+   * - utilization (``make eco-targets``)
+     - 50.4%
+     - 50.4%
+     - 50.4%
+
+The worst VSS node is now ``FILLER_427_358`` at (20.47, 116.64) and the
+worst VDD node ``rebuffer2114`` at (20.98, 117.45), both still in the knot.
+``signoff run signoff/lane_module_eco.toml --only timing -j 2 --out
+build/signoff/lane_eco_timing2`` passed its eight checks on the last
+layout (setup_slack_ns=0.11149, hold_slack_ns=0.010383 over both modes).
+The pin order raised setup at SS by 45 ps, and that path was not traced.
+The layouts came from ``make eco-lane_module`` at six threads. A whole sign-off run of the last layout
+was not made, so ``frozen``, ``equiv``, ``gatesim``, ``drc`` and ``lvs`` of
+these changes are not yet read, and ``record`` still holds the ECO before
+the area recovery.
 
 Effect on the top
 ~~~~~~~~~~~~~~~~~
