@@ -343,6 +343,11 @@ which sizes every cell before routing, and hold repair at FF. In the
 reference netlist of the equivalence check (``eco/remap_netlist.py``) a tied
 input is a constant.
 
+Of the pin orders that give a tied cell its function, the map takes the one
+whose largest rise of input capacitance over the replaced cell is least.
+For ``OAI22xp33`` the two OR groups change places, so ``B1`` (0.38 fF) goes
+to ``A2`` of ``OAI221xp5`` (0.43 fF) rather than ``B1`` (0.51 fF).
+
 Flow
 ----
 
@@ -385,7 +390,11 @@ session takes the updated platform: its Liberty at SS and FF, its
    mode, then hold at FF in shift mode. A snapshot of every cell and net is
    taken before each repair. Only added or resized cells move in
    legalisation, and only nets whose pins changed, or whose cells were
-   resized or moved, are routed again.
+   resized or moved, are routed again. At the partition, the drivers of the
+   transmit sequencer's broadcast nets beside the left SRAM column (box from
+   x 19.5 to 23.5 um, y 110.5 to 118.5 um) get four sites of padding and may
+   move in the last legalisation of each step, which spreads the current
+   that set the worst VSS drop.
 3. Fill, the final database, DEF and netlist, by the frozen flows' own
    ``final.tcl``.
 4. At the partition, the LEF and the Liberty of SS, TT and FF, each corner in
