@@ -91,7 +91,7 @@ signoff-steps: $(call signoff_done,$(SIGNOFF_STEP_NAMES))
 
 signoff:
 	@rm -rf $(SIGNOFF_RUN) && mkdir -p $(SIGNOFF_RUN)
-	@$(PYTHON) scripts/step_monitor.py --machine $(SIGNOFF_RUN)/machine.tsv --interval 30 --until $(SIGNOFF_RUN)/time.txt &
+	@$(PYTHON) scripts/step_monitor.py --machine --interval 30 --until $(SIGNOFF_RUN)/time.txt $(SIGNOFF_RUN)/machine.tsv &
 	@start=$$(date +%s); $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min" | tee $(SIGNOFF_RUN)/time.txt
 	@cd $(SIGNOFF_RUN) && grep -l '^FAIL' *.done | sed 's/\.done$$//' > failed.txt; \
