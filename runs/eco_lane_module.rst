@@ -666,10 +666,19 @@ worst VDD node ``rebuffer2114`` at (20.98, 117.45), both still in the knot.
 build/signoff/lane_eco_timing2`` passed its eight checks on the last
 layout (setup_slack_ns=0.11149, hold_slack_ns=0.010383 over both modes).
 The pin order raised setup at SS by 45 ps, and that path was not traced.
-The layouts came from ``make eco-lane_module`` at six threads. A whole sign-off run of the last layout
-was not made, so ``frozen``, ``equiv``, ``gatesim``, ``drc`` and ``lvs`` of
-these changes are not yet read, and ``record`` still holds the ECO before
-the area recovery.
+The layouts came from ``make eco-lane_module`` at six threads. ``signoff run signoff/lane_module_eco.toml -j 6 --out
+build/signoff/lane_eco_whole`` ran whole on the last layout in 16 minutes.
+It passed 29 checks, ``frozen``, ``equiv``, ``ir``, ``drc``, ``lvs``,
+``gatesim`` and ``mutants`` among them, and failed ``record`` alone, whose
+rows still hold the ECO before the area recovery::
+
+    PASS  ir           2 of 2 items passed, 700 s
+    FAIL  record       22 of 24 items passed, 0 s
+            fail cell_area_um2: 3337.9, recorded as 3812.6 (within 76.3)
+            fail synth_cells: 16249, recorded as 21190 (within 424)
+    SIGNOFF FAIL lane_module_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The run was made without ``--record``, so the rows are not renewed.
 
 Effect on the top
 ~~~~~~~~~~~~~~~~~
