@@ -8,19 +8,19 @@ d2d_adapter,bench_rx_latency_cycles,7
 d2d_adapter,bench_rx_latency_spread_cycles,0
 d2d_adapter,bench_tx_latency_cycles,4
 d2d_adapter,bench_tx_latency_spread_cycles,0
-d2d_adapter,cell_area_um2,7186.63
+d2d_adapter,cell_area_um2,7187.3
 d2d_adapter,core_area_um2,137385
 d2d_adapter,die_area_um2,137385
 d2d_adapter,excepted_endpoints,360
 d2d_adapter,exceptions,8
-d2d_adapter,hold_slack_ns,0.006716
+d2d_adapter,hold_slack_ns,0.0117
 d2d_adapter,max_delays_ns,0.943
 d2d_adapter,period_ns,0.943
-d2d_adapter,power_mw,355.051
+d2d_adapter,power_mw,259.725
 d2d_adapter,setup_slack_ns,0.023711
 d2d_adapter,synth_cells,14735
 d2d_adapter,timed_endpoints,49868
-d2d_adapter,wire_length_um,1.17854e+06
+d2d_adapter,wire_length_um,1.17856e+06
 d2d_adapter_eco,bench_block_rx_gbps,2171.79
 d2d_adapter_eco,bench_block_tx_gbps,2171.79
 d2d_adapter_eco,bench_cycles,10710
@@ -30,19 +30,19 @@ d2d_adapter_eco,bench_rx_latency_cycles,7
 d2d_adapter_eco,bench_rx_latency_spread_cycles,0
 d2d_adapter_eco,bench_tx_latency_cycles,4
 d2d_adapter_eco,bench_tx_latency_spread_cycles,0
-d2d_adapter_eco,cell_area_um2,8511.63
+d2d_adapter_eco,cell_area_um2,8629.83
 d2d_adapter_eco,core_area_um2,137385
 d2d_adapter_eco,die_area_um2,137385
 d2d_adapter_eco,excepted_endpoints,360
 d2d_adapter_eco,exceptions,8
-d2d_adapter_eco,hold_slack_ns,0.003596
+d2d_adapter_eco,hold_slack_ns,0.011581
 d2d_adapter_eco,max_delays_ns,0.943
 d2d_adapter_eco,period_ns,0.943
-d2d_adapter_eco,power_mw,380.585
-d2d_adapter_eco,setup_slack_ns,0.005483
+d2d_adapter_eco,power_mw,283.384
+d2d_adapter_eco,setup_slack_ns,0.044021
 d2d_adapter_eco,synth_cells,14736
 d2d_adapter_eco,timed_endpoints,49868
-d2d_adapter_eco,wire_length_um,1.19861e+06
+d2d_adapter_eco,wire_length_um,1.20075e+06
 lane_module,bench_block_rx_gbps,2171.79
 lane_module,bench_block_tx_gbps,2171.79
 lane_module,bench_cycles,10710
@@ -60,7 +60,7 @@ lane_module,exceptions,5
 lane_module,hold_slack_ns,0.012438
 lane_module,max_delays_ns,10.943
 lane_module,period_ns,0.943
-lane_module,power_mw,36.9456
+lane_module,power_mw,25.0296
 lane_module,setup_slack_ns,0.149176
 lane_module,synth_cells,16249
 lane_module,timed_endpoints,19554
@@ -74,16 +74,16 @@ lane_module_eco,bench_rx_latency_cycles,7
 lane_module_eco,bench_rx_latency_spread_cycles,0
 lane_module_eco,bench_tx_latency_cycles,4
 lane_module_eco,bench_tx_latency_spread_cycles,0
-lane_module_eco,cell_area_um2,3812.58
+lane_module_eco,cell_area_um2,3337.93
 lane_module_eco,core_area_um2,12193.1
 lane_module_eco,die_area_um2,12705.4
 lane_module_eco,excepted_endpoints,1180
 lane_module_eco,exceptions,5
-lane_module_eco,hold_slack_ns,0.012777
+lane_module_eco,hold_slack_ns,0.010383
 lane_module_eco,max_delays_ns,10.943
 lane_module_eco,period_ns,0.943
-lane_module_eco,power_mw,39.0161
-lane_module_eco,setup_slack_ns,0.106825
-lane_module_eco,synth_cells,21190
+lane_module_eco,power_mw,26.7856
+lane_module_eco,setup_slack_ns,0.11149
+lane_module_eco,synth_cells,16249
 lane_module_eco,timed_endpoints,19554
-lane_module_eco,wire_length_um,232523
+lane_module_eco,wire_length_um,230853
