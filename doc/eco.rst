@@ -499,15 +499,10 @@ Results
 -------
 
 The figures below come from ``make signoff`` on a clean checkout of commit
-18ec158, whose frozen layouts equal those of commit d5cfac3 (the same
-``final.def`` hashes). Timing is the router's, extracted with the platform
-of each row; ``runs/eco_lane_module.rst`` and ``runs/eco_d2d_adapter.rst``
-record the first runs of the same scripts on earlier layouts. These figures
-predate the removal of the hold buffers, the tied cells and the hold repair
-on extracted routes. The partition's ECO with these is described in the
-run record Kit update ECO of the partition, section Area recovery: 3,331.3
-um2 of cells (50.4%), +48.6 ps of setup at SS and +11.1 ps of hold at FF in
-the router's extracted timing.
+aa50e49 (Release 1.1). Timing in the second table is the router's,
+extracted with the platform of each row, and the runs that led to these
+scripts are recorded in ``runs/eco_lane_module.rst`` and
+``runs/eco_d2d_adapter.rst``.
 
 .. list-table:: Changes
    :header-rows: 1
@@ -519,22 +514,23 @@ the router's extracted timing.
      - Cells moved
      - Nets routed again
    * - ``lane_module``
-     - 9,786 (632 by one cell, 9,154 by a pair)
-     - 10,631
-     - 612
-     - 6,588
-     - 27,988
+     - 7,033 (2,099 by one cell, 4,934 by one cell with a tied input), and
+       2,753 hold buffers taken out
+     - 3,400 (97 ties)
+     - 303
+     - 2,728
+     - 17,616
    * - ``d2d_adapter``
-     - 25,203 (25,202 by one cell, 1 by a pair)
-     - 10,193
-     - 5,116
-     - 11,274
-     - 65,775
+     - 25,201 (25,200 by one cell, 1 by a pair)
+     - 11,547
+     - 5,809
+     - 11,248
+     - 69,632
 
 The counts add up the steps of each level (``work/*.changes.txt`` of each
 ECO folder), so a cell or net that two steps touch counts twice. Cells
-added are the second cells of the pairs and repair's buffers. Cells resized
-count only the sizes that repair changed, not the replacements.
+added are ties, the second cell of a pair and repair's buffers. Cells
+resized count only the sizes that repair changed, not the replacements.
 
 .. list-table:: Worst slack, extracted (ps)
    :header-rows: 1
@@ -555,42 +551,41 @@ count only the sizes that repair changed, not the replacements.
      - 9,174.1
      - 12.9
    * - ``lane_module``, replaced, before repair
-     - 9.4
-     - 2.8
-     - 9,066.4
-     - 2.8
+     - 16.7
+     - -79.0
+     - 9,073.7
+     - -79.0
    * - ``lane_module``, ECO
-     - 103.8
-     - 13.1
-     - 9,160.8
-     - 13.1
+     - 94.3
+     - 11.1
+     - 9,151.3
+     - 11.1
    * - ``d2d_adapter``, frozen, installed kit
      - 24.1
-     - 8.4
+     - 12.3
      - 405.8
-     - 8.4
+     - 12.3
    * - ``d2d_adapter``, frozen, updated rules
      - 23.8
-     - 10.1
+     - 12.6
      - 401.5
-     - 10.1
-   * - ``d2d_adapter``, replaced, before repair
-     - 3.7
-     - 3.3
+     - 12.6
+   * - ``d2d_adapter``, replaced, on the partition's ECO views
+     - 48.2
+     - -1.9
      - 398.6
-     - 3.3
+     - -1.9
    * - ``d2d_adapter``, ECO
-     - 3.8
-     - 4.0
-     - 398.6
-     - 4.0
+     - 42.7
+     - 12.2
+     - 398.5
+     - 12.2
 
-In the partition the capacitance costs 19 ps of setup and the pairs 108 ps,
-and repair wins back 94 ps; ten pins over the slew limit after the
-replacement are mended. At the top the replacement costs 20 ps of setup,
-because each withdrawn ``BUFx2`` became a slower ``BUFx3``, and the repair,
-whose added cells are nearly all hold buffers, leaves setup where it was
-and hold at FF at 4.0 ps, under the 10 ps that the frozen flow keeps.
+In the partition the hold buffers taken out leave hold at -79 ps at FF
+until repair pads the ends that miss with kept cells. At the top the
+replacement of ``BUFx2`` by ``BUFx3`` and the partition's new views leave
+hold 2 ps short, and repair on the global routes and then on the routed
+wires brings it back over the margin.
 
 Sign-off of the ECO layouts in the same ``make signoff``:
 
@@ -602,53 +597,46 @@ Sign-off of the ECO layouts in the same ``make signoff``:
      - ``d2d_adapter_eco``
    * - verdict
      - SIGNOFF PASS (29 checks)
-     - SIGNOFF FAIL on ir alone (29 checks pass)
+     - SIGNOFF PASS (30 checks)
    * - setup slack at SS
-     - +106.8 ps
-     - +5.5 ps
+     - +111.5 ps
+     - +44.0 ps
    * - hold slack at FF
-     - +12.8 ps
-     - +3.6 ps
+     - +10.4 ps
+     - +11.6 ps
    * - static drop
-     - 0.50% (3.5 mV), limit 0.5%
-     - 2.27% on VDD (15.9 mV) over the 2.0% share, 1.99% on VSS
+     - 0.31% (2.2 mV) on VDD and 0.30% on VSS, limit 0.5%
+     - 1.56% (10.9 mV) on VDD and 1.37% on VSS, limit 2.0%
    * - power
-     - 39.02 mW (36.95 mW frozen)
-     - 380.58 mW for the block (355.05 mW frozen)
+     - 26.79 mW (25.03 mW frozen)
+     - 283.4 mW for the block (259.7 mW frozen)
    * - placed cells
-     - 33,375 (22,744 frozen)
-     - 67,084 (56,891 frozen)
+     - 23,391 (22,744 frozen)
+     - 68,444 (56,897 frozen)
    * - utilization
-     - 54.7% (48.9% frozen)
+     - 50.8% in sign-off, 50.4% in ``make eco-targets`` (48.9% and 48.5%
+       frozen)
      - not a target of the top
 
 Flat timing of the whole ECO block (``make eco-flat-timing``) meets:
-+40.2 ps of setup and +11.5 ps of hold in func, +411.1 ps and +11.5 ps in
++55.9 ps of setup and +10.4 ps of hold in func, +411.1 ps and +10.4 ps in
 shift, with no failing endpoint. No withdrawn cell is left at either level
 (``final.def`` and ``final.v`` of both), the SRAMs and partitions keep their
 frozen places, all 6 partition chains and 57 block chains shift, and the
-four-state reset check passes on the ECO netlists.
+four-state reset check passes on the ECO netlists. ``make eco-targets``
+passes 28 of its 29 targets, the drop from bump to cell among them (1.87% on
+VDD and 1.67% on VSS).
 
 Open items
 ----------
 
-- The top's static drop on VDD, 2.27% against its 2.0% share at the middle
-  of ``u_lane0``, and 2.62% from bump to cell against 2.5%. The ECO keeps
-  the frozen grid and bumps, whose drop already misses the share (2.15%),
-  and the partitions draw 5.6% more power after the replacement and repair.
-  VSS meets both, at 1.99% and 2.49%.
 - The partition's utilization, 50.4% of its core against the 45 to 49% of
-  ``make targets`` (54.3% before the hold buffers were removed and the
+  ``make targets`` (54.3% before the hold buffers were taken out and the
   four-input cells tied). The ECO keeps the outline, and the withdrawn
-  cells cost 224.5 um2 over the frozen 3,106.8 um2: the tied four-input
+  cells cost 231 um2 over the frozen 3,106.8 um2: the tied four-input
   cells and their ties, hold padding with kept buffers, which give half the
   delay per area of the withdrawn hold buffers, and the port buffers.
-- Hold at FF at the top is +3.6 ps at sign-off, under the 10 ps margin of
-  the frozen flow.
-- The partition's drop, 0.50% (3.48 mV), meets its 0.5% share by 0.02 mV.
-  After the area recovery it is 0.52% (3.63 mV) on VSS at the same knot of
-  repair buffers, over the share, in the partition's whole run recorded
-  under Area recovery.
+- Hold at FF is +10.4 ps in the partition and +11.6 ps at the top, close
+  to the 10 ps margin of the flows.
 
-Each miss is listed in signoff/pending, under ``d2d_adapter_eco:ir`` and
-``eco-targets``.
+The utilization is listed in signoff/pending under ``eco-targets``.

@@ -127,7 +127,7 @@ Power and static drop are computed at the typical corner, whose supply is
 0.7 V. The currents below are at that voltage. The timing corners are SS
 at 0.63 V and FF.
 
-.. list-table:: Power of the routed block (sign-off of the routed top: frozen in ``make signoff`` on commit d5cfac3, after the ECO on commit 18ec158)
+.. list-table:: Power of the routed block (whole runs of both levels in ``make signoff`` on release 1.1, each SRAM at 3 mW)
    :header-rows: 1
 
    * - Part
@@ -135,36 +135,36 @@ at 0.63 V and FF.
      - Current in each rail, frozen
      - Power after the ECO
      - Current in each rail after the ECO
-   * - one partition, its four SRAMs at 3 mW each included
-     - 36.95 mW
-     - 52.8 mA
-     - 39.02 mW
-     - 55.7 mA
+   * - one partition, its four SRAMs included
+     - 25.03 mW
+     - 35.8 mA
+     - 26.79 mW
+     - 38.3 mA
    * - eight partitions
-     - 295.6 mW
-     - 422.2 mA
-     - 312.1 mW
-     - 445.9 mA
+     - 200.2 mW
+     - 286.1 mA
+     - 214.3 mW
+     - 306.1 mA
    * - the top's own cells
      - 59.5 mW
      - 85.0 mA
-     - 68.5 mW
-     - 97.8 mA
+     - 69.1 mW
+     - 98.7 mA
    * - block
-     - 355.1 mW
-     - 507.2 mA
-     - 380.6 mW
-     - 543.7 mA
+     - 259.7 mW
+     - 371.0 mA
+     - 283.4 mW
+     - 404.8 mA
    * - each VDD bump, mean over 48
      -
-     - 10.6 mA
+     - 7.7 mA
      -
-     - 11.3 mA
+     - 8.4 mA
    * - each VSS bump, mean over 47
      -
-     - 10.8 mA
+     - 7.9 mA
      -
-     - 11.6 mA
+     - 8.6 mA
 
 Drop budget
 ~~~~~~~~~~~
@@ -186,25 +186,20 @@ the worst case for the top's grid.
    * - partition
      - 0.5%
      - 3.5 mV
-     - 0.46% (3.2 mV), sign-off of the routed partition in ``make signoff``;
-       0.50% (3.48 mV) after the ECO
+     - 0.27% on VDD and 0.46% (3.2 mV) on VSS, sign-off of the routed
+       partition in ``make signoff``; after the ECO 0.31% (2.2 mV) and 0.30%
    * - top, at the partitions' pins
      - 2.0%
      - 14.0 mV
-     - 2.15% (15.0 mV) on VDD, over the share, and 1.89% on VSS, at the
-       middle of the end partitions and of ``u_lane4`` (sign-off of the
-       routed top in ``make signoff``); after the ECO 2.27% (15.9 mV) on VDD
-       at the middle of ``u_lane0``, over the share, and 1.99% on VSS
-   * - top, at the top's own cells
-     - 2.0%
-     - 14.0 mV
-     - 1.02% on VDD and 0.92% on VSS (drop run of the frozen grid, ``make
-       d2d_adapter-signoff-ir``); not run apart after the ECO
+     - 1.46% (10.2 mV) on VDD at the middle of ``u_lane0`` and 1.28% on VSS
+       at ``u_lane3`` (sign-off of the routed top in ``make signoff``); after
+       the ECO 1.56% (10.9 mV) on VDD at the middle of ``u_lane0`` and
+       1.37% on VSS at ``u_lane3``
    * - block, bump to cell
      - 2.5%
      - 17.5 mV
-     - 2.41% on VDD and 2.34% on VSS (``make targets``); after the ECO 2.62%
-       on VDD, over the limit, and 2.49% on VSS (``make eco-targets``)
+     - 1.72% on VDD and 1.74% on VSS (``make targets``); after the ECO
+       1.87% on VDD and 1.67% on VSS (``make eco-targets``)
 
 The chip's grid and package must deliver the full supply at every bump pad
 while the block draws its current. Their drop ahead of the bumps is outside
@@ -594,11 +589,6 @@ Known limitations
    * - Limitation
      - Figure
      - Recorded in
-   * - static drop of the top over its share on VDD
-     - frozen 2.15% on VDD against 2.0% at the middle of the end partitions,
-       1.89% on VSS, 2.41% and 2.34% from bump to cell against 2.5%; after
-       the ECO 2.27% and 1.99%, and 2.62% and 2.49% from bump to cell
-     - the sign-off pending list, Static drop of the top: the grid rebuilt
    * - a single lost forwarded edge
      - found only at the next frame mark, so up to one frame of words (256
        slots, 241 ns) is delivered misplaced first
@@ -611,8 +601,3 @@ Known limitations
      - 50.4% of the core after the area recovery (54.3% before it) against
        the floorplan's 47%, the outline kept
      - Kit update ECO
-   * - hold margin of the top after the ECO
-     - +12.4 ps at FF in sign-off's timing groups since hold is mended on
-       the routed wires, against +3.6 ps before; the hand-off views were
-       last built before that change (+6.9 ps in their FF view)
-     - Kit update ECO, Hold margin and clock skew of the top

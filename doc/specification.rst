@@ -976,9 +976,9 @@ M9 is thin and a point feed concentrates the drop in the first strap segment.
 The drop is judged at 0.70 V with sign-off's sheet resistances: 1.268, 0.832,
 0.654, 0.487 and 0.463 ohm/sq on M1 to M5, 0.38 on M6 and 0.401 on M7 to M9,
 and 17.2, 11.8, 8.2 and 6.3 ohm a cut on V1 to V3, V4 and V5, V6 and V7, and
-V8. The routed block takes 360 mW, 36.9 mW in each partition (its four SRAMs
-included) and 65 mW in the top's own cells, so each rail carries 515 mA, about
-10.8 mA a bump and 52.8 mA a partition. Sign-off draws a partition's current
+V8. The routed block takes 260 mW, 25.0 mW in each partition (its four SRAMs
+at 3 mW each included) and 59.5 mW in the top's own cells, so each rail
+carries 371 mA, about 7.8 mA a bump and 35.8 mA a partition. Sign-off draws a partition's current
 at one node tied to the middle of all its supply pins, so the path of the
 top's drop is as follows.
 
@@ -989,40 +989,43 @@ top's drop is as follows.
      - Current
      - Grid
    * - feed into M9
-     - 10.8 mA a bump, over 18 to 27 points under the pad
+     - 7.8 mA a bump, over 18 to 27 points under the pad
      - nine points along each M9 strap of the net under the pad
    * - M9 straps
-     - up to 2.8 mA in one strap
+     - up to 2.0 mA in one strap
      - 2.0 um, 1.0 um gap, 6 um pitch for each net
    * - M8 straps
-     - up to 5.4 mA in one strap, next to the partitions' centre line
+     - up to 3.9 mA in one strap, next to the partitions' centre line
      - 2.0 um, 1.0 um gap, 6 um pitch for each net, the gap on the centre
        line
    * - stacks from M8 to the partition's M5 pins
-     - about 2.4 mA a pin, most of it in the stack next to the centre line
+     - about 1.6 mA a pin, most of it in the stack next to the centre line
      - 3 pieces of 8 cuts of V5, V6 and V7 at the crossings next to the
        centre line, one piece elsewhere
    * - M5 pins from the centre line to the first stack
-     - 52.8 mA over 22 or 23 pins
+     - 35.8 mA over 22 or 23 pins
      - 0.54 um of 0.12 um M5
    * - top's own rails and M5 straps
      - up to 0.07 mA a rail stack
      - M1 and M2 rails, 0.12 um M5 straps at 5.184 um
 
-The currents are those of the flow's analysis of the grid at placement. With
-each part made ideal in turn, the drop at a partition falls by about 45% for
+The currents of the straps, stacks and pins are those of the flow's analysis
+of the grid at placement with the partitions at 36.9 mW, scaled by the ratio
+of the currents that they carry now (0.72 for the straps and the feed, 0.68
+for a partition's stacks and pins). With each part made ideal in turn, the drop at a partition falls by about 45% for
 the M9 straps and the feed, 50% for the M8 straps and 20% for the stacks. The
 shares add to more than the whole, because an ideal part also spreads the
 current over the others. The M5 run from the centre line to the first stack,
-worked out by hand, is 4.6 mV. The top's own rails take under 0.1 mV.
+worked out by hand, is 3.1 mV. The top's own rails take under 0.1 mV.
 
 M8 and M9 are at the PDK's largest width (2.0 um) and its spacing for wide
 straps (1.0 um), so at the 40 um bump pitch the drop at the partitions is set
 by the M8 and M9 sheet, the stacks next to the centre line and the M5 run from
-it. Sign-off reads 2.15% on VDD and 1.89% on VSS at the partitions, and
-1.02% and 0.92% at the top's own cells (``make d2d_adapter-signoff-ir``), so
-VDD stays 0.15 points over the top's share at the end partitions, which the
-bump rows serve from about 35 um away. The grid, its figures at sign-off and
+it. Sign-off reads 1.46% on VDD at the middle of ``u_lane0`` and 1.28% on VSS
+at ``u_lane3`` (whole run of the frozen top in ``make signoff``, Release 1.1),
+so the top meets its 2.0% share on both rails. The end partitions, which the
+bump rows serve from about 35 um away, stay the worst on VDD. The flow's own
+analysis at placement reads 1.71% and 1.64%. The grid, its figures at sign-off and
 the tries that led to it are recorded in runs/top_ir_grid.rst.
 
 Each SRAM is taken at 3 mW, 96 mW for the 32 SRAMs of the block. Its
