@@ -176,3 +176,30 @@ out) for the last run.
      -
      - 0
      - not read
+   * - ``lane_module``, SRAMs drawn at 3 mW, power and drop alone
+       (``sram_power.rst``)
+     - routed and filled, power and drop, then whole sign-off
+     - +149.2 ps
+     - 0
+     - +12.4 ps
+     -
+     - 0
+     - 3,107 um2
+   * - ``lane_module`` and ``lane_module_eco``, ``make signoff`` and the
+       release runs on commit aa50e49 (``release_1_1.rst``)
+     - whole sign-off and release bars, SIGNOFF PASS in all four
+     - +149.2 ps and +111.5 ps
+     - 0
+     - +12.4 ps and +10.4 ps
+     -
+     - 0
+     - 3,107 and 3,338 um2
+   * - ``d2d_adapter`` and ``d2d_adapter_eco``, ``make signoff`` on commit
+       aa50e49 (``release_1_1.rst``)
+     - whole sign-off, SIGNOFF PASS in both
+     - +23.7 ps and +44.0 ps
+     - 0
+     - +11.7 ps and +11.6 ps
+     -
+     - 0
+     - 7,187 and 8,630 um2
