@@ -15,47 +15,43 @@ routed databases of both levels.
 
 ![Routed d2d_adapter: eight partitions in a row, the stream band above, the PHY band below and the mesh registers in channels 2, 4 and 6](doc/images/d2d_adapter_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design and flow of commit 18ec158. `make signoff` ran on
-a clean checkout of it, frozen levels and ECO levels together, and `make
-release-LEVEL` then ran the whole sign-off of three of the four
-configurations again under the release bars. The frozen top's was started
-beside them and did not finish, for want of time after its whole run was killed for want of memory
-(runs/release_1_0.rst). Its layout is the one of commit d5cfac3, whose
-whole run stands. Every figure below comes from the build of 18ec158 unless
-its Run column names another commit. The commits after 18ec158 change only
-this README, the run records, the documents, signoff/pending,
-`runs/signoff.csv` with the ECO top's first rows, and the order of two
-steps in flow/signoff.mk.
+Release 1.1 is the design and flow of commit aa50e49. `make signoff
+SIGNOFF_FLAGS=--record` ran on a clean checkout of it, frozen and ECO levels
+together, in 121 minutes. Every step passed but `eco-targets`, which fails
+on the partition's utilization after the ECO. Its figures, with each step's
+time and peak memory, are in runs/release_1_1.rst. Every figure
+below comes from that build. The commits after aa50e49 change only this
+README, the run records, the documents and `runs/signoff.csv`, whose rows
+that build recorded.
 
-**The block is not signed off.** The partition signs off before and after
-the ECO (SIGNOFF PASS, under the release bars too). The top misses its
-static drop share on VDD, frozen and after the ECO, and passes every other
-check of its whole runs. Its whole run after the ECO read +5.5 ps of setup
-at SS and +3.6 ps of hold at FF. Since hold is mended once more on the
-routed wires, the timing groups read +23.7 and +11.7 ps frozen and +10.3
-and +12.4 ps after the ECO (runs/top_clock_skew.rst). Flat timing of the
-whole block is met, DRC is clean, coverage is 99.3% of lines and 99.0% of
-branches, and 30 of 30 and 18 of 20 mutants are caught. The drop on VDD is 2.15% frozen and 2.27%
-after the ECO against the top's 2.0%, and from bump to cell 2.41% and 2.62%
-against 2.5%. VSS meets both limits. The partition's utilization after the
-ECO, 54.3%, misses the floorplan's 47%, because the ECO keeps the outline.
+**The block is not signed off as a whole, for one project target.** All
+four whole runs in `make signoff` are SIGNOFF PASS, and so are the release
+runs listed below. The partition's utilization after the ECO is 50.4%
+against the 45 to 49% of `make eco-targets`, which the sign-off command
+does not judge: the ECO keeps the outline, and the cells that replace the
+withdrawn ones take more area than they did (signoff/pending,
+runs/eco_lane_module.rst). After the ECO the top's setup slack is +44.0 ps
+at SS and its hold slack +11.6 ps at FF, its drop 1.56% on VDD against its
+2.0% share and 1.87% from bump to cell against 2.5%, flat timing of the
+whole block is met in both modes, and DRC is clean. Each SRAM is drawn at
+its specified 3 mW (runs/sram_power.rst).
 
-| Level | Whole run | Release run |
+| Level | Whole run in `make signoff` | Release run |
 |---|---|---|
-| `lane_module` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) |
-| `lane_module_eco` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
-| `d2d_adapter` | killed for want of memory; the layout's whole run on commit d5cfac3 is SIGNOFF OPEN, ir alone | stopped unfinished: 25 checks passed and ir failed before drc ended |
-| `d2d_adapter_eco` | SIGNOFF FAIL, ir alone (29 checks pass) | SIGNOFF FAIL, ir alone (30 checks pass, `record` among them) |
+| `lane_module` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks, `record` among them) |
+| `lane_module_eco` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks, `record` among them) |
+| `d2d_adapter` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks, `record` among them) |
+| `d2d_adapter_eco` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks, `record` among them) |
 
 ## Targets and results
 
 | Target | Limit | Frozen | After the ECO | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 943 ps | partition +149.2 ps, top +23.7 ps; flat +74.9 ps | partition +106.8 ps, top +10.3 ps (+5.5 ps in the whole run of commit 18ec158); flat +60.2 ps | whole sign-off of the partition; the top's timing groups on commit 151eb9d; `make flat-timing`, `make eco-flat-timing` |
-| Hold at FF | 0 ps | partition +12.4 ps, top +11.7 ps (+6.7 ps in the whole run of commit d5cfac3); flat +12.4 ps | partition +12.8 ps, top +12.4 ps (+3.6 ps in the whole run of commit 18ec158); flat +12.8 ps | as above |
-| Shift mode, flat setup at SS and hold at FF | 0 ps | +418.2 ps and +12.4 ps | +411.3 ps and +12.8 ps | `make flat-timing`, `make eco-flat-timing` |
+| Core clock, setup at SS | 943 ps | partition +149.2 ps, top +23.7 ps; flat +74.9 ps | partition +111.5 ps, top +44.0 ps; flat +55.9 ps | whole sign-off of each level; `make flat-timing`, `make eco-flat-timing` |
+| Hold at FF | 0 ps (the flow keeps 10 ps) | partition +12.4 ps, top +11.7 ps; flat +12.4 ps | partition +10.4 ps, top +11.6 ps; flat +10.4 ps | as above |
+| Shift mode, flat setup at SS and hold at FF | 0 ps | +418.2 ps and +12.4 ps | +411.1 ps and +10.4 ps | `make flat-timing`, `make eco-flat-timing` |
 | Throughput per module | 271 Gb/s each way | 271.47 Gb/s | 271.47 Gb/s | bench, workload run, in each whole run |
 | Throughput per block | 2.17 Tb/s each way | 2171.8 Gb/s | 2171.8 Gb/s | bench, workload run, in each whole run |
 | Transmit latency | at most 6 cycles | 4 | 4 | bench, every run |
@@ -66,18 +62,18 @@ ECO, 54.3%, misses the floorplan's 47%, because the ECO keeps the outline.
 | Equivalence of the routed netlists with the RTL | proved | both levels | both levels | `equiv` of each whole run |
 | Partition outline | about 1:2, at most 12,706 um2 | 79.488 x 159.840 um (0.497), 12,705 um2 | kept | partition sign-off, `frozen` check |
 | Top outline | at most 137,386 um2 | 739.584 x 185.760 um, 137,385 um2 | kept | top sign-off, `frozen` check |
-| Partition utilization | 47% (45 to 49% in `make targets`) | 48.9% in sign-off, 48.5% in `make targets` | 54.7% in sign-off, 54.3% in `make eco-targets`, over (open) | sign-off; `make targets`, `make eco-targets` |
+| Partition utilization | 47% (45 to 49% in `make targets`) | 48.9% in sign-off, 48.5% in `make targets` | 50.8% in sign-off, 50.4% in `make eco-targets`, over (open) | sign-off; `make targets`, `make eco-targets` |
 | Channels between partitions | at most 12 um | 10.368 um | kept | `make targets` |
-| SLVT share | at most 28% of cells | partition 6.2%, top 0.0%, block 4.7% | partition 8.0%, top 0.0%, block 6.4% | `make targets`, `make eco-targets` |
-| Static IR drop, partition | 0.5% per rail | 0.46% (3.2 mV) | 0.50% (3.5 mV) | partition sign-off |
-| Static IR drop, top | 2.0% per rail, 2.5% from bump to cell | VDD 2.15% (open), VSS 1.89%; bump to cell 2.41% and 2.34% (commit d5cfac3) | VDD 2.27% (open), VSS 1.99%; bump to cell 2.62% (open) and 2.49% | top sign-off; `make targets` |
-| Power | | block 355.1 mW (commit d5cfac3) | block 380.6 mW | top sign-off |
-| Placed cells of the block, taps left out | about 226,000 | 238,843 | 334,084 | `make targets`, `make eco-targets` |
-| DRC | no class of error beyond a stock block's | partition none (36 of 128 windows); top none on 282 of 1,406 windows (commit d5cfac3) and on 282 more of a second draw | partition none; top none on 282 of 1,406 windows | whole sign-off of each level |
+| SLVT share | at most 28% of cells | partition 6.2%, top 0.0%, block 4.7% | partition 6.3%, top 0.0%, block 4.6% | `make targets`, `make eco-targets` |
+| Static IR drop, partition | 0.5% per rail | VDD 0.27%, VSS 0.46% (3.2 mV) | VDD 0.31% (2.2 mV), VSS 0.30% | partition sign-off |
+| Static IR drop, top | 2.0% per rail, 2.5% from bump to cell | VDD 1.46% (10.2 mV), VSS 1.28%; bump to cell 1.72% and 1.74% | VDD 1.56% (10.9 mV), VSS 1.37%; bump to cell 1.87% and 1.67% | top sign-off; `make targets`, `make eco-targets` |
+| Power | | partition 25.03 mW (four SRAMs at 3 mW each), block 259.7 mW | partition 26.79 mW, block 283.4 mW | whole sign-off of each level |
+| Placed cells of the block, taps left out | about 226,000 | 238,849 | 255,572 | `make targets`, `make eco-targets` |
+| DRC | no class of error beyond a stock block's | partition none (36 of 128 windows); top none on 282 of 1,406 windows and on 282 more of a second draw | partition none; top none on 282 of 1,406 windows | whole sign-off of each level; `make d2d_adapter-drc-seed` |
 | Scan | every chain shifts | 6 partition chains, 57 block chains | the same | `make lane_module-scan-sim d2d_adapter-scan-sim eco-scan-sim` |
 | Reset | no control output unknown after reset | none, on RTL and routed netlists of both levels | none on the ECO netlists | `make reset-check reset-check-gates eco-reset-check-gates` |
-| Kit update | no withdrawn cell, SRAMs and partitions in place | | no withdrawn cell at either level (33,379 and 67,092 netlist instances); 4 SRAMs and 8 partitions in their frozen places | `make eco-checks` |
-| Hand-off views | built before and after the ECO, LEF and pin order unchanged | built | built; LEF and pin order equal; the top's ECO read the partition's ECO views | `make handoff` (doc/handoff.rst) |
+| Kit update | no withdrawn cell, SRAMs and partitions in place | | no withdrawn cell at either level (23,395 and 68,452 netlist instances); 4 SRAMs and 8 partitions in their frozen places | `make eco-checks` |
+| Hand-off views | built before and after the ECO, LEF and pin order unchanged, SDC read alone | built; the hand-off SDC of each level and mode gives the constraints' WNS and TNS within 0.001 ps | built; LEF and pin order equal; the top's ECO read the partition's ECO views; a dropped clock is refused | `make handoff` (doc/handoff.rst) |
 
 `runs/signoff.csv` holds the figures that the whole runs recorded.
 
@@ -89,54 +85,42 @@ command and in the four-state simulator, with the surviving mutants argued
 in the verification plan), the receive read point across retrainings
 (R2-5), constraints for both modes, synthesis, both levels from floorplan
 to a routed, filled and merged GDS with scan chains, clock trees and the
-partition's views, the partition's whole sign-off before and after the ECO
-(SIGNOFF PASS), flat timing of the whole block before and after the ECO,
-the scan shift and reset checks of both routed levels and of the ECO
-netlists, the top's DRC, the ECO of both levels with no withdrawn cell
-left, the hand-off views before and after the ECO, and the chip
+partition's views, the whole sign-off of both levels before and after the ECO (SIGNOFF PASS for all four in one `make signoff`), flat timing of the whole block before and
+after the ECO, the scan shift and reset checks of both routed levels and of
+the ECO netlists, the top's DRC, the ECO of both levels with no withdrawn
+cell left, the SRAMs drawn at their specified 3 mW (runs/sram_power.rst),
+the hold margin of both tops (runs/top_clock_skew.rst), the hand-off views
+before and after the ECO with SDC that reads on its own, and the chip
 integration notes (doc/integration.rst).
 
 Open, each in signoff/pending or the run records:
 
-- The top's static drop on VDD (`d2d_adapter:ir`, `d2d_adapter_eco:ir`):
-  2.15% frozen and 2.27% after the ECO against its 2.0% share, at the
-  middle of the end partitions. Sign-off draws each partition's current at
-  one node on the middle of its pins, and at the 40 um bump pitch the
-  nearest VDD bumps of the end partitions are 35 um away. The M8 and M9
-  straps are at the deck's widest width and closest spacing after seven
-  routed grids, and three more judged at placement did not move the drop
-  (runs/top_ir_grid.rst). The ECO keeps that grid, and its partitions draw
-  5.6% more power. From bump to cell the block meets 2.5% frozen (2.41%) and
-  misses it after the ECO (2.62%). `make targets` and `make eco-targets`
-  fail on the same shares (`targets`, `eco-targets`).
-- The partition's utilization after the ECO, 54.3% against 45 to 49%
-  (`eco-targets`), since the ECO keeps the outline and the pairs and repair
-  buffers add 706 um2 of cells. The area recovery of commits e3544a7 to
-  1ebf502 (hold buffers removed and hold repaired again, four-input cells as
-  kept cells with a tied input) brings it to 50.4% in `make eco-targets`,
-  which is the floor under the ECO's rules; its whole partition run fails
-  the VSS drop share (0.52%) and the record, and `make signoff` has not run
-  on it (Kit update ECO of the partition, Area recovery).
-- The frozen top's layout was not judged again in the release build, and
-  not under the release bars. Its whole run on commit d5cfac3 is SIGNOFF
-  OPEN on ir alone (runs/d2d_adapter_signoff.rst).
-- Thin margins: the partition's drop after the ECO meets 0.5% by 0.02 mV.
-  Its worst node lies in a knot of repair buffers of the transmit
-  sequencer's broadcast nets beside the left SRAM column
-  (runs/lane_module_signoff.rst).
+- The partition's utilization after the ECO, 50.4% against 45 to 49%
+  (`eco-targets`). The withdrawn cells' replacements cost 224.5 um2 over the
+  frozen 3,106.8 um2: four-input cells as tied five-input cells and their
+  ties, hold padding with kept buffers, which give about half the delay per
+  area of the withdrawn ones at FF, and the port buffers. Every other cell
+  at its smallest variant would still leave 49.9% (runs/eco_lane_module.rst,
+  Area recovery).
+- Margins: hold at FF is +10.4 ps in the partition after the ECO and
+  +11.6 ps at the ECO top, close to the 10 ps that the flow keeps.
 - After the ECO the forwarded clocks reach their partition pins 10.6 to
   11.5 ps after the receive bits at SS, against the plan's 10 ps, since the
-  ECO made the receive bits' port buffers faster
-  (runs/top_clock_skew.rst).
-- The flow's own drop analysis reads about a fifth above sign-off at the
-  partitions (20% and 23%, runs/top_ir_grid.rst), so it ranks grids but
-  does not replace sign-off's drop run.
+  ECO made the receive bits' port buffers faster (runs/top_clock_skew.rst).
+- The hand-off SDC was read back in OpenROAD only, and the exceptions'
+  reasons stay in `constraints/` (doc/handoff.rst).
+- The flow's own drop analysis reads above sign-off at the partitions
+  (1.71% against 1.46% on VDD), so it ranks grids but does not replace
+  sign-off's drop run.
+- The plan of `make signoff` reached a load of 18.6 on 15 cores for a few
+  minutes at its start, while both partition runs began beside the ECO
+  top's repair (runs/release_1_1.rst).
 - Three surviving mutants of the partition and two of the top, and four
   weaknesses found by reading the RTL, each argued or listed in the
   verification plan.
 - A single lost forwarded edge is found only at the next frame mark (DR-6),
   as the specification states.
-- The block places 238,843 cells (334,084 after the ECO) against the plan's
+- The block places 238,849 cells (255,572 after the ECO) against the plan's
   226,000, 6% over before the ECO.
 
 ## Running
@@ -164,13 +148,17 @@ its log under `build/signoff_run`. With
 `SIGNOFF_FLAGS=--record` its whole runs write their figures to
 `runs/signoff.csv`; `make release` then runs each level's whole sign-off
 again under the release bars, which compare the figures with that record
-and fail on any open item (`make release-LEVEL` starts one level as soon as
-its own whole run has recorded). Build folders belong under a cache
-folder, with `build` a link to a fresh one. A top-level whole run takes
-about 90 minutes at eight threads and up to 18.5 GB, so make signoff runs
-them one at a time. From the step times in runs/release_1_0.rst that comes
-to about four hours on a machine of 15 cores and 47 GB. That order has not
-yet been run in one piece.
+and fail on any open item (`make release-LEVEL` starts one level once its
+own whole run has recorded). Build folders belong under a cache
+folder, with `build` a link to a fresh one. The steps are planned for 15 cores and
+47 GB: the partitions' whole runs side by side at seven threads each, then
+one top-level whole run at a time (the frozen top at eight threads beside
+the second DRC draw at seven, then the ECO top at thirteen). Each step's time
+and peak memory go to its `.memory` file, and the machine's memory and load
+to `machine.tsv`. On release 1.1 it took 121 minutes, with at most
+22.8 GB in use and a load of at most 18.6 (runs/release_1_1.rst).
+`make release` runs the partitions side by side and then the tops one at a
+time.
 
 The project needs the installed `signoff` command, which is its sign-off,
 Verilator, OpenROAD, KLayout, Python 3 with pytest, and the ASAP7 platform
