@@ -361,10 +361,41 @@ write changes nothing else and is acknowledged normally. Schedule reads are
 never refused, and a read that meets a swap returns the word of the bank
 that was the shadow in the cycle of the read.
 
-Training loads the active transmit map from every information word that
-shows the far side's DONE until ``TX_TRAFFIC`` is set, so a transmit map
-switch that fires before then can be overwritten. Software arms a transmit
-map switch only for a frame after the first frame of traffic.
+Transmit map switches and training
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Training loads the active transmit map from the information words that show
+the far side's DONE (Training, Far map), until ``TX_TRAFFIC`` is set. Such a
+load is a reload of the map. This section gives the behaviour of revision
+1.2. Revision 1.1 lets a reload overwrite a switch, as its erratum says
+(Errata).
+
+- A transmit map switch wins over the reloads. From the cycle in which it is
+  committed until training is next started, no reload changes the active
+  transmit map. A reload in the cycle of the commitment itself is
+  overwritten when the shadow map is copied, two cycles later. The shadow map
+  therefore serves every word from slot 0 of frame F on, whatever F is, the
+  first frame of traffic included.
+- Reloads before the commitment still load the active map, which then serves
+  the words before slot 0 of frame F. A switch armed for a frame after the
+  first frame of traffic therefore leaves the first frames of traffic on the
+  map that training loaded.
+- ``TRAIN_START`` does not cancel an armed switch. A switch still armed when
+  training restarts fires at its frame as usual, and the new training's
+  reloads after its commitment are dropped. A switch committed before
+  training restarts, or in the cycle in which it restarts, holds off no
+  reload of the new training, which loads the active transmit map again.
+- A cancel in the same cycle as a reload cancels the armed switches, and the
+  reload loads the map. A cancel in the cycle of the commitment, or in the
+  two cycles after it, comes too late, as above, and the switch completes
+  and holds off the reloads.
+- The active transmit map (``TX_MAP``) shows a reload from the cycle after
+  it. In the two cycles between a commitment and the copy it can show a
+  reload of the commitment's cycle, and it shows the shadow map from the
+  copy on.
+
+When the module's transmit side is already in traffic there is no reload,
+and a transmit map switch behaves as in every revision.
 
 To change a repair map under traffic, software writes the new map to the
 transmit shadow map of one die and the receive shadow map of the far die, and
@@ -453,7 +484,9 @@ The receive side works on the raw physical lanes read from the FIFO:
    every group. The group of the Map step is not checked for DONE. Once a
    group shows DONE, ``FAR_DONE`` is set and the far side's receive map is
    loaded into this side's active transmit map, which is loaded again from
-   every later group until ``TX_TRAFFIC`` is set.
+   every later group until ``TX_TRAFFIC`` is set, unless a transmit map
+   switch has been committed since training started (Armed switches,
+   Transmit map switches and training).
 
 Leaving the pattern
 ~~~~~~~~~~~~~~~~~~~
@@ -860,3 +893,32 @@ With ``cfg_valid`` high in cycle v, ``cfg_ack`` is high in cycle v + 3 for a
 register or a refused schedule write, v + 4 for a schedule read and v + 5
 for a schedule write. A register write takes effect at the end of cycle
 v + 2.
+
+Revisions and errata
+--------------------
+
+Revision 1.1 is the released design. Revision 1.2 is the same design with
+one functional change, taken into the released layout as an ECO: a transmit
+map switch wins over training's reloads (Armed switches, Transmit map
+switches and training). Nothing else that the ports or registers show
+differs between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Erratum
+     - Software workaround
+   * - 1.1
+     - Training reloads the active transmit map from every group that shows
+       the far side's DONE until ``TX_TRAFFIC`` is set, and a transmit map
+       switch does not hold off these reloads. A transmit map switch
+       committed before then is overwritten by the next reload. One armed
+       for the first frame of traffic serves only the word of slot 0 of that
+       frame when a reload falls in that slot's cycle, and the reloaded map
+       serves every later word.
+     - Arm a transmit map switch only for a frame after the first frame of
+       traffic.
+   * - 1.2
+     - None known.
+     - None.
