@@ -12,6 +12,7 @@ include flow/lane_module.mk
 include flow/d2d_adapter.mk
 include flow/checks.mk
 include flow/eco.mk
+include flow/map_eco.mk
 include flow/handoff.mk
 include flow/docs.mk
 include flow/signoff.mk
