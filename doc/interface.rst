@@ -361,21 +361,36 @@ write changes nothing else and is acknowledged normally. Schedule reads are
 never refused, and a read that meets a swap returns the word of the bank
 that was the shadow in the cycle of the read.
 
+To change a repair map under traffic, software writes the new map to the
+transmit shadow map of one die and the receive shadow map of the far die, and
+arms both for the same frame number. Because the module's receive count
+follows the far die's transmit count, the two maps switch on the same word
+and no word is lost or misplaced.
+
 Transmit map switches and training
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Training loads the active transmit map from the information words that show
 the far side's DONE (Training, Far map), until ``TX_TRAFFIC`` is set. Such a
-load is a reload of the map. This section gives the behaviour of revision
-1.2. Revision 1.1 lets a reload overwrite a switch, as its erratum says
-(Errata).
+load is a reload of the map. It takes place in the cycle after slot 9 of a
+16-slot receive group, so its cycle against the top's slot count depends on
+the link's latency. This section gives the behaviour of revision 1.2.
+Revision 1.1 lets a reload overwrite a switch, as its erratum says
+(Revisions and errata).
 
-- A transmit map switch wins over the reloads. From the cycle in which it is
-  committed until training is next started, no reload changes the active
-  transmit map. A reload in the cycle of the commitment itself is
-  overwritten when the shadow map is copied, two cycles later. The shadow map
-  therefore serves every word from slot 0 of frame F on, whatever F is, the
-  first frame of traffic included.
+A transmit switch for frame F is committed in the cycle in which the top's
+slot count is 255 in the frame before F. The shadow map is copied into the
+active map two cycles later, at the end of the cycle of the top's slot 1 of
+F, and the last reload that training can make falls in the cycle of the
+top's slot 2 of the first frame of traffic.
+
+- A transmit map switch wins over the reloads. No reload after the cycle of
+  its commitment changes the active transmit map until training is next
+  started. A reload in the cycle of the commitment itself loads the active
+  map, and the copy of the shadow map two cycles later overwrites it. The
+  shadow map therefore serves every word from slot 0 of frame F on, for
+  every switch committed after the cycle in which training starts, and for
+  any F, the first frame of traffic included.
 - Reloads before the commitment still load the active map, which then serves
   the words before slot 0 of frame F. A switch armed for a frame after the
   first frame of traffic therefore leaves the first frames of traffic on the
@@ -385,23 +400,24 @@ load is a reload of the map. This section gives the behaviour of revision
   reloads after its commitment are dropped. A switch committed before
   training restarts, or in the cycle in which it restarts, holds off no
   reload of the new training, which loads the active transmit map again.
-- A cancel in the same cycle as a reload cancels the armed switches, and the
-  reload loads the map. A cancel in the cycle of the commitment, or in the
-  two cycles after it, comes too late, as above, and the switch completes
-  and holds off the reloads.
+- A cancel in the cycle of a reload before the commitment cancels the armed
+  switches, and the reload loads the map. A cancel in the cycle of the
+  commitment, or in the two cycles after it, comes too late, as above, and
+  the switch completes and holds off the reloads.
 - The active transmit map (``TX_MAP``) shows a reload from the cycle after
   it. In the two cycles between a commitment and the copy it can show a
   reload of the commitment's cycle, and it shows the shadow map from the
   copy on.
 
+The transmit map of one die must match the receive map of the far die,
+which the far die's training set from the lanes that it found broken. A
+transmit map switch is therefore armed together with a receive map switch of
+the far die for the same frame, before traffic as under traffic. A
+transmit map switch alone changes which physical lanes carry which logical
+lanes, and the far die then delivers misplaced words.
+
 When the module's transmit side is already in traffic there is no reload,
 and a transmit map switch behaves as in every revision.
-
-To change a repair map under traffic, software writes the new map to the
-transmit shadow map of one die and the receive shadow map of the far die, and
-arms both for the same frame number. Because the module's receive count
-follows the far die's transmit count, the two maps switch on the same word
-and no word is lost or misplaced.
 
 Training
 --------
@@ -485,17 +501,19 @@ The receive side works on the raw physical lanes read from the FIFO:
    group shows DONE, ``FAR_DONE`` is set and the far side's receive map is
    loaded into this side's active transmit map, which is loaded again from
    every later group until ``TX_TRAFFIC`` is set, unless a transmit map
-   switch has been committed since training started (Armed switches,
-   Transmit map switches and training).
+   switch has been committed after the cycle in which training started
+   (Armed switches, Transmit map switches and training).
 
 Leaving the pattern
 ~~~~~~~~~~~~~~~~~~~
 
-At slot 0 of each frame of the top's count the transmit side checks three
+At slot 0 of each frame of the top's count the transmit side checks two
 conditions: this side's DONE has been sent for at least two whole frames,
-the far side's DONE has been seen, and the transmit map has been loaded.
-When all three hold, that frame is sent with LAST set, and traffic starts at
-the next slot 0, where the module's ``TX_TRAFFIC`` status is set.
+and the far side's DONE has been seen. When both hold, that frame is sent
+with LAST set, and traffic starts at the next slot 0, where the module's
+``TX_TRAFFIC`` status is set. The group that shows the far side's DONE also
+loads the transmit map, unless a committed transmit map switch holds off the
+reloads, and traffic is then sent on the switch's map.
 
 The receive side keeps ``st_rx_valid`` at 0 and ignores frame marks until
 the receive slot 0 that follows a frame received with LAST set. Traffic is
@@ -811,8 +829,9 @@ Hazards
        ``TRAIN_RESULT``, ``RX_OFFSET`` and ``EVENTS.MOVED``, and
        ``DROP_COUNT`` counts the words dropped meanwhile
    * - A transmit map switch that fires while training runs
-     - Overwritten by the far side's receive map from the next information
-       word that shows DONE, until ``TX_TRAFFIC`` is set
+     - Holds until the next ``TRAIN_START``, and training's later reloads of
+       the transmit map are dropped. Revision 1.1 overwrites it (Revisions
+       and errata)
    * - One die training while the other is in reset
      - The training die waits in Seek until the far pattern is steady
    * - A configuration read of a module while training changes the status
@@ -900,8 +919,11 @@ Revisions and errata
 Revision 1.1 is the released design. Revision 1.2 is the same design with
 one functional change, taken into the released layout as an ECO: a transmit
 map switch wins over training's reloads (Armed switches, Transmit map
-switches and training). Nothing else that the ports or registers show
-differs between them.
+switches and training). Nothing else that the ports or registers show in
+functional operation differs between them. The ECO adds one register to scan
+chain 3 of each module, which is therefore one register longer. ``ID`` reads
+the same in both revisions, so software that cannot tell the revision from
+the part keeps the workaround of revision 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -912,11 +934,12 @@ differs between them.
    * - 1.1
      - Training reloads the active transmit map from every group that shows
        the far side's DONE until ``TX_TRAFFIC`` is set, and a transmit map
-       switch does not hold off these reloads. A transmit map switch
-       committed before then is overwritten by the next reload. One armed
-       for the first frame of traffic serves only the word of slot 0 of that
-       frame when a reload falls in that slot's cycle, and the reloaded map
-       serves every later word.
+       switch does not hold off these reloads. A transmit map switch whose
+       copy comes before the last reload is overwritten by the first reload
+       after its copy. One armed for the first frame of traffic serves only
+       the word of slot 0 of that frame when a reload falls in the cycle of
+       the top's slot 2 of that frame, and the reloaded map serves every
+       later word.
      - Arm a transmit map switch only for a frame after the first frame of
        traffic.
    * - 1.2
