@@ -471,6 +471,66 @@ them.
      - 0
      - 0
 
+Transmit map switch runs
+------------------------
+
+Revision 1.2 changes one behaviour, in which a transmit map switch wins over
+training's reloads of the active transmit map. Its runs are kept out of the
+locked bench, in ``eco/map_switch_bench.patch``, which ``make map-bench``
+applies to a copy of ``tb/``. The patch adds the six runs below and the far
+die settings they need: DONE held back to a chosen frame, a new receive map
+sent from a chosen frame, a receive map switch at a receive slot, lanes that
+break from a frame in the transmit direction, and a check of the lanes of
+every received traffic word in a range of frames. The lanes that carry data
+must be exactly those of the far die's receive map. Every run trains module
+0 alone, with the far count 11 slots ahead of the top's, so that the first
+group of each far frame has its DONE read in the cycle in which the
+partition takes slot 0 of a transmit frame. Runs that rely on that cycle
+assert it from the far die's timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Run
+     - Drives and checks
+     - Release 1.1
+   * - map_first
+     - Switch armed for the first frame of traffic F, with the last reload in
+       the slot-0 cycle of F. Every word of F and F + 1 on the new map.
+     - fails from slot 1 of F
+   * - map_earlier
+     - Switch armed for the last pattern frame. Every word of F and F + 1 on
+       the new map.
+     - fails from slot 0 of F
+   * - map_later
+     - Switch armed for F + 1. F on training's map, F + 1 on the new map.
+     - passes
+   * - map_cancel
+     - Switch armed for F + 1 and cancelled in the cycle of the last reload,
+       which alone loads a new far map. Slot 0 of F on the earlier map, every
+       later word of F to F + 2 on the new far map, and no switch.
+     - passes
+   * - map_retrain
+     - ``TRAIN_START`` while a switch is armed for a frame of the new
+       training, whose traffic must stay on the switched map. Then a switch
+       in traffic and ``TRAIN_START``, whose training must load the far map
+       again.
+     - fails from slot 0 of F
+   * - map_repair
+     - Transmit shadow map of the block and receive shadow map of the far
+       die armed for the same frame under traffic, with the lane that the new
+       map leaves out broken from that frame. Every word of the frames before, of and after
+       the switch on the expected lanes.
+     - passes
+
+``make map-bench`` passes only when map_first fails on release 1.1 with its
+lane miss from slot 1 on and no other kind of error, every new run passes on
+the patched RTL, and the twelve released runs pass with the patched bench on
+the patched RTL. ``make map-bench-gates`` runs the six on a partition netlist
+(``MAP_BENCH_NETLIST``) under the patched top. The results are in the run
+record Transmit map switch runs.
+
 Surviving mutants
 -----------------
 
