@@ -175,5 +175,11 @@ revision 1.1's erratum implies this, and map_cancel relies on it.
 
 No fault of the patched RTL was found by these runs. A cancel in the cycle
 of the commitment or in the two cycles after it, and a switch committed in
-the cycle of ``TRAIN_START``, were not run. map_cancel's check of the
-cancel's cycle was not seen to fail.
+the cycle of ``TRAIN_START``, were not run.
+
+map_cancel's check of the cancel's cycle was seen to fail once, in a copy of
+the patched bench with the write delay taken one cycle short (22 for 23) on
+the patched RTL: ``cancel taken in cycle 4164, the slot-0 cycle of frame 17 is
+4163``. That cancel came a cycle after the reload and still before the
+commitment, so no lane was missed. The locked bench is unchanged (``signoff
+run signoff/lane_module.toml --only lock``, 3 of 3 items passed).
