@@ -30,12 +30,14 @@ $(MAP_SRC)/tb.stamp: $(MAP_SRC)/tb.inputs
 	@touch $@
 
 # one run: log name, test, seed, simulation files; it passes on exit status 0 with BENCH PASS as
-# its last line
+# its last line, and its line shows the first error
 map_bench_run = start=$$(date +%s%N); \
 	$(call sim_rtl,$(4) -f $(MAP_BENCH_FILELIST) -v $(SIM_CELLS),d2d_adapter_tb) \
 	+test=$(2) +seed=$(3) +period_ns=0.943 > $(MAP_BENCH_LOGS)/$(1).log 2>&1; \
 	status=$$?; last=$$(tail -1 $(MAP_BENCH_LOGS)/$(1).log); \
-	tenths=$$((($$(date +%s%N) - start) / 100000000)); echo "$(1): $$last, $$((tenths / 10)).$$((tenths % 10)) s"; \
+	tenths=$$((($$(date +%s%N) - start) / 100000000)); \
+	first=$$(grep -m 1 ' ERROR ' $(MAP_BENCH_LOGS)/$(1).log | sed 's/^cycle [0-9]*: ERROR //'); \
+	echo "$(1): $$last, $$((tenths / 10)).$$((tenths % 10)) s$${first:+, first error: $$first}"; \
 	[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
 
 # the lane miss that revision 1.1 must show in the first frame of traffic, from slot 1 on, because
@@ -51,10 +53,9 @@ map-bench: $(MAP_SRC)/rtl.stamp $(MAP_SRC)/tb.stamp
 	elif grep -e ' word of slot 0 frame ' -e ' ERROR ' $(MAP_BENCH_LOGS)/release_map_first.log \
 	    | grep -v -e ' word of slot [1-9][0-9]* frame .* received on lanes ' -e ' phy_tx_data wrong '; then \
 	  echo "release 1.1 map_first failed for another reason as well"; exit 1; \
-	else grep -m 1 '$(MAP_FIRST_MISS)' $(MAP_BENCH_LOGS)/release_map_first.log; fi
+	fi
 	@for test in $(filter-out map_first,$(MAP_BENCH_TESTS)); do \
-	  $(call map_bench_run,release_$$test,$$test,1,-f $(MAP_RELEASE_FILELIST) sim/fakeram_256x64.sv); \
-	  grep -m 1 ' ERROR ' $(MAP_BENCH_LOGS)/release_$$test.log || true; \
+	  $(call map_bench_run,release_$$test,$$test,1,-f $(MAP_RELEASE_FILELIST) sim/fakeram_256x64.sv) || true; \
 	done
 	@for test in $(MAP_BENCH_TESTS); do \
 	  $(call map_bench_run,patched_$$test,$$test,1,-f $(MAP_TOP_FILELIST) sim/fakeram_256x64.sv) || exit 1; \

@@ -154,7 +154,10 @@ the patched RTL stood in for release 1.1 (``MAP_RELEASE_FILELIST``): ``release
 1.1 map_first passed, a lane miss was expected``. The twelve released runs
 passed with the patched bench on the patched RTL, with the same core cycle
 counts as the released bench. They took 41.9 s together at 4 threads, with a
-load average of about 12 on the machine. The released swaps and repair runs
+load average of about 12 on the machine, and 62.3 s in a second ``make
+map-bench``, after the run lines were given the first error, which passed
+the same way on a busier machine. The new runs took 0.8 s to 2.1 s each in
+both. The released swaps and repair runs
 of the released bench took 9.2 s and 9.6 s at the same time, against 7.7 s
 and 8.4 s with the patched bench. The Verilator times of the Verification
 plan were not measured again.
