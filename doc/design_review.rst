@@ -233,3 +233,112 @@ cases, each fixed in the flow or the sign-off configuration.
        16 ps after the partitions' at SS.
      - the whole runs of both top configurations and flat timing in
        Release 1.1; runs/top_clock_skew.rst
+
+Release 1.2 changes one behaviour of the released partition: a transmit map
+switch wins over training's reloads of the transmit map. Before the ECO the
+change was read against the Interface specification (Armed switches,
+Training) by a reader who had not written it. Five cases were worked through
+the patched RTL cycle by cycle and run in the simulator on one module whose
+transmit lanes were looped back to its receive lanes through a variable
+delay, which placed training's reload in any cycle around the commitment:
+the switch armed for the first frame of traffic with the reload in the
+cycle of that frame's slot 2 (the one reload that harms revision 1.1), armed
+one frame earlier and one frame later, cancelled in the reload cycle and in
+the three cycles from the commitment, ``TRAIN_START`` while armed and in the
+cycle of a commitment, and a repair under traffic with both dies switching
+on the same frame. The patched RTL agreed with the specification in every
+case. The faults were in the specification's text and in the reference
+model.
+
+.. list-table:: Review of the transmit map switch change
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - M-1
+     - The Hazards row for a transmit map switch that fires while training
+       runs still said that the next reload overwrites it. A switch for the
+       last pattern frame, committed at the top's slot 255 of the frame
+       before, keeps its map in revision 1.2.
+     - The row says that the switch holds until the next ``TRAIN_START``,
+       and points to the erratum of revision 1.1.
+     - bench run map_earlier
+   * - M-2
+     - "From the cycle in which it is committed, no reload changes the
+       active map" contradicted the next sentence: a reload in the
+       commitment's cycle makes ``TX_MAP`` read training's map for two
+       cycles, until the copy.
+     - The specification says "no reload after the cycle of its
+       commitment", and that the copy overwrites a reload in that cycle.
+     - bench run map_first
+   * - M-3
+     - A cancel, a reload and the commitment in one cycle: the cancel
+       bullet said that the reload loads the map, and the RTL completes the
+       switch, as the general rule for a cancel in the commitment's cycle
+       says.
+     - The bullet covers a cancel in a reload's cycle before the commitment.
+     - bench run map_cancel
+   * - M-4
+     - The erratum of revision 1.1 named the cycle of slot 0 of the first
+       traffic frame as the harmful one. A reload there, or in the
+       commitment's cycle or the one after it, is overwritten by the copy
+       and harmless. Only a reload in the cycle of the top's slot 2 of that
+       frame, the last before ``TX_TRAFFIC`` is set, leaves the new map on
+       one word.
+     - The erratum names the top's slot 2, and says that an earlier switch
+       is overwritten by the first reload after its copy.
+     - bench run map_first, which fails on revision 1.1
+   * - M-5
+     - The commitment of a transmit switch was given only as "the schedule
+       read for the slot-0 word", one cycle later than the RTL commits it.
+       A reader expects a cancel or a ``TRAIN_START`` in the cycle before
+       that read to act before the commitment, and the RTL takes both as
+       after it.
+     - The specification gives the commitment as the cycle of the top's
+       slot 255 of the frame before F, with the copy two cycles later.
+     - bench runs map_cancel and map_retrain
+   * - M-6
+     - Leaving the pattern asked for "the transmit map has been loaded",
+       which is undefined when a committed switch holds off every reload. A
+       switch committed before the far side's DONE is first seen leaves the
+       pattern on the far DONE alone and sends on the switch's map.
+     - The condition is the far side's DONE, and the text says that the
+       group showing it loads the map unless a committed switch holds off
+       the reloads.
+     - bench run map_earlier
+   * - M-7
+     - "Whatever F is" does not hold for a switch committed before training
+       starts, and the Far map step's "since training started" took in the
+       restart cycle, which the ``TRAIN_START`` bullet excludes.
+     - Both say "after the cycle in which training starts".
+     - bench run map_retrain
+   * - M-8
+     - ``ID`` reads the same in revisions 1.1 and 1.2, so software cannot
+       tell them apart from the registers and must keep the workaround of
+       revision 1.1 on every part. "Nothing else differs" overlooked the
+       longer scan chain.
+     - Open in the RTL: the ECO changes no other register. Revisions and
+       errata says that ``ID`` is unchanged, and that chain 3 of each
+       module is one register longer, so that scan patterns are written
+       again for it.
+     - the partition's scan shift run of the ECO, all chains
+   * - M-9
+     - The specification gave no rule for a transmit map switch armed
+       before traffic without the far die's receive switch. A switch
+       committed before the far side's DONE keeps its map, and if that map
+       differs from the far die's receive map, the far die delivers
+       misplaced words.
+     - Software arms the far die's receive map switch for the same frame,
+       before traffic as under traffic.
+     - bench run map_repair
+   * - M-10
+     - The reference model loads the transmit map once, at the far side's
+       first DONE. It overwrites a switch committed before that point, which
+       revision 1.2 keeps, and keeps one committed after it, which revision
+       1.1 overwrites.
+     - Open: the model follows neither revision for a transmit map switch
+       before traffic. The bench checks the specification, not the model.
+     - listed in the verification plan

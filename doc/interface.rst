@@ -404,8 +404,9 @@ top's slot 2 of the first frame of traffic.
   switches, and the reload loads the map. A cancel in the cycle of the
   commitment, or in the two cycles after it, comes too late, as above, and
   the switch completes and holds off the reloads.
-- The active transmit map (``TX_MAP``) shows a reload from the cycle after
-  it. In the two cycles between a commitment and the copy it can show a
+- A reload in the cycle of the top's slot s serves the word of slot s − 1
+  at the stream port and every later word. The active transmit map
+  (``TX_MAP``) shows it from the cycle after the reload. In the two cycles between a commitment and the copy it can show a
   reload of the commitment's cycle, and it shows the shadow map from the
   copy on.
 

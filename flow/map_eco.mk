@@ -205,3 +205,51 @@ map-eco-d2d_adapter: $(MAP_TOP_DIR)/final.gds $(MAP_TOP_DIR)/final.v $(MAP_TOP_D
 map-eco:
 	$(MAKE) map-eco-lane_module
 	$(MAKE) map-eco-d2d_adapter
+
+# equivalence of the ECO's final netlist with the patched RTL, with scan_en held at 0
+# The hints come from the frozen synthesis, whose structure most of the layout still has. The checker takes
+# no path through a link, so the libraries go by their real paths.
+$(eval $(call eco_inputs,$(MAP_LANE_WORK)/equiv.inputs,$(MAP_LANE_DIR)/final.v $(MAP_SRC)/rtl.stamp tools/equiv.py,,$(LANE_PARAMS)))
+$(MAP_LANE_DIR)/equiv.pass: $(MAP_LANE_WORK)/equiv.inputs
+	@echo "lane_module map ECO: equivalence of the final netlist with the patched RTL"
+	@rm -f $@
+	@test -d $(LANE_DIR)/synth_stages || { echo "missing: $(LANE_DIR)/synth_stages"; exit 1; }
+	@$(EQUIV) --top lane_module --filelist $(MAP_LANE_FILELIST) $(addprefix --param ,$(LANE_PARAMS)) \
+	$(foreach lib,$(MAP_LANE_LIBS),--lib $(realpath $(lib))) --netlist $(MAP_LANE_DIR)/final.v --stages $(LANE_DIR)/synth_stages \
+	--work $(MAP_LANE_WORK)/equiv --clock core_clk --clock fwd_clk --hold scan_en=0 --reset core_rst_n=0 \
+	--remove-output scan_out $(call eco_log,$(MAP_LANE_WORK)/equiv)
+	@tail -2 $(MAP_LANE_WORK)/equiv.log | tee $@
+
+.PHONY: map-equiv
+map-equiv: $(MAP_LANE_DIR)/equiv.pass
+
+# refusals: the final netlist with one changed register's input held at 0 is not equal to the patched RTL, an
+# edit between two syntheses of one RTL changes nothing, and a chain list without the added register's
+# neighbour is refused
+MAP_BROKEN_REGISTER = u_config.tx_map[3]$$_SDFFE_PP1P_
+.PHONY: map-eco-fails
+map-eco-fails: $(MAP_LANE_WORK)/edit.txt $(MAP_LANE_DIR)/chains $(MAP_LANE_DIR)/final.v
+	@rm -rf $(MAP_LANE_WORK)/fails && mkdir -p $(MAP_LANE_WORK)/fails
+	@$(PYTHON) tests/cases/map_eco_unpatched_register.py $(MAP_LANE_DIR)/final.v $(MAP_LANE_WORK)/fails/final.v \
+		'$(MAP_BROKEN_REGISTER)'
+	@if $(EQUIV) --top lane_module --filelist $(MAP_LANE_FILELIST) $(addprefix --param ,$(LANE_PARAMS)) \
+		$(foreach lib,$(MAP_LANE_LIBS),--lib $(realpath $(lib))) --netlist $(MAP_LANE_WORK)/fails/final.v \
+		--stages $(LANE_DIR)/synth_stages --work $(MAP_LANE_WORK)/fails/equiv --clock core_clk --clock fwd_clk \
+		--hold scan_en=0 --reset core_rst_n=0 --remove-output scan_out --budget 600 > $(MAP_LANE_WORK)/fails/equiv.log 2>&1; then \
+		echo "not refused: a changed register with its input held at 0"; exit 1; \
+	elif grep -q 'eqcheck exit 1 ' $(MAP_LANE_WORK)/fails/equiv.log; then \
+		grep -h -m 2 'tx_map' $(MAP_LANE_WORK)/fails/equiv/eqcheck.log; echo "refused: a changed register with its input held at 0"; \
+	else tail -3 $(MAP_LANE_WORK)/fails/equiv.log; echo "failed for another reason"; exit 1; fi
+	@if $(PYTHON) eco/map_patch.py $(MAP_LANE_WORK)/reference.v $(MAP_LANE_WORK)/reference.v $(ECO_LANE_DIR)/final.v \
+		$(addprefix --lef ,$(MAP_EDIT_LEFS)) --output $(MAP_LANE_WORK)/fails/edit.txt > $(MAP_LANE_WORK)/fails/edit.log 2>&1; then \
+		echo "not refused: an edit between one RTL's syntheses"; exit 1; \
+	elif grep -q 'changes no register' $(MAP_LANE_WORK)/fails/edit.log; then \
+		cat $(MAP_LANE_WORK)/fails/edit.log; echo "refused: an edit between one RTL's syntheses"; \
+	else cat $(MAP_LANE_WORK)/fails/edit.log; echo "failed for another reason"; exit 1; fi
+	@grep -v 'tx_map\\\[0\\\]' $(LANE_DIR)/6_stitch.chains > $(MAP_LANE_WORK)/fails/chains
+	@if $(PYTHON) eco/map_chains.py $(MAP_LANE_WORK)/fails/chains $(MAP_LANE_WORK)/1_edit.edit.txt \
+		$(MAP_LANE_WORK)/fails/chains.out > $(MAP_LANE_WORK)/fails/chains.log 2>&1; then \
+		echo "not refused: a chain list without the neighbour"; exit 1; \
+	elif grep -q 'is in 0 chains' $(MAP_LANE_WORK)/fails/chains.log; then \
+		cat $(MAP_LANE_WORK)/fails/chains.log; echo "refused: a chain list without the neighbour"; \
+	else cat $(MAP_LANE_WORK)/fails/chains.log; echo "failed for another reason"; exit 1; fi

@@ -36,12 +36,14 @@ lib = ["$kit/lib/NLDM/asap7sc7p5t_*_FF_nldm_*"]
 rcx = "$kit/rcx_patterns.rules"
 
 # what the functional ECO keeps of the kit update's routed partition
-# Every cell keeps its place but the cones that were replaced, and the clock tree keeps its cells and places.
-# The added register is a new sink of one clock leaf, and the removed cells are those of the old cones.
+# Every cell keeps its place, and the clock tree its cells and places. The added register is a new sink of
+# clknet_leaf_18_core_clk, and the removed cells are the ten AOI322 cells of the transmit map's old load logic
+# (build/lane_module_map_eco/work/1_edit.edit.txt lists them).
 [frozen]
 start = "build/lane_module_eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
+except = ["u_config.tx_map_committed$_SDFFE_PP0P_", "_21780_", "_21781_", "_21782_", "_21783_", "_21784_",
+          "_21785_", "_21786_", "_21787_", "_21788_", "_21789_"]
 reason = "a functional ECO of the released partition on the updated kit: the changed registers take new logic cones placed beside them, and the top instantiates eight copies on the unchanged abstract"
 
 [[mode]]
