@@ -280,7 +280,8 @@ model.
        switch, as the general rule for a cancel in the commitment's cycle
        says.
      - The bullet covers a cancel in a reload's cycle before the commitment.
-     - bench run map_cancel
+     - bench run map_cancel for a cancel before the commitment; the cancel
+       in the commitment's cycle only in the review's looped-back runs
    * - M-4
      - The erratum of revision 1.1 named the cycle of slot 0 of the first
        traffic frame as the harmful one. A reload there, or in the
@@ -299,7 +300,8 @@ model.
        after it.
      - The specification gives the commitment as the cycle of the top's
        slot 255 of the frame before F, with the copy two cycles later.
-     - bench runs map_cancel and map_retrain
+     - the review's looped-back runs only; no bench run acts in the
+       commitment's cycle (Verification plan)
    * - M-6
      - Leaving the pattern asked for "the transmit map has been loaded",
        which is undefined when a committed switch holds off every reload. A

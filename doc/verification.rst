@@ -531,6 +531,14 @@ the patched RTL. ``make map-bench-gates`` runs the six on a partition netlist
 (``MAP_BENCH_NETLIST``) under the patched top. The results are in the run
 record Transmit map switch runs.
 
+No bench run cancels a switch in the cycle of its commitment or in the two
+cycles after it, or restarts training in the cycle of a commitment. These
+cases were run only on the looped-back module of the change's review
+(Design review, Review of the transmit map switch change), and a run of
+each is still to be added. The reference model loads the transmit map once,
+at the far side's first DONE, and follows neither revision for a transmit
+map switch before traffic (M-10).
+
 Surviving mutants
 -----------------
 
@@ -769,14 +777,16 @@ Weaknesses found by reading the RTL
 -----------------------------------
 
 A reading of the Interface specification against the RTL after the R2-5
-change found the weaknesses below. None is covered by a bench run, and the
-first three were found by reasoning alone.
+change found the weaknesses below. The first three were found by reasoning
+alone. Only the first is covered by bench runs, those of revision 1.2, and
+the others are not.
 
 * A transmit map switch armed for the first traffic frame can apply to one
   word only, when the reload of the map by a group that shows DONE falls in
-  the slot 0 cycle of that frame (``lane_training.sv``, the Map step). The
-  Interface specification tells software to arm a transmit switch only
-  after the first traffic frame.
+  the cycle of the top's slot 2 of that frame (``lane_training.sv``, the Map
+  step). This is the erratum of revision 1.1, and revision 1.2 corrects it
+  (Interface specification, Revisions and errata). Runs map_first,
+  map_earlier and map_retrain fail on revision 1.1.
 * A slip found before transmit traffic clears ``TRAINING``. The module
   then sends 0 until the next ``TRAIN_START``, and the far die waits with
   no time limit.
