@@ -15,5 +15,6 @@ block and record how it is built and verified.
    Verification plan <verification>
    Design review <design_review>
    Kit update ECO <eco>
+   Functional ECO <map_eco>
    Chip integration <integration>
    Hand-off views <handoff>

@@ -580,6 +580,39 @@ size, sha256, source, the make target or run that made it and the commit.
 The columns, the checks that ``make handoff`` runs on the views and the
 variables that find each level are given in Hand-off views.
 
+Functional ECOs
+---------------
+
+Revision 1.2 was taken into the released partition as a functional ECO that
+changes base layers (Functional ECO): 41 cells added, 10 removed and 7
+resized, none moved, and 175 nets routed again on M1 to M5. Every copy of
+the partition changes alike, and the top's own layout does not change. Its
+masks are therefore new from the cell layers up, inside each partition's
+outline.
+
+A metal-only change would need spare cells in the released layout, placed
+before the clock tree and routed with their inputs tied, that a change can
+wire on metal alone:
+
+- Spare gates spread over each partition, a few inverters, NAND2, NOR2,
+  AOI and OAI cells and tie cells in each region of about 20 um, with
+  ``dont_touch`` so that repair leaves them alone. This change needed 35
+  gates and would have had to use the kinds that the spares offer, with the
+  synthesized cones mapped onto them.
+- Spare registers, which the clock tree must reach when it is built, on a
+  scan chain, with their data inputs tied. A spare register left off the
+  tree cannot be clocked by metal alone without a long unbalanced clock
+  wire, and one on ``dont_touch`` stops the tree builder, so the spares are
+  plain scan flops that the tree treats as sinks. This change needed one.
+- Room for both. The spares take about 1% of the partition's cells, and the
+  partition is already at 50.4% utilization against 45 to 49%.
+
+The change would then be made with the spares' inputs and outputs rewired,
+the other cells, fill and the wiring of M6 and above unchanged, and sign-off's
+``[frozen]`` check keeping ``base_layers``. Spare registers sit on their
+clock leaves from the start, so the clock tree would not change, unlike in
+this ECO, which added one sink to ``clknet_leaf_18_core_clk``.
+
 Known limitations
 -----------------
 
