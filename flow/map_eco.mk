@@ -199,7 +199,8 @@ $(MAP_TOP_DIR)/reports/timing.txt: $(MAP_TOP_DIR)/final.odb $(MAP_TOP_VIEWS)/lan
 	@cat $@
 
 .PHONY: map-eco map-eco-d2d_adapter
-map-eco-d2d_adapter: $(MAP_TOP_DIR)/final.gds $(MAP_TOP_DIR)/final.v $(MAP_TOP_DIR)/synth.v $(MAP_TOP_DIR)/reports/timing.txt
+map-eco-d2d_adapter: $(MAP_TOP_DIR)/final.gds $(MAP_TOP_DIR)/final.v $(MAP_TOP_DIR)/synth.v $(MAP_TOP_DIR)/final.spef \
+	$(MAP_TOP_DIR)/reports/timing.txt
 
 # the top reads the partition's views, so the partition comes first
 map-eco:
@@ -253,3 +254,16 @@ map-eco-fails: $(MAP_LANE_WORK)/edit.txt $(MAP_LANE_DIR)/chains $(MAP_LANE_DIR)/
 	elif grep -q 'is in 0 chains' $(MAP_LANE_WORK)/fails/chains.log; then \
 		cat $(MAP_LANE_WORK)/fails/chains.log; echo "refused: a chain list without the neighbour"; \
 	else cat $(MAP_LANE_WORK)/fails/chains.log; echo "failed for another reason"; exit 1; fi
+
+# sign-off of both levels, each a whole run; the design files name the patched RTL and bench copies
+MAP_SIGNOFF_THREADS ?= 8
+MAP_LANE_SIGNOFF_THREADS ?= $(MAP_SIGNOFF_THREADS)
+MAP_TOP_SIGNOFF_THREADS ?= $(MAP_SIGNOFF_THREADS)
+.PHONY: map-signoff-lane_module map-signoff-d2d_adapter
+map-signoff-lane_module: $(MAP_SRC)/rtl.stamp $(MAP_SRC)/tb.stamp
+	@$(call eco_layouts,$(MAP_LANE_DIR)/final.def $(MAP_LANE_DIR)/final.gds $(MAP_LANE_DIR)/synth.v)
+	$(SIGNOFF) run signoff/lane_module_map_eco.toml --out $(MAP_LANE_DIR)/signoff -j $(MAP_LANE_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+map-signoff-d2d_adapter: $(MAP_SRC)/rtl.stamp $(MAP_SRC)/tb.stamp
+	@$(call eco_layouts,$(MAP_TOP_DIR)/final.def $(MAP_TOP_DIR)/final.gds $(MAP_TOP_DIR)/synth.v $(MAP_LANE_DIR)/signoff/report.json)
+	$(SIGNOFF) run signoff/d2d_adapter_map_eco.toml --out $(MAP_TOP_DIR)/signoff -j $(MAP_TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
