@@ -13,6 +13,7 @@ include flow/d2d_adapter.mk
 include flow/checks.mk
 include flow/eco.mk
 include flow/map_eco.mk
+include flow/map_checks.mk
 include flow/handoff.mk
 include flow/docs.mk
 include flow/signoff.mk
