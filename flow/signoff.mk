@@ -5,7 +5,7 @@
 # every miss. Each step's output goes to its own log under SIGNOFF_RUN, and its
 # time and peak memory to a .memory file beside it.
 SIGNOFF_RUN = $(BUILD)/signoff_run
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 2
 
 signoff_done = $(addprefix $(SIGNOFF_RUN)/,$(addsuffix .done,$(1)))
 
@@ -20,47 +20,69 @@ $(SIGNOFF_RUN)/$(1).done: $(call signoff_done,$(3))
 SIGNOFF_STEP_NAMES += $(1)
 endef
 
-# The plan keeps to 15 cores and 47 GB. A top-level whole run holds up to
-# 18.5 GB, so only one runs at a time: the frozen top's beside the second DRC
-# draw, then the ECO top's with the cores that the others leave. The
-# partitions' runs go side by side before them, and the flat timing of each
-# configuration between the partition's run and the top's. Two top-level runs
-# beside a DRC draw and two partition runs once went past the memory.
-$(eval $(call signoff_step,lane,lane_module-gds lane_module-views lane_module-final,))
-$(eval $(call signoff_step,lane-signoff,lane_module-signoff,lane,LANE_SIGNOFF_THREADS=7))
-$(eval $(call signoff_step,lane-scan,lane_module-scan-sim lane_module-scan-sim-fails,lane))
-$(eval $(call signoff_step,top,d2d_adapter-gds,lane))
-$(eval $(call signoff_step,top-scan,d2d_adapter-scan-sim d2d_adapter-scan-sim-fails,top))
-$(eval $(call signoff_step,reset,reset-check reset-check-gates reset-check-fails,top))
-$(eval $(call signoff_step,flat,flat-timing flat-timing-fails,top lane-signoff))
-$(eval $(call signoff_step,top-signoff,d2d_adapter-signoff,top lane-signoff flat,D2D_SIGNOFF_THREADS=8))
-$(eval $(call signoff_step,top-drc-seed,d2d_adapter-drc-seed,top eco-flat,D2D_DRC_SEED_THREADS=7))
-$(eval $(call signoff_step,targets,targets targets-fails,top-signoff))
+# The plan keeps to 15 cores and 47 GB in two rows of steps, each step waiting
+# for the one before it in its row, so that at most two steps run at a time.
+# The first row has eight threads: the frozen and kit update builds with
+# their short checks, then the three top-level whole runs one after another,
+# because two of them at up to 24 GB each would not fit side by side. The
+# second row has seven threads: the three partition whole runs at 12 GB, the
+# functional ECO's builds, the flat timing, the second DRC draw, the targets
+# and the hand-off. The frozen top's run starts as soon as the frozen
+# partition's run ends, and the ECO partitions' builds and runs go beside the
+# tops' runs, so that these follow each other without a gap. Two top-level
+# runs beside a DRC draw and two partition runs once went past the memory, and
+# a third row beside two runs took the load to 18.6.
 
-# the late kit update by ECO on the frozen routed levels, the partition first
+# first row, eight threads
+$(eval $(call signoff_step,lane,lane_module-gds lane_module-views lane_module-final,))
+$(eval $(call signoff_step,top,d2d_adapter-gds,lane))
 $(eval $(call signoff_step,kit,kit-update kit-update-fails withdrawn-cells-frozen,lane top))
 $(eval $(call signoff_step,eco-lane,eco-lane_module,lane kit))
-$(eval $(call signoff_step,eco-lane-signoff,eco-signoff-lane_module,eco-lane,ECO_LANE_SIGNOFF_THREADS=7))
 $(eval $(call signoff_step,eco-top,eco-d2d_adapter,top eco-lane))
-$(eval $(call signoff_step,eco-checks,eco-checks eco-scan-sim eco-reset-check-gates,eco-top))
-$(eval $(call signoff_step,eco-flat,eco-flat-timing,eco-top eco-lane-signoff))
-$(eval $(call signoff_step,eco-top-signoff,eco-signoff-d2d_adapter,eco-top eco-lane-signoff top-signoff top-drc-seed,ECO_TOP_SIGNOFF_THREADS=13))
-$(eval $(call signoff_step,eco-targets,eco-targets,eco-top-signoff))
+$(eval $(call signoff_step,lane-scan,lane_module-scan-sim lane_module-scan-sim-fails,lane eco-top))
+$(eval $(call signoff_step,top-scan,d2d_adapter-scan-sim d2d_adapter-scan-sim-fails,top lane-scan))
+$(eval $(call signoff_step,reset,reset-check reset-check-gates reset-check-fails,top top-scan))
+$(eval $(call signoff_step,eco-checks,eco-checks eco-scan-sim eco-reset-check-gates,eco-top reset))
+$(eval $(call signoff_step,top-signoff,d2d_adapter-signoff,top lane-signoff eco-checks,D2D_SIGNOFF_THREADS=8))
+$(eval $(call signoff_step,eco-top-signoff,eco-signoff-d2d_adapter,eco-top eco-lane-signoff top-signoff,ECO_TOP_SIGNOFF_THREADS=8))
+$(eval $(call signoff_step,map-top-signoff,map-signoff-d2d_adapter,map-top map-lane-signoff eco-top-signoff,MAP_TOP_SIGNOFF_THREADS=8))
 
-# hand-off views of both levels, frozen and after the ECO
-$(eval $(call signoff_step,handoff,handoff handoff-fails,lane-signoff top-signoff eco-lane-signoff eco-top-signoff))
+# second row, seven threads
+# THREADS caps the steps whose own setting would take the make default of eight.
+$(eval $(call signoff_step,lane-signoff,lane_module-signoff,lane,LANE_SIGNOFF_THREADS=7))
+$(eval $(call signoff_step,eco-lane-signoff,eco-signoff-lane_module,eco-lane lane-signoff,ECO_LANE_SIGNOFF_THREADS=7))
+$(eval $(call signoff_step,map-lane,map-eco-lane_module,eco-lane eco-lane-signoff,THREADS=7))
+$(eval $(call signoff_step,map-lane-signoff,map-signoff-lane_module,map-lane,MAP_LANE_SIGNOFF_THREADS=7))
+$(eval $(call signoff_step,map-top,map-eco-d2d_adapter,eco-top map-lane map-lane-signoff,THREADS=7))
+$(eval $(call signoff_step,flat,flat-timing flat-timing-fails,top lane-signoff map-top,THREADS=7))
+$(eval $(call signoff_step,eco-flat,eco-flat-timing,eco-top eco-lane-signoff flat))
+$(eval $(call signoff_step,map-checks,map-checks map-scan-sim map-reset-check-gates,map-top eco-flat,THREADS=7))
+$(eval $(call signoff_step,map-flat,map-flat-timing,map-top map-lane-signoff map-checks))
+$(eval $(call signoff_step,top-drc-seed,d2d_adapter-drc-seed,top map-flat,D2D_DRC_SEED_THREADS=7))
+$(eval $(call signoff_step,targets,targets targets-fails,top-signoff top-drc-seed))
+$(eval $(call signoff_step,handoff-frozen,handoff-lane_module-frozen handoff-d2d_adapter-frozen,lane-signoff top-signoff targets))
+$(eval $(call signoff_step,handoff-lanes,handoff-lane_module-eco handoff-lane_module-map,eco-lane-signoff map-lane-signoff handoff-frozen))
+$(eval $(call signoff_step,eco-targets,eco-targets,eco-top-signoff handoff-lanes))
+$(eval $(call signoff_step,handoff-eco,handoff-d2d_adapter-eco,eco-top-signoff eco-targets))
+$(eval $(call signoff_step,map-targets,map-targets,map-top-signoff handoff-eco))
+
+# the top of the functional ECO's hand-off, then the checks across the three revisions
+$(eval $(call signoff_step,handoff,handoff handoff-fails,map-top-signoff map-targets))
 
 .PHONY: signoff signoff-steps d2d_adapter-drc-seed release
 
 # the release bars at each level, after make signoff SIGNOFF_FLAGS=--record:
 # every check of a whole run again, its figures compared with runs/signoff.csv,
 # and an open item fails. Each level may start once its own whole run has
-# recorded; the record itself is written in a run of its own. The partitions
-# run side by side, then the tops one at a time, for memory as in make signoff.
-RELEASE_LEVELS = lane_module lane_module_eco d2d_adapter d2d_adapter_eco
+# recorded; the record itself is written in a run of its own. The tops run one
+# after another at eight threads, and beside them the partitions one after
+# another at seven, for memory and load as in make signoff.
+RELEASE_PARTITIONS = lane_module lane_module_eco lane_module_map_eco
+RELEASE_TOPS = d2d_adapter d2d_adapter_eco d2d_adapter_map_eco
+RELEASE_LEVELS = $(RELEASE_PARTITIONS) $(RELEASE_TOPS)
 RELEASE_THREADS ?= 8
 RELEASE_PARTITION_THREADS ?= 7
-RELEASE_TOP_THREADS ?= 14
+RELEASE_TOP_THREADS ?= 8
 RELEASE_DIR = $(BUILD)/release
 .PHONY: $(addprefix release-,$(RELEASE_LEVELS))
 $(addprefix release-,$(RELEASE_LEVELS)): release-%:
@@ -69,15 +91,15 @@ $(addprefix release-,$(RELEASE_LEVELS)): release-%:
 
 release_level = $(PYTHON) scripts/step_monitor.py $(RELEASE_DIR)/$(1).memory -- \
 	$(MAKE) --no-print-directory release-$(1) RELEASE_THREADS=$(2) > $(RELEASE_DIR)/$(1).log 2>&1
+# levels $(1) one after another at $(2) threads, each run whatever the last one gave
+release_row = status=0; for level in $(1); do $(call release_level,$$level,$(2)) || status=1; done; exit $$status
 
 release:
 	@mkdir -p $(RELEASE_DIR)
 	@status=0; \
-	$(call release_level,lane_module,$(RELEASE_PARTITION_THREADS)) & first=$$!; \
-	$(call release_level,lane_module_eco,$(RELEASE_PARTITION_THREADS)) & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	$(call release_level,d2d_adapter,$(RELEASE_TOP_THREADS)) || status=1; \
-	$(call release_level,d2d_adapter_eco,$(RELEASE_TOP_THREADS)) || status=1; \
+	( $(call release_row,$(RELEASE_PARTITIONS),$(RELEASE_PARTITION_THREADS)) ) & partitions=$$!; \
+	( $(call release_row,$(RELEASE_TOPS),$(RELEASE_TOP_THREADS)) ) || status=1; \
+	wait $$partitions || status=1; \
 	for level in $(RELEASE_LEVELS); do tail -1 $(RELEASE_DIR)/$$level.log; done; exit $$status
 
 # the top's DRC on another draw of windows, beside the whole run's own draw

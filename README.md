@@ -141,24 +141,35 @@ windows, and the project's own checks: flat timing across the hierarchy,
 the scan shift through every chain of both routed levels, the four-state
 reset check of the routed netlists and the targets that the sign-off
 command does not measure. It then takes the late kit update by ECO at both
-levels with their sign-off and checks, and builds the hand-off views of
-both levels before and after the ECO (`make handoff`, doc/handoff.rst).
-Steps run side by side as their inputs allow (flow/signoff.mk), each with
-its log under `build/signoff_run`. With
+levels, and the functional ECO (revision 1.2) on the kit update ECO's
+layouts, each with its whole sign-off runs and its checks, and builds the
+hand-off views of both levels in all three revisions (`make handoff`,
+doc/handoff.rst). Steps run as their inputs allow (flow/signoff.mk), each
+with its log under `build/signoff_run`. With
 `SIGNOFF_FLAGS=--record` its whole runs write their figures to
 `runs/signoff.csv`; `make release` then runs each level's whole sign-off
 again under the release bars, which compare the figures with that record
 and fail on any open item (`make release-LEVEL` starts one level once its
 own whole run has recorded). Build folders belong under a cache
-folder, with `build` a link to a fresh one. The steps are planned for 15 cores and
-47 GB: the partitions' whole runs side by side at seven threads each, then
-one top-level whole run at a time (the frozen top at eight threads beside
-the second DRC draw at seven, then the ECO top at thirteen). Each step's time
-and peak memory go to its `.memory` file, and the machine's memory and load
-to `machine.tsv`. On release 1.1 it took 121 minutes, with at most
-22.8 GB in use and a load of at most 18.6 (runs/release_1_1.rst).
-`make release` runs the partitions side by side and then the tops one at a
-time.
+folder, with `build` a link to a fresh one.
+
+The steps are planned for 15 cores and 47 GB in two rows, each step
+waiting for the one before it in its row. The first row, at eight threads,
+builds the frozen and kit update levels and then runs the three top-level
+whole runs one after another, since two of them at up to 24 GB would not
+fit side by side. The second row, at seven threads, runs the three
+partition whole runs (12 GB each), the functional ECO's builds, the flat
+timing, the second DRC draw, the targets and the hand-off. The frozen top's
+run starts once the frozen partition's run ends, at about minute 18, and
+the tops' runs then follow each other, so the plan ends about 145 minutes
+after its start, with at most 36 GB and a load of 15. These figures add up
+the step times and peaks of release 1.1 (runs/release_1_1.rst), with the
+functional ECO's steps taken as long as their kit update twins; the plan
+has not yet run whole. Each step's time and peak memory go to its
+`.memory` file, and the machine's memory and load to `machine.tsv`.
+`make release` runs the three tops one after another at eight threads and
+beside them the three partitions one after another at seven, about
+115 minutes in all.
 
 The project needs the installed `signoff` command, which is its sign-off,
 Verilator, OpenROAD, KLayout, Python 3 with pytest, and the ASAP7 platform
