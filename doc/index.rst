@@ -15,5 +15,6 @@ block and record how it is built and verified.
    Verification plan <verification>
    Design review <design_review>
    Kit update ECO <eco>
+   Functional ECO checks <map_checks>
    Chip integration <integration>
    Hand-off views <handoff>

@@ -188,7 +188,7 @@ and equivalence tools and how each step uses them are listed in
 | `eco/` | the kit update's platform, the ECO of both levels and its checks |
 | `scripts/` | the project's own checks and the hand-off views |
 | `signoff/`, `designs/` | sign-off configuration of each level and its ECO, and design descriptions |
-| `doc/` | specification, interface, floorplan, budgets, verification plan, design review, kit update ECO, chip integration, hand-off views |
+| `doc/` | specification, interface, floorplan, budgets, verification plan, design review, kit update ECO, functional ECO checks, chip integration, hand-off views |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tests/cases/` | inputs that the project's checks must refuse |
 | `tools/` | everything that names the tools |
