@@ -114,7 +114,9 @@ Open, each in signoff/pending or the run records:
   sign-off's drop run.
 - The plan of `make signoff` reached a load of 18.6 on 15 cores for a few
   minutes at its start, while both partition runs began beside the ECO
-  top's repair (runs/release_1_1.rst).
+  top's repair (runs/release_1_1.rst). The plan for six levels holds every
+  step in one of two rows of eight and seven threads, and has not yet run
+  whole.
 - Three surviving mutants of the partition and two of the top, and four
   weaknesses found by reading the RTL, each argued or listed in the
   verification plan.
