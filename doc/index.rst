@@ -16,5 +16,6 @@ block and record how it is built and verified.
    Design review <design_review>
    Kit update ECO <eco>
    Functional ECO <map_eco>
+   Functional ECO checks <map_checks>
    Chip integration <integration>
    Hand-off views <handoff>
