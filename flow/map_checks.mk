@@ -11,7 +11,8 @@ MAP_LAYOUTS = $(MAP_LANE_DIR)/final.def $(MAP_LANE_DIR)/final.v $(MAP_TOP_DIR)/f
 .PHONY: map-checks map-withdrawn-cells map-sram map-partitions map-scan-sim map-reset-check-gates map-flat-timing \
 	map-flat-timing-fails map-targets
 
-map-checks: map-withdrawn-cells map-sram map-partitions map-flat-timing-fails
+map-checks: map-withdrawn-cells map-sram map-partitions map-flat-timing-fails map-top-unchanged map-top-unchanged-fails \
+	map-equiv map-eco-fails map-bench map-bench-gates
 
 # no withdrawn cell in either level, the patched logic included
 map-withdrawn-cells: $(KIT_WITHDRAWN)

@@ -267,3 +267,26 @@ map-signoff-lane_module: $(MAP_SRC)/rtl.stamp $(MAP_SRC)/tb.stamp
 map-signoff-d2d_adapter: $(MAP_SRC)/rtl.stamp $(MAP_SRC)/tb.stamp
 	@$(call eco_layouts,$(MAP_TOP_DIR)/final.def $(MAP_TOP_DIR)/final.gds $(MAP_TOP_DIR)/synth.v $(MAP_LANE_DIR)/signoff/report.json)
 	$(SIGNOFF) run signoff/d2d_adapter_map_eco.toml --out $(MAP_TOP_DIR)/signoff -j $(MAP_TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+# the top's own layout and netlists are the kit update's, byte for byte, which sign-off's frozen check cannot
+# judge with the DEF as its start
+MAP_TOP_SAME = final.def final.v synth.v
+map_top_same = for file in $(MAP_TOP_SAME); do \
+	test -f $(2)/$$file && test -f $(ECO_TOP_DIR)/$$file || { echo "missing: $$file"; exit 1; }; \
+	if cmp -s $(ECO_TOP_DIR)/$$file $(2)/$$file; then echo "$(1): $$file equal to the kit update's"; \
+	else echo "$(1): $$file differs from the kit update's"; status=1; fi; done
+
+.PHONY: map-top-unchanged map-top-unchanged-fails
+map-top-unchanged:
+	@status=0; $(call map_top_same,map top,$(MAP_TOP_DIR)); exit $$status
+
+# a copy of the top with one partition moved by a row must be refused
+map-top-unchanged-fails:
+	@rm -rf $(MAP_TOP_WORK)/moved && mkdir -p $(MAP_TOP_WORK)/moved
+	@cp $(MAP_TOP_DIR)/final.v $(MAP_TOP_DIR)/synth.v $(MAP_TOP_WORK)/moved/
+	@$(PYTHON) tests/cases/mutate_def.py $(MAP_TOP_DIR)/final.def $(MAP_TOP_WORK)/moved/final.def u_lane3 --dy 0.27
+	@status=0; $(call map_top_same,moved top,$(MAP_TOP_WORK)/moved) > $(MAP_TOP_WORK)/moved/result.txt; \
+	cat $(MAP_TOP_WORK)/moved/result.txt; \
+	if [ $$status -eq 0 ]; then echo "not refused: a partition moved"; exit 1; \
+	elif grep -q '^moved top: final.def differs' $(MAP_TOP_WORK)/moved/result.txt; then echo "refused: a partition moved"; \
+	else echo "failed for another reason"; exit 1; fi

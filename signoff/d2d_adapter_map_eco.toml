@@ -36,12 +36,14 @@ role = "fast"
 lib = ["$kit/lib/NLDM/asap7sc7p5t_*_FF_nldm_*"]
 rcx = "$kit/rcx_patterns.rules"
 
-# what the functional ECO keeps of the kit update's routed top: all of it, since the change lies inside the
-# partitions and their abstract is unchanged
+# what the functional ECO keeps of the kit update's routed top: its ports, netlist, clock tree and logic, judged
+# against the kit update's final netlist
+# The top's layout is the kit update's DEF unchanged, which this check cannot take as its start, since the
+# start would be the final layout itself. make map-top-unchanged compares the two DEFs instead.
 [frozen]
-start = "build/d2d_adapter_eco/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "a functional ECO inside the released partition: the kit update's routed top takes the partition's new views and layout unchanged"
+start = "build/d2d_adapter_eco/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "a functional ECO inside the released partition: the kit update's routed top takes the partition's new views and layout, and its own netlist and layout stay as they are"
 
 [[mode]]
 name = "func"
