@@ -535,7 +535,10 @@ No bench run cancels a switch in the cycle of its commitment or in the two
 cycles after it, or restarts training in the cycle of a commitment. These
 cases were run only on the looped-back module of the change's review
 (Design review, Review of the transmit map switch change), and a run of
-each is still to be added. The reference model loads the transmit map once,
+each is still to be added. map_cancel takes its cancel in the reload's
+cycle by the register port's timing alone, since the bench may not watch the
+partition's ports inside the top, so a cancel one cycle late would pass
+unseen. The reference model loads the transmit map once,
 at the far side's first DONE, and follows neither revision for a transmit
 map switch before traffic (M-10).
 

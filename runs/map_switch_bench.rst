@@ -64,8 +64,10 @@ load the new map themselves and the runs would pass on either revision.
      - Switch armed for F + 1 and cancelled by a write that the partition
        takes in the slot-0 cycle of F, which is the last reload. The far die
        sends a new receive map from the far frame whose first group that
-       reload reads, so that only that reload loads it. The run asserts the
-       cancel's cycle at the partition's configuration port. The slot-0 word
+       reload reads, so that only that reload loads it. The cancel's cycle
+       rests on the bench's timing of the register port (the write is taken
+       23 cycles after its request is sampled), since no port of the top
+       shows it. The slot-0 word
        of F must be on the earlier map and every later word of F to F + 2 on
        the far die's new map, with no switch.
    * - map_retrain
@@ -180,9 +182,13 @@ No fault of the patched RTL was found by these runs. A cancel in the cycle
 of the commitment or in the two cycles after it, and a switch committed in
 the cycle of ``TRAIN_START``, were not run.
 
-map_cancel's check of the cancel's cycle was seen to fail once, in a copy of
-the patched bench with the write delay taken one cycle short (22 for 23) on
-the patched RTL: ``cancel taken in cycle 4164, the slot-0 cycle of frame 17 is
-4163``. That cancel came a cycle after the reload and still before the
-commitment, so no lane was missed. The locked bench is unchanged (``signoff
+A first version of map_cancel watched the partition's configuration port
+inside the top to assert the cancel's cycle, and that check was seen to fail
+once with the write delay taken one cycle short (22 for 23): ``cancel taken
+in cycle 4164, the slot-0 cycle of frame 17 is 4163``. Sign-off's design
+check refuses a bench that reaches inside the design, so the watch was taken
+out, and the cancel's cycle now rests on the register port's timing alone.
+A write delay that is off by a cycle would pass unseen, as long as the
+cancel still comes before the commitment, which it does by a whole frame.
+The locked bench is unchanged (``signoff
 run signoff/lane_module.toml --only lock``, 3 of 3 items passed).
