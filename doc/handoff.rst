@@ -3,9 +3,11 @@ Hand-off views
 
 Chip integration receives each level, the partition ``lane_module`` and the
 top ``d2d_adapter``, as a folder of views. ``make handoff`` builds one folder
-for each level as frozen and one after the kit update ECO, in
-``$(BUILD)/handoff/<level>/frozen`` and ``$(BUILD)/handoff/<level>/eco``, and
-then compares them. The views are built, never committed.
+for each level in each of three revisions, frozen, after the kit update ECO
+and after the functional ECO (revision 1.2), in
+``$(BUILD)/handoff/<level>/frozen``, ``eco`` and ``map``, and then compares
+them. ``make handoff-<level>-<revision>`` builds one folder alone. The views
+are built, never committed.
 
 Contents
 --------
@@ -53,8 +55,13 @@ corner's clock-to-output, which hides hold misses at the next level. The
 top's view of a corner is written from its routed database with sign-off's
 parasitics of that corner, the R and L cell libraries of that corner and the
 partition's view of the same corner from the partition's folder of the same
-state. The frozen top is timed on the kit as installed and the ECO top on the
-updated kit (``HANDOFF_LIB_DIR_eco``). Both levels' views are of the
+state. The frozen top is timed on the kit as installed and both ECO tops on
+the updated kit (``HANDOFF_LIB_DIR_eco``, ``HANDOFF_LIB_DIR_map``). The
+functional ECO changes only the partition, so its top is the kit update ECO's
+routed top on new partition views. Its views are written from the kit update
+ECO's database (``HANDOFF_TOP_DB_map``), with its own sign-off parasitics and
+the functional ECO's partition views, and the step stops unless the top's
+DEF equals the DEF beside that database. Both levels' views are of the
 functional mode, and the clock ports are left undriven, because a timing
 view counts the clock port's driving cell into every arc. The partition's
 views take this from ``constraints/lane_module/views.sdc``. For the top,
@@ -203,7 +210,10 @@ name.
      - the frozen levels
    * - ``HANDOFF_LANE_eco``, ``HANDOFF_TOP_eco``
      - ``$(BUILD)/lane_module_eco``, ``$(BUILD)/d2d_adapter_eco``
-     - the levels after the ECO
+     - the levels after the kit update ECO
+   * - ``HANDOFF_LANE_map``, ``HANDOFF_TOP_map``
+     - ``$(MAP_LANE_DIR)``, ``$(MAP_TOP_DIR)``
+     - the levels after the functional ECO
    * - ``HANDOFF_RECORDS_frozen``
      - ``partition.inputs`` and ``gds.inputs`` of the frozen top's folder
      - the frozen top's records of the partition files it read
@@ -211,6 +221,14 @@ name.
      - ``work/swap.inputs`` and ``gds.inputs`` of the ECO top's folder
      - the ECO top's records of the partition views that its first step
        read and of the partition GDS that its merge read
+   * - ``HANDOFF_RECORDS_map``
+     - ``signoff/report.json`` of the functional ECO top's folder
+     - the inputs of the functional ECO top's whole sign-off run, which
+       hold every partition view and the partition GDS with their hashes
+   * - ``HANDOFF_TOP_DB_frozen``, ``_eco``, ``_map``
+     - ``final.odb`` of the frozen top, of the ECO top, and of the ECO top
+       again
+     - the routed database of the top's LEF and Liberty views
    * - ``HANDOFF_LIB_DIR_frozen``, ``HANDOFF_LIB_DIR_eco``
      - the installed kit's and ``$(BUILD)/kit_update/platform/lib/NLDM``
      - cell libraries of the top's timing views and of the SDC sessions
@@ -222,9 +240,9 @@ name.
      - the checkout whose build folder holds the levels
 
 A level's folder must hold ``final.gds``, ``final.def``, ``final.v`` and
-``signoff/parasitics/{SS,TT,FF}.spef``, the partition's also
-``views/lane_module.lef`` and ``views/lane_module_{slow,typical,fast}.lib``,
-and the top's also ``final.odb``.
+``signoff/parasitics/{SS,TT,FF}.spef``, and the partition's also
+``views/lane_module.lef`` and ``views/lane_module_{slow,typical,fast}.lib``.
+The top's database must sit beside a ``final.def`` equal to the top's own.
 
 Checks
 ------
@@ -240,21 +258,22 @@ on any of them. ``make handoff-check`` runs them alone.
    * - Check
      - Compares
      - Passes when
-   * - ``lane_module_lef``, ``d2d_adapter_lef``
-     - the level's abstract, frozen and after the ECO
+   * - ``lane_module_lef``, ``d2d_adapter_lef``, and with ``_map``
+     - the level's abstract, frozen and after the kit update ECO, and
+       frozen and after the functional ECO
      - units, size, class, origin, every pin with its direction, use and
        shapes, and the obstructions are equal
-   * - ``lane_module_pins``, ``d2d_adapter_pins``
-     - the level's pin order, frozen and after the ECO
+   * - ``lane_module_pins``, ``d2d_adapter_pins``, and with ``_map``
+     - the level's pin order, compared in the same pairs
      - every pin has the same edge, position, layer, direction and size,
        in the same order
-   * - ``frozen_top_read``, ``eco_top_read``
+   * - ``frozen_top_read``, ``eco_top_read``, ``map_top_read``
      - the top's records of the partition files it read with the
        partition's hand-off of the same state
      - each record names a file of the partition's folder of that state
-       (``lane_module`` or ``lane_module_eco``) whose hash is that of the
-       hand-off copy, and the records name at least the LEF and one Liberty
-       view
+       (``lane_module``, ``lane_module_eco`` or ``lane_module_map_eco``)
+       whose hash is that of the hand-off copy, and the records name at
+       least the LEF and one Liberty view
 
 ``make handoff-fails`` gives each check a bad input made by
 ``tests/cases/handoff_bad.py`` and passes only when the check refuses it
@@ -279,6 +298,13 @@ with its own message.
    * - ``frozen_view``
      - a record of the frozen partition's views in the ECO top's place
      - ``eco_top_read`` fails, the folder is not ``lane_module_eco``
+   * - ``eco_report_for_map``
+     - the kit update ECO top's sign-off report in the functional ECO
+       top's place
+     - ``map_top_read`` fails, the views are from ``lane_module_eco``
+   * - ``other_database``
+     - the frozen top's database as the functional ECO top's
+     - the top's folder is refused, its DEF is not that database's
    * - ``unlisted_file``
      - a folder with a file that its list of sources leaves out
      - the manifest is refused

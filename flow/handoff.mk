@@ -1,7 +1,7 @@
-# hand-off views of both levels, frozen and after the ECO
+# hand-off views of both levels in each revision: frozen, after the kit update ECO and after the functional ECO
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_THREADS ?= 2
-HANDOFF_STATES = frozen eco
+HANDOFF_STATES = frozen eco map
 
 # routed levels
 # The databases are checked and hashed in the recipes and never named as
@@ -11,6 +11,8 @@ HANDOFF_LANE_frozen ?= $(HANDOFF_FROZEN)/lane_module
 HANDOFF_TOP_frozen ?= $(HANDOFF_FROZEN)/d2d_adapter
 HANDOFF_LANE_eco ?= $(BUILD)/lane_module_eco
 HANDOFF_TOP_eco ?= $(BUILD)/d2d_adapter_eco
+HANDOFF_LANE_map ?= $(MAP_LANE_DIR)
+HANDOFF_TOP_map ?= $(MAP_TOP_DIR)
 # the checkout whose build folder holds the frozen levels
 HANDOFF_CHECKOUT ?= .
 
@@ -19,11 +21,21 @@ HANDOFF_RECORDS_frozen ?= $(HANDOFF_TOP_frozen)/partition.inputs $(HANDOFF_TOP_f
 # the top's ECO records the partition views in the inputs of its first step,
 # and the partition GDS beside its own GDS
 HANDOFF_RECORDS_eco ?= $(HANDOFF_TOP_eco)/work/swap.inputs $(HANDOFF_TOP_eco)/gds.inputs
+# the functional ECO's top is held to its sign-off run, which lists every partition view and the GDS it read
+HANDOFF_RECORDS_map ?= $(HANDOFF_TOP_map)/signoff/report.json
+
+# routed database of the top's views
+# The functional ECO leaves the top's layout as the kit update ECO routed it, so its views are written from that
+# database, and its DEF must equal the DEF beside that database.
+HANDOFF_TOP_DB_frozen ?= $(HANDOFF_TOP_frozen)/final.odb
+HANDOFF_TOP_DB_eco ?= $(HANDOFF_TOP_eco)/final.odb
+HANDOFF_TOP_DB_map ?= $(HANDOFF_TOP_eco)/final.odb
 
 # cell libraries of the top's timing views
-# the frozen top is timed on the kit as installed, the ECO on the updated kit
+# the frozen top is timed on the kit as installed, both ECOs on the updated kit
 HANDOFF_LIB_DIR_frozen ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 HANDOFF_LIB_DIR_eco ?= $(BUILD)/kit_update/platform/lib/NLDM
+HANDOFF_LIB_DIR_map ?= $(HANDOFF_LIB_DIR_eco)
 handoff_top_libs = $(foreach flavour,R L,$(foreach group,INVBUF_$(flavour)VT_$(2)_nldm_220122.lib.gz \
 	AO_$(flavour)VT_$(2)_nldm_211120.lib.gz OA_$(flavour)VT_$(2)_nldm_211120.lib.gz \
 	SIMPLE_$(flavour)VT_$(2)_nldm_211120.lib.gz SEQ_$(flavour)VT_$(2)_nldm_220123.lib,$(1)/asap7sc7p5t_$(group)))
@@ -39,6 +51,7 @@ HANDOFF_MODES = func shift
 # cell views of the hand-off SDC sessions, the partition's on every flavour and its SRAM
 HANDOFF_LEF_DIR_frozen ?= $(FLOW_HOME)/platforms/asap7/lef
 HANDOFF_LEF_DIR_eco ?= $(BUILD)/kit_update/platform/lef
+HANDOFF_LEF_DIR_map ?= $(HANDOFF_LEF_DIR_eco)
 handoff_lane_lefs = $(1)/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(1)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(1)/fakeram_256x64.lef
 handoff_top_lefs = $(1)/asap7_tech_1x_201209.lef $(foreach flavour,R L,$(1)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -47,14 +60,21 @@ handoff_top_lefs = $(1)/asap7_tech_1x_201209.lef $(foreach flavour,R L,$(1)/asap
 handoff_lane_files = $(1)/final.gds $(1)/final.def $(1)/final.v $(1)/views/lane_module.lef \
 	$(foreach corner,slow typical fast,$(1)/views/lane_module_$(corner).lib) \
 	$(foreach corner,SS TT FF,$(1)/signoff/parasitics/$(corner).spef)
-handoff_top_files = $(1)/final.gds $(1)/final.def $(1)/final.odb $(1)/final.v \
+handoff_top_files = $(1)/final.gds $(1)/final.def $(1)/final.v \
 	$(foreach corner,SS TT FF,$(1)/signoff/parasitics/$(corner).spef)
 
 # what made a file of a level's folder: $(1) state, $(2) folder, $(3) make target of the frozen flow
-handoff_made = $(if $(filter frozen,$(1)),make $(3),ECO run in $(2))
+handoff_made = $(if $(filter frozen,$(1)),make $(3),$(if $(filter map,$(1)),functional ECO run,ECO run) in $(2))
 
 .PHONY: handoff handoff-views handoff-check handoff-fails handoff-standin
 $(HANDOFF_DIR)/%: THREADS = $(HANDOFF_THREADS)
+
+# one level in one revision, such as handoff-lane_module-map
+define handoff_level_target
+.PHONY: handoff-$(1)-$(2)
+handoff-$(1)-$(2): $(HANDOFF_DIR)/$(1)/$(2)/manifest.csv
+endef
+$(foreach level,lane_module d2d_adapter,$(foreach state,$(HANDOFF_STATES),$(eval $(call handoff_level_target,$(level),$(state)))))
 
 handoff: handoff-views
 	@$(MAKE) --no-print-directory handoff-check
@@ -76,7 +96,8 @@ $(foreach state,$(HANDOFF_STATES),$(eval $(call handoff_inputs,lane_module,$(sta
 	$(call handoff_lane_lefs,$(HANDOFF_LEF_DIR_$(state))) $(foreach corner,SS FF,$(call eco_libs,$(HANDOFF_LIB_DIR_$(state)),$(corner))),\
 	$(HANDOFF_CHECKOUT))))
 $(foreach state,$(HANDOFF_STATES),$(eval $(call handoff_inputs,d2d_adapter,$(state),\
-	$(call handoff_top_files,$(HANDOFF_TOP_$(state))) $(HANDOFF_TOP_SDC) $(HANDOFF_SCRIPTS) scripts/handoff_views.tcl \
+	$(call handoff_top_files,$(HANDOFF_TOP_$(state))) $(HANDOFF_TOP_DB_$(state)) $(dir $(HANDOFF_TOP_DB_$(state)))final.def \
+	$(HANDOFF_TOP_SDC) $(HANDOFF_SCRIPTS) scripts/handoff_views.tcl \
 	$(call handoff_top_lefs,$(HANDOFF_LEF_DIR_$(state))) \
 	flow/handoff.mk $(foreach corner,SS TT FF,$(call handoff_top_libs,$(HANDOFF_LIB_DIR_$(state)),$(corner))),\
 	$(HANDOFF_CHECKOUT))))
@@ -157,12 +178,12 @@ $(HANDOFF_DIR)/lane_module/%/manifest.csv: $(HANDOFF_DIR)/lane_module/%.inputs
 	$(call handoff_finish,$(HANDOFF_LANE_$*))
 
 # a session of the top's views: $(1) state, $(2) corner
-handoff_top_view = env VIEW_LEVEL=d2d_adapter VIEW_CORNER=$(2) VIEWS_DIR=$$folder VIEW_DB=$$top/final.odb \
+handoff_top_view = env VIEW_LEVEL=d2d_adapter VIEW_CORNER=$(2) VIEWS_DIR=$$folder VIEW_DB=$(HANDOFF_TOP_DB_$(1)) \
 	VIEW_LIBS="$(call handoff_top_libs,$(HANDOFF_LIB_DIR_$(1)),$(HANDOFF_CORNER_$(2))) $(HANDOFF_DIR)/lane_module/$(1)/lane_module_$(2).lib" \
 	VIEW_SPEF=$$top/signoff/parasitics/$(HANDOFF_CORNER_$(2)).spef VIEW_SDC=constraints/d2d_adapter/func.sdc \
 	$(PNR) scripts/handoff_views.tcl > $$logs/d2d_adapter_$(1)_$(2).log 2>&1 || { tail -20 $$logs/d2d_adapter_$(1)_$(2).log; exit 1; }; \
 	grep -h '^worst slack' $$logs/d2d_adapter_$(1)_$(2).log | sed 's/^/handoff: d2d_adapter $(1) $(2) /'; \
-	printf 'derived\t%s\t%s\t%s\n' d2d_adapter_$(2).lib $$top/final.odb \
+	printf 'derived\t%s\t%s\t%s\n' d2d_adapter_$(2).lib $(HANDOFF_TOP_DB_$(1)) \
 		"make handoff, scripts/handoff_views.tcl with $(HANDOFF_CORNER_$(2)).spef and lane_module_$(2).lib" >> $$sources;
 
 # top
@@ -173,8 +194,10 @@ $(HANDOFF_DIR)/d2d_adapter/%/manifest.csv: $(HANDOFF_DIR)/d2d_adapter/%.inputs $
 	@echo "handoff: d2d_adapter $*"
 	@set -e; top=$(HANDOFF_TOP_$*); folder=$(@D).new; sources=$(HANDOFF_DIR)/d2d_adapter/$*.sources; \
 	logs=$(HANDOFF_DIR)/logs; rm -rf $$folder $$sources && mkdir -p $$folder/sdc $$logs; \
+	cmp -s $$top/final.def $(dir $(HANDOFF_TOP_DB_$*))final.def || \
+		{ echo "handoff: $$top/final.def is not the DEF of $(HANDOFF_TOP_DB_$*)"; exit 1; }; \
 	$(foreach corner,slow typical fast,$(call handoff_top_view,$*,$(corner))) \
-	printf 'derived\t%s\t%s\t%s\n' d2d_adapter.lef $$top/final.odb 'make handoff, scripts/handoff_views.tcl' >> $$sources; \
+	printf 'derived\t%s\t%s\t%s\n' d2d_adapter.lef $(HANDOFF_TOP_DB_$*) 'make handoff, scripts/handoff_views.tcl' >> $$sources; \
 	$(call handoff_copy,d2d_adapter.gds,$$top/final.gds,$(call handoff_made,$*,$$top,d2d_adapter-gds)); \
 	$(call handoff_copy,d2d_adapter.v,$$top/final.v,$(call handoff_made,$*,$$top,d2d_adapter-route)); \
 	for corner in SS TT FF; do \
@@ -188,10 +211,13 @@ $(HANDOFF_DIR)/d2d_adapter/%/manifest.csv: $(HANDOFF_DIR)/d2d_adapter/%.inputs $
 	$(call handoff_finish,$(HANDOFF_TOP_$*))
 
 # checks
-# The ECO keeps each level's outline, pins and pin order, and the top's ECO
-# must have read the partition's ECO views. The frozen top is held to its
-# own partition views in the same way.
+# Both ECOs keep each level's outline, pins and pin order, so every revision
+# is compared with the frozen one, and each top must have read the partition
+# views of its own revision.
 HANDOFF_COMPARE = $(PYTHON) scripts/handoff_compare.py
+# name suffix of a revision's checks
+HANDOFF_SUFFIX_eco =
+HANDOFF_SUFFIX_map = _map
 
 handoff-check:
 	@status=0; \
@@ -199,14 +225,15 @@ handoff-check:
 		for state in $(HANDOFF_STATES); do \
 			test -f $(HANDOFF_DIR)/$$level/$$state/manifest.csv || { echo "handoff: no $$level $$state views, run make handoff-views"; exit 1; }; \
 		done; \
-		$(HANDOFF_COMPARE) lef $${level}_lef $(HANDOFF_DIR)/$$level/frozen/$$level.lef $(HANDOFF_DIR)/$$level/eco/$$level.lef || status=1; \
-		$(HANDOFF_COMPARE) pins $${level}_pins $(HANDOFF_DIR)/$$level/frozen/$${level}_pins.csv \
-			$(HANDOFF_DIR)/$$level/eco/$${level}_pins.csv || status=1; \
+		$(foreach state,eco map,\
+		$(HANDOFF_COMPARE) lef $${level}_lef$(HANDOFF_SUFFIX_$(state)) $(HANDOFF_DIR)/$$level/frozen/$$level.lef \
+			$(HANDOFF_DIR)/$$level/$(state)/$$level.lef || status=1; \
+		$(HANDOFF_COMPARE) pins $${level}_pins$(HANDOFF_SUFFIX_$(state)) $(HANDOFF_DIR)/$$level/frozen/$${level}_pins.csv \
+			$(HANDOFF_DIR)/$$level/$(state)/$${level}_pins.csv || status=1;) \
 	done; \
-	$(HANDOFF_COMPARE) consumed frozen_top_read $(HANDOFF_DIR)/lane_module/frozen/manifest.csv --partition lane_module \
-		--folder $(notdir $(HANDOFF_LANE_frozen)) $(HANDOFF_RECORDS_frozen) || status=1; \
-	$(HANDOFF_COMPARE) consumed eco_top_read $(HANDOFF_DIR)/lane_module/eco/manifest.csv --partition lane_module \
-		--folder $(notdir $(HANDOFF_LANE_eco)) $(HANDOFF_RECORDS_eco) || status=1; \
+	$(foreach state,$(HANDOFF_STATES),\
+	$(HANDOFF_COMPARE) consumed $(state)_top_read $(HANDOFF_DIR)/lane_module/$(state)/manifest.csv --partition lane_module \
+		--folder $(notdir $(HANDOFF_LANE_$(state))) $(HANDOFF_RECORDS_$(state)) || status=1;) \
 	exit $$status
 
 # each check must refuse a bad input, with its own message
@@ -221,7 +248,8 @@ define handoff_refused
 endef
 
 handoff-fails:
-	@test -f $(HANDOFF_DIR)/lane_module/eco/manifest.csv || { echo "handoff: no lane_module eco views, run make handoff-views"; exit 1; }
+	@for state in eco map; do test -f $(HANDOFF_DIR)/lane_module/$$state/manifest.csv || \
+		{ echo "handoff: no lane_module $$state views, run make handoff-views"; exit 1; }; done
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
 	@$(HANDOFF_BAD) pin-moved $(HANDOFF_DIR)/lane_module/eco/lane_module_pins.csv $(HANDOFF_CASES)/pin_moved.csv
 	@$(call handoff_refused,pin_moved,$(HANDOFF_COMPARE) pins lane_module_pins \
@@ -235,6 +263,12 @@ handoff-fails:
 	@$(HANDOFF_BAD) record-frozen $(HANDOFF_DIR)/lane_module/eco/manifest.csv $(notdir $(HANDOFF_LANE_frozen)) $(HANDOFF_CASES)/frozen.inputs
 	@$(call handoff_refused,frozen_view,$(HANDOFF_COMPARE) consumed eco_top_read $(HANDOFF_DIR)/lane_module/eco/manifest.csv \
 		--partition lane_module --folder $(notdir $(HANDOFF_LANE_eco)) $(HANDOFF_CASES)/frozen.inputs,^FAIL eco_top_read: .* from $(notdir $(HANDOFF_LANE_frozen)) and not)
+	@$(call handoff_refused,eco_report_for_map,$(HANDOFF_COMPARE) consumed map_top_read $(HANDOFF_DIR)/lane_module/map/manifest.csv \
+		--partition lane_module --folder $(notdir $(HANDOFF_LANE_map)) $(HANDOFF_TOP_eco)/signoff/report.json,^FAIL map_top_read: .*/views/lane_module.lef, from $(notdir $(HANDOFF_LANE_eco)) and not)
+	@mkdir -p $(HANDOFF_CASES)/database/lane_module && ln -s $(abspath $(HANDOFF_DIR)/lane_module/map) $(HANDOFF_CASES)/database/lane_module/map
+	@$(call handoff_refused,other_database,$(MAKE) --no-print-directory -o $(HANDOFF_CASES)/database/lane_module/map/manifest.csv \
+		$(HANDOFF_CASES)/database/d2d_adapter/map/manifest.csv HANDOFF_DIR=$(HANDOFF_CASES)/database \
+		HANDOFF_TOP_DB_map=$(HANDOFF_TOP_frozen)/final.odb,^handoff: .*final.def is not the DEF of $(HANDOFF_TOP_frozen)/final.odb)
 	@mkdir -p $(HANDOFF_CASES)/unlisted && cp tests/cases/handoff_bad.py $(HANDOFF_CASES)/unlisted/extra.py && : > $(HANDOFF_CASES)/unlisted.sources
 	@$(call handoff_refused,unlisted_file,$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_CASES)/unlisted \
 		$(HANDOFF_CASES)/unlisted.sources --out $(HANDOFF_CASES)/unlisted/manifest.csv,not listed in .*: extra.py)
@@ -253,12 +287,13 @@ handoff-fails:
 # pass on them, while the ECO levels are not yet built.
 HANDOFF_STANDIN = $(BUILD)/handoff_standin
 handoff-standin:
-	@set -e; for file in $(call handoff_lane_files,$(HANDOFF_LANE_frozen)) $(call handoff_top_files,$(HANDOFF_TOP_frozen)); do \
+	@set -e; for file in $(call handoff_lane_files,$(HANDOFF_LANE_frozen)) $(call handoff_top_files,$(HANDOFF_TOP_frozen)) \
+		$(HANDOFF_TOP_frozen)/final.odb; do \
 		test -f $$file || { echo "handoff: missing $$file"; exit 1; }; done; \
 	rm -rf $(HANDOFF_STANDIN) && mkdir -p $(HANDOFF_STANDIN); \
 	for level in lane_module d2d_adapter; do \
 		case $$level in lane_module) from=$(HANDOFF_LANE_frozen); files="$(call handoff_lane_files,.)";; \
-			*) from=$(HANDOFF_TOP_frozen); files="$(call handoff_top_files,.)";; esac; \
+			*) from=$(HANDOFF_TOP_frozen); files="$(call handoff_top_files,.) ./final.odb";; esac; \
 		for file in $$files; do \
 			mkdir -p $$(dirname $(HANDOFF_STANDIN)/$${level}_eco/$$file); cp $$from/$$file $(HANDOFF_STANDIN)/$${level}_eco/$$file; \
 		done; \

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import re
 import sys
 
@@ -202,9 +203,20 @@ def handoff_name(partition, role):
     return None
 
 
+# a record is a list of sha256sum lines, or a sign-off report, whose inputs hold every file that the run read
 def read_records(paths):
     entries = []
     for path in paths:
+        if path.endswith(".json"):
+            with open(path) as handle:
+                inputs = json.load(handle).get("inputs")
+            if not isinstance(inputs, dict) or not inputs:
+                raise ReadError(f"{path}: no inputs")
+            for name, digest in sorted(inputs.items()):
+                if not re.fullmatch(r"[0-9a-f]{64}", str(digest)):
+                    raise ReadError(f"{path}: input {name} has no sha256")
+                entries.append((path, digest, name))
+            continue
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 match = re.fullmatch(r"([0-9a-f]{64}) [ *](\S+)\n?", line)
@@ -227,6 +239,8 @@ def compare_consumed(manifest_path, partition, folder, records):
     manifest = read_manifest(manifest_path)
     differences = []
     checked = []
+    # a sign-off report lists every file that its run read, sources among them, so these are only counted
+    unlisted = {}
     for record, digest, path in read_records(records):
         parts = path.split("/")
         levels = [i for i, part in enumerate(parts[:-1]) if part == partition or part.startswith(partition + "_")]
@@ -236,7 +250,10 @@ def compare_consumed(manifest_path, partition, folder, records):
         role = "/".join(parts[level + 1:])
         name = handoff_name(partition, role)
         if name is None:
-            print(f"note: {path} in {record} has no hand-off file")
+            if record.endswith(".json"):
+                unlisted[record] = unlisted.get(record, 0) + 1
+            else:
+                print(f"note: {path} in {record} has no hand-off file")
             continue
         if parts[level] != folder:
             differences.append(f"{record} names {path}, from {parts[level]} and not {folder}")
@@ -248,6 +265,8 @@ def compare_consumed(manifest_path, partition, folder, records):
             differences.append(f"{path} was read with sha256 {digest}, the hand-off's {name} has {manifest[name]}")
             continue
         checked.append(name)
+    for record, count in unlisted.items():
+        print(f"note: {count} inputs of the partition in {record} have no hand-off file")
     lef = f"{partition}.lef"
     if not differences and (lef not in checked or not any(n.endswith(".lib") for n in checked)):
         differences.append(f"the records name no {lef} and Liberty view of {folder}")
