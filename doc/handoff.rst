@@ -388,3 +388,14 @@ refused, ``clock_dropped`` on the groups of ``fwd_clk``::
 
     FAIL lane_module_eco_func_slow: output setup fwd_clk: 2 endpoints, WNS 135.143 ps, TNS 0.000 ps with the constraints, none with the hand-off SDC
     FAIL lane_module_eco_func_slow: recovery fwd_clk: 2 endpoints, WNS 687.735 ps, TNS 0.000 ps with the constraints, none with the hand-off SDC
+
+``make handoff`` and ``make handoff-fails`` ran on the three revisions with
+the flow of commit 236dcb8, at two jobs of two threads, in 18 minutes. The
+frozen and kit update ECO levels were those of release 1.1. The functional
+ECO's levels were stand-ins, copies of the kit update ECO's levels under the
+functional ECO's folder names, with the kit update ECO top's sign-off report
+as the functional ECO top's, its paths renamed to those folders. All 24
+hand-off SDC files gave the constraints' figures, with a largest difference
+of 0.00089 ps, all eleven checks passed and all nine bad cases were refused.
+On such copies this shows that the checks of the third revision work, not
+that the functional ECO keeps the pins.
