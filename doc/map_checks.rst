@@ -54,6 +54,9 @@ twice or can't be parsed. The other targets reuse the scripts of the kit
 update ECO's checks, whose refusal cases stay in ``eco-sram-fails``,
 ``withdrawn-cells-frozen``, ``lane_module-scan-sim-fails``,
 ``d2d_adapter-scan-sim-fails``, ``reset-check-fails`` and ``targets-fails``.
+``map-scan-sim-fails`` shows that the partition's shift reads its own chain
+file. It passes only on a partition whose chains differ from the kit update
+ECO's, so it is refused on a copy of the kit update ECO's partition.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +64,9 @@ update ECO's checks, whose refusal cases stay in ``eco-sram-fails``,
    * - Target
      - Bad input
      - Expected result
+   * - ``map-scan-sim-fails``
+     - the partition's netlist with the kit update ECO's chain file
+     - the chain that holds the added flop is broken, one of 6
    * - ``map-flat-timing-fails``
      - ``tests/cases/flat_timing_hold_short.txt``, hold of 9.6 ps at FF
      - ``FAIL flat func fast`` and ``FAIL flat shift fast``
@@ -94,3 +100,16 @@ flat timing +55.9 ps of setup and +10.4 ps of hold in func and +411.1 ps and
 +10.4 ps in shift, and 28 of 29 targets, the partition's utilization of
 50.4% failing. Both bad inputs were refused. This shows that the checks
 work, not that the functional ECO meets them.
+
+The targets then ran on the first layout of the functional ECO's partition
+(``final.def`` with sha256 beginning cc965fcbfae2b39d), with its chain file
+and its whole sign-off run, and the stand-in top. No withdrawn cell was
+found, the 4 SRAMs and 8 partitions were in place, all 6 partition chains
+shifted, chain 3 at 745 flops, and all 57 block chains, and the reset check
+passed on both netlists. Flat timing gave +56.0 ps of setup and +10.4 ps of
+hold in func and +411.1 ps and +10.4 ps in shift, and ``map-targets`` 28 of
+29 targets, the partition's utilization of 50.4% (23,422 cells against
+23,391 after the kit update ECO) failing. ``map-scan-sim-fails`` refused the
+kit update ECO's chain file on it, with chain 3 broken after 745 flops.
+The configuration ``signoff/lane_module_map_eco.toml`` did not yet exist,
+so ``signoff/lane_module_eco.toml`` gave the SRAMs' added power.

@@ -8,8 +8,8 @@ MAP_TOP_SIGNOFF = $(MAP_TOP_DIR)/signoff
 MAP_FLAT_THREADS ?= $(ECO_THREADS)
 MAP_LAYOUTS = $(MAP_LANE_DIR)/final.def $(MAP_LANE_DIR)/final.v $(MAP_TOP_DIR)/final.def $(MAP_TOP_DIR)/final.v
 
-.PHONY: map-checks map-withdrawn-cells map-sram map-partitions map-scan-sim map-reset-check-gates map-flat-timing \
-	map-flat-timing-fails map-targets
+.PHONY: map-checks map-withdrawn-cells map-sram map-partitions map-scan-sim map-scan-sim-fails map-reset-check-gates \
+	map-flat-timing map-flat-timing-fails map-targets
 
 map-checks: map-withdrawn-cells map-sram map-partitions map-flat-timing-fails
 
@@ -31,20 +31,32 @@ map-partitions:
 # The partition's chains are stitched again with the added flop, so both levels take its chain file. The top's
 # own chains are the frozen top's, since neither ECO changes its netlist.
 MAP_LANE_CHAINS = $(MAP_LANE_DIR)/chains
-map_lane_scan_sim = $(PYTHON) scripts/scan_shift_sim.py prepare --chains $(MAP_LANE_CHAINS) --work $(2) \
+# netlist, work folder, chain file
+map_lane_scan_sim = $(PYTHON) scripts/scan_shift_sim.py prepare --chains $(3) --work $(2) \
 		--netlist $(1) --models $(LANE_CELL_MODELS) --ram-model sim/fakeram_256x64.sv && \
 	$(call sim_gates,$(2)/files.f,scan_shift_tb) > $(2)/sim.log 2>&1 && \
-	$(PYTHON) scripts/scan_shift_sim.py check --chains $(MAP_LANE_CHAINS) --work $(2)
+	$(PYTHON) scripts/scan_shift_sim.py check --chains $(3) --work $(2)
 
 map-scan-sim: D2D_PARTITION_NETLIST = $(MAP_LANE_DIR)/final.v
 map-scan-sim: D2D_PARTITION_CHAINS = $(MAP_LANE_CHAINS)
 map-scan-sim:
 	@$(call eco_layouts,$(MAP_LANE_DIR)/final.v $(MAP_TOP_DIR)/final.v $(MAP_LANE_CHAINS) $(D2D_BUILD)/chains.txt)
 	@rm -rf $(MAP_LANE_DIR)/scan_sim $(MAP_TOP_DIR)/scan_sim && mkdir -p $(MAP_LANE_DIR)/scan_sim $(MAP_TOP_DIR)/scan_sim
-	@$(call map_lane_scan_sim,$(MAP_LANE_DIR)/final.v,$(MAP_LANE_DIR)/scan_sim) > $(MAP_LANE_DIR)/scan_sim.txt 2>&1; \
+	@$(call map_lane_scan_sim,$(MAP_LANE_DIR)/final.v,$(MAP_LANE_DIR)/scan_sim,$(MAP_LANE_CHAINS)) > $(MAP_LANE_DIR)/scan_sim.txt 2>&1; \
 	status=$$?; cat $(MAP_LANE_DIR)/scan_sim.txt; [ $$status -eq 0 ]
 	@$(call d2d_scan_sim,$(MAP_TOP_DIR)/final.v,$(MAP_TOP_DIR)/scan_sim) > $(MAP_TOP_DIR)/scan_sim.txt 2>&1; \
 	status=$$?; cat $(MAP_TOP_DIR)/scan_sim.txt; [ $$status -eq 0 ]
+
+# the partition's simulation must refuse the chain file of the kit update ECO, which lacks the added flop
+map-scan-sim-fails:
+	@$(call eco_layouts,$(MAP_LANE_DIR)/final.v $(LANE_DIR)/6_stitch.chains)
+	@rm -rf $(MAP_LANE_DIR)/scan_sim_old && mkdir -p $(MAP_LANE_DIR)/scan_sim_old
+	@if $(call map_lane_scan_sim,$(MAP_LANE_DIR)/final.v,$(MAP_LANE_DIR)/scan_sim_old,$(LANE_DIR)/6_stitch.chains) \
+		> $(MAP_LANE_DIR)/scan_sim_old/result.txt 2>&1; then \
+		cat $(MAP_LANE_DIR)/scan_sim_old/result.txt; echo "not refused: the kit update ECO's chains"; exit 1; \
+	elif grep -q '^scan_shift_sim: 1 of 6 chains broken' $(MAP_LANE_DIR)/scan_sim_old/result.txt; then \
+		grep broken $(MAP_LANE_DIR)/scan_sim_old/result.txt; echo "refused: the kit update ECO's chains"; \
+	else cat $(MAP_LANE_DIR)/scan_sim_old/result.txt; echo "failed for another reason"; exit 1; fi
 
 map-reset-check-gates:
 	@$(MAKE) --no-print-directory reset-check-gates RESET_CHECK_DIR=$(BUILD)/reset_check_map \

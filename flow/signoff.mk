@@ -56,7 +56,7 @@ $(eval $(call signoff_step,map-lane-signoff,map-signoff-lane_module,map-lane,MAP
 $(eval $(call signoff_step,map-top,map-eco-d2d_adapter,eco-top map-lane map-lane-signoff,THREADS=7))
 $(eval $(call signoff_step,flat,flat-timing flat-timing-fails,top lane-signoff map-top,THREADS=7))
 $(eval $(call signoff_step,eco-flat,eco-flat-timing,eco-top eco-lane-signoff flat))
-$(eval $(call signoff_step,map-checks,map-checks map-scan-sim map-reset-check-gates,map-top eco-flat,THREADS=7))
+$(eval $(call signoff_step,map-checks,map-checks map-scan-sim map-scan-sim-fails map-reset-check-gates,map-top eco-flat,THREADS=7))
 $(eval $(call signoff_step,map-flat,map-flat-timing,map-top map-lane-signoff map-checks))
 $(eval $(call signoff_step,top-drc-seed,d2d_adapter-drc-seed,top map-flat,D2D_DRC_SEED_THREADS=7))
 $(eval $(call signoff_step,targets,targets targets-fails,top-signoff top-drc-seed))
