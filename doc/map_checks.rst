@@ -56,7 +56,8 @@ update ECO's checks, whose refusal cases stay in ``eco-sram-fails``,
 ``d2d_adapter-scan-sim-fails``, ``reset-check-fails`` and ``targets-fails``.
 ``map-scan-sim-fails`` shows that the partition's shift reads its own chain
 file. It passes only on a partition whose chains differ from the kit update
-ECO's, so it is refused on a copy of the kit update ECO's partition.
+ECO's, so it fails on a copy of the kit update ECO's partition, where the
+old chain file still fits.
 
 .. list-table::
    :header-rows: 1
