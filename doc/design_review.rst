@@ -341,6 +341,9 @@ model.
        first DONE. It overwrites a switch committed before that point, which
        revision 1.2 keeps, and keeps one committed after it, which revision
        1.1 overwrites.
-     - Open: the model follows neither revision for a transmit map switch
-       before traffic. The bench checks the specification, not the model.
-     - listed in the verification plan
+     - The model follows revision 1.2: a transmit map switch committed
+       since training started holds off the far map, and a new training
+       loads it again. It still loads the map once, at the far side's first
+       DONE, where the RTL loads it from every group until traffic.
+     - model test test_transmit_map_switch_in_the_pattern_holds, which
+       fails on the model before the change (TX_MAP 0x3FF for 0x122)

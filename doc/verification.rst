@@ -538,9 +538,9 @@ cases were run only on the looped-back module of the change's review
 each is still to be added. map_cancel takes its cancel in the reload's
 cycle by the register port's timing alone, since the bench may not watch the
 partition's ports inside the top, so a cancel one cycle late would pass
-unseen. The reference model loads the transmit map once,
-at the far side's first DONE, and follows neither revision for a transmit
-map switch before traffic (M-10).
+unseen. The reference model loads the transmit map once, at the far side's
+first DONE, unless a transmit map switch has been committed since training
+started, as revision 1.2 does (M-10).
 
 Surviving mutants
 -----------------

@@ -93,6 +93,7 @@ class LaneModule:
         self.rx_training = False
         self.far_done = False
         self.outcome_taken = False
+        self.tx_map_committed = False
         self.receive_trainer.restart()
 
     # status
@@ -183,6 +184,7 @@ class LaneModule:
                 self.active["rx"] ^= 1
             elif enable == switches.TX_MAP:
                 self.tx_map = self.tx_map_shadow
+                self.tx_map_committed = True
             else:
                 self.rx_map = self.rx_map_shadow
             self.arm &= ~enable
@@ -200,6 +202,7 @@ class LaneModule:
         self.rx_training = True
         self.far_done = False
         self.outcome_taken = False
+        self.tx_map_committed = False
         self.transmit_trainer.restart()
         self.receive_trainer.restart()
 
@@ -218,9 +221,11 @@ class LaneModule:
                 self.rx_map = outcome.rx_map
         if trainer.map_done:
             self.transmit_trainer.done_pending = True
+        # a transmit map switch committed since training started holds off the far map (revision 1.2)
         if trainer.far is not None and not self.far_done:
             self.far_done = True
-            self.tx_map = encode_map(trainer.far.failed)
+            if not self.tx_map_committed:
+                self.tx_map = encode_map(trainer.far.failed)
         if self.training and self.trained:
             self.training = False
 

@@ -184,3 +184,23 @@ def test_receive_switch_armed_before_training():
     assert swapped == first_slot_zero
     assert delivered - swapped >= 256
     assert dies.far.read(module_address(0, ARM)) == 0
+
+
+def test_transmit_map_switch_in_the_pattern_holds():
+    dies = pair(offset=100)
+    new = encode_map((2, 9))
+    dies.near.write(module_address(0, TX_MAP_SHADOW), new)
+    start(dies.near)
+    start(dies.far)
+    target = (dies.near.counter.frame + 1) % 65536
+    dies.near.write(module_address(0, ARM), target | switches.TX_MAP)
+    assert dies.run_until(lambda: dies.near.read(module_address(0, ARM)) == target, 600)
+    assert not dies.near.modules[0].far_done
+    assert dies.run_until(lambda: dies.near.modules[0].trained and dies.far.modules[0].trained, 6000)
+    assert dies.near.read(module_address(0, TX_MAP)) == new
+
+    # a new training loads the far map again
+    start(dies.near)
+    start(dies.far)
+    assert dies.run_until(lambda: dies.near.modules[0].trained and dies.far.modules[0].trained, 6000)
+    assert dies.near.read(module_address(0, TX_MAP)) == 0x3FF
