@@ -583,6 +583,26 @@ and keep the one for 92 of the earlier draw.
      - ``DROP_COUNT`` bit 26 stuck at 0 in the selection of the upper
        half's increment (module 5)
      - Counter: 2\ :sup:`26` dropped words, 63.3 ms of core time
+   * - ``d2d_adapter_map_eco`` 100 (control)
+     - ``!tx_traffic`` stuck at 1 in training's reload of the transmit map
+       (module 0), so that reloads go on while the module sends traffic
+     - Not argued: a better test is still to be written (below)
+
+The draw of ``d2d_adapter_map_eco`` in ``make signoff`` on commit 649441a,
+whose RTL is revision 1.2's, caught 30 of 30 mutants and 17 of 20 in control
+logic, against the same bars. Its survivors are 104 and 105 as above and
+100, which no earlier draw held. Training reloads the transmit map only in
+the far map step, which lasts until the module's receive side enters
+traffic, and the transmit side may enter traffic first. Reloads in that
+window load the map that the far side's information word shows. In the
+twelve runs that map does not change once the far side's DONE is seen, and
+in revision 1.2 a committed transmit map switch holds off the reloads, so
+the extra reloads load the map that the module already has. A run would show
+the mutant with the far die's receive map switched after the module's
+transmit side enters traffic and before its receive side does, which moves
+the map in the far die's information word while the module is still in the
+far map step, with no transmit map switch committed. No such run exists
+yet, and the mutant stays listed until one does.
 
 In the arguments below a cycle is named by the core edge that ends it, as in
 the Interface specification, and the signals are those of ``config_slave``,
