@@ -43,6 +43,28 @@ d2d_adapter_eco,setup_slack_ns,0.044021
 d2d_adapter_eco,synth_cells,14736
 d2d_adapter_eco,timed_endpoints,49868
 d2d_adapter_eco,wire_length_um,1.20075e+06
+d2d_adapter_map_eco,bench_block_rx_gbps,2171.79
+d2d_adapter_map_eco,bench_block_tx_gbps,2171.79
+d2d_adapter_map_eco,bench_cycles,10710
+d2d_adapter_map_eco,bench_module_rx_gbps,271.47
+d2d_adapter_map_eco,bench_module_tx_gbps,271.47
+d2d_adapter_map_eco,bench_rx_latency_cycles,7
+d2d_adapter_map_eco,bench_rx_latency_spread_cycles,0
+d2d_adapter_map_eco,bench_tx_latency_cycles,4
+d2d_adapter_map_eco,bench_tx_latency_spread_cycles,0
+d2d_adapter_map_eco,cell_area_um2,8629.83
+d2d_adapter_map_eco,core_area_um2,137385
+d2d_adapter_map_eco,die_area_um2,137385
+d2d_adapter_map_eco,excepted_endpoints,360
+d2d_adapter_map_eco,exceptions,8
+d2d_adapter_map_eco,hold_slack_ns,0.011577
+d2d_adapter_map_eco,max_delays_ns,0.943
+d2d_adapter_map_eco,period_ns,0.943
+d2d_adapter_map_eco,power_mw,283.43
+d2d_adapter_map_eco,setup_slack_ns,0.044021
+d2d_adapter_map_eco,synth_cells,14736
+d2d_adapter_map_eco,timed_endpoints,49868
+d2d_adapter_map_eco,wire_length_um,1.20075e+06
 lane_module,bench_block_rx_gbps,2171.79
 lane_module,bench_block_tx_gbps,2171.79
 lane_module,bench_cycles,10710
@@ -87,3 +109,25 @@ lane_module_eco,setup_slack_ns,0.11149
 lane_module_eco,synth_cells,16249
 lane_module_eco,timed_endpoints,19554
 lane_module_eco,wire_length_um,230853
+lane_module_map_eco,bench_block_rx_gbps,2171.79
+lane_module_map_eco,bench_block_tx_gbps,2171.79
+lane_module_map_eco,bench_cycles,10710
+lane_module_map_eco,bench_module_rx_gbps,271.47
+lane_module_map_eco,bench_module_tx_gbps,271.47
+lane_module_map_eco,bench_rx_latency_cycles,7
+lane_module_map_eco,bench_rx_latency_spread_cycles,0
+lane_module_map_eco,bench_tx_latency_cycles,4
+lane_module_map_eco,bench_tx_latency_spread_cycles,0
+lane_module_map_eco,cell_area_um2,3340.31
+lane_module_map_eco,core_area_um2,12193.1
+lane_module_map_eco,die_area_um2,12705.4
+lane_module_map_eco,excepted_endpoints,1180
+lane_module_map_eco,exceptions,5
+lane_module_map_eco,hold_slack_ns,0.010383
+lane_module_map_eco,max_delays_ns,10.943
+lane_module_map_eco,period_ns,0.943
+lane_module_map_eco,power_mw,26.7914
+lane_module_map_eco,setup_slack_ns,0.1113
+lane_module_map_eco,synth_cells,15231
+lane_module_map_eco,timed_endpoints,19558
+lane_module_map_eco,wire_length_um,231334
