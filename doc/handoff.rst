@@ -399,3 +399,12 @@ hand-off SDC files gave the constraints' figures, with a largest difference
 of 0.00089 ps, all eleven checks passed and all nine bad cases were refused.
 On such copies this shows that the checks of the third revision work, not
 that the functional ECO keeps the pins.
+
+In ``make signoff`` on commit 649441a the hand-off ran on the real levels of
+all three revisions. All 24 hand-off SDC files gave the constraints' WNS and
+TNS on the routed layouts with a largest difference of 0.000889 ps, the LEF
+and pin order of both ECO revisions equalled the frozen ones
+(``lane_module_lef_map``, ``lane_module_pins_map``, ``d2d_adapter_lef_map``,
+``d2d_adapter_pins_map``), ``map_top_read`` found the five partition files
+that the functional ECO top's sign-off run had read, and the nine bad cases
+were refused (runs/release_1_2.rst).

@@ -114,3 +114,11 @@ hold in func and +411.1 ps and +10.4 ps in shift, and ``map-targets`` 28 of
 kit update ECO's chain file on it, with chain 3 broken after 745 flops.
 The configuration ``signoff/lane_module_map_eco.toml`` did not yet exist,
 so ``signoff/lane_module_eco.toml`` gave the SRAMs' added power.
+
+In ``make signoff`` on commit 649441a the checks ran on the real levels of
+both revisions' ECOs (runs/release_1_2.rst). ``map-checks`` passed with each
+refusal case refused, flat timing gave the figures above (+56.0 ps and
++10.4 ps in func, +411.1 ps and +10.4 ps in shift), all 6 and 57 chains
+shifted, the reset check passed on both netlists, and ``map-targets`` gave
+28 of 29 targets with the partition's utilization of 50.4% failing, as
+listed in signoff/pending.

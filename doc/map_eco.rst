@@ -68,8 +68,9 @@ Changes to the layout
 ---------------------
 
 The figures are those of sign-off's ``frozen`` check of
-``lane_module_map_eco`` against the kit update's routed partition, and of
-``eco/route_diff.py`` on the two DEFs.
+``lane_module_map_eco`` against the kit update's routed partition, in the
+whole run of ``make signoff`` on commit 649441a, and of
+``eco/route_diff.py`` on the two DEFs of that build.
 
 .. list-table::
    :header-rows: 1

@@ -203,3 +203,23 @@ out) for the last run.
      -
      - 0
      - 7,187 and 8,630 um2
+   * - ``lane_module_map_eco``, the functional ECO of revision 1.2 on the
+       kit update's routed partition (``map_eco_lane_module.rst``)
+     - edit, repair, fill and views, then the checks
+     - +94.2 ps
+     - 0
+     - +11.1 ps
+     -
+     - 0
+     - not read
+   * - all six levels, ``make signoff`` and the release runs on commit
+       649441a (``release_1_2.rst``)
+     - whole sign-off and release bars, SIGNOFF PASS in all six
+     - partitions +149.2, +111.5 and +111.3 ps; tops +23.7, +44.0 and
+       +44.0 ps
+     - 0
+     - partitions +12.4, +10.4 and +10.4 ps; tops +11.7, +11.6 and
+       +11.6 ps
+     -
+     - 0
+     - partitions 3,107, 3,338 and 3,340 um2
