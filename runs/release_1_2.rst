@@ -232,8 +232,53 @@ ECO top's whole run. ``make release RELEASE_TOPS=`` ran the partitions one
 after another at five threads from minute 81 of ``make signoff``, beside its
 last top-level run and the hand-off. The tops then ran through
 ``make release-LEVEL``, each under ``scripts/step_monitor.py``: the frozen
-top at eight threads once ``make signoff`` had ended, the kit update's top
-beside it at seven once the partitions were done, and the functional ECO's
-top last.
+top at eight threads once the last top-level whole run had ended, beside
+the hand-off, the kit update's top beside it at seven once the partitions
+were done, and the functional ECO's top at eight once the frozen top's was
+done. Two top-level runs went side by side from minute 145 to the end, and
+the machine, sampled every 30 s from minute 145 (``build/release/machine.tsv``),
+then had at most 36.3 GB in use, with a one-minute load of at most
+17.3.
 
-{{RELEASE_TABLE}}
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict under the release bars
+     - Threads
+     - Minutes
+     - Peak memory (GB)
+   * - ``lane_module``
+     - SIGNOFF PASS, 29 checks, ``record`` among them
+     - 5
+     - 19.7
+     - 10.4
+   * - ``lane_module_eco``
+     - SIGNOFF PASS, 30 checks, ``record`` and ``frozen`` among them
+     - 5
+     - 20.7
+     - 10.1
+   * - ``lane_module_map_eco``
+     - SIGNOFF PASS, 30 checks, ``record`` and ``frozen`` among them
+     - 5
+     - 19.9
+     - 10.4
+   * - ``d2d_adapter``
+     - SIGNOFF PASS, 30 checks, ``record`` among them
+     - 8
+     - 34.9
+     - 20.8
+   * - ``d2d_adapter_eco``
+     - SIGNOFF PASS, 31 checks, ``record`` and ``frozen`` among them
+     - 7
+     - 38.2
+     - 22.7
+   * - ``d2d_adapter_map_eco``
+     - SIGNOFF PASS, 31 checks, ``record`` and ``frozen`` among them
+     - 8
+     - 37.5
+     - 21.0
+
+The release runs took from 00:16 to 02:31, 135 minutes, 80 of them after
+``make signoff`` had ended. No run was killed.
+

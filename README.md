@@ -34,7 +34,8 @@ SIGNOFF_FLAGS=--record` ran on a clean checkout of it, all six levels
 together, in 142 minutes. Every step passed but `eco-targets`
 and `map-targets`, which fail on the partition's utilization after the kit
 update. `make release` then ran the six whole runs again under the release
-bars. Each step's time and peak memory are in runs/release_1_2.rst, and
+bars, all six SIGNOFF PASS. Each step's time and peak memory are in
+runs/release_1_2.rst, and
 every figure below comes from that build. The commits after 649441a change
 the reference model, this README, the run records, the documents and
 `runs/signoff.csv`, whose rows that build recorded.
@@ -54,7 +55,7 @@ runs/eco_lane_module.rst). The functional ECO adds 2.4 um2 of cells to that.
 | `lane_module_map_eco` | 1.2 | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks, `record` among them) |
 | `d2d_adapter` | 1.1, frozen | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks, `record` among them) |
 | `d2d_adapter_eco` | 1.1, kit update | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks, `record` among them) |
-| `d2d_adapter_map_eco` | 1.2 | SIGNOFF PASS (30 checks) | {{R_MAP}} |
+| `d2d_adapter_map_eco` | 1.2 | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks, `record` among them) |
 
 ### Errata by revision
 
