@@ -904,11 +904,16 @@ the layout of commit e27f411, 11,573 of 15,534 hold buffers stood there).
 Holding the mesh link's inverters beside their registers took 4,300 repair
 buffers off the long runs and added 4,900 hold buffers.
 
-After the late kit update the block holds 334,084 placed cells without
-taps, 33,375 in each partition and 67,084 in the top (``make eco-targets``
-in ``make signoff`` on commit 18ec158). The second cells of the partition's
-9,154 replacement pairs and the repair's buffers make the difference
-(Kit update ECO, Results).
+After the late kit update the block holds 255,572 placed cells without taps,
+23,391 in each partition and 68,444 in the top, and after the functional ECO
+of revision 1.2 it holds 255,820, with 23,422 in each partition and the
+top's 68,444 unchanged (``make eco-targets`` and ``make map-targets`` in
+``make signoff`` on commit 649441a, runs/release_1_2.rst). The kit update's
+replacement cells and the hold padding with kept buffers add 647 cells to
+the partition, and the top's 11,547 more cells are buffers that the top's
+ECO added (Kit update ECO, Results). An earlier
+count of 334,084 came from a layout of the kit update ECO that was not
+released.
 
 Synthesis gives 16,249 cells for the partition after the read-point change
 and 14,735 for the top (sign-off's synthesized counts in ``make signoff``).

@@ -26,3 +26,12 @@ $(REV13_SRC)/tb.stamp: $(REV13_BENCH_PATCHES) $(MAP_BENCH_SOURCES)
 	@cd $(REV13_SRC) && for patch in $(REV13_BENCH_PATCHES); do patch -p0 --no-backup-if-mismatch -s < $(CURDIR)/$$patch || exit 1; done
 	@sed 's#^tb/#$(REV13_SRC)/tb/#' tb/bench.f > $(REV13_BENCH_FILELIST)
 	@touch $@
+
+# the partition: the released flow's make rules on the updated kit, with revision 1.3's RTL and scripts
+# Every lane_module-* target of flow/lane_module.mk has a lane_module_rev13-* twin that builds in its own folder.
+REV13_LANE_DIR = $(BUILD)/lane_module_rev13
+REV13_LANE_VARS = LANE_DIR=$(REV13_LANE_DIR) LANE_FILELIST=$(REV13_LANE_FILELIST) LANE_PLATFORM=$(KIT_PLATFORM) \
+	LANE_SCRIPTS=flow/lane_module_rev13
+
+lane_module_rev13-%: $(REV13_SRC)/rtl.stamp $(KIT_WITHDRAWN)
+	@$(MAKE) --no-print-directory lane_module-$* $(REV13_LANE_VARS)

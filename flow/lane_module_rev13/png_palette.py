@@ -1,0 +1,1 @@
+../lane_module/png_palette.py

@@ -1,0 +1,1 @@
+../lane_module/repair.tcl

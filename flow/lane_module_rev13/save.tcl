@@ -1,0 +1,1 @@
+../lane_module/save.tcl
