@@ -29,7 +29,8 @@ D2D_SYNTH_LIBS = $(D2D_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	$(D2D_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	$(D2D_PARTITION_LIB)
 D2D_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
-D2D_SOURCES = $(shell grep -v '^-f' rtl/d2d_adapter.f) $(wildcard rtl/d2d_adapter/*.sv)
+D2D_FILELIST = rtl/d2d_adapter.f
+D2D_SOURCES = $(shell grep -v '^-f' $(D2D_FILELIST)) $(wildcard rtl/d2d_adapter/*.sv)
 
 # layout
 D2D_LAYOUT_ENV = D2D_RESULTS=$(D2D_BUILD) D2D_NETLIST=$(D2D_BUILD)/synth.v \
@@ -59,7 +60,7 @@ $(D2D_BUILD)/$(1).inputs: $(2) FORCE
 	@tmp=$$$$(mktemp $$@.XXXXXX); { echo '$(3)'; sha256sum $(2); } > $$$$tmp || { rm -f $$$$tmp; exit 1; }; \
 	if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
-$(eval $(call d2d_inputs,synth,$(D2D_SOURCES) rtl/d2d_adapter.f constraints/d2d_adapter/func.sdc \
+$(eval $(call d2d_inputs,synth,$(D2D_SOURCES) $(D2D_FILELIST) constraints/d2d_adapter/func.sdc \
 	constraints/d2d_adapter/interface.sdc $(D2D_PARTITION_VIEWS) tools/synth.tcl,$(SYNTH) $(D2D_SYNTH_LIBS) $(D2D_DONT_USE)))
 $(eval $(call d2d_inputs,floorplan,$(D2D_BUILD)/synth.v $(D2D_PARTITION_VIEWS) $(D2D_FLOORPLAN_SCRIPTS) $(D2D_COMMON)))
 $(eval $(call d2d_inputs,placed,$(D2D_BUILD)/floorplan.odb $(addprefix $(D2D_FLOW)/,place.tcl stitch.tcl) $(D2D_COMMON)))
@@ -110,7 +111,7 @@ $(D2D_PARTITION_VIEWS): d2d-partition-views
 
 $(D2D_BUILD)/synth.v: $(D2D_BUILD)/synth.inputs
 	mkdir -p $(D2D_BUILD)
-	grep -v -e '^-f' -e '^rtl/lane_module/' rtl/d2d_adapter.f > $(D2D_BUILD)/synth.f
+	grep -v -e '^-f' -e 'rtl/lane_module/' $(D2D_FILELIST) > $(D2D_BUILD)/synth.f
 	SYNTH_TOP=d2d_adapter SYNTH_FILELIST=$(D2D_BUILD)/synth.f SYNTH_SDC=constraints/d2d_adapter/func.sdc SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(D2D_BUILD)/synth_reports SYNTH_THREADS=$(D2D_THREADS) \
 	SYNTH_LIBS="$(D2D_SYNTH_LIBS)" SYNTH_DONT_USE="$(D2D_DONT_USE)" \

@@ -31,7 +31,21 @@ $(REV13_SRC)/tb.stamp: $(REV13_BENCH_PATCHES) $(MAP_BENCH_SOURCES)
 # Every lane_module-* target of flow/lane_module.mk has a lane_module_rev13-* twin that builds in its own folder.
 REV13_LANE_DIR = $(BUILD)/lane_module_rev13
 REV13_LANE_VARS = LANE_DIR=$(REV13_LANE_DIR) LANE_FILELIST=$(REV13_LANE_FILELIST) LANE_PLATFORM=$(KIT_PLATFORM) \
-	LANE_SCRIPTS=flow/lane_module_rev13
+	LANE_SCRIPTS=flow/lane_module_rev13 LANE_HOOKS="tools/pnr_hooks.tcl tools/hold_hooks.tcl"
 
 lane_module_rev13-%: $(REV13_SRC)/rtl.stamp $(KIT_WITHDRAWN)
 	@$(MAKE) --no-print-directory lane_module-$* $(REV13_LANE_VARS)
+
+# the top: the released flow's make rules on the updated kit, with revision 1.3's RTL, scripts and partition
+REV13_TOP_DIR = $(BUILD)/d2d_adapter_rev13
+REV13_TOP_THREADS ?= 8
+REV13_TOP_VARS = D2D_BUILD=$(REV13_TOP_DIR) D2D_FLOW=flow/d2d_adapter_rev13 D2D_PLATFORM=$(KIT_PLATFORM) \
+	D2D_FILELIST=$(REV13_TOP_FILELIST) D2D_THREADS=$(REV13_TOP_THREADS) \
+	D2D_PARTITION_LEF=$(REV13_LANE_DIR)/views/lane_module.lef D2D_PARTITION_LIB=$(REV13_LANE_DIR)/views/lane_module_slow.lib \
+	D2D_PARTITION_FAST_LIB=$(REV13_LANE_DIR)/views/lane_module_fast.lib D2D_PARTITION_DEF=$(REV13_LANE_DIR)/7_placed.def \
+	D2D_PARTITION_GDS=$(REV13_LANE_DIR)/final.gds D2D_PARTITION_NETLIST=$(REV13_LANE_DIR)/final.v \
+	D2D_PARTITION_SPEF_slow=$(REV13_LANE_DIR)/signoff/parasitics/SS.spef \
+	D2D_PARTITION_SPEF_fast=$(REV13_LANE_DIR)/signoff/parasitics/FF.spef
+
+d2d_adapter_rev13-%: $(REV13_SRC)/rtl.stamp $(KIT_WITHDRAWN)
+	@D2D_PLATFORM_DIR=$(KIT_PLATFORM) $(MAKE) --no-print-directory d2d_adapter-$* $(REV13_TOP_VARS)

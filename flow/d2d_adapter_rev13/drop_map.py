@@ -1,0 +1,1 @@
+../d2d_adapter/drop_map.py

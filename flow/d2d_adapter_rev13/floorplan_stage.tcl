@@ -1,0 +1,1 @@
+../d2d_adapter/floorplan_stage.tcl
