@@ -2,7 +2,7 @@
 # The released RTL and bench stay as they are. Their patched copies are written under the build folder.
 REV13_SRC = $(BUILD)/rev13
 REV13_RTL_PATCHES = $(MAP_RTL_PATCH) rev13/rtl.patch
-REV13_BENCH_PATCHES = $(MAP_BENCH_PATCH) rev13/bench.patch
+REV13_BENCH_PATCHES = $(MAP_BENCH_PATCH) eco/map_runs_bench.patch rev13/bench.patch
 REV13_LANE_FILELIST = $(REV13_SRC)/lane_module.f
 REV13_TOP_FILELIST = $(REV13_SRC)/d2d_adapter.f
 REV13_BENCH_FILELIST = $(REV13_SRC)/bench.f
