@@ -26,3 +26,35 @@ $(REV13_SRC)/tb.stamp: $(REV13_BENCH_PATCHES) $(MAP_BENCH_SOURCES)
 	@cd $(REV13_SRC) && for patch in $(REV13_BENCH_PATCHES); do patch -p0 --no-backup-if-mismatch -s < $(CURDIR)/$$patch || exit 1; done
 	@sed 's#^tb/#$(REV13_SRC)/tb/#' tb/bench.f > $(REV13_BENCH_FILELIST)
 	@touch $@
+
+# the bench copy of revision 1.3, which expects its ID, on its RTL: the released runs and every map run
+REV13_BENCH_LOGS = $(REV13_SRC)/bench
+REV13_BENCH_RUNS = $(BENCH_RUNS) $(addsuffix :1,$(MAP_BENCH_TESTS))
+REV13_BENCH_NETLIST ?= $(BUILD)/lane_module_rev13/final.v
+REV13_TOP_SOURCES = $(shell grep -v '^rtl/lane_module/' rtl/d2d_adapter.f | sed 's:^rtl/:$(REV13_SRC)/rtl/:')
+
+.PHONY: rev13-bench rev13-bench-gates
+
+rev13-bench: $(REV13_SRC)/rtl.stamp $(REV13_SRC)/tb.stamp
+	@rm -rf $(REV13_BENCH_LOGS) && mkdir -p $(REV13_BENCH_LOGS)
+	@for run in $(REV13_BENCH_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; \
+	  $(call bench_run,$$test,$$test,$$seed,-f $(REV13_TOP_FILELIST) sim/fakeram_256x64.sv -f $(REV13_BENCH_FILELIST),$(REV13_BENCH_LOGS)) \
+	    || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "REV13 BENCH FAIL:$$failed"; exit 1; fi; \
+	echo "REV13 BENCH PASS"
+
+# every lane_module instance from the partition netlist, the top from revision 1.3's RTL, with the scan
+# inputs held at 0
+rev13-bench-gates: $(REV13_SRC)/rtl.stamp $(REV13_SRC)/tb.stamp
+	@test -s $(REV13_BENCH_NETLIST) || { echo "no partition netlist $(REV13_BENCH_NETLIST)"; exit 1; }
+	@rm -rf $(REV13_BENCH_LOGS)/gates && mkdir -p $(REV13_BENCH_LOGS)/gates
+	@$(call bench_gates_files,$(REV13_BENCH_NETLIST),$(REV13_TOP_SOURCES),$(REV13_SRC)/tb/d2d_tb_pkg.sv,$(REV13_BENCH_LOGS)/gates)
+	@for run in $(REV13_BENCH_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; \
+	  $(call bench_sim_run,gates_$$test,$$test,$$seed,$(call sim_gates,$(REV13_BENCH_LOGS)/gates/gates.f -D SCAN_HELD -f $(REV13_BENCH_FILELIST),d2d_adapter_tb),$(REV13_BENCH_LOGS)/gates) \
+	    || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "REV13 BENCH GATES FAIL:$$failed"; exit 1; fi; \
+	echo "REV13 BENCH GATES PASS"
