@@ -1,6 +1,6 @@
 --- tb/d2d_adapter_tb.sv
 +++ tb/d2d_adapter_tb.sv
-@@ -2413,6 +2413,122 @@
+@@ -2413,6 +2413,127 @@
      require("far die words on the expected lanes", 760);
    endtask
  
@@ -44,6 +44,11 @@
 +    return top_label_of(frame) - 1;
 +  endfunction
 +
++  // frames tried for a write taken in the cycle of a commitment
++  // A frame moves slot 0 by 1.4 ns against the register clock, so sixteen frames can all miss the
++  // cycle, and 64 cover every phase.
++  localparam int COMMIT_TRIES = 64;
++
 +  // h. a cancel taken in the cycle in which a switch for the first frame of traffic is committed
 +  // The cancel comes too late and the switch completes, so the write is made without the bench
 +  // model's cancel, which would drop the model's switch.
@@ -55,7 +60,7 @@
 +    map_start(MAP_HOLD_FRAMES);
 +    done_frame = far_done_from[0];
 +    reg_edge = 0;
-+    for (int k = 0; k < 16 && reg_edge == 0; k++) begin
++    for (int k = 0; k < COMMIT_TRIES && reg_edge == 0; k++) begin
 +      far_done_from[0] = done_frame + 16'(k);
 +      map_last_frame = last_frame_of(far_done_from[0]);
 +      target = commit_label(map_last_frame + 16'd1);
@@ -97,7 +102,7 @@
 +    write_map(0, TX, {1'b0, MAP_NEW});
 +    earliest = top_frame_after(access_span(2) + 300);
 +    reg_edge = 0;
-+    for (int k = 0; k < 16 && reg_edge == 0; k++) begin
++    for (int k = 0; k < COMMIT_TRIES && reg_edge == 0; k++) begin
 +      frame = earliest + 16'(k);
 +      reg_edge = write_edge_for(commit_label(frame));
 +    end
@@ -123,7 +128,7 @@
    // each run has a process of its own, because Verilator compiles one large process very slowly
    string test;
    bit test_ready = 0;
-@@ -2428,7 +2544,8 @@
+@@ -2428,7 +2549,8 @@
      $display("run %s, seed %0d, core period %0.3f ns", test, seed, period_ns);
      case (test)
        "workload", "swaps", "repair", "training", "phase", "clock_faults", "control_tracks", "resets", "registers", "crossbar", "realigned_switches", "status_reads", "frames", "retrain_edge",
@@ -133,7 +138,7 @@
        default: begin
          fail($sformatf("unknown test %s", test));
          finish_run();
-@@ -2595,6 +2712,30 @@
+@@ -2595,6 +2717,30 @@
        finish_run();
      end
    end
