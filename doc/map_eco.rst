@@ -6,10 +6,11 @@ switch wins over training's reloads of the active transmit map (Interface
 specification, Armed switches, Transmit map switches and training). The
 change is taken into the released layout as an ECO on the kit update's
 routed partition, and not as a new synthesis. The released RTL, bench and
-flow scripts stay as they are. The RTL change and the bench change are the
-patches ``eco/map_switch_rtl.patch`` and ``eco/map_switch_bench.patch``,
-which make applies to copies under the build folder (``make map-sources``,
-``make map-bench-sources``).
+flow scripts stay as they are. The RTL change is the patch
+``eco/map_switch_rtl.patch``, and the bench change the patches
+``eco/map_switch_bench.patch`` and ``eco/map_runs_bench.patch``, which make
+applies to copies under the build folder (``make map-sources``, ``make
+map-bench-sources``).
 
 RTL change
 ----------
@@ -135,11 +136,12 @@ Checks
    * - Target
      - What it checks
    * - ``make map-bench``
-     - the six transmit map switch runs: map_first fails on release 1.1 with
-       its lane miss, all six pass on the patched RTL, and the twelve
-       released runs pass with the patched bench
+     - the nine transmit map switch runs: map_first and map_cancel_commit
+       fail on release 1.1 with the lane miss, all nine pass on the patched
+       RTL, the twelve released runs pass with the patched bench, and
+       map_far_switch fails on the patched RTL with mutant 100
    * - ``make map-bench-gates``
-     - the six runs on the ECO's final partition netlist in all eight
+     - the nine runs on the ECO's final partition netlist in all eight
        modules
    * - ``make map-equiv``
      - the final netlist equal to the patched RTL, with ``scan_en`` at 0

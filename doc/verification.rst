@@ -476,17 +476,18 @@ Transmit map switch runs
 
 Revision 1.2 changes one behaviour, in which a transmit map switch wins over
 training's reloads of the active transmit map. Its runs are kept out of the
-locked bench, in ``eco/map_switch_bench.patch``, which ``make map-bench``
-applies to a copy of ``tb/``. The patch adds the six runs below and the far
-die settings they need: DONE held back to a chosen frame, a new receive map
+locked bench, in ``eco/map_switch_bench.patch`` and
+``eco/map_runs_bench.patch``, which ``make map-bench`` applies in that order
+to a copy of ``tb/``. The patches add the nine runs below and the far die
+settings they need: DONE held back to a chosen frame, a new receive map
 sent from a chosen frame, a receive map switch at a receive slot, lanes that
 break from a frame in the transmit direction, and a check of the lanes of
 every received traffic word in a range of frames. The lanes that carry data
 must be exactly those of the far die's receive map. Every run trains module
 0 alone, with the far count 11 slots ahead of the top's, so that the first
 group of each far frame has its DONE read in the cycle in which the
-partition takes slot 0 of a transmit frame. Runs that rely on that cycle
-assert it from the far die's timing.
+partition takes slot 0 of a transmit frame, except map_far_switch. Runs
+that rely on that cycle assert it from the far die's timing.
 
 .. list-table::
    :header-rows: 1
@@ -523,24 +524,43 @@ assert it from the far die's timing.
        map leaves out broken from that frame. Every word of the frames before, of and after
        the switch on the expected lanes.
      - passes
+   * - map_far_switch
+     - Far count 117 slots behind the top's, so that the far die's LAST
+       frame starts after ``TX_TRAFFIC`` is set, and a new map in the far
+       information word from that frame on. No transmit switch. Every word
+       of F and F + 1 on the trained map.
+     - passes
+   * - map_cancel_commit
+     - Switch armed for F as in map_first, and cancelled in the cycle of
+       its commitment, the top's slot 255 of F − 1. The switch completes.
+       Every word of F and F + 1 on the new map.
+     - fails from slot 1 of F
+   * - map_train_commit
+     - Switch armed for a frame under traffic, and ``TRAIN_START`` taken in
+       the cycle of its commitment. The switch fires, and the new training
+       loads the far die's trained map over it.
+     - passes
 
-``make map-bench`` passes only when map_first fails on release 1.1 with its
-lane miss from slot 1 on and no other kind of error, every new run passes on
-the patched RTL, and the twelve released runs pass with the patched bench on
-the patched RTL. ``make map-bench-gates`` runs the six on a partition netlist
-(``MAP_BENCH_NETLIST``) under the patched top. The results are in the run
-record Transmit map switch runs.
+``make map-bench`` passes only when map_first and map_cancel_commit fail on
+release 1.1 with the lane miss from slot 1 on and no other kind of error,
+every new run passes on the patched RTL, the twelve released runs pass with
+the patched bench on the patched RTL, and map_far_switch fails on a copy of
+the patched RTL with mutant 100 (below). ``make map-bench-gates`` runs the
+nine on a partition netlist (``MAP_BENCH_NETLIST``) under the patched top,
+and ``make rev13-bench`` runs the twelve and the nine with revision 1.3's
+bench copy and RTL. The results are in the run records Transmit map switch
+runs and Transmit map runs at the commitment, and mutant 100.
 
-No bench run cancels a switch in the cycle of its commitment or in the two
-cycles after it, or restarts training in the cycle of a commitment. These
-cases were run only on the looped-back module of the change's review
-(Design review, Review of the transmit map switch change), and a run of
-each is still to be added. map_cancel takes its cancel in the reload's
-cycle by the register port's timing alone, since the bench may not watch the
-partition's ports inside the top, so a cancel one cycle late would pass
-unseen. The reference model loads the transmit map once, at the far side's
-first DONE, unless a transmit map switch has been committed since training
-started, as revision 1.2 does (M-10).
+map_cancel_commit and map_train_commit take their writes in the cycle of the
+commitment by the register port's timing, which a probe of the partition
+confirmed once, since the bench may not watch the partition's ports inside
+the top. map_cancel takes its cancel in the reload's cycle the same way. A
+write one cycle early fails map_cancel_commit, and map_train_commit on
+revision 1.2, but a cancel or a training start one or two cycles after the
+commitment would pass unseen, and no run takes one there on purpose. The reference model
+loads the transmit map once, at the far side's first DONE, unless a
+transmit map switch has been committed since training started, as revision
+1.2 does (M-10).
 
 Surviving mutants
 -----------------
@@ -586,7 +606,8 @@ and keep the one for 92 of the earlier draw.
    * - ``d2d_adapter_map_eco`` 100 (control)
      - ``!tx_traffic`` stuck at 1 in training's reload of the transmit map
        (module 0), so that reloads go on while the module sends traffic
-     - Not argued: a better test is still to be written (below)
+     - Shown by map_far_switch, which the sign-off bench list cannot take
+       beside the twelve runs (below)
 
 The draw of ``d2d_adapter_map_eco`` in ``make signoff`` on commit 649441a,
 whose RTL is revision 1.2's, caught 30 of 30 mutants and 17 of 20 in control
@@ -601,8 +622,14 @@ the extra reloads load the map that the module already has. A run would show
 the mutant with the far die's receive map switched after the module's
 transmit side enters traffic and before its receive side does, which moves
 the map in the far die's information word while the module is still in the
-far map step, with no transmit map switch committed. No such run exists
-yet, and the mutant stays listed until one does.
+far map step, with no transmit map switch committed. map_far_switch does
+this, and ``make map-bench`` requires it to fail on a copy of revision 1.2's
+RTL with the mutant. With map_far_switch added to the bench list of
+``d2d_adapter_map_eco`` as a thirteenth run, sign-off's own check caught the
+mutant, but its design check refused the list, which may hold twelve runs at
+most. The design file therefore keeps the twelve released runs, and the
+mutant stays a survivor of the sign-off draw. The run record Transmit map
+runs at the commitment, and mutant 100 gives both results.
 
 In the arguments below a cycle is named by the core edge that ends it, as in
 the Interface specification, and the signals are those of ``config_slave``,
@@ -809,7 +836,7 @@ the others are not.
   the cycle of the top's slot 2 of that frame (``lane_training.sv``, the Map
   step). This is the erratum of revision 1.1, and revision 1.2 corrects it
   (Interface specification, Revisions and errata). Runs map_first,
-  map_earlier and map_retrain fail on revision 1.1.
+  map_earlier, map_retrain and map_cancel_commit fail on revision 1.1.
 * A slip found before transmit traffic clears ``TRAINING``. The module
   then sends 0 until the next ``TRAIN_START``, and the far die waits with
   no time limit.

@@ -223,3 +223,13 @@ out) for the last run.
      -
      - 0
      - partitions 3,107, 3,338 and 3,340 um2
+   * - ``d2d_adapter_map_eco``, transmit map runs at the commitment and
+       mutant 100 on commit 1bbbda5 (``map_commit_bench.rst``)
+     - bench runs on the RTL of three revisions and two partition netlists;
+       sign-off's function groups with a thirteenth run, FAIL on design
+     -
+     -
+     -
+     -
+     -
+     -

@@ -66,10 +66,11 @@ runs/eco_lane_module.rst). The functional ECO adds 2.4 um2 of cells to that.
 
 The Interface specification gives the behaviour of both revisions (Armed
 switches, Transmit map switches and training; Revisions and errata). The
-six transmit map switch runs of `make map-bench` show it: map_first,
-map_earlier and map_retrain fail on revision 1.1's RTL and netlist with the
-lane miss that the erratum describes, and all six pass on revision 1.2's RTL
-and on the ECO's final netlist in every module (runs/map_switch_bench.rst).
+nine transmit map switch runs of `make map-bench` show it: map_first,
+map_earlier, map_retrain and map_cancel_commit fail on revision 1.1's RTL and
+netlist with the lane miss that the erratum describes, and all nine pass on
+revision 1.2's RTL and on the ECO's final netlist in every module
+(runs/map_switch_bench.rst, runs/map_commit_bench.rst).
 
 ## Targets and results
 
@@ -81,7 +82,7 @@ and on the ECO's final netlist in every module (runs/map_switch_bench.rst).
 | Throughput per module and block | 271 Gb/s and 2.17 Tb/s each way | 271.47 and 2171.8 Gb/s | the same | the same | bench, workload run, in each whole run |
 | Transmit and receive latency | at most 6 and 9 cycles | 4 and 7 (6 to 8 with an edge near a core edge) | the same | the same | bench, every run |
 | Latency spread over lanes and repairs | 0 | 0, and unchanged over a repair with an edge 3 ps from a core edge | the same | the same | bench, retrain_edge run |
-| Transmit map switch over training's reload | revision 1.2 (Interface specification) | map_first, map_earlier and map_retrain fail (erratum) | the same, on the netlist | all six runs pass on the RTL and the final netlist | `make map-bench`, `make map-bench-gates` |
+| Transmit map switch over training's reload | revision 1.2 (Interface specification) | map_first, map_earlier, map_retrain and map_cancel_commit fail (erratum) | the same, on the netlist | all nine runs pass on the RTL and the final netlist | `make map-bench`, `make map-bench-gates` |
 | Coverage, lines and branches | at least 90% | partition 99.1% and 98.8%, top 99.3% and 99.0% | the same | partition 99.2% and 98.8%, top 99.3% and 99.1% | whole sign-off of each level |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 18 of 20, top 30 of 30 and 18 of 20 | the same | partition 29 and 18, top 30 and 17 (a new survivor, listed) | whole sign-off of each level |
 | Equivalence of the routed netlists with the RTL | proved | both levels | both levels | both levels, the partition against the patched RTL; `make map-equiv` | `equiv` and `rtl` of each whole run |
