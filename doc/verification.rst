@@ -484,10 +484,11 @@ sent from a chosen frame, a receive map switch at a receive slot, lanes that
 break from a frame in the transmit direction, and a check of the lanes of
 every received traffic word in a range of frames. The lanes that carry data
 must be exactly those of the far die's receive map. Every run trains module
-0 alone, with the far count 11 slots ahead of the top's, so that the first
-group of each far frame has its DONE read in the cycle in which the
-partition takes slot 0 of a transmit frame, except map_far_switch. Runs
-that rely on that cycle assert it from the far die's timing.
+0 alone. The runs that hold the far DONE back to a chosen frame, but for
+map_far_switch, set the far count 11 slots ahead of the top's, so that the
+first group of each far frame has its DONE read in the cycle in which the
+partition takes slot 0 of a transmit frame. Runs that rely on that cycle
+assert it from the far die's timing.
 
 .. list-table::
    :header-rows: 1
