@@ -17,13 +17,15 @@ cell-counts:
 		lane_module=$(CELL_COUNTS_PARTITION_DEF)x8 d2d_adapter=$(CELL_COUNTS_TOP_DEF)
 	@echo "table: $(CELL_COUNTS_BUILD)/cell_counts.rst"
 
-# the count refuses a DEF with a component missing, a master that fits no kind and a DEF that isn't there
+# the count refuses a DEF with a component missing, a master or name that fits no kind and a DEF that isn't there
 cell-counts-fails:
 	@mkdir -p $(CELL_COUNTS_BUILD)/bad
 	@awk '/^COMPONENTS/ {inside = 1} inside && /^ *- hold/ && !done {done = 1; next} {print}' \
 		$(CELL_COUNTS_PARTITION_DEF) > $(CELL_COUNTS_BUILD)/bad/missing_component.def
-	@sed '0,/ HB1xp67_ASAP7_75t_R /s// HB1xp67_OTHER /' $(CELL_COUNTS_PARTITION_DEF) > $(CELL_COUNTS_BUILD)/bad/unknown_master.def
-	@for case in missing_component:'components read' unknown_master:'is neither a standard cell' absent:'No such file'; do \
+	@sed -E '0,/^( *- hold[0-9]+ )[A-Za-z0-9_]+/s//\1HB1xp67_OTHER/' $(CELL_COUNTS_PARTITION_DEF) > $(CELL_COUNTS_BUILD)/bad/unknown_master.def
+	@sed -E '0,/^( *- )hold[0-9]+ /s//\1stray_eco /' $(CELL_COUNTS_PARTITION_DEF) > $(CELL_COUNTS_BUILD)/bad/unknown_eco_name.def
+	@for case in missing_component:'components read' unknown_master:'is neither a standard cell' \
+	  unknown_eco_name:'stray: the name of this' absent:'No such file'; do \
 	  name=$${case%%:*}; expected=$${case#*:}; \
 	  if $(CELL_COUNTS) lane_module=$(CELL_COUNTS_BUILD)/bad/$$name.def > $(CELL_COUNTS_BUILD)/bad/$$name.log 2>&1; then \
 	    echo "not refused: $$name"; exit 1; \

@@ -7,7 +7,7 @@ import sys
 
 # kinds in the order of the table, each with its label and what it holds
 KINDS = [
-    ("logic", "logic", "synthesized gates, with the gates that timing repair remapped"),
+    ("logic", "logic", "synthesized gates, with the gates that timing repair remapped and the functional ECO's"),
     ("sequential", "sequential", "flip-flops, reset synchroniser flops and clock gates"),
     ("clock", "clock tree", "clock buffers and inverters, with the top's partition trunk and balance chain"),
     ("hold", "hold", "hold buffers"),
@@ -31,7 +31,7 @@ REPEATER_NAME = re.compile(r"^mesh_repeater_")
 HOLD_NAME = re.compile(r"^hold\d+$")
 REPAIR_NAME = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|wire|split|fanout)\d+$")
 REMAP_NAME = re.compile(r"^(remap|clone)\d+$")
-SYNTH_NAME = re.compile(r"^_\d+_$")
+SYNTH_NAME = re.compile(r"^(map_eco)?_\d+_$")
 
 
 def kind_of(name, master, blocks):
@@ -49,6 +49,9 @@ def kind_of(name, master, blocks):
         return "tie"
     if SEQUENTIAL.match(master):
         return "sequential"
+    # a withdrawn cell that the kit update's ECO mapped to two takes its name and the suffix _eco for the second
+    if name.endswith("_eco"):
+        return kind_of(name[:-4], master, blocks)
     if CLOCK_NAME.match(name):
         return "clock"
     if PORT_NAME.match(name):
