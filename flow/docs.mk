@@ -33,3 +33,39 @@ cell-counts-fails:
 	    echo "refused: $$name: $$(tail -1 $(CELL_COUNTS_BUILD)/bad/$$name.log)"; \
 	  else tail -3 $(CELL_COUNTS_BUILD)/bad/$$name.log; echo "failed for another reason: $$name"; exit 1; fi; \
 	done
+
+# revision 1.2's area, power and hold buffers by kind, and the expected hold buffers of the plan for 1.3
+# REV12_BUILD is a build of the release 1.2 commit. The two STA passes of a level read the same inputs, the
+# second with the worst ends of each group that the first found, for their full reports.
+REV12_BUILD ?= $(BUILD)
+REV12_OUT = $(BUILD)/rev12_area
+REV12_PLATFORM ?= $(REV12_BUILD)/kit_update/platform
+REV12_THREADS ?= 4
+REV12_PLAN_d2d_adapter = --level top --earlier stream_in=30 --launch-earlier 8.5
+REV12_PLAN_lane_module = --level partition --earlier phy_rx=29 --earlier core_in=15
+
+.PHONY: rev12-area
+
+rev12-area:
+	$(MAKE) cell-counts CELL_COUNTS_PARTITION_DEF=$(REV12_BUILD)/lane_module_map_eco/final.def \
+		CELL_COUNTS_TOP_DEF=$(REV12_BUILD)/d2d_adapter_map_eco/final.def
+	@mkdir -p $(REV12_OUT)/lane_module $(REV12_OUT)/d2d_adapter
+	$(PYTHON) scripts/area_by_kind.py $(REV12_BUILD)/lane_module_map_eco/final.def \
+		--lef $(sort $(wildcard $(REV12_PLATFORM)/lef/*.lef)) > $(REV12_OUT)/lane_module/area.txt
+	$(PYTHON) scripts/delay_per_area.py $(wildcard $(REV12_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_*_FF_*.lib.gz) \
+		> $(REV12_OUT)/delay_per_area_FF.txt
+	$(PYTHON) scripts/delay_per_area.py --slew 20 $(wildcard $(REV12_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_*.lib.gz) \
+		> $(REV12_OUT)/delay_per_area_SS.txt
+	@set -e; for level in lane_module d2d_adapter; do \
+	  input=$(REV12_BUILD)/$${level}_map_eco; out=$(REV12_OUT)/$$level; plan="$(REV12_PLAN_lane_module)"; \
+	  if [ $$level = d2d_adapter ]; then plan="$(REV12_PLAN_d2d_adapter)"; fi; \
+	  $(PYTHON) scripts/power_by_kind.py $$input/signoff/power/instances.tsv > $$out/power.txt; \
+	  HOLD_LEVEL=$$input HOLD_MODE=func HOLD_CORNER=FF HOLD_OUT=$$out \
+	    openroad -no_splash -no_init -threads $(REV12_THREADS) -exit scripts/hold_groups.tcl > $$out/sta.log 2>&1; \
+	  $(PYTHON) scripts/hold_groups.py $$out $$plan --reports $$out/reports.tsv > /dev/null; \
+	  HOLD_REPORTS=$$out/reports.tsv HOLD_LEVEL=$$input HOLD_MODE=func HOLD_CORNER=FF HOLD_OUT=$$out \
+	    openroad -no_splash -no_init -threads $(REV12_THREADS) -exit scripts/hold_groups.tcl > $$out/sta_reports.log 2>&1; \
+	  $(PYTHON) scripts/hold_groups.py $$out $$plan \
+	    --setup $$input/signoff/timing/func/SS/sta.tsv > $$out/groups.txt; \
+	  echo "$$level: $$out/groups.txt"; \
+	done
