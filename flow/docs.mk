@@ -41,8 +41,8 @@ REV12_BUILD ?= $(BUILD)
 REV12_OUT = $(BUILD)/rev12_area
 REV12_PLATFORM ?= $(REV12_BUILD)/kit_update/platform
 REV12_THREADS ?= 4
-REV12_PLAN_d2d_adapter = --level top --earlier stream_in=30 --launch-earlier 8.5
-REV12_PLAN_lane_module = --level partition --earlier phy_rx=29 --earlier core_in=15
+REV12_PLAN_d2d_adapter = --level top --earlier stream_in=30 --launch-earlier 8.7
+REV12_PLAN_lane_module = --level partition --earlier phy_rx=24 --earlier core_in=15
 
 .PHONY: rev12-area
 
@@ -67,5 +67,6 @@ rev12-area:
 	    openroad -no_splash -no_init -threads $(REV12_THREADS) -exit scripts/hold_groups.tcl > $$out/sta_reports.log 2>&1; \
 	  $(PYTHON) scripts/hold_groups.py $$out $$plan \
 	    --setup $$input/signoff/timing/func/SS/sta.tsv > $$out/groups.txt; \
+	  $(PYTHON) scripts/hold_groups.py $$out $$plan --margin 12 > $$out/groups_12.txt; \
 	  echo "$$level: $$out/groups.txt"; \
 	done

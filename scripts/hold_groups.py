@@ -47,7 +47,7 @@ def clean(name):
     return name.replace("\\", "")
 
 
-def components(check, clock_pins):
+def components(check, clock_pins, margin=FLOW_MARGIN):
     """Splits the worst hold path into an end into the terms of its hold need, in ps."""
     points = check["source_path"]
     if not points:
@@ -84,7 +84,7 @@ def components(check, clock_pins):
     crpr = check["crpr"] * 1e12
     uncertainty = required - capture - hold_time + crpr
     data = arrival - launch - hold_delay
-    need = required + FLOW_MARGIN - launch - data
+    need = required + margin - launch - data
     # the 5% derates on the clock paths, less what reconvergence gives back
     # a port's launch from a virtual clock is a source latency, which is not derated
     virtual = check.get("source_clock", "").endswith("_vclk")
@@ -105,6 +105,7 @@ def main():
     parser.add_argument("--setup", help="sign-off's sta.tsv at SS, for the setup slack of the same ends")
     parser.add_argument("--reports", help="write the worst ends of each group here, for report_checks")
     parser.add_argument("--worst", type=int, default=3)
+    parser.add_argument("--margin", type=float, default=FLOW_MARGIN, help="hold margin in ps that the need is taken to")
     parser.add_argument("--cell", default="BUFx4_ASAP7_75t_R", help="the hold repair's cell for the expected counts")
     parser.add_argument("--earlier", action="append", default=[], metavar="GROUP=PS",
                         help="capture clock of a group's ends moved earlier by PS at FF, for the expected counts")
@@ -130,7 +131,7 @@ def main():
     for check in checks:
         if check.get("type") != "check":
             continue
-        row = components(check, clock_pins)
+        row = components(check, clock_pins, args.margin)
         paths[row["end"]] = row
 
     setup = {}
