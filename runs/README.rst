@@ -223,3 +223,13 @@ out) for the last run.
      -
      - 0
      - partitions 3,107, 3,338 and 3,340 um2
+   * - ``lane_module_map_eco`` and ``d2d_adapter_map_eco``, area, power and
+       hold buffers by kind from the release build of commit 649441a, and
+       an STA at FF (``rev12_area_power.rst``)
+     - read only, nothing laid out
+     - +111.3 and +44.0 ps (sign-off)
+     - 0
+     - +10.4 and +11.6 ps (sign-off); 2,825 and 31,995 hold buffers
+     -
+     -
+     - 3,340 and 8,630 um2 (sign-off)
