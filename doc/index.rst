@@ -17,5 +17,6 @@ block and record how it is built and verified.
    Kit update ECO <eco>
    Functional ECO <map_eco>
    Functional ECO checks <map_checks>
+   Revision 1.3 layout plan <rev13_plan>
    Chip integration <integration>
    Hand-off views <handoff>
