@@ -584,7 +584,7 @@ setup is 81.7 ps from a port and 56.7 ps into ``u_stream2.tx_valid_out``.
      -
 
 The partition's core_clk ports count from the register that the SDC's
-helper takes as the mean arrival (``u_phase_fifo.read_ctl[2]``, 90.4 ps
+library takes as the mean arrival (``u_phase_fifo.read_ctl[2]``, 90.4 ps
 early), and the reconvergence credit is 0 on those paths. The SRAM's check
 takes twice the derate, which the uncertainty column of that row absorbs.
 The partition's need is real, unlike the top's. Its ends keep 11 to 14 ps
@@ -651,7 +651,7 @@ from these figures.
 What was not done
 -----------------
 
-Shift mode and the TT and SS corners were not timed in the session. The
+Shift mode and the TT and SS corners were not timed in the STA here. The
 SRAMs' read paths were not timed on their own, and none of them is the
 worst hold path into any end in sign-off's FF table. The power of a layout
 with fewer hold buffers was not computed, and the savings in the plan scale
