@@ -42,7 +42,7 @@ REV12_OUT = $(BUILD)/rev12_area
 REV12_PLATFORM ?= $(REV12_BUILD)/kit_update/platform
 REV12_THREADS ?= 4
 REV12_PLAN_d2d_adapter = --level top --earlier stream_in=30 --launch-earlier 8.7
-REV12_PLAN_lane_module = --level partition --earlier phy_rx=24 --earlier core_in=15
+REV12_PLAN_lane_module = --level partition --earlier phy_rx=24 --earlier core_in=15 --earlier srams=15
 
 .PHONY: rev12-area
 

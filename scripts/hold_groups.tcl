@@ -161,6 +161,13 @@ foreach pin [all_registers -clock_pins] {
 }
 close $table
 
+# hold on the paths that the SRAMs' read data launch, which an earlier SRAM clock would shorten
+set srams [get_cells -quiet -filter "ref_name == fakeram_256x64" *]
+if {[llength $srams]} {
+    set read_pins [get_pins -of_objects $srams -filter "direction == output"]
+    report_checks -path_delay min -through $read_pins -group_path_count 3 -format end > $out/sram_reads.rpt
+}
+
 # worst hold path into each end, taken apart by hold_groups.py
 report_checks -path_delay min -to [dict values $timing_ends] -group_path_count 10000000 -endpoint_path_count 1 \
     -unique_paths_to_endpoint -format json -digits 4 > $out/hold_paths.json
