@@ -6,7 +6,7 @@ with the floorplan kept (Floorplan). Its constraints are those of revision
 1.2: a minimum delay of 0 on every port, 28 ps of setup and 8 ps of hold
 uncertainty, 5% derates, and the flows' 10 ps hold margin. What changes is
 the layout: how the hold repair works, which cell it uses, and the clock
-structure of three register banks. Revision 1.2 spends 54,595 hold buffers
+structure of four register banks. Revision 1.2 spends 54,595 hold buffers
 on the block, 21% of its placed cells, 9.1% of its power at the workload and
 2,982 um2 of the top's 8,630 um2. The figures below come from an STA of the
 revision 1.2 layouts at FF with sign-off's SPEF and constraints (run record
@@ -242,9 +242,9 @@ Partition
    * - SRAM inputs
      - 129
      - 14.1 / 21.1
-     - none
-     - 21.1
-     - 123 / 133
+     - SRAM clocks 15 ps earlier
+     - 5.3
+     - 35 / 48
    * - scan links and ports
      - 123
      - 1.3 / 34.0
@@ -262,7 +262,7 @@ Partition
      -
      -
      -
-     - 1,675 / 1,929 (171.0 / 196.9 um2)
+     - 1,587 / 1,844 (162.0 / 188.2 um2)
 
 PHY receive
 ~~~~~~~~~~~
@@ -313,8 +313,14 @@ SRAMs
 ~~~~~
 
 The SRAM inputs need 14.1 ps on average, most of it the SRAM's 50 ps hold
-time with twice the derate. The SRAMs keep their copies of the nearest leaf
-buffer, and their read paths were not timed here.
+time with twice the derate, and their clocks arrive at 103.7 to 111.5 ps
+with the derate, at the registers' time. In ``flow/lane_module/cts.tcl``
+each SRAM's copy of the nearest leaf buffer is driven from the input net of
+that leaf's own driver, one level up, which makes it about 15 ps earlier.
+The need falls to 5.3 ps at worst. Setup into the SRAMs at SS goes from
+198.8 ps to about 225 ps, since the one buffer at ``ce_in`` goes too. The
+read data then launch 15 ps earlier, and their worst hold at FF is 210 ps
+(``sram_reads.rpt``), so they need nothing.
 
 Area and power
 --------------
@@ -331,22 +337,22 @@ Area and power
      - 2,981.9 to 232.0
      - 16.23 to about 1.15
    * - ``lane_module``, one copy
-     - 2,825 to 1,675
-     - 276.2 to 171.0
-     - 1.19 to about 0.71
+     - 2,825 to 1,587
+     - 276.2 to 162.0
+     - 1.19 to about 0.67
    * - block
-     - 54,595 to 15,673
-     - 5,191.5 to 1,599.6
-     - 25.76 to about 6.8
+     - 54,595 to 14,969
+     - 5,191.5 to 1,528.0
+     - 25.76 to about 6.5
 
 The power scales today's by the count of buffers. The block would save
 about 19 mW of its 282.8 mW.
 
-The partition goes from 50.43% to 49.57% with the hold plan. A fresh
+The partition goes from 50.43% to 49.50% with the hold plan. A fresh
 electrical repair shares its ties, as the frozen layout did with 2 of
-them, which gives back the 23.6 um2 of the ECO's 541 ties, for 49.38%. The
+them, which gives back the 23.6 um2 of the ECO's 541 ties, for 49.30%. The
 49% bound (5,974.6 um2) is met if synthesis on the updated Liberty gives back
-46 um2 of the 75.4 um2 that the kit update's four-input pairs added to the
+37 um2 of the 75.4 um2 that the kit update's four-input pairs added to the
 logic, or with the gates clocked from the port buffer (27.1 um2 more) and
-19 um2 of the logic. The 47% of the floorplan is 418.6 um2 away, and no
+10 um2 of the logic. The 47% of the floorplan is 418.6 um2 away, and no
 layout change listed here reaches it.

@@ -587,6 +587,8 @@ The partition's core_clk ports count from the register that the SDC's
 library takes as the mean arrival (``u_phase_fifo.read_ctl[2]``, 90.4 ps
 early), and the reconvergence credit is 0 on those paths. The SRAM's check
 takes twice the derate, which the uncertainty column of that row absorbs.
+The paths that the SRAMs' read data launch have 210 ps of hold at worst
+(``sram_reads.rpt``).
 The partition's need is real, unlike the top's. Its ends keep 11 to 14 ps
 above the margin on average (24 ps at the SRAMs), from the repair's own
 margins of 11 and 12 ps and the 17 ps step of a ``BUFx4``. The PHY receive group is 61% of the partition's hold
@@ -652,7 +654,5 @@ What was not done
 -----------------
 
 Shift mode and the TT and SS corners were not timed in the STA here. The
-SRAMs' read paths were not timed on their own, and none of them is the
-worst hold path into any end in sign-off's FF table. The power of a layout
-with fewer hold buffers was not computed, and the savings in the plan scale
-today's power by the count.
+power of a layout with fewer hold buffers was not computed, and the savings
+in the plan scale today's power by the count.
