@@ -16,6 +16,7 @@ include flow/map_eco.mk
 include flow/map_bench.mk
 include flow/map_checks.mk
 include flow/rev13.mk
+include flow/rev13_checks.mk
 include flow/handoff.mk
 include flow/docs.mk
 include flow/signoff.mk

@@ -1,7 +1,8 @@
-# hand-off views of both levels in each revision: frozen, after the kit update ECO and after the functional ECO
+# hand-off views of both levels in each revision: frozen, after the kit update ECO, after the functional ECO and
+# revision 1.3
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_THREADS ?= 2
-HANDOFF_STATES = frozen eco map
+HANDOFF_STATES = frozen eco map rev13
 
 # routed levels
 # The databases are checked and hashed in the recipes and never named as
@@ -13,6 +14,8 @@ HANDOFF_LANE_eco ?= $(BUILD)/lane_module_eco
 HANDOFF_TOP_eco ?= $(BUILD)/d2d_adapter_eco
 HANDOFF_LANE_map ?= $(MAP_LANE_DIR)
 HANDOFF_TOP_map ?= $(MAP_TOP_DIR)
+HANDOFF_LANE_rev13 ?= $(REV13_LANE_DIR)
+HANDOFF_TOP_rev13 ?= $(REV13_TOP_DIR)
 # the checkout whose build folder holds the frozen levels
 HANDOFF_CHECKOUT ?= .
 
@@ -23,6 +26,7 @@ HANDOFF_RECORDS_frozen ?= $(HANDOFF_TOP_frozen)/partition.inputs $(HANDOFF_TOP_f
 HANDOFF_RECORDS_eco ?= $(HANDOFF_TOP_eco)/work/swap.inputs $(HANDOFF_TOP_eco)/gds.inputs
 # the functional ECO's top is held to its sign-off run, which lists every partition view and the GDS it read
 HANDOFF_RECORDS_map ?= $(HANDOFF_TOP_map)/signoff/report.json
+HANDOFF_RECORDS_rev13 ?= $(HANDOFF_TOP_rev13)/signoff/report.json
 
 # routed database of the top's views
 # The functional ECO leaves the top's layout as the kit update ECO routed it, so its views are written from that
@@ -30,12 +34,14 @@ HANDOFF_RECORDS_map ?= $(HANDOFF_TOP_map)/signoff/report.json
 HANDOFF_TOP_DB_frozen ?= $(HANDOFF_TOP_frozen)/final.odb
 HANDOFF_TOP_DB_eco ?= $(HANDOFF_TOP_eco)/final.odb
 HANDOFF_TOP_DB_map ?= $(HANDOFF_TOP_eco)/final.odb
+HANDOFF_TOP_DB_rev13 ?= $(HANDOFF_TOP_rev13)/final.odb
 
 # cell libraries of the top's timing views
 # the frozen top is timed on the kit as installed, both ECOs on the updated kit
 HANDOFF_LIB_DIR_frozen ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 HANDOFF_LIB_DIR_eco ?= $(BUILD)/kit_update/platform/lib/NLDM
 HANDOFF_LIB_DIR_map ?= $(HANDOFF_LIB_DIR_eco)
+HANDOFF_LIB_DIR_rev13 ?= $(HANDOFF_LIB_DIR_eco)
 handoff_top_libs = $(foreach flavour,R L,$(foreach group,INVBUF_$(flavour)VT_$(2)_nldm_220122.lib.gz \
 	AO_$(flavour)VT_$(2)_nldm_211120.lib.gz OA_$(flavour)VT_$(2)_nldm_211120.lib.gz \
 	SIMPLE_$(flavour)VT_$(2)_nldm_211120.lib.gz SEQ_$(flavour)VT_$(2)_nldm_220123.lib,$(1)/asap7sc7p5t_$(group)))
@@ -52,6 +58,7 @@ HANDOFF_MODES = func shift
 HANDOFF_LEF_DIR_frozen ?= $(FLOW_HOME)/platforms/asap7/lef
 HANDOFF_LEF_DIR_eco ?= $(BUILD)/kit_update/platform/lef
 HANDOFF_LEF_DIR_map ?= $(HANDOFF_LEF_DIR_eco)
+HANDOFF_LEF_DIR_rev13 ?= $(HANDOFF_LEF_DIR_eco)
 handoff_lane_lefs = $(1)/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(1)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(1)/fakeram_256x64.lef
 handoff_top_lefs = $(1)/asap7_tech_1x_201209.lef $(foreach flavour,R L,$(1)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -64,7 +71,7 @@ handoff_top_files = $(1)/final.gds $(1)/final.def $(1)/final.v \
 	$(foreach corner,SS TT FF,$(1)/signoff/parasitics/$(corner).spef)
 
 # what made a file of a level's folder: $(1) state, $(2) folder, $(3) make target of the frozen flow
-handoff_made = $(if $(filter frozen,$(1)),make $(3),$(if $(filter map,$(1)),functional ECO run,ECO run) in $(2))
+handoff_made = $(if $(filter frozen,$(1)),make $(3),$(if $(filter map,$(1)),functional ECO run,$(if $(filter rev13,$(1)),revision 1.3 flow,ECO run)) in $(2))
 
 .PHONY: handoff handoff-views handoff-check handoff-fails handoff-standin
 $(HANDOFF_DIR)/%: THREADS = $(HANDOFF_THREADS)
@@ -211,13 +218,14 @@ $(HANDOFF_DIR)/d2d_adapter/%/manifest.csv: $(HANDOFF_DIR)/d2d_adapter/%.inputs $
 	$(call handoff_finish,$(HANDOFF_TOP_$*))
 
 # checks
-# Both ECOs keep each level's outline, pins and pin order, so every revision
+# Both ECOs and revision 1.3 keep each level's outline, pins and pin order, so every revision
 # is compared with the frozen one, and each top must have read the partition
 # views of its own revision.
 HANDOFF_COMPARE = $(PYTHON) scripts/handoff_compare.py
 # name suffix of a revision's checks
 HANDOFF_SUFFIX_eco =
 HANDOFF_SUFFIX_map = _map
+HANDOFF_SUFFIX_rev13 = _rev13
 
 handoff-check:
 	@status=0; \
@@ -225,7 +233,7 @@ handoff-check:
 		for state in $(HANDOFF_STATES); do \
 			test -f $(HANDOFF_DIR)/$$level/$$state/manifest.csv || { echo "handoff: no $$level $$state views, run make handoff-views"; exit 1; }; \
 		done; \
-		$(foreach state,eco map,\
+		$(foreach state,eco map rev13,\
 		$(HANDOFF_COMPARE) lef $${level}_lef$(HANDOFF_SUFFIX_$(state)) $(HANDOFF_DIR)/$$level/frozen/$$level.lef \
 			$(HANDOFF_DIR)/$$level/$(state)/$$level.lef || status=1; \
 		$(HANDOFF_COMPARE) pins $${level}_pins$(HANDOFF_SUFFIX_$(state)) $(HANDOFF_DIR)/$$level/frozen/$${level}_pins.csv \

@@ -61,8 +61,9 @@ rev13-bench-gates: $(REV13_SRC)/rtl.stamp $(REV13_SRC)/tb.stamp
 
 # the partition: the released flow's make rules on the updated kit, with revision 1.3's RTL and scripts
 # Every lane_module-* target of flow/lane_module.mk has a lane_module_rev13-* twin that builds in its own folder.
+# The platform's path is absolute, because the GDS merge reads relative LEF paths from the DEF's folder.
 REV13_LANE_DIR = $(BUILD)/lane_module_rev13
-REV13_LANE_VARS = LANE_DIR=$(REV13_LANE_DIR) LANE_FILELIST=$(REV13_LANE_FILELIST) LANE_PLATFORM=$(KIT_PLATFORM) \
+REV13_LANE_VARS = LANE_DIR=$(REV13_LANE_DIR) LANE_FILELIST=$(REV13_LANE_FILELIST) LANE_PLATFORM=$(abspath $(KIT_PLATFORM)) \
 	LANE_SCRIPTS=flow/lane_module_rev13 LANE_HOOKS="tools/pnr_hooks.tcl tools/hold_hooks.tcl"
 
 lane_module_rev13-%: $(REV13_SRC)/rtl.stamp $(KIT_WITHDRAWN)
@@ -71,7 +72,7 @@ lane_module_rev13-%: $(REV13_SRC)/rtl.stamp $(KIT_WITHDRAWN)
 # the top: the released flow's make rules on the updated kit, with revision 1.3's RTL, scripts and partition
 REV13_TOP_DIR = $(BUILD)/d2d_adapter_rev13
 REV13_TOP_THREADS ?= 8
-REV13_TOP_VARS = D2D_BUILD=$(REV13_TOP_DIR) D2D_FLOW=flow/d2d_adapter_rev13 D2D_PLATFORM=$(KIT_PLATFORM) \
+REV13_TOP_VARS = D2D_BUILD=$(REV13_TOP_DIR) D2D_FLOW=flow/d2d_adapter_rev13 D2D_PLATFORM=$(abspath $(KIT_PLATFORM)) \
 	D2D_FILELIST=$(REV13_TOP_FILELIST) D2D_THREADS=$(REV13_TOP_THREADS) \
 	D2D_PARTITION_LEF=$(REV13_LANE_DIR)/views/lane_module.lef D2D_PARTITION_LIB=$(REV13_LANE_DIR)/views/lane_module_slow.lib \
 	D2D_PARTITION_FAST_LIB=$(REV13_LANE_DIR)/views/lane_module_fast.lib D2D_PARTITION_DEF=$(REV13_LANE_DIR)/7_placed.def \
@@ -81,3 +82,15 @@ REV13_TOP_VARS = D2D_BUILD=$(REV13_TOP_DIR) D2D_FLOW=flow/d2d_adapter_rev13 D2D_
 
 d2d_adapter_rev13-%: $(REV13_SRC)/rtl.stamp $(KIT_WITHDRAWN)
 	@D2D_PLATFORM_DIR=$(KIT_PLATFORM) $(MAKE) --no-print-directory d2d_adapter-$* $(REV13_TOP_VARS)
+
+# sign-off of each level, a whole run
+REV13_LANE_SIGNOFF_THREADS ?= $(THREADS)
+REV13_TOP_SIGNOFF_THREADS ?= 8
+.PHONY: rev13-signoff-lane_module rev13-signoff-d2d_adapter
+rev13-signoff-lane_module:
+	@$(MAKE) --no-print-directory lane_module_rev13-final lane_module_rev13-gds lane_module_rev13-views
+	$(SIGNOFF) run signoff/lane_module_rev13.toml --out $(REV13_LANE_DIR)/signoff -j $(REV13_LANE_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+rev13-signoff-d2d_adapter:
+	@$(MAKE) --no-print-directory d2d_adapter_rev13-gds
+	$(SIGNOFF) run signoff/d2d_adapter_rev13.toml --out $(REV13_TOP_DIR)/signoff -j $(REV13_TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

@@ -45,45 +45,11 @@ foreach term [$block getBTerms] {
     }
 }
 
-proc clock_root {name net x y} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $output
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $output
-}
-
 # trees
 # SLVT buffers keep fwd_clk near its 100 ps, and the skew bound keeps the port
 # registers within 30 ps of the mean
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL {*}[tree_bound_options 40] -apply_ndr none
-
-# forwarded clock root
-# The port drives the receive FIFO's clock gates and the few ungated registers itself, which takes the root
-# buffer's delay off the FIFO's insertion. phy_rx has a minimum delay of 0 at the pin, so each picosecond of
-# insertion costs hold padding on 290 inputs.
-set fwd_net [$block findNet fwd_clk]
-foreach iterm [$fwd_net getITerms] {
-    set root [$iterm getInst]
-    if {![string match clkbuf_* [$root getName]]} {
-        error "cts: fwd_clk drives [$root getName] ahead of its tree"
-    }
-    set root_net [[$root findITerm Y] getNet]
-    foreach load [$root_net getITerms] {
-        if {[$load getInst] eq $root} continue
-        $load disconnect
-        $load connect $fwd_net
-    }
-    $iterm disconnect
-    [$root findITerm Y] disconnect
-    odb::dbNet_destroy $root_net
-    odb::dbInst_destroy $root
-}
 
 # the bank's own tree, from a root buffer on the clock port beside the register tree's root
 set core_net [$block findNet core_clk]
@@ -91,7 +57,7 @@ set pin_box [[lindex [$core_net getBTerms] 0] getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {[[$block getCoreArea] yMax] - 2160}]
 set bank_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clock_bank_root]
-set bank_net [odb::dbNet_create $block clock_bank_root]
+set bank_net [odb::dbNet_create $block clock_bank]
 $bank_net setSigType CLOCK
 [$bank_root findITerm A] connect $core_net
 [$bank_root findITerm Y] connect $bank_net
@@ -112,7 +78,7 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
-clock_tree_synthesis -clk_nets clock_bank_root -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL \
+clock_tree_synthesis -clk_nets clock_bank -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL \
     {*}[tree_bound_options 40] -apply_ndr none
 
 
@@ -199,7 +165,7 @@ while {$lead > $bank_lead + 4 && $added < 12} {
     set best {}
     foreach cell {BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R} {
         set trial [insert_buffer -load_pins [list [get_pins clock_bank_root/A]] -buffer_cell $cell -location $place \
-            -buffer_name clock_bank_trial -net_name clock_bank_trial]
+            -buffer_name clock_bank_trial -net_name clock_bank_trial_net]
         set next [bank_lead]
         take_out [sta::sta_to_db_inst $trial]
         if {![llength $best] || abs($next - $bank_lead) < abs([lindex $best 1] - $bank_lead)} {
@@ -207,7 +173,7 @@ while {$lead > $bank_lead + 4 && $added < 12} {
         }
     }
     insert_buffer -load_pins [list [get_pins clock_bank_root/A]] -buffer_cell [lindex $best 0] -location $place \
-        -buffer_name clock_bank_delay -net_name clock_bank_delay
+        -buffer_name clock_bank_delay -net_name clock_bank_delay_net
     incr added
     set lead [bank_lead]
     puts [format "cts: bank delayed by %d buffers, %.1f ps ahead of the registers" $added $lead]
