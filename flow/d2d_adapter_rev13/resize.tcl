@@ -16,7 +16,11 @@ if {"setup" in $::env(D2D_REPAIRS)} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $slew_margin
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup
+    # setup is repaired here only where it misses, and the global routes' repair keeps the margin for wires,
+    # since a repair with the tree met by 15.9 ps still put in 9,567 buffers
+    if {[worst_slack -max] < 0} {
+        repair_timing -setup
+    }
 }
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
