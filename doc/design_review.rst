@@ -322,11 +322,13 @@ model.
        tell them apart from the registers and must keep the workaround of
        revision 1.1 on every part. "Nothing else differs" overlooked the
        longer scan chain.
-     - Open in the RTL: the ECO changes no other register. Revisions and
-       errata says that ``ID`` is unchanged, and that chain 3 of each
-       module is one register longer, so that scan patterns are written
-       again for it.
-     - the partition's scan shift run of the ECO, all chains
+     - Open in revision 1.2's RTL: the ECO changes no other register.
+       Revisions and errata says that ``ID`` is unchanged, and that chain 3
+       of each module is one register longer, so that scan patterns are
+       written again for it. Closed in revision 1.3, whose ``ID`` reads
+       0x4D44_0103.
+     - the partition's scan shift run of the ECO, all chains; revision
+       1.3's bench copy, which expects its ``ID`` (``make rev13-bench``)
    * - M-9
      - The specification gave no rule for a transmit map switch armed
        before traffic without the far die's receive switch. A switch

@@ -580,8 +580,9 @@ unused addresses are acknowledged with no effect and read 0.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D44_0001
-     - block identifier and version
+     - 0x4D44_0103
+     - bits 31 to 16 block identifier 0x4D44, bits 15 to 0 revision (see
+       Revisions and errata)
    * - 0x0001
      - ``PORT_STATUS``
      - RO, W1C
@@ -926,6 +927,24 @@ chain 3 of each module, which is therefore one register longer. ``ID`` reads
 the same in both revisions, so software that cannot tell the revision from
 the part keeps the workaround of revision 1.1.
 
+Revision 1.3 has revision 1.2's function, laid out anew on the updated kit
+with the same outline, pins and pin order at both levels. Its ``ID`` gives
+the revision in bits 15 to 0, major number in bits 15 to 8 and minor number
+in bits 7 to 0. Revisions 1.1 and 1.2 read 0x0001 there, from before the
+field was numbered so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+   * - 1.1
+     - 0x4D44_0001
+   * - 1.2
+     - 0x4D44_0001
+   * - 1.3
+     - 0x4D44_0103
+
 .. list-table::
    :header-rows: 1
 
@@ -944,5 +963,8 @@ the part keeps the workaround of revision 1.1.
      - Arm a transmit map switch only for a frame after the first frame of
        traffic.
    * - 1.2
+     - None known. ``ID`` reads as in revision 1.1.
+     - None.
+   * - 1.3
      - None known.
      - None.
