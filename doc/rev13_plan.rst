@@ -356,3 +356,38 @@ them, which gives back the 23.6 um2 of the ECO's 541 ties, for 49.30%. The
 logic, or with the gates clocked from the port buffer (27.1 um2 more) and
 10 um2 of the logic. The 47% of the floorplan is 418.6 um2 away, and no
 layout change listed here reaches it.
+
+As built
+--------
+
+Revision 1.3's layouts keep this plan's hold repair at both levels, with the
+router's option for ends under the margin in every pass. The repair picks its
+own kept buffers. At the partition the stream input bank was built as a tree
+of its own rather than from one level up, since leaf buffers hung from their
+old leaves' parents came out later, not earlier. The partition's input ports
+take the regular-Vt ``BUFx4``, which gives the receive path 6 to 7 ps of
+its hold need for 0.015 um2 more a port. The scan chains keep to one clock
+net at a time, which took the 727 hold buffers off the receive FIFO's links.
+Placement is no longer timing-driven. The cloned FIFO gates, the SRAM clocks
+one level up and the top's stream input bank were not built. The runs and
+figures are in the records Partition of revision 1.3 and Top of revision
+1.3, and in the release 1.3 record.
+
+.. list-table:: Planned and built
+   :header-rows: 1
+
+   * - Level
+     - Hold buffers, plan
+     - Hold buffers, built
+     - Utilization, plan
+     - Utilization, built
+   * - ``lane_module``
+     - 1,587
+     - 2,015
+     - 49.30%
+     - 48.68%
+   * - ``d2d_adapter``
+     - 2,273
+     - 5,505
+     - not planned
+     - not planned
