@@ -70,3 +70,38 @@ rev12-area:
 	  $(PYTHON) scripts/hold_groups.py $$out $$plan --margin 12 > $$out/groups_12.txt; \
 	  echo "$$level: $$out/groups.txt"; \
 	done
+
+# review of revision 1.3's layout plan: the cases of Design review (Layout of revision 1.3), timed as sign-off times
+# each level, one mode and corner a run. REV13_REVIEW_BUILD holds lane_module_rev13 with its sign-off output and
+# d2d_adapter_rev13. The top has no sign-off run yet, so it is timed on its flow's extraction.
+REV13_REVIEW_BUILD ?= $(BUILD)
+REV13_REVIEW_OUT = $(BUILD)/rev13_review
+REV13_REVIEW_KIT ?= $(REV13_REVIEW_BUILD)/kit_update/platform
+REV13_REVIEW_PARTITION = $(REV13_REVIEW_BUILD)/lane_module_rev13
+REV13_REVIEW_TOP = $(REV13_REVIEW_BUILD)/d2d_adapter_rev13
+REV13_REVIEW_TOP_SPEF ?= $(REV13_REVIEW_TOP)/extracted.spef
+REV13_REVIEW_ENV = REVIEW_KIT=$(abspath $(REV13_REVIEW_KIT)) REVIEW_PARTITION=$(abspath $(REV13_REVIEW_PARTITION)) \
+	REVIEW_LAYOUT=$(abspath $(REV13_REVIEW_TOP)) REVIEW_SPEF=$(abspath $(REV13_REVIEW_TOP_SPEF))
+REV13_REVIEW_STA = openroad -no_splash -no_init -threads 1 -exit
+
+.PHONY: rev13-review
+
+rev13-review:
+	@mkdir -p $(REV13_REVIEW_OUT)
+	$(PYTHON) scripts/review13_bank_spread.py $(REV13_REVIEW_PARTITION)/final.v $(REV13_REVIEW_PARTITION)/signoff/timing 30 \
+		> $(REV13_REVIEW_OUT)/bank_spread.txt
+	@set -e; for run in func:FF func:SS shift:FF shift:SS; do \
+	  mode=$${run%%:*}; corner=$${run##*:}; \
+	  $(REV13_REVIEW_ENV) REVIEW_LAYOUT=$(abspath $(REV13_REVIEW_PARTITION)) REVIEW_MODE=$$mode REVIEW_CORNER=$$corner \
+	    $(REV13_REVIEW_STA) scripts/review13_partition.tcl > $(REV13_REVIEW_OUT)/lane_module_$${mode}_$$corner.log 2>&1; \
+	  $(REV13_REVIEW_ENV) REVIEW_MODE=$$mode REVIEW_CORNER=$$corner \
+	    $(REV13_REVIEW_STA) scripts/review13_top.tcl > $(REV13_REVIEW_OUT)/d2d_adapter_$${mode}_$$corner.log 2>&1; \
+	done
+	@set -e; for corner in FF TT SS; do \
+	  $(REV13_REVIEW_ENV) REVIEW_LEVEL=top REVIEW_CORNER=$$corner REVIEW_OUT=$(abspath $(REV13_REVIEW_OUT))/arrivals_$$corner.tsv \
+	    $(REV13_REVIEW_STA) scripts/review13_arrivals.tcl > $(REV13_REVIEW_OUT)/arrivals_$$corner.log 2>&1; \
+	done
+	$(PYTHON) scripts/review13_t0_advance.py 30 FF=$(REV13_REVIEW_OUT)/arrivals_FF.tsv:30 \
+		TT=$(REV13_REVIEW_OUT)/arrivals_TT.tsv:36.9 SS=$(REV13_REVIEW_OUT)/arrivals_SS.tsv:49.4 > $(REV13_REVIEW_OUT)/t0_advance.txt
+	@grep -h -E "ends |no paths|^mode" $(REV13_REVIEW_OUT)/*.log > $(REV13_REVIEW_OUT)/cases.txt
+	@echo "cases: $(REV13_REVIEW_OUT)/cases.txt, clocks: $(REV13_REVIEW_OUT)/bank_spread.txt $(REV13_REVIEW_OUT)/t0_advance.txt"
