@@ -71,15 +71,17 @@ rev12-area:
 	  echo "$$level: $$out/groups.txt"; \
 	done
 
-# review of revision 1.3's layout plan: the cases of Design review (Layout of revision 1.3), timed as sign-off times
+# review of revision 1.3's layout plan: the cases of Design review (revision 1.3 rows), timed as sign-off times
 # each level, one mode and corner a run. REV13_REVIEW_BUILD holds lane_module_rev13 with its sign-off output and
-# d2d_adapter_rev13. The top has no sign-off run yet, so it is timed on its flow's extraction.
+# d2d_adapter_rev13. The top is timed on sign-off's extraction where REV13_REVIEW_TOP_SIGNOFF holds one, else
+# on its flow's.
 REV13_REVIEW_BUILD ?= $(BUILD)
 REV13_REVIEW_OUT = $(BUILD)/rev13_review
 REV13_REVIEW_KIT ?= $(REV13_REVIEW_BUILD)/kit_update/platform
 REV13_REVIEW_PARTITION = $(REV13_REVIEW_BUILD)/lane_module_rev13
 REV13_REVIEW_TOP = $(REV13_REVIEW_BUILD)/d2d_adapter_rev13
-REV13_REVIEW_TOP_SPEF ?= $(REV13_REVIEW_TOP)/extracted.spef
+REV13_REVIEW_TOP_SIGNOFF ?= $(REV13_REVIEW_TOP)/signoff
+REV13_REVIEW_TOP_SPEF ?= $(firstword $(wildcard $(REV13_REVIEW_TOP_SIGNOFF)/parasitics/SS.spef) $(REV13_REVIEW_TOP)/extracted.spef)
 REV13_REVIEW_ENV = REVIEW_KIT=$(abspath $(REV13_REVIEW_KIT)) REVIEW_PARTITION=$(abspath $(REV13_REVIEW_PARTITION)) \
 	REVIEW_LAYOUT=$(abspath $(REV13_REVIEW_TOP)) REVIEW_SPEF=$(abspath $(REV13_REVIEW_TOP_SPEF))
 REV13_REVIEW_STA = openroad -no_splash -no_init -threads 1 -exit
@@ -101,7 +103,7 @@ rev13-review:
 	  $(REV13_REVIEW_ENV) REVIEW_LEVEL=top REVIEW_CORNER=$$corner REVIEW_OUT=$(abspath $(REV13_REVIEW_OUT))/arrivals_$$corner.tsv \
 	    $(REV13_REVIEW_STA) scripts/review13_arrivals.tcl > $(REV13_REVIEW_OUT)/arrivals_$$corner.log 2>&1; \
 	done
-	$(PYTHON) scripts/review13_t0_advance.py 30 FF=$(REV13_REVIEW_OUT)/arrivals_FF.tsv:30 \
+	$(PYTHON) scripts/review13_t0_advance.py 47.15 30 FF=$(REV13_REVIEW_OUT)/arrivals_FF.tsv:30 \
 		TT=$(REV13_REVIEW_OUT)/arrivals_TT.tsv:36.9 SS=$(REV13_REVIEW_OUT)/arrivals_SS.tsv:49.4 > $(REV13_REVIEW_OUT)/t0_advance.txt
 	@grep -h -E "ends |no paths|^mode" $(REV13_REVIEW_OUT)/*.log > $(REV13_REVIEW_OUT)/cases.txt
 	@echo "cases: $(REV13_REVIEW_OUT)/cases.txt, clocks: $(REV13_REVIEW_OUT)/bank_spread.txt $(REV13_REVIEW_OUT)/t0_advance.txt"
