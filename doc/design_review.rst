@@ -355,14 +355,13 @@ on the revision 1.3 layouts as built. The partition has its stream input
 bank (``tx_data_t1`` and ``frame``, 272 registers) on a tree of its own,
 set 20 ps ahead of the other ``core_clk`` registers at SS, and its FIFO
 entries' clock gates are not cloned. The top repairs hold only on ends under
-the margin and has no stream bank yet. The partition was timed as sign-off's
-timing run times it, one mode and corner at a time, on sign-off's SPEF. The
-top has no sign-off run, so it was timed with the partitions by their
-revision 1.3 views on the flow's own extraction, with every driver
-annotated. ``make rev13-review`` runs every case, and the figures below
-come from it. Where a case needs the top's stream bank, the figure is the
-measured slack or arrival moved by the plan's advance, and is marked as an
-estimate.
+the margin and has no stream bank yet. Each level was timed as sign-off's
+timing run times it, one mode and corner at a time, on sign-off's SPEF and
+with the partitions by their revision 1.3 views at the top. The figures
+below come from ``make rev13-review``, which agrees to 0.1 ps with the
+slack tables of sign-off's own timing runs of both levels. Where a case
+needs the top's stream bank, the figure is the measured slack or arrival
+moved by the plan's advance, and is marked as an estimate.
 
 .. list-table:: Review of the layout plan of revision 1.3
    :header-rows: 1
@@ -373,26 +372,26 @@ estimate.
      - Fix
      - Covered by
    * - L-1
-     - The plan clocks T0 (2,056 registers) 30 ps ahead of the top's other
-       registers and gives no bound for it. Sign-off's clocks check holds every
-       register on a port path within 30 ps of the mean at SS, TT and FF (for
-       ASAP7, 5% of the period or 30 ps), as the specification's alignment
-       does. T0 now spreads from 177.7 to 201.3 ps at FF about a mean of 187.4
-       ps, and from 295.6 to 329.0 ps at SS about 308.5 ps. Moved 30 ps ahead
-       at FF, the mean moves 8.6 ps and T0's earliest registers lie 31.1 ps
-       from it (47 registers beyond 30 ps). With the plan's ratio of the mean
-       arrivals for a tree change (1.65 on this layout), the advance is 49.4 ps
-       at SS, 1,703 T0 registers lie beyond 30 ps (the earliest 48.1 ps away,
-       beyond even 5% of the period) and 116 mesh and stream output registers
-       lie more than 30 ps late. Estimate from today's arrivals.
-     - The advance is sized for T0's earliest register, not its mean. With
-       today's spread the largest advance within 30 ps is 28.4 ps at FF,
-       28.7 ps at TT and 24.0 ps at SS, so the trim aims at 20 ps at SS,
-       as the partition's bank does, and T0's tree takes the register
-       tree's skew bound. The hold need at T0 falls by 0.76 ps for each ps
-       of advance at FF (1.05 less the mean's 0.29), which gives about 14 ps
-       for 18.5 ps at FF in place of 22.8, and the stream inputs' buffer
-       estimate is made again from it.
+     - T0 (2,056 registers) advanced 30 ps breaks the alignment of Clock
+       tree targets, which holds the top's registers within 30 ps of the
+       partition registers' mean. The plan balances the other top registers
+       to the partitions and leaves T0 out of that balance. T0 now spreads
+       from 176.1 to 200.2 ps at FF and from 296.7 to 324.7 ps at SS. Moved
+       30 ps at FF, its earliest register is 43.3 ps ahead of the other
+       registers' mean and 873 registers lie beyond 30 ps. At the plan's
+       ratio of the mean arrivals (1.65 on this layout) the advance is
+       49.4 ps at SS, and all 2,056 lie beyond 30 ps, up to 60.4 ps. Against
+       sign-off's own bound of 5% of the period from the mean of all
+       registers (47.15 ps), T0 reaches 34.5 ps at FF and 46.4 ps at SS,
+       0.75 ps inside it. Estimate from today's arrivals.
+     - T0 is advanced by the partition bank's own advance (22.6 ps at FF,
+       24.5 ps at SS), so that T0 to T1 stays clocked at one time as Clock
+       tree targets asks for every boundary path. Clock tree targets gives
+       T0 its own row, within 30 ps of the partition banks' mean, with that
+       reason. T0 then lies within 29.2 ps of the mean at FF and 28.7 ps at
+       SS. The hold need at T0 falls by 0.76 ps a ps of advance at FF (1.05
+       less the mean's 0.29), 17.2 ps in place of 22.8, and the stream
+       inputs' buffer estimate is made again from it.
      - sign-off's clocks check of the top at SS, TT and FF (``signoff run
        signoff/d2d_adapter_rev13.toml --only clocks``), and before layout
        ``make rev13-review`` (``t0_advance.txt``)
@@ -411,19 +410,19 @@ estimate.
        sign-off's timing run at FF and SS
    * - L-3
      - "The partition's view then asks about 15 ps less hold at
-       ``st_tx_data``" and "about 29" ps at FF from T0 to the partitions
-       did not hold. The partition's bank is 22.6 ps ahead at FF, but the
-       same change took about two of the three hold buffers off each
+       ``st_tx_data``" and "about 29" ps at FF from T0 to the partitions do
+       not hold. The partition's bank is 22.6 ps ahead at FF, but the same
+       change took about two of the three hold buffers off each
        ``st_tx_data`` port (793 to 251), and the port buffer went from
        ``BUFx3`` to ``BUFx4``. The view's path from the pin lost that delay,
-       which raises the hold it asks about as much as the bank lowers it, so
-       the worst path from T0 into ``u_lane2/st_tx_data[121]`` has 40.4 ps
-       of hold at FF (mean 53.8 ps over 2,056 ends), against 42.7 ps in
-       revision 1.2. A T0 advance of 30 ps at FF takes 28.5 ps off it, which
-       leaves about 11.9 ps, under the 12 ps margin of the repair on routed
-       wires. Estimate for the advance.
-     - The plan's figure is about 12 ps at a 30 ps advance and about 23 ps at
-       the advance of L-1. The top's repair on routed wires mends the ends
+       which raises the hold it asks about as much as the bank lowers it.
+       The worst path from T0 into a partition's ``st_tx_data`` has 33.8 ps
+       of hold at FF (mean 49.4 ps over 2,056 ends), against 42.7 ps in
+       revision 1.2. A 30 ps advance of T0 at FF takes 28.5 ps off, which
+       leaves 5.3 ps, with 76 ends under the 10 ps margin and 185 under the
+       12 ps of the repair on routed wires. Estimate for the advance.
+     - At the advance of L-1 the worst end keeps about 12.3 ps and the plan
+       gives that figure. The top's repair on routed wires mends the ends
        from T0 into the partitions' ``st_tx_data`` and ``ctl_frame`` that
        fall under its margin. A partition change that removes hold buffers
        behind a port is read at the top through the new view before its
@@ -435,37 +434,38 @@ estimate.
      - "Setup at SS, ``u_stream2.tx_valid_out`` from ``u_core_reset``: about
        220" ps after the advance. The worst such path, from
        ``u_core_reset.module_rst_n[0]`` into ``u_stream0.tx_valid_out``,
-       already has 227.2 ps today with no hold buffer on it. A path from a
-       register takes the whole advance at its capture and none of the mean's
-       move, so an advance of 30 to 49.4 ps at SS leaves 197 to 178 ps.
-     - The table gives about 207 ps at the advance of L-1 (20 ps at SS), and
-       178 ps at worst for the plan's 30 ps at FF.
+       already has 223.2 ps today with no hold buffer on it. A path from a
+       register takes the whole advance at its capture and none of the
+       mean's move, so an advance of 30 to 49.4 ps at SS leaves 193 to
+       174 ps.
+     - The table gives about 199 ps at the advance of L-1 (24.5 ps at SS).
      - sign-off's slack check of the top, setup at SS, and ``make
        rev13-review`` (into T0, any start)
    * - L-5
      - The stitch change counts "two links a module at the bank's edge, 16
-       in all, for about 32 buffers". Only a link out of T0 loses the advance,
-       since a link into it is captured that much earlier and gains it.
-       Today 769 links leave T0 for another register's scan input, with
-       13.3 ps of hold at worst in shift at FF (mean 23.9 ps), and 767 of
-       them would fall under the margin with a 30 ps advance. With one stretch
-       a module, 8 links leave T0, each needing 15 to 25 ps (one or two
-       ``BUFx4``). Three chains now end on T0 at ``scan_out``, with 87.0 ps.
+       in all, for about 32 buffers". Only a link out of T0 loses the
+       advance, since a link into it is captured that much earlier and gains
+       it. Today 769 links leave T0 for another register's scan input, with
+       12.4 ps of hold at worst in shift at FF (mean 23.2 ps), and 767 of
+       them would fall under the margin with a 30 ps advance. With one
+       stretch a module, 8 links leave T0, each needing 15 to 26 ps (one or
+       two ``BUFx4``). Three chains now end on T0 at ``scan_out``, with
+       83.3 ps.
      - The plan counts 8 links and 8 to 16 buffers, and the stitch change
        goes in with T0's tree, never after it.
      - sign-off's slack check of the top, hold in shift at FF, and ``make
        rev13-review`` (T0 to other registers' SI)
    * - L-6
      - "A capture clock moved earlier by d at FF lowers the need by 1.05 d"
-       holds at the top, where the plan counts the mean's move apart, but not
-       for the partition's bank. ``at_mean_arrival`` takes the register nearest
-       the mean of every ``core_clk`` register, the bank's included, so the
-       port launch moves d x 272 / 2,976 earlier too. The bank's 22.6 ps at FF
-       put the mean at 89.9 ps against 92.0 ps for the other registers. The
-       reference is now ``u_tx_remap.phy_data[138]`` at FF,
-       ``u_rx_remap.lanes[226]`` at SS and ``u_tx_sequencer.select[229]`` at
-       TT, one per corner, not ``u_phase_fifo.read_ctl[2]`` at 90.4 ps. The
-       plan's 17.6 ps need is 19.0 ps for a 15 ps bank.
+       holds at the top, where the plan counts the mean's move apart, but
+       not for the partition's bank. ``at_mean_arrival`` takes the register
+       nearest the mean of every ``core_clk`` register, the bank's included,
+       so the port launch moves d x 272 / 2,976 earlier too. The bank's
+       22.6 ps at FF put the mean at 89.9 ps against 92.0 ps for the other
+       registers. The reference is now ``u_tx_remap.phy_data[138]`` at FF,
+       ``u_rx_remap.lanes[226]`` at SS and ``u_tx_sequencer.select[229]``
+       at TT, one per corner, not ``u_phase_fifo.read_ctl[2]`` at 90.4 ps.
+       The plan's 17.6 ps need is 19.0 ps for a 15 ps bank.
      - The partition's need falls by 0.96 d for its bank. The plan names
        the reference as the register nearest the mean at each corner, bank
        included, and gives no register by name.
@@ -479,11 +479,11 @@ estimate.
        transition there with a 20 ps input slew, before the wire, against
        the 60 ps that sign-off allows at a clock pin at TT.
      - Eight clones an entry, about 36 words and 22 fF each (about 40 ps at
-       TT, 4.6 um2 more than five), or five ``ICGx8DC_ASAP7_75t_SL`` (31.9 ps
-       at 35 fF, 9.9 um2 more), which the partition's area bound must
-       carry. The delay and the hold need of the receive group are then
-       taken from that cell and load, and the slew is read at TT after the
-       tree.
+       TT, 4.6 um2 more than five), or five ``ICGx8DC_ASAP7_75t_SL``
+       (31.9 ps at 35 fF, 9.9 um2 more), which the partition's area bound
+       must carry. The delay and the hold need of the receive group are
+       then taken from that cell and load, and the slew is read at TT after
+       the tree.
      - sign-off's clocks check of the partition (clock-pin slew at TT)
    * - L-8
      - "The entries are then clocked about 24 ps earlier (47 ps with the
@@ -494,8 +494,7 @@ estimate.
        revision 1.2 (need column)
 
 Every other case held, with the numbers below in ps. Hold is at FF and
-setup at SS, in functional mode unless the row says shift. The partition's
-figures are on sign-off's SPEF, the top's on the flow's extraction.
+setup at SS, in functional mode unless the row says shift.
 
 .. list-table:: Cases that held
    :header-rows: 1
@@ -520,12 +519,13 @@ figures are on sign-off's SPEF, the top's on the flow's extraction.
      -
    * - partition, shift, scan links out of the bank (39 links)
      - 17.2 / 26.4
-     - over 9,300
+     - over 9,700
      - 17 under 25 ps, and 3 links to ``scan_out`` at 32.7 ps
    * - partition, bank's distance from the ``core_clk`` mean
      -
      -
-     - 23.9 at SS, 23.2 at TT, 23.1 at FF, within 30
+     - 23.9 at SS, 23.2 at TT, 23.1 at FF, within sign-off's 47.15 and the
+       specification's 30
    * - partition, ``phy_rx`` into the FIFO entries (1,460 ends)
      - 16.0 / 22.9
      - 350.5
@@ -536,34 +536,26 @@ figures are on sign-off's SPEF, the top's on the flow's extraction.
      - 600.0
      - against the 943 ps bound that ignores clock latency
    * - top, stream inputs into T0 (2,056 ends)
-     - 12.1 / 19.7
-     - 327.1
+     - 10.9 / 19.7
+     - 330.8
      - no advance yet, with 5,063 hold buffers
-   * - top, T0 to the partitions (2,056 ends)
-     - 40.4 / 53.8
-     - 464.6
-     - about 11.9 ps of hold with a 30 ps advance (L-3)
-   * - top, shift, scan links out of T0 (769 links)
-     - 13.3 / 23.9
-     - over 9,300
-     - see L-5
    * - top, mesh inputs to the first stage, east / west (512 ends each)
-     - 28.3 / 17.8
-     - 174.3 / 171.8
-     - the mean 8.6 ps earlier leaves 19.7 and 9.2 ps, which the repair
-       mends, as the plan expects
+     - 30.5 / 16.4
+     - 179.6 / 182.6
+     - the mean 8.6 ps earlier leaves 21.9 and 7.8 ps, and the repair
+       mends the 2 ends that fall under 10 ps
    * - top, mesh first to second stage, east / west
-     - 127.1 / 135.9
-     - 248.8 / 257.6
+     - 134.2 / 144.0
+     - 255.6 / 271.8
      - no clock change reaches them
    * - top, mesh second stage to outputs, east / west
-     - 78.6 / 75.1
-     - 85.4 / 77.7
+     - 82.9 / 79.7
+     - 90.3 / 76.8
      - the advance gains hold and costs setup, 8.6 to 14.2 ps at SS
    * - top, T0's distance from the ``core_clk`` mean today
      -
      -
-     - 13.9 at FF, 16.2 at TT, 20.6 at SS
+     - 13.1 at FF, 13.0 at TT, 16.8 at SS
 
 The at_mean_arrival reference is what the plan assumes in kind. The port
 delays of the partition count from the register nearest the mean at each
@@ -571,9 +563,8 @@ corner, and the minimum delay from that register's early arrival (83.2 ps
 at FF against its 89.9 ps midway), which the record of revision 1.2 puts in
 its derate column. The top's virtual clocks take the mean itself, T0
 included, as the plan's 8.7 ps (8.6 ps with the 7,146 registers of
-revision 1.3) assumes. Not checked: the top on sign-off's own extraction
-and in flat timing, the top's stream bank and stitch change as laid out,
-TT slack, and the plan's SRAM, area and power figures. The flow's repair
-times both corners at once, where ``at_mean_arrival`` picks one
-register for both, and its reference was not compared with sign-off's at
-FF.
+revision 1.3) assumes. Not checked: flat timing of the top, the top's
+stream bank and stitch change as laid out, TT slack, and the plan's SRAM,
+area and power figures. The flow's repair times both corners at once,
+where ``at_mean_arrival`` picks one register for both, and its reference
+was not compared with sign-off's at FF.
