@@ -39,13 +39,13 @@ proc ends {label side args} {
         puts [format "%-44s %s no paths" $label $side]
         return
     }
-    set under10 [llength [lmap slack $slacks { if {$slack >= 10} continue; set slack }]]
-    set under25 [llength [lmap slack $slacks { if {$slack >= 25} continue; set slack }]]
-    set under40 [llength [lmap slack $slacks { if {$slack >= 40} continue; set slack }]]
-    set under50 [llength [lmap slack $slacks { if {$slack >= 50} continue; set slack }]]
+    set counts {}
+    foreach bound {10 12 25 38.5 40.5 50} {
+        lappend counts "under $bound [llength [lmap slack $slacks { if {$slack >= $bound} continue; set slack }]]"
+    }
     set mean [expr {[tcl::mathop::+ {*}$slacks] / [llength $slacks]}]
-    puts [format "%-44s %s ends %5d  worst %7.1f  mean %7.1f  under 10 %4d  under 25 %4d  under 40 %4d  under 50 %4d" \
-        $label $side [llength $slacks] [lindex $slacks 0] $mean $under10 $under25 $under40 $under50]
+    puts [format "%-44s %s ends %5d  worst %7.1f  mean %7.1f  %s" \
+        $label $side [llength $slacks] [lindex $slacks 0] $mean [join $counts "  "]]
 }
 
 proc worst {label side args} {
