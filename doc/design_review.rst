@@ -376,7 +376,7 @@ moved by the plan's advance, and is marked as an estimate.
        tree targets, which holds the top's registers within 30 ps of the
        partition registers' mean. The plan balances the other top registers
        to the partitions and leaves T0 out of that balance. T0 now spreads
-       from 176.1 to 200.2 ps at FF and from 296.7 to 324.7 ps at SS. Moved
+       from 176.1 to 200.2 ps at FF and from 296.7 to 324.8 ps at SS. Moved
        30 ps at FF, its earliest register is 43.3 ps ahead of the other
        registers' mean and 873 registers lie beyond 30 ps. At the plan's
        ratio of the mean arrivals (1.65 on this layout) the advance is
@@ -419,7 +419,7 @@ moved by the plan's advance, and is marked as an estimate.
        The worst path from T0 into a partition's ``st_tx_data`` has 33.8 ps
        of hold at FF (mean 49.4 ps over 2,056 ends), against 42.7 ps in
        revision 1.2. A 30 ps advance of T0 at FF takes 28.5 ps off, which
-       leaves 5.3 ps, with 76 ends under the 10 ps margin and 185 under the
+       leaves 5.3 ps, with 76 ends under the 10 ps margin and 186 under the
        12 ps of the repair on routed wires. Estimate for the advance.
      - At the advance of L-1 the worst end keeps about 12.3 ps and the plan
        gives that figure. The top's repair on routed wires mends the ends
@@ -465,7 +465,7 @@ moved by the plan's advance, and is marked as an estimate.
        registers. The reference is now ``u_tx_remap.phy_data[138]`` at FF,
        ``u_rx_remap.lanes[226]`` at SS and ``u_tx_sequencer.select[229]``
        at TT, one per corner, not ``u_phase_fifo.read_ctl[2]`` at 90.4 ps.
-       The plan's 17.6 ps need is 19.0 ps for a 15 ps bank.
+       The plan's 17.6 ps need is 18.9 ps for a 15 ps bank.
      - The partition's need falls by 0.96 d for its bank. The plan names
        the reference as the register nearest the mean at each corner, bank
        included, and gives no register by name.
