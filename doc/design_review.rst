@@ -358,8 +358,9 @@ entries' clock gates are not cloned. The top repairs hold only on ends under
 the margin and has no stream bank yet. Each level was timed as sign-off's
 timing run times it, one mode and corner at a time, on sign-off's SPEF and
 with the partitions by their revision 1.3 views at the top. The figures
-below come from ``make rev13-review``, which agrees to 0.1 ps with the
-slack tables of sign-off's own timing runs of both levels. Where a case
+below come from ``make rev13-review``, given the top's sign-off timing
+output as ``REV13_REVIEW_TOP_SIGNOFF``. Its worst slacks agree to 0.1 ps
+with the tables of sign-off's own timing runs of both levels. Where a case
 needs the top's stream bank, the figure is the measured slack or arrival
 moved by the plan's advance, and is marked as an estimate.
 
@@ -372,9 +373,9 @@ moved by the plan's advance, and is marked as an estimate.
      - Fix
      - Covered by
    * - L-1
-     - T0 (2,056 registers) advanced 30 ps breaks the alignment of Clock
-       tree targets, which holds the top's registers within 30 ps of the
-       partition registers' mean. The plan balances the other top registers
+     - T0 (2,056 registers) advanced 30 ps breaks the alignment of the
+       Specification (Clock tree targets), which holds the top's registers
+       within 30 ps of the partition registers' mean. The plan balances the other top registers
        to the partitions and leaves T0 out of that balance. T0 now spreads
        from 176.1 to 200.2 ps at FF and from 296.7 to 324.8 ps at SS. Moved
        30 ps at FF, its earliest register is 43.3 ps ahead of the other
@@ -388,13 +389,16 @@ moved by the plan's advance, and is marked as an estimate.
        24.5 ps at SS), so that T0 to T1 stays clocked at one time as Clock
        tree targets asks for every boundary path. Clock tree targets gives
        T0 its own row, within 30 ps of the partition banks' mean, with that
-       reason. T0 then lies within 29.2 ps of the mean at FF and 28.7 ps at
+       reason, and ``flow/d2d_adapter/clocks.tcl`` reports T0's earliest and
+       latest register against it, since its report now compares only the
+       top registers' mean. T0 then lies within 29.2 ps of the mean at FF and 28.7 ps at
        SS. The hold need at T0 falls by 0.76 ps a ps of advance at FF (1.05
        less the mean's 0.29), 17.2 ps in place of 22.8, and the stream
        inputs' buffer estimate is made again from it.
      - sign-off's clocks check of the top at SS, TT and FF (``signoff run
-       signoff/d2d_adapter_rev13.toml --only clocks``), and before layout
-       ``make rev13-review`` (``t0_advance.txt``)
+       signoff/d2d_adapter_rev13.toml --only clocks``) for its 47.15 ps,
+       the top's clock report for T0's row, and before layout ``make
+       rev13-review`` (``t0_advance.txt``)
    * - L-2
      - The plan does not say at which corner the 30 ps is set, takes the
        hold gain at FF and prices setup at SS with a ratio of 1.63. The
