@@ -1,6 +1,6 @@
 --- tb/d2d_adapter_tb.sv
 +++ tb/d2d_adapter_tb.sv
-@@ -2413,6 +2413,127 @@
+@@ -2413,6 +2413,143 @@
      require("far die words on the expected lanes", 760);
    endtask
  
@@ -12,8 +12,6 @@
 +  localparam int FAR_SWITCH_OFFSET = MAP_FAR_OFFSET - 128;
 +
 +  task automatic run_map_far_switch();
-+    logic [15:0] first;
-+    int read_label;
 +    for (int m = 0; m < MODULES; m++) phase_ps[m] = random_phase();
 +    phase_ps[0] = MAP_PHASE_PS;
 +    bring_up();
@@ -22,6 +20,24 @@
 +    far_done_held[0] = 1;
 +    far_done_from[0] = far_frame[0] + 16'(MAP_HOLD_FRAMES);
 +    start_training(8'h01, 8'h01);
++    far_switch_finish();
++  endtask
++
++  // the same far map change in a retraining of module 0 from traffic, after a released run
++  // The far count is loaded only once the far die restarts its pattern, because module 0 would
++  // count a jump in traffic as a slip.
++  task automatic far_switch_from_traffic();
++    start_training(8'h01, 8'h01);
++    set_far_offset(0, FAR_SWITCH_OFFSET);
++    cycles(4);
++    far_done_held[0] = 1;
++    far_done_from[0] = far_frame[0] + 16'(MAP_HOLD_FRAMES);
++    far_switch_finish();
++  endtask
++
++  task automatic far_switch_finish();
++    logic [15:0] first;
++    int read_label;
 +    map_last_frame = last_frame_of(far_done_from[0]);
 +    first = map_last_frame + 16'd1;
 +    far_map_pending[0] = 1;
@@ -128,7 +144,7 @@
    // each run has a process of its own, because Verilator compiles one large process very slowly
    string test;
    bit test_ready = 0;
-@@ -2428,7 +2549,8 @@
+@@ -2428,7 +2565,8 @@
      $display("run %s, seed %0d, core period %0.3f ns", test, seed, period_ns);
      case (test)
        "workload", "swaps", "repair", "training", "phase", "clock_faults", "control_tracks", "resets", "registers", "crossbar", "realigned_switches", "status_reads", "frames", "retrain_edge",
@@ -138,7 +154,20 @@
        default: begin
          fail($sformatf("unknown test %s", test));
          finish_run();
-@@ -2595,6 +2717,30 @@
+@@ -2461,9 +2599,12 @@
+   end
+ 
+   initial begin : training_run
++    int far_switch;
+     wait (test_ready);
+     if (test == "training") begin
+       run_training();
++      // sign-off's list holds twelve runs, so map_far_switch's far map change rides on this one
++      if ($value$plusargs("far_switch=%d", far_switch) && far_switch != 0) far_switch_from_traffic();
+       finish_run();
+     end
+   end
+@@ -2595,6 +2736,30 @@
        finish_run();
      end
    end

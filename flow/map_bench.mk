@@ -75,6 +75,19 @@ MAP_MUTANT_SED = tests/cases/map_reload_in_traffic.sed
 MAP_MUTANT_FILE = rtl/lane_module/lane_training.sv
 MAP_MUTANT_MISS = ^cycle [0-9]*: ERROR module 0: word of slot [0-9]* frame [0-9]* received on lanes 1f7ff, expected lanes 0ffff of map 3ff$$
 
+# the entry of the sign-off bench list that ends a released run with map_far_switch's far map
+# change (designs/d2d_adapter_map_eco.json), as test, seed and plusarg
+MAP_FAR_SWITCH_TEST = training
+MAP_FAR_SWITCH_SEED = 4
+MAP_FAR_SWITCH_PLUSARG = +far_switch=1
+
+# a run that must fail on mutant 100 with the far die's new map on the lanes: name, test, seed, plusargs
+map_mutant_run = if $(call bench_run,mutant_100_$(1),$(2),$(3),-f $(MAP_MUTANT)/d2d_adapter.f sim/fakeram_256x64.sv $(4) -f $(MAP_BENCH_FILELIST),$(MAP_MUTANT)); then \
+	  echo "not caught: mutant 100 passed $(1)"; exit 1; \
+	elif grep -m 1 ' ERROR ' $(MAP_MUTANT)/mutant_100_$(1).log | grep -q '$(MAP_MUTANT_MISS)'; then \
+	  echo "caught: mutant 100 by $(1)"; \
+	else echo "mutant 100 failed $(1) for another reason"; exit 1; fi
+
 .PHONY: map-bench-mutant
 map-bench-mutant: $(MAP_SRC)/rtl.stamp $(MAP_SRC)/tb.stamp
 	@rm -rf $(MAP_MUTANT) && mkdir -p $(MAP_MUTANT)
@@ -83,11 +96,8 @@ map-bench-mutant: $(MAP_SRC)/rtl.stamp $(MAP_SRC)/tb.stamp
 	@if cmp -s $(MAP_SRC)/$(MAP_MUTANT_FILE) $(MAP_MUTANT)/$(MAP_MUTANT_FILE); then \
 	  echo "the mutant changed nothing in $(MAP_MUTANT_FILE)"; exit 1; fi
 	@sed 's#^rtl/#$(MAP_MUTANT)/rtl/#' rtl/d2d_adapter.f > $(MAP_MUTANT)/d2d_adapter.f
-	@if $(call bench_run,mutant_100_map_far_switch,map_far_switch,1,-f $(MAP_MUTANT)/d2d_adapter.f sim/fakeram_256x64.sv -f $(MAP_BENCH_FILELIST),$(MAP_MUTANT)); then \
-	  echo "not caught: mutant 100 passed map_far_switch"; exit 1; \
-	elif grep -m 1 ' ERROR ' $(MAP_MUTANT)/mutant_100_map_far_switch.log | grep -q '$(MAP_MUTANT_MISS)'; then \
-	  echo "caught: mutant 100 by map_far_switch"; \
-	else echo "mutant 100 failed map_far_switch for another reason"; exit 1; fi
+	@$(call map_mutant_run,map_far_switch,map_far_switch,1,)
+	@$(call map_mutant_run,$(MAP_FAR_SWITCH_TEST)_far_switch,$(MAP_FAR_SWITCH_TEST),$(MAP_FAR_SWITCH_SEED),$(MAP_FAR_SWITCH_PLUSARG))
 
 map-bench: $(MAP_SRC)/rtl.stamp $(MAP_SRC)/tb.stamp
 	@rm -rf $(MAP_BENCH_LOGS) && mkdir -p $(MAP_BENCH_LOGS)
@@ -102,6 +112,7 @@ map-bench: $(MAP_SRC)/rtl.stamp $(MAP_SRC)/tb.stamp
 	  test=$${run%%:*}; seed=$${run##*:}; \
 	  $(call map_bench_run,patched_$$test,$$test,$$seed,-f $(MAP_TOP_FILELIST) sim/fakeram_256x64.sv) || exit 1; \
 	done
+	@$(call map_bench_run,patched_$(MAP_FAR_SWITCH_TEST)_far_switch,$(MAP_FAR_SWITCH_TEST),$(MAP_FAR_SWITCH_SEED),-f $(MAP_TOP_FILELIST) sim/fakeram_256x64.sv $(MAP_FAR_SWITCH_PLUSARG))
 	@$(MAKE) --no-print-directory map-bench-mutant
 	@echo "MAP BENCH PASS"
 
@@ -114,5 +125,7 @@ map-bench-gates: $(MAP_SRC)/rtl.stamp $(MAP_SRC)/tb.stamp
 	  $(call bench_sim_run,gates_$$test,$$test,1,$(call sim_gates,$(MAP_BENCH_LOGS)/gates/gates.f -D SCAN_HELD -f $(MAP_BENCH_FILELIST),d2d_adapter_tb),$(MAP_BENCH_LOGS)/gates) \
 	    || failed="$$failed $$test"; \
 	done; \
+	$(call bench_sim_run,gates_$(MAP_FAR_SWITCH_TEST)_far_switch,$(MAP_FAR_SWITCH_TEST),$(MAP_FAR_SWITCH_SEED),$(call sim_gates,$(MAP_BENCH_LOGS)/gates/gates.f -D SCAN_HELD $(MAP_FAR_SWITCH_PLUSARG) -f $(MAP_BENCH_FILELIST),d2d_adapter_tb),$(MAP_BENCH_LOGS)/gates) \
+	  || failed="$$failed $(MAP_FAR_SWITCH_TEST)_far_switch"; \
 	if [ -n "$$failed" ]; then echo "MAP BENCH GATES FAIL:$$failed"; exit 1; fi; \
 	echo "MAP BENCH GATES PASS"

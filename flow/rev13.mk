@@ -27,9 +27,11 @@ $(REV13_SRC)/tb.stamp: $(REV13_BENCH_PATCHES) $(MAP_BENCH_SOURCES)
 	@sed 's#^tb/#$(REV13_SRC)/tb/#' tb/bench.f > $(REV13_BENCH_FILELIST)
 	@touch $@
 
-# the bench copy of revision 1.3, which expects its ID, on its RTL: the released runs and every map run
+# the bench copy of revision 1.3, which expects its ID, on its RTL: the released runs, every map run and
+# the released training run with the far map change of the sign-off list
 REV13_BENCH_LOGS = $(REV13_SRC)/bench
 REV13_BENCH_RUNS = $(BENCH_RUNS) $(addsuffix :1,$(MAP_BENCH_TESTS))
+REV13_FAR_SWITCH = $(MAP_FAR_SWITCH_TEST)_far_switch
 REV13_BENCH_NETLIST ?= $(BUILD)/lane_module_rev13/final.v
 REV13_TOP_SOURCES = $(shell grep -v '^rtl/lane_module/' rtl/d2d_adapter.f | sed 's:^rtl/:$(REV13_SRC)/rtl/:')
 
@@ -42,6 +44,8 @@ rev13-bench: $(REV13_SRC)/rtl.stamp $(REV13_SRC)/tb.stamp
 	  $(call bench_run,$$test,$$test,$$seed,-f $(REV13_TOP_FILELIST) sim/fakeram_256x64.sv -f $(REV13_BENCH_FILELIST),$(REV13_BENCH_LOGS)) \
 	    || failed="$$failed $$test"; \
 	done; \
+	$(call bench_run,$(REV13_FAR_SWITCH),$(MAP_FAR_SWITCH_TEST),$(MAP_FAR_SWITCH_SEED),-f $(REV13_TOP_FILELIST) sim/fakeram_256x64.sv $(MAP_FAR_SWITCH_PLUSARG) -f $(REV13_BENCH_FILELIST),$(REV13_BENCH_LOGS)) \
+	  || failed="$$failed $(REV13_FAR_SWITCH)"; \
 	if [ -n "$$failed" ]; then echo "REV13 BENCH FAIL:$$failed"; exit 1; fi; \
 	echo "REV13 BENCH PASS"
 
@@ -56,6 +60,8 @@ rev13-bench-gates: $(REV13_SRC)/rtl.stamp $(REV13_SRC)/tb.stamp
 	  $(call bench_sim_run,gates_$$test,$$test,$$seed,$(call sim_gates,$(REV13_BENCH_LOGS)/gates/gates.f -D SCAN_HELD -f $(REV13_BENCH_FILELIST),d2d_adapter_tb),$(REV13_BENCH_LOGS)/gates) \
 	    || failed="$$failed $$test"; \
 	done; \
+	$(call bench_sim_run,gates_$(REV13_FAR_SWITCH),$(MAP_FAR_SWITCH_TEST),$(MAP_FAR_SWITCH_SEED),$(call sim_gates,$(REV13_BENCH_LOGS)/gates/gates.f -D SCAN_HELD $(MAP_FAR_SWITCH_PLUSARG) -f $(REV13_BENCH_FILELIST),d2d_adapter_tb),$(REV13_BENCH_LOGS)/gates) \
+	  || failed="$$failed $(REV13_FAR_SWITCH)"; \
 	if [ -n "$$failed" ]; then echo "REV13 BENCH GATES FAIL:$$failed"; exit 1; fi; \
 	echo "REV13 BENCH GATES PASS"
 
