@@ -106,7 +106,7 @@
       "+test=workload +seed=1",
       "+test=swaps +seed=2",
       "+test=repair +seed=3",
-      "+test=training +seed=4",
+      "+test=training +seed=4 +far_switch=1",
       "+test=phase +seed=5",
       "+test=clock_faults +seed=6",
       "+test=control_tracks +seed=7",
