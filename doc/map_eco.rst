@@ -138,11 +138,12 @@ Checks
    * - ``make map-bench``
      - the nine transmit map switch runs: map_first and map_cancel_commit
        fail on release 1.1 with the lane miss, all nine pass on the patched
-       RTL, the twelve released runs pass with the patched bench, and
-       map_far_switch fails on the patched RTL with mutant 100
+       RTL, the twelve released runs pass with the patched bench, the
+       training run passes with ``+far_switch=1``, and map_far_switch and
+       that training run fail on the patched RTL with mutant 100
    * - ``make map-bench-gates``
-     - the nine runs on the ECO's final partition netlist in all eight
-       modules
+     - the nine runs and the training run with ``+far_switch=1`` on the
+       ECO's final partition netlist in all eight modules
    * - ``make map-equiv``
      - the final netlist equal to the patched RTL, with ``scan_en`` at 0
    * - ``make map-eco-fails``

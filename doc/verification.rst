@@ -542,15 +542,25 @@ assert it from the far die's timing.
        loads the far die's trained map over it.
      - passes
 
+With ``+far_switch=1`` the patched bench's training run ends with
+map_far_switch's far map change. After its released sequence module 0
+retrains from traffic with the far count, the held far DONE and the new far
+map of map_far_switch, under the same checks. Sign-off's bench list holds
+twelve runs at most, so the training entries of ``d2d_adapter_map_eco``
+and ``d2d_adapter_rev13`` carry the plusarg, and map_far_switch stays a run
+of ``make map-bench`` alone.
+
 ``make map-bench`` passes only when map_first and map_cancel_commit fail on
 release 1.1 with the lane miss from slot 1 on and no other kind of error,
 every new run passes on the patched RTL, the twelve released runs pass with
-the patched bench on the patched RTL, and map_far_switch fails on a copy of
-the patched RTL with mutant 100 (below). ``make map-bench-gates`` runs the
-nine on a partition netlist (``MAP_BENCH_NETLIST``) under the patched top,
-and ``make rev13-bench`` runs the twelve and the nine with revision 1.3's
-bench copy and RTL. The results are in the run records Transmit map switch
-runs and Transmit map runs at the commitment, and mutant 100.
+the patched bench on the patched RTL, the training run passes there with
+``+far_switch=1``, and map_far_switch and that training run both fail on a
+copy of the patched RTL with mutant 100 (below). ``make map-bench-gates``
+runs the nine and that training run on a partition netlist
+(``MAP_BENCH_NETLIST``) under the patched top, and ``make rev13-bench`` runs
+the twelve, the nine and that training run with revision 1.3's bench copy
+and RTL. The results are in the run records Transmit map switch runs and
+Transmit map runs at the commitment, and mutant 100.
 
 map_cancel_commit and map_train_commit take their writes in the cycle of the
 commitment by the register port's timing, which a probe of the partition
@@ -604,11 +614,6 @@ and keep the one for 92 of the earlier draw.
      - ``DROP_COUNT`` bit 26 stuck at 0 in the selection of the upper
        half's increment (module 5)
      - Counter: 2\ :sup:`26` dropped words, 63.3 ms of core time
-   * - ``d2d_adapter_map_eco`` 100 (control)
-     - ``!tx_traffic`` stuck at 1 in training's reload of the transmit map
-       (module 0), so that reloads go on while the module sends traffic
-     - Shown by map_far_switch, which the sign-off bench list cannot take
-       beside the twelve runs (below)
 
 The draw of ``d2d_adapter_map_eco`` in ``make signoff`` on commit 649441a,
 whose RTL is revision 1.2's, caught 30 of 30 mutants and 17 of 20 in control
@@ -625,12 +630,16 @@ transmit side enters traffic and before its receive side does, which moves
 the map in the far die's information word while the module is still in the
 far map step, with no transmit map switch committed. map_far_switch does
 this, and ``make map-bench`` requires it to fail on a copy of revision 1.2's
-RTL with the mutant. With map_far_switch added to the bench list of
-``d2d_adapter_map_eco`` as a thirteenth run, sign-off's own check caught the
-mutant, but its design check refused the list, which may hold twelve runs at
-most. The design file therefore keeps the twelve released runs, and the
-mutant stays a survivor of the sign-off draw. The run record Transmit map
-runs at the commitment, and mutant 100 gives both results.
+RTL with the mutant. A thirteenth entry for it was refused by sign-off's
+design check, so the training entry of the design file carries
+``+far_switch=1`` instead, with which the training run ends with the same far
+map change. In sign-off's function checks on commit 3c2594a
+(``build/signoff/map_function``) the mutant check caught mutant 100 with
+that run, 30 of 30 mutants in all and 18 of 20 in control logic, and left
+104 and 105 as the survivors. Revision 1.3's draw holds the same mutant,
+and its function checks on commit d503d62 (``build/signoff/rev13_function``)
+caught it with the same run. The run record Transmit map runs at the
+commitment, and mutant 100 gives the results.
 
 In the arguments below a cycle is named by the core edge that ends it, as in
 the Interface specification, and the signals are those of ``config_slave``,

@@ -243,3 +243,13 @@ out) for the last run.
      -
      -
      - 3,340 and 8,630 um2 (sign-off)
+   * - ``d2d_adapter_map_eco``, mutant 100 in sign-off's list on commit
+       3c2594a (``map_commit_bench.rst``)
+     - sign-off's function groups with twelve runs, the training run with
+       the far map change; PASS, mutants 30 of 30 and 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -

@@ -150,29 +150,140 @@ In the probe of the mutant, the reload in cycle 2499 loaded ``3eb`` with
 ``TX_TRAFFIC`` set, and the words from slot 129 of the first frame of
 traffic went out on the new map.
 
-The bench list of ``d2d_adapter_map_eco`` holds the twelve released runs.
-map_far_switch was added to it as a thirteenth entry (``+test=map_far_switch
-+seed=13``) in the working tree on the sources of commit 705193c, whose
-map_far_switch is unchanged since, and ``signoff run
-signoff/d2d_adapter_map_eco.toml --only lock,design,bench,coverage,mutants
--j 3 --out build/signoff/map_function`` ran with the kit update's platform
-linked from release 1.2's build. It took 838 s::
+A thirteenth entry in the bench list of ``d2d_adapter_map_eco``
+(``+test=map_far_switch +seed=13``), tried in the working tree on the
+sources of commit 705193c, let sign-off's mutant check catch the mutant
+(``100,control,caught,"test=map_far_switch,seed=13"``, 30 of 30 and 18 of
+20 in control logic), but the design check refused the list
+(``fail bench/runs: 13 runs (at most 12)``). That entry was not committed.
+
+Mutant 100 in sign-off's list
+-----------------------------
+
+The twelve released runs fill the list, so the far map change now rides on
+one of them. Given ``+far_switch=1``, the training run first runs its
+released sequence and then retrains module 0 from traffic as map_far_switch
+trains it: the far DONE is held back for eight frames, the far count is set
+117 slots behind the top's, the far information word shows ``3eb`` from the
+far die's LAST frame on, and the same checks follow, with every word of the
+first two frames of traffic on the trained map ``3ff``. The far count is
+loaded after the ``TRAIN_START`` write has been taken, as the far die
+restarts its pattern, because a jump of the far count while module 0 is
+still in traffic would be a slip. Without the plusarg nothing changes: the
+run's log from the four-state simulator on revision 1.2's RTL is the same,
+byte for byte, with the bench patch before and after the change.
+map_far_switch keeps its own run in ``make map-bench``, with the same
+sequence and results as above. The training entry of
+``designs/d2d_adapter_map_eco.json`` is now ``+test=training +seed=4
++far_switch=1``.
+
+The training run suits the change best. At its end every module is trained
+and in traffic, every broken lane is healed and no switch is armed, so
+module 0 can retrain at once. Its last step already retrains all eight
+modules from traffic with a transmit map switch in the first frame of
+traffic, and the added step is one more retraining with a far map change in
+that frame. Module 0's forwarded edge is drawn clear of the core edges, so
+the cycle in which the new far map is first read is exact, and the run
+asserts it. The run is short, 12,534 cycles, and the change adds 3,245. The
+other runs fit less well. workload gives the power activity and the
+``bench_cycles`` figure, phase and retrain_edge leave module 0's forwarded
+edge within 3 ps of a core edge, and swaps, repair, registers, crossbar and
+frames are the longest runs already.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 12 12 12
+
+   * - RTL
+     - Simulator
+     - Result
+     - Core cycles
+     - Time
+   * - revision 1.2
+     - four-state, ``make map-bench``
+     - pass
+     - 15,779
+     - 3.8 s
+   * - revision 1.2
+     - Verilator, sign-off's bench check
+     - pass
+     - 15,779
+     - 0.73 s
+   * - revision 1.3
+     - four-state, ``make rev13-bench``
+     - pass
+     - 15,779
+     - 3.4 s
+   * - revision 1.2 with mutant 100
+     - four-state, ``make map-bench``
+     - fail from cycle 15,046
+     - 15,075
+     - 2.9 s
+   * - revision 1.2 with mutant 100 in module 0
+     - Verilator, sign-off's mutant check
+     - fail from cycle 15,046
+     - 15,075
+     - 1.0 s
+
+On the mutant the run fails in the first frame of the retraining's traffic,
+as map_far_switch does::
+
+    mutant_100_training_far_switch  cycle 15046: ERROR module 0: word of slot 129 frame 59 received on lanes 1f7ff, expected lanes 0ffff of map 3ff
+
+``make map-bench`` now runs the entry on the patched RTL and requires it to
+fail on the mutant copy with this line, and ``make rev13-bench``, ``make
+map-bench-gates`` and ``make rev13-bench-gates`` run it as well. ``make
+map-bench`` passed in 87 s and ``make rev13-bench`` in 78 s, at three
+threads with a load average of about 7.5. With the partition netlist of
+release 1.2's build (``lane_module_map_eco/final.v``), ``make
+map-bench-gates`` passed its ten runs in 30 s, the training entry in 6.0 s,
+and ``make rev13-bench-gates`` passed all 22 under revision 1.3's top in
+134 s, the training entry in 6.3 s.
+
+``signoff run signoff/d2d_adapter_map_eco.toml --only
+lock,design,bench,coverage,mutants -j 3 --out build/signoff/map_function``
+ran on commit 3c2594a, with the kit update's platform linked from release
+1.2's build, and took 920 s::
 
     PASS  lock         2 of 2 items passed, 0 s
-    FAIL  design       13 of 14 items passed, 10 s
-            fail bench/runs: 13 runs (at most 12)
-    PASS  bench        25 of 25 items passed, 327 s
-    PASS  coverage     3 of 3 items passed, 330 s
-    PASS  mutants      2 of 2 items passed, 835 s
+    PASS  design       14 of 14 items passed, 14 s
+    PASS  bench        24 of 24 items passed, 267 s
+    PASS  coverage     3 of 3 items passed, 369 s
+    PASS  mutants      2 of 2 items passed, 920 s
 
-The mutant check caught 30 of 30 mutants and 18 of 20 in control logic,
-against 17 of 20 in release 1.2's run. Its ``mutants.csv`` gives
-``100,control,caught,"test=map_far_switch,seed=13"``, and the mutant's run
-failed at cycle 2502 as above. The survivors are 104 and 105. All thirteen
-runs took 13.8 s together in Verilator, map_far_switch 0.12 s, against the
-40 s that the design file allows. The design check allows twelve runs at
-most, so the thirteenth entry was not committed, and mutant 100 stays a
-survivor of the sign-off draw.
+The design check counted 12 runs. Coverage reached 99.34% of lines (751 of
+756) and 99.05% of branches (313 of 316). The mutant check caught 30 of 30
+mutants and 18 of 20 in control logic, with one more control mutant proved
+equivalent and replaced, 48 of 50 in all, against 30 and 17 in release
+1.2's whole run. Its ``mutants.csv`` gives::
+
+    100,control,caught,"test=training,seed=4,far_switch=1","../../var/cache/montbretia/wt_runs_build/map_eco/rtl/lane_module/lane_training.sv:295: '!tx_traffic' stuck at 1, in the logic of u_lane0.u_config.tx_map_load"
+
+The mutant's run printed the lane miss above in cycle 15046, after an error
+on ``phy_tx_data`` for the same word. The survivors are 104 and 105, the two
+counters argued in the Verification plan (Surviving mutants). The twelve
+runs took 19.1 s together in Verilator, the training entry 0.73 s, against
+the 40 s that the design file allows. Run one at a time in Verilator outside
+sign-off, with a load average of about 7.5, the twelve took 33.1 s and the
+training entry 1.3 s.
+
+Revision 1.3's ``lane_training`` is revision 1.2's, and the draw of
+``d2d_adapter_rev13`` holds the same mutant under the same number. The
+training entry of ``designs/d2d_adapter_rev13.json`` carries the plusarg as
+well, and ``signoff run signoff/d2d_adapter_rev13.toml --only
+lock,design,bench,coverage,mutants -j 3 --out build/signoff/rev13_function``
+passed all five groups on the sources of commit d503d62, in 963 s. It
+counted 12 runs, reached the same coverage, and caught 30 of 30 mutants and
+18 of 20 in control logic, mutant 100 with
+``test=training,seed=4,far_switch=1``, with 104 and 105 as the survivors.
+The twelve runs took 17.7 s together in Verilator. Revision 1.3's list was
+not run without the plusarg, so that the mutant would survive there rests
+on its twelve runs being those that left it a survivor on revision 1.2.
+
+The partition's draw in release 1.2's build (``lane_module_map_eco``) holds
+no mutant of ``tx_map_load``, and its survivors are the three argued in the
+Verification plan, so the partitions' bench lists keep the twelve released
+runs. The draw of ``lane_module_rev13`` was not run.
 
 Checks seen to fail
 -------------------
@@ -195,6 +306,8 @@ Each check that ``make map-bench`` adds was seen to fail once on commit
    * - ``MAP_MUTANT_SED`` naming a script, in the build folder, that only
        adds a comment to the line after the reload
      - ``not caught: mutant 100 passed map_far_switch``
+   * - ``MAP_FAR_SWITCH_PLUSARG`` empty, on commit f38550a
+     - ``not caught: mutant 100 passed training_far_switch``
 
 In the probe, the two commit runs were also run with their writes aimed one
 cycle before the commitment, on revisions 1.2 and 1.1. map_cancel_commit

@@ -84,7 +84,7 @@ revision 1.2's RTL and on the ECO's final netlist in every module
 | Latency spread over lanes and repairs | 0 | 0, and unchanged over a repair with an edge 3 ps from a core edge | the same | the same | bench, retrain_edge run |
 | Transmit map switch over training's reload | revision 1.2 (Interface specification) | map_first, map_earlier, map_retrain and map_cancel_commit fail (erratum) | the same, on the netlist | all nine runs pass on the RTL and the final netlist | `make map-bench`, `make map-bench-gates` |
 | Coverage, lines and branches | at least 90% | partition 99.1% and 98.8%, top 99.3% and 99.0% | the same | partition 99.2% and 98.8%, top 99.3% and 99.1% | whole sign-off of each level |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 18 of 20, top 30 of 30 and 18 of 20 | the same | partition 29 and 18, top 30 and 17 (a new survivor, listed) | whole sign-off of each level |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 18 of 20, top 30 of 30 and 18 of 20 | the same | partition 29 and 18, top 30 and 17 (a new survivor, listed); top 30 and 18 with the far map change on the training run | whole sign-off of each level; the top's function checks (runs/map_commit_bench.rst) |
 | Equivalence of the routed netlists with the RTL | proved | both levels | both levels | both levels, the partition against the patched RTL; `make map-equiv` | `equiv` and `rtl` of each whole run |
 | Partition outline | about 1:2, at most 12,706 um2 | 79.488 x 159.840 um (0.497), 12,705 um2 | kept | kept | partition sign-off, `frozen` check |
 | Top outline | at most 137,386 um2 | 739.584 x 185.760 um, 137,385 um2 | kept | kept, the top's layout unchanged | top sign-off, `frozen` check; `make map-top-unchanged` |
