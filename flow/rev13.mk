@@ -93,11 +93,12 @@ d2d_adapter_rev13-%: $(REV13_SRC)/rtl.stamp $(KIT_WITHDRAWN)
 REV13_LANE_SIGNOFF_THREADS ?= $(THREADS)
 REV13_TOP_SIGNOFF_THREADS ?= 8
 .PHONY: rev13-signoff-lane_module rev13-signoff-d2d_adapter
-rev13-signoff-lane_module:
+# the design files name the RTL and bench copies, so both are made first
+rev13-signoff-lane_module: $(REV13_SRC)/rtl.stamp $(REV13_SRC)/tb.stamp
 	@$(MAKE) --no-print-directory lane_module_rev13-final lane_module_rev13-gds lane_module_rev13-views
 	$(SIGNOFF) run signoff/lane_module_rev13.toml --out $(REV13_LANE_DIR)/signoff -j $(REV13_LANE_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-rev13-signoff-d2d_adapter:
+rev13-signoff-d2d_adapter: $(REV13_SRC)/rtl.stamp $(REV13_SRC)/tb.stamp
 	@$(MAKE) --no-print-directory d2d_adapter_rev13-gds
 	$(SIGNOFF) run signoff/d2d_adapter_rev13.toml --out $(REV13_TOP_DIR)/signoff -j $(REV13_TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
