@@ -20,57 +20,61 @@ $(SIGNOFF_RUN)/$(1).done: $(call signoff_done,$(3))
 SIGNOFF_STEP_NAMES += $(1)
 endef
 
-# The plan keeps to 15 cores and 47 GB in two rows of steps, each step waiting for the one before it in its
-# row, so that at most two steps run at a time. The first row has eight threads: the frozen and kit update
-# builds with their short checks, the frozen and kit update tops' whole runs, then the flat timing, checks,
-# second DRC draw, targets and hand-off of every revision. The second row has six threads: the four
-# partitions' whole runs, the functional ECO's and revision 1.3's builds, then the functional ECO's and
-# revision 1.3's tops' whole runs. Each row holds one top-level whole run at a time, of up to 24 GB, and the
-# two rows together 14 threads: eight beside seven once took the one-minute load to 17.5.
+# The plan keeps to 15 cores, 47 GB and a one-minute load of 15 in two rows of steps, each step waiting for
+# the one before it in its row, so that at most two steps run at a time. The first row runs the frozen and kit
+# update builds with their short checks, the frozen and kit update tops' whole runs, then the flat timing,
+# checks, second DRC draw, targets and hand-off of every revision. The second row runs the four partitions'
+# whole runs, the functional ECO's and revision 1.3's builds, then the functional ECO's and revision 1.3's
+# tops' whole runs. Each row holds one top-level whole run at a time, of up to 24 GB. The builds keep the
+# thread counts that their layouts were made at (the router's results repeat at a fixed count): eight for the
+# frozen partition, which runs alone, six for the tops and for the second row's builds, four for the kit
+# update ECO. Every other step runs at five threads, so that the two rows together hold at most eleven.
+# Each whole run's controller and the tools it starts add about three to the load beyond its threads: eight
+# beside six took the one-minute load to 17.1, and eight beside seven to 17.5.
 
-# first row, eight threads
+# first row
 $(eval $(call signoff_step,lane,lane_module-gds lane_module-views lane_module-final,))
 $(eval $(call signoff_step,top,d2d_adapter-gds,lane))
-$(eval $(call signoff_step,kit,kit-update kit-update-fails withdrawn-cells-frozen,lane top))
+$(eval $(call signoff_step,kit,kit-update kit-update-fails withdrawn-cells-frozen,lane top,THREADS=5))
 $(eval $(call signoff_step,eco-lane,eco-lane_module,lane kit))
 $(eval $(call signoff_step,eco-top,eco-d2d_adapter,top eco-lane))
-$(eval $(call signoff_step,lane-scan,lane_module-scan-sim lane_module-scan-sim-fails,lane eco-top))
-$(eval $(call signoff_step,top-scan,d2d_adapter-scan-sim d2d_adapter-scan-sim-fails,top lane-scan))
-$(eval $(call signoff_step,reset,reset-check reset-check-gates reset-check-fails,top top-scan))
-$(eval $(call signoff_step,eco-checks,eco-checks eco-scan-sim eco-reset-check-gates,eco-top reset))
-$(eval $(call signoff_step,top-signoff,d2d_adapter-signoff,top lane-signoff eco-checks,D2D_SIGNOFF_THREADS=8))
-$(eval $(call signoff_step,eco-top-signoff,eco-signoff-d2d_adapter,eco-top eco-lane-signoff top-signoff,ECO_TOP_SIGNOFF_THREADS=8))
-$(eval $(call signoff_step,flat,flat-timing flat-timing-fails,top lane-signoff eco-top-signoff,THREADS=8))
-$(eval $(call signoff_step,eco-flat,eco-flat-timing,eco-top eco-lane-signoff flat,ECO_THREADS=8))
-$(eval $(call signoff_step,map-checks,map-checks map-scan-sim map-scan-sim-fails map-reset-check-gates,map-top eco-flat,THREADS=8))
-$(eval $(call signoff_step,map-flat,map-flat-timing,map-top map-lane-signoff map-checks,MAP_FLAT_THREADS=8))
-$(eval $(call signoff_step,top-drc-seed,d2d_adapter-drc-seed,top map-flat,D2D_DRC_SEED_THREADS=8))
-$(eval $(call signoff_step,targets,targets targets-fails,top-signoff top-drc-seed))
-$(eval $(call signoff_step,handoff-frozen,handoff-lane_module-frozen handoff-d2d_adapter-frozen,lane-signoff top-signoff targets))
-$(eval $(call signoff_step,handoff-lanes,handoff-lane_module-eco handoff-lane_module-map,eco-lane-signoff map-lane-signoff handoff-frozen))
-$(eval $(call signoff_step,eco-targets,eco-targets,eco-top-signoff handoff-lanes))
-$(eval $(call signoff_step,handoff-eco,handoff-d2d_adapter-eco,eco-top-signoff eco-targets))
-$(eval $(call signoff_step,rev13-checks,rev13-checks rev13-scan-sim rev13-reset-check-gates,rev13-top handoff-eco,THREADS=8))
-$(eval $(call signoff_step,rev13-flat,rev13-flat-timing,rev13-top rev13-lane-signoff rev13-checks,REV13_FLAT_THREADS=8))
-$(eval $(call signoff_step,handoff-rev13-lane,handoff-lane_module-rev13,rev13-lane-signoff rev13-flat))
-$(eval $(call signoff_step,map-targets,map-targets,map-top-signoff handoff-rev13-lane))
-$(eval $(call signoff_step,rev13-targets,rev13-targets rev13-cell-counts,rev13-top-signoff map-targets))
+$(eval $(call signoff_step,lane-scan,lane_module-scan-sim lane_module-scan-sim-fails,lane eco-top,THREADS=5))
+$(eval $(call signoff_step,top-scan,d2d_adapter-scan-sim d2d_adapter-scan-sim-fails,top lane-scan,THREADS=5))
+$(eval $(call signoff_step,reset,reset-check reset-check-gates reset-check-fails,top top-scan,THREADS=5))
+$(eval $(call signoff_step,eco-checks,eco-checks eco-scan-sim eco-reset-check-gates,eco-top reset,THREADS=5))
+$(eval $(call signoff_step,top-signoff,d2d_adapter-signoff,top lane-signoff eco-checks,D2D_SIGNOFF_THREADS=5))
+$(eval $(call signoff_step,eco-top-signoff,eco-signoff-d2d_adapter,eco-top eco-lane-signoff top-signoff,ECO_TOP_SIGNOFF_THREADS=5))
+$(eval $(call signoff_step,flat,flat-timing flat-timing-fails,top lane-signoff eco-top-signoff,THREADS=5))
+$(eval $(call signoff_step,eco-flat,eco-flat-timing,eco-top eco-lane-signoff flat,ECO_THREADS=5))
+$(eval $(call signoff_step,map-checks,map-checks map-scan-sim map-scan-sim-fails map-reset-check-gates,map-top eco-flat,THREADS=5))
+$(eval $(call signoff_step,map-flat,map-flat-timing,map-top map-lane-signoff map-checks,MAP_FLAT_THREADS=5))
+$(eval $(call signoff_step,top-drc-seed,d2d_adapter-drc-seed,top map-flat,D2D_DRC_SEED_THREADS=5))
+$(eval $(call signoff_step,targets,targets targets-fails,top-signoff top-drc-seed,THREADS=5))
+$(eval $(call signoff_step,handoff-frozen,handoff-lane_module-frozen handoff-d2d_adapter-frozen,lane-signoff top-signoff targets,THREADS=5))
+$(eval $(call signoff_step,handoff-lanes,handoff-lane_module-eco handoff-lane_module-map,eco-lane-signoff map-lane-signoff handoff-frozen,THREADS=5))
+$(eval $(call signoff_step,eco-targets,eco-targets,eco-top-signoff handoff-lanes,THREADS=5))
+$(eval $(call signoff_step,handoff-eco,handoff-d2d_adapter-eco,eco-top-signoff eco-targets,THREADS=5))
+$(eval $(call signoff_step,rev13-checks,rev13-checks rev13-scan-sim rev13-reset-check-gates,rev13-top handoff-eco,THREADS=5))
+$(eval $(call signoff_step,rev13-flat,rev13-flat-timing,rev13-top rev13-lane-signoff rev13-checks,REV13_FLAT_THREADS=5))
+$(eval $(call signoff_step,handoff-rev13-lane,handoff-lane_module-rev13,rev13-lane-signoff rev13-flat,THREADS=5))
+$(eval $(call signoff_step,map-targets,map-targets,map-top-signoff handoff-rev13-lane,THREADS=5))
+$(eval $(call signoff_step,rev13-targets,rev13-targets rev13-cell-counts,rev13-top-signoff map-targets,THREADS=5))
 
-# second row, six threads
+# second row
 # THREADS caps the steps whose own setting would take the make default of eight.
-$(eval $(call signoff_step,lane-signoff,lane_module-signoff,lane,LANE_SIGNOFF_THREADS=6))
-$(eval $(call signoff_step,eco-lane-signoff,eco-signoff-lane_module,eco-lane lane-signoff,ECO_LANE_SIGNOFF_THREADS=6))
+$(eval $(call signoff_step,lane-signoff,lane_module-signoff,lane,LANE_SIGNOFF_THREADS=5))
+$(eval $(call signoff_step,eco-lane-signoff,eco-signoff-lane_module,eco-lane lane-signoff,ECO_LANE_SIGNOFF_THREADS=5))
 $(eval $(call signoff_step,map-lane,map-eco-lane_module,eco-lane eco-lane-signoff,THREADS=6))
-$(eval $(call signoff_step,map-lane-signoff,map-signoff-lane_module,map-lane,MAP_LANE_SIGNOFF_THREADS=6))
+$(eval $(call signoff_step,map-lane-signoff,map-signoff-lane_module,map-lane,MAP_LANE_SIGNOFF_THREADS=5))
 $(eval $(call signoff_step,rev13-lane,lane_module_rev13-final lane_module_rev13-gds lane_module_rev13-views,kit map-lane-signoff,THREADS=6))
-$(eval $(call signoff_step,rev13-lane-signoff,rev13-signoff-lane_module,rev13-lane,REV13_LANE_SIGNOFF_THREADS=6))
+$(eval $(call signoff_step,rev13-lane-signoff,rev13-signoff-lane_module,rev13-lane,REV13_LANE_SIGNOFF_THREADS=5))
 $(eval $(call signoff_step,map-top,map-eco-d2d_adapter,eco-top map-lane map-lane-signoff rev13-lane-signoff,THREADS=6))
 $(eval $(call signoff_step,rev13-top,d2d_adapter_rev13-gds,rev13-lane map-top,REV13_TOP_THREADS=6))
-$(eval $(call signoff_step,map-top-signoff,map-signoff-d2d_adapter,map-top map-lane-signoff rev13-top,MAP_TOP_SIGNOFF_THREADS=6))
-$(eval $(call signoff_step,rev13-top-signoff,rev13-signoff-d2d_adapter,rev13-top rev13-lane-signoff map-top-signoff,REV13_TOP_SIGNOFF_THREADS=6))
+$(eval $(call signoff_step,map-top-signoff,map-signoff-d2d_adapter,map-top map-lane-signoff rev13-top,MAP_TOP_SIGNOFF_THREADS=5))
+$(eval $(call signoff_step,rev13-top-signoff,rev13-signoff-d2d_adapter,rev13-top rev13-lane-signoff map-top-signoff,REV13_TOP_SIGNOFF_THREADS=5))
 
 # the tops of the functional ECO's and revision 1.3's hand-off, then the checks across the four revisions
-$(eval $(call signoff_step,handoff,handoff handoff-fails,map-top-signoff rev13-top-signoff rev13-targets))
+$(eval $(call signoff_step,handoff,handoff handoff-fails,map-top-signoff rev13-top-signoff rev13-targets,THREADS=5))
 
 .PHONY: signoff signoff-steps d2d_adapter-drc-seed release
 
@@ -78,14 +82,14 @@ $(eval $(call signoff_step,handoff,handoff handoff-fails,map-top-signoff rev13-t
 # every check of a whole run again, its figures compared with runs/signoff.csv,
 # and an open item fails. Each level may start once its own whole run has
 # recorded; the record itself is written in a run of its own. The tops run one
-# after another at eight threads, and beside them the partitions one after
-# another at seven, for memory and load as in make signoff.
+# after another at six threads, and beside them the partitions one after
+# another at five, for memory and load as in make signoff.
 RELEASE_PARTITIONS = lane_module lane_module_eco lane_module_map_eco lane_module_rev13
 RELEASE_TOPS = d2d_adapter d2d_adapter_eco d2d_adapter_map_eco d2d_adapter_rev13
 RELEASE_LEVELS = $(RELEASE_PARTITIONS) $(RELEASE_TOPS)
 RELEASE_THREADS ?= 8
-RELEASE_PARTITION_THREADS ?= 7
-RELEASE_TOP_THREADS ?= 8
+RELEASE_PARTITION_THREADS ?= 5
+RELEASE_TOP_THREADS ?= 6
 RELEASE_DIR = $(BUILD)/release
 .PHONY: $(addprefix release-,$(RELEASE_LEVELS))
 $(addprefix release-,$(RELEASE_LEVELS)): release-%:
