@@ -3,10 +3,11 @@ Hand-off views
 
 Chip integration receives each level, the partition ``lane_module`` and the
 top ``d2d_adapter``, as a folder of views. ``make handoff`` builds one folder
-for each level in each of three revisions, frozen, after the kit update ECO
-and after the functional ECO (revision 1.2), in
-``$(BUILD)/handoff/<level>/frozen``, ``eco`` and ``map``, and then compares
-them. ``make handoff-<level>-<revision>`` builds one folder alone. The views
+for each level in each of four revisions, frozen, after the kit update ECO,
+after the functional ECO (revision 1.2) and revision 1.3, in
+``$(BUILD)/handoff/<level>/frozen``, ``eco``, ``map`` and ``rev13``, and then
+compares them. Revision 1.3 is laid out anew, and is held to the same
+outline, pins and pin order as the others. ``make handoff-<level>-<revision>`` builds one folder alone. The views
 are built, never committed.
 
 Contents

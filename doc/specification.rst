@@ -915,6 +915,12 @@ ECO added (Kit update ECO, Results). An earlier
 count of 334,084 came from a layout of the kit update ECO that was not
 released.
 
+Revision 1.3, laid out anew on the updated kit, holds 197,103 placed cells
+without taps, 19,587 in each partition and 40,407 in the top (``make
+rev13-targets`` in ``make signoff`` on commit 0ec2f6a, runs/release_1_3.rst).
+The top's hold buffers fall from 31,995 to 5,505, since hold repair now pads
+only the ends under its margin (Revision 1.3 layout plan).
+
 Synthesis gives 16,249 cells for the partition after the read-point change
 and 14,735 for the top (sign-off's synthesized counts in ``make signoff``).
 The counts by kind are made again from the final layouts by ``make

@@ -641,6 +641,17 @@ and its function checks on commit d503d62 (``build/signoff/rev13_function``)
 caught it with the same run. The run record Transmit map runs at the
 commitment, and mutant 100 gives the results.
 
+In ``make signoff`` for release 1.3 (runs/release_1_3.rst), the partition's
+draw of revision 1.3 caught 29 of 30 mutants and 18 of 20 in control logic.
+Its survivors are 18, 95 and 96, the changes argued below as partition 17,
+95 and 96, since its RTL differs from revision 1.1's only in the transmit
+map's load. The top's draw of revision 1.3
+caught 30 of 30 and 18 of 20 in control logic, with mutant 100's change
+caught by the training run with ``+far_switch=1``. Its survivors are 104
+and 105, the same changes of ``slip_count`` and ``drop_count`` as top 104
+and 105 of revision 1.2's draw, argued below, and 94, a reset held off in
+``config_master``, is equivalent as in revision 1.2's draw.
+
 In the arguments below a cycle is named by the core edge that ends it, as in
 the Interface specification, and the signals are those of ``config_slave``,
 ``phase_fifo``, ``schedule_sequencer``, ``reg_port`` and ``config_master``.

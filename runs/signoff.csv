@@ -65,6 +65,28 @@ d2d_adapter_map_eco,setup_slack_ns,0.044021
 d2d_adapter_map_eco,synth_cells,14736
 d2d_adapter_map_eco,timed_endpoints,49868
 d2d_adapter_map_eco,wire_length_um,1.20075e+06
+d2d_adapter_rev13,bench_block_rx_gbps,2171.79
+d2d_adapter_rev13,bench_block_tx_gbps,2171.79
+d2d_adapter_rev13,bench_cycles,10710
+d2d_adapter_rev13,bench_module_rx_gbps,271.47
+d2d_adapter_rev13,bench_module_tx_gbps,271.47
+d2d_adapter_rev13,bench_rx_latency_cycles,7
+d2d_adapter_rev13,bench_rx_latency_spread_cycles,0
+d2d_adapter_rev13,bench_tx_latency_cycles,4
+d2d_adapter_rev13,bench_tx_latency_spread_cycles,0
+d2d_adapter_rev13,cell_area_um2,5973.03
+d2d_adapter_rev13,core_area_um2,137385
+d2d_adapter_rev13,die_area_um2,137385
+d2d_adapter_rev13,excepted_endpoints,360
+d2d_adapter_rev13,exceptions,8
+d2d_adapter_rev13,hold_slack_ns,0.010927
+d2d_adapter_rev13,max_delays_ns,0.943
+d2d_adapter_rev13,period_ns,0.943
+d2d_adapter_rev13,power_mw,269.372
+d2d_adapter_rev13,setup_slack_ns,0.048189
+d2d_adapter_rev13,synth_cells,14748
+d2d_adapter_rev13,timed_endpoints,49868
+d2d_adapter_rev13,wire_length_um,1.1792e+06
 lane_module,bench_block_rx_gbps,2171.79
 lane_module,bench_block_tx_gbps,2171.79
 lane_module,bench_cycles,10710
@@ -131,3 +153,25 @@ lane_module_map_eco,setup_slack_ns,0.1113
 lane_module_map_eco,synth_cells,15231
 lane_module_map_eco,timed_endpoints,19558
 lane_module_map_eco,wire_length_um,231334
+lane_module_rev13,bench_block_rx_gbps,2171.79
+lane_module_rev13,bench_block_tx_gbps,2171.79
+lane_module_rev13,bench_cycles,10710
+lane_module_rev13,bench_module_rx_gbps,271.47
+lane_module_rev13,bench_module_tx_gbps,271.47
+lane_module_rev13,bench_rx_latency_cycles,7
+lane_module_rev13,bench_rx_latency_spread_cycles,0
+lane_module_rev13,bench_tx_latency_cycles,4
+lane_module_rev13,bench_tx_latency_spread_cycles,0
+lane_module_rev13,cell_area_um2,3126.64
+lane_module_rev13,core_area_um2,12193.1
+lane_module_rev13,die_area_um2,12705.4
+lane_module_rev13,excepted_endpoints,1180
+lane_module_rev13,exceptions,5
+lane_module_rev13,hold_slack_ns,0.010089
+lane_module_rev13,max_delays_ns,10.943
+lane_module_rev13,period_ns,0.943
+lane_module_rev13,power_mw,26.8375
+lane_module_rev13,setup_slack_ns,0.14498
+lane_module_rev13,synth_cells,15231
+lane_module_rev13,timed_endpoints,19558
+lane_module_rev13,wire_length_um,227890
