@@ -253,3 +253,32 @@ out) for the last run.
      -
      -
      -
+   * - ``lane_module_rev13``, laid out anew on the updated kit, seven
+       attempts (``lane_module_rev13.rst``)
+     - routed, filled and views, then the whole sign-off run
+     - +145.0 ps (sign-off)
+     - 0
+     - +10.1 ps (sign-off); 2,015 hold buffers
+     -
+     - 0
+     - 3,127 um2, 48.7% in ``make rev13-targets``
+   * - ``d2d_adapter_rev13``, laid out anew on revision 1.3's partition
+       views, two attempts (``d2d_adapter_rev13.rst``)
+     - routed, filled and merged, then the whole sign-off run
+     - +48.2 ps (sign-off)
+     - 0
+     - +10.9 ps (sign-off); 5,505 hold buffers
+     -
+     - 0
+     - 5,973 um2 (sign-off)
+   * - all eight levels, ``make signoff`` and the release runs on commit
+       0ec2f6a (``release_1_3.rst``)
+     - whole sign-off and release bars, SIGNOFF PASS in all eight
+     - partitions +149.2, +111.5, +111.3 and +145.0 ps; tops +23.7, +44.0,
+       +44.0 and +48.2 ps
+     - 0
+     - partitions +12.4, +10.4, +10.4 and +10.1 ps; tops +11.7, +11.6,
+       +11.6 and +10.9 ps
+     -
+     - 0
+     - partitions 3,107, 3,338, 3,340 and 3,127 um2

@@ -11,7 +11,7 @@ step passed but ``eco-targets`` and ``map-targets``, which fail on the
 partition's utilization of the two ECO levels as listed in signoff/pending.
 All eight whole runs are SIGNOFF PASS, and their figures were written to
 ``runs/signoff.csv``: the rows of the six released levels came out unchanged
-and those of ``lane_module_rev13`` and ``d2d_adapter_rev13`` were added. It took 198 minutes.
+and those of ``lane_module_rev13`` and ``d2d_adapter_rev13`` were added. It took 198 minutes. The release runs then ran all eight whole runs again under the release bars, all SIGNOFF PASS.
 
 Plan and load
 -------------
@@ -283,3 +283,164 @@ catches 29 of 30 and 18 of 20.
 Each partition view was written in a session of its own with one corner
 loaded (flow/lane_module.mk, ``views``), so the fast view carries the fast
 clock-to-output.
+
+Sign-off report excerpts of revision 1.3
+----------------------------------------
+
+The check lines of the two new levels' whole runs in this build, as the
+sign-off command printed them (times in seconds from the run's start).
+
+``lane_module_rev13``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  structure    6 of 6 items passed, 38 s
+    PASS  equiv        6 of 6 items passed, 66 s
+    PASS  placement    4 of 4 items passed, 68 s
+    PASS  frozen       4 of 4 items passed, 70 s
+    PASS  design       14 of 14 items passed, 71 s
+    PASS  lvs          7 of 7 items passed, 99 s
+    PASS  crossings    5 of 5 items passed, 140 s
+    PASS  routing      6 of 6 items passed, 207 s
+    PASS  grid         7 of 7 items passed, 221 s
+    PASS  parasitics   3 of 3 items passed, 225 s
+    PASS  electrical   13 of 13 items passed, 225 s
+    PASS  slack        42 of 42 items passed, 226 s
+    PASS  corners      17 of 17 items passed, 226 s
+    PASS  rtl          6 of 6 items passed, 407 s
+    PASS  macros       7 of 7 items passed, 516 s
+    PASS  bench        16 of 16 items passed, 516 s
+    PASS  power        4 of 4 items passed, 603 s
+    PASS  exceptions   3 of 3 items passed, 686 s
+    PASS  constrained  19 of 19 items passed, 686 s
+    PASS  clocks       16 of 16 items passed, 686 s
+    PASS  sdc          21 of 21 items passed, 690 s
+    PASS  ir           2 of 2 items passed, 799 s
+    PASS  coverage     3 of 3 items passed, 810 s
+    PASS  drc          3 of 3 items passed, 941 s
+    PASS  gatesim      24 of 24 items passed, 1056 s
+    PASS  mutants      2 of 2 items passed, 1128 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lane_module_rev13: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``d2d_adapter_rev13``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  structure    6 of 6 items passed, 51 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 149 s
+    PASS  frozen       4 of 4 items passed, 236 s
+    PASS  rtl          6 of 6 items passed, 236 s
+    PASS  equiv        6 of 6 items passed, 370 s
+    PASS  crossings    8 of 8 items passed, 406 s
+    PASS  placement    4 of 4 items passed, 443 s
+    PASS  bench        24 of 24 items passed, 458 s
+    PASS  parasitics   3 of 3 items passed, 502 s
+    PASS  electrical   13 of 13 items passed, 503 s
+    PASS  slack        42 of 42 items passed, 504 s
+    PASS  corners      17 of 17 items passed, 504 s
+    PASS  lvs          7 of 7 items passed, 512 s
+    PASS  coverage     3 of 3 items passed, 512 s
+    PASS  grid         7 of 7 items passed, 794 s
+    PASS  power        12 of 12 items passed, 867 s
+    PASS  macros       7 of 7 items passed, 896 s
+    PASS  gatesim      24 of 24 items passed, 1101 s
+    PASS  ir           2 of 2 items passed, 1220 s
+    PASS  exceptions   3 of 3 items passed, 1867 s
+    PASS  clocks       16 of 16 items passed, 1867 s
+    PASS  constrained  19 of 19 items passed, 1869 s
+    PASS  sdc          29 of 29 items passed, 1878 s
+    PASS  routing      6 of 6 items passed, 2117 s
+    PASS  mutants      2 of 2 items passed, 2590 s
+    PASS  drc          3 of 3 items passed, 2841 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS d2d_adapter_rev13: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Release runs
+------------
+
+``make release`` ran after ``make signoff``, in the same two rows as its
+plan in flow/signoff.mk, started level by level with ``make
+release-LEVEL`` under ``scripts/step_monitor.py`` so that each could start
+as soon as the row before it was free: the partitions one after another at
+five threads from 11:37 (revision 1.3's first), and the tops one after
+another at six from 11:48, revision 1.3's first, then the functional ECO's
+and the kit update's; the frozen top ran at five threads in the partition
+row once the partitions were done. The machine, sampled every 30 s from
+11:37 (``build/release/machine.tsv``, 307 samples), had at most 34.5 GB in
+use. The one-minute load was above 15 in 8 samples, at most 18.9, all
+between minutes 1.5 and 6.0, while a check of the CI job on a clean clone
+(``.ci/run`` with an empty HOME, which runs ``make test`` as three jobs of four threads)
+ran beside the first partition's release run; after that it was at most
+13.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict under the release bars
+     - Threads
+     - Minutes
+     - Peak memory (GB)
+   * - ``lane_module``
+     - SIGNOFF PASS, 29 checks, ``record`` among them
+     - 5
+     - 17.0
+     - 8.9
+   * - ``lane_module_eco``
+     - SIGNOFF PASS, 30 checks, ``record`` among them
+     - 5
+     - 17.3
+     - 11.9
+   * - ``lane_module_map_eco``
+     - SIGNOFF PASS, 30 checks, ``record`` among them
+     - 5
+     - 18.3
+     - 10.7
+   * - ``lane_module_rev13``
+     - SIGNOFF PASS, 30 checks, ``record`` among them
+     - 5
+     - 17.1
+     - 11.5
+   * - ``d2d_adapter``
+     - SIGNOFF PASS, 30 checks, ``record`` among them
+     - 5
+     - 48.5
+     - 16.4
+   * - ``d2d_adapter_eco``
+     - SIGNOFF PASS, 31 checks, ``record`` among them
+     - 6
+     - 43.2
+     - 23.2
+   * - ``d2d_adapter_map_eco``
+     - SIGNOFF PASS, 31 checks, ``record`` among them
+     - 6
+     - 41.6
+     - 18.9
+   * - ``d2d_adapter_rev13``
+     - SIGNOFF PASS, 31 checks, ``record`` among them
+     - 6
+     - 39.6
+     - 20.3
+
+The release runs took from 11:37 to 13:53, 136 minutes, all eight SIGNOFF PASS with ``record`` among their checks. No run was killed.
+
+CI job
+------
+
+``.ci/run`` reads the package lists before it installs ``patch``. It ran
+with an empty HOME on a clone of a commit before 0ec2f6a with the same
+``.ci/run``, on a machine state from which the ``patch`` package had been
+removed: it installed ``patch`` and passed in 14 minutes. It ran again with
+an empty HOME on a clean clone of 0ec2f6a, beside the first release run: it
+passed, exit 0, in 12 minutes.
