@@ -138,7 +138,9 @@ and the slot count is not 0, the count is realigned: that cycle becomes slot
 changes. The fabric should assert the strobe once before any module is
 trained and may keep asserting it every frame. A realignment while modules
 are trained moves their transmit frame marks, and the far die then reports a
-slip.
+slip. The words of the first three slots after a realignment are placed under
+the schedule words of the old count, since the schedule is read two cycles
+ahead.
 
 After ``core_rst_n`` is released the count starts at slot 0 of frame 0 in
 the first cycle in which the core domain is out of reset.
@@ -147,8 +149,8 @@ Transmit path
 -------------
 
 A word presented at ``st_tx_data<m>`` with ``st_tx_valid<m>`` high in cycle c
-while the transmit side of module m is in traffic (``TX_TRAFFIC``) appears
-on ``phy_tx_data<m>`` in cycle c + 4, with valid and the frame mark on both
+while the transmit side of module m is in traffic appears on
+``phy_tx_data<m>`` in cycle c + 4, with valid and the frame mark on both
 control tracks. A word with ``st_tx_valid<m>`` low is sent the same way with
 valid at 0. Transmit latency is 4 cycles on every lane, before and after a
 repair.
@@ -200,12 +202,12 @@ Physical lanes that carry no logical lane (failed lanes and unused spares)
 are driven with 0. Both control tracks carry the same two bits: valid, and
 the frame mark, which is 1 in slot 0 of every frame.
 
-While the transmit side of module m is not in traffic (``TX_TRAFFIC`` is 0),
-``phy_tx_data<m>`` and ``phy_tx_ctl<m>`` carry the training pattern while
-``TRAINING`` is set and 0 otherwise (after reset, after a failed training,
-and after a slip found before the transmit side reached traffic). Stream
-words presented at ``st_tx_data<m>`` are then dropped. Each dropped word
-with ``st_tx_valid<m>`` high increments the module's ``DROP_COUNT``.
+While the transmit side of module m is not in traffic, ``phy_tx_data<m>``
+and ``phy_tx_ctl<m>`` carry the training pattern while ``TRAINING`` is set
+and 0 otherwise (after reset, after a failed training, and after a slip
+found before the transmit side reached traffic). Stream words presented at
+``st_tx_data<m>`` are then dropped. Each dropped word with
+``st_tx_valid<m>`` high increments the module's ``DROP_COUNT``.
 
 Receive path
 ------------
@@ -238,7 +240,8 @@ added, the receive latency stays within 9 cycles. Later trainings keep the
 choice of the first, as described below, so a repair by retraining does not
 change the latency.
 
-The module holds a receive offset, which is the receive slot count less the
+The module holds a receive offset, which is the receive slot count of the
+word in the FIFO read register (the count that ``RX_COUNT`` shows) less the
 top's slot count, modulo 256, in the same cycle. It sets the cycle in which
 the word of each far slot is delivered. The first training after
 ``core_rst_n``, or after a write to ``RX_OFFSET``, stores it together with
@@ -446,7 +449,10 @@ In slot s (top's count) of frame f, physical lane p carries the 16-bit word
      - bits 3i+2 to 3i of the 48-bit information word, with i = s mod 16
 
 and control track t carries frame mark (s = 0) and valid (s mod 2 = 1). The
-information word is fixed for a whole frame:
+pattern word of slot s is at ``phy_tx_data<m>`` four cycles after the top's
+count is s, as a traffic word of that slot would be.
+
+The information word is fixed for a whole frame:
 
 .. list-table::
    :header-rows: 1
@@ -467,6 +473,9 @@ information word is fixed for a whole frame:
        DONE)
    * - 47 to 28
      - 0
+
+``TRAIN_START`` clears DONE and LAST from the first word of the restarted
+pattern, and f1 and f2 change at the next slot 0.
 
 Receive training
 ~~~~~~~~~~~~~~~~
@@ -505,21 +514,28 @@ The receive side works on the raw physical lanes read from the FIFO:
    switch has been committed after the cycle in which training started
    (Armed switches, Transmit map switches and training).
 
+A far map that the map registers would refuse does not come from a far die
+that follows this specification, and what it loads is undefined.
+
 Leaving the pattern
 ~~~~~~~~~~~~~~~~~~~
 
 At slot 0 of each frame of the top's count the transmit side checks two
 conditions: this side's DONE has been sent for at least two whole frames,
 and the far side's DONE has been seen. When both hold, that frame is sent
-with LAST set, and traffic starts at the next slot 0, where the module's
-``TX_TRAFFIC`` status is set. The group that shows the far side's DONE also
-loads the transmit map, unless a committed transmit map switch holds off the
-reloads, and traffic is then sent on the switch's map.
+with LAST set, and traffic starts at the next slot 0. The group that shows
+the far side's DONE also loads the transmit map, unless a committed transmit
+map switch holds off the reloads, and traffic is then sent on the switch's
+map.
 
 The receive side keeps ``st_rx_valid`` at 0 and ignores frame marks until
 the receive slot 0 that follows a frame received with LAST set. Traffic is
 delivered from that slot on and ``RX_TRAFFIC`` is set. A module is trained
-when both ``TX_TRAFFIC`` and ``RX_TRAFFIC`` are set. A far die that starts
+when both ``TX_TRAFFIC`` and ``RX_TRAFFIC`` are set. ``TX_TRAFFIC`` is set
+three cycles after the slot-0 word that starts traffic is at
+``st_tx_data<m>``, and ``RX_TRAFFIC`` three cycles before the first delivered
+word is at ``st_rx_data<m>``. ``TRAINING`` clears one cycle after
+``TRAINED`` is set, so one read can show both. A far die that starts
 later is waited for without a time limit, and the module shows ``TRAINING``
 meanwhile.
 
@@ -534,7 +550,8 @@ found at the next frame mark, so up to one frame of words can be delivered
 misplaced before it is found. Three or more lost edges in a row, or a
 stopped clock, are found by the monitor within 7 cycles. Until then the
 read point keeps reading entries that are no longer written, so up to five
-words that were already delivered can be delivered again. On either event
+words that were already delivered can be delivered again. Two lost edges in
+a row are found by the monitor or at the next frame mark. On either event
 the module clears ``RX_TRAFFIC``, and neither the word whose check found
 the event nor any later word is delivered. It sets the sticky bit
 ``EVENTS.SLIP`` or ``EVENTS.CLOCK`` (both when both are found in one cycle),
@@ -544,6 +561,10 @@ yet, it stops sending the pattern and sends 0 until training is started
 again, because ``TRAINING`` is cleared. Retraining is a step for both dies:
 a die whose far side restarts training without it keeps delivering the
 pattern as traffic, so software restarts the module on both dies.
+
+Before traffic neither check acts. A forwarded clock that stops during
+training leaves the last FIFO words to be read as the far pattern, which can
+load any transmit map, and software restarts training on both dies.
 
 Register port
 -------------
@@ -605,7 +626,8 @@ unused addresses are acknowledged with no effect and read 0.
      - WO
      -
      - bit m starts training of module m. Bits written together start their
-       modules in the same cycle
+       modules in the same cycle, and their transmit sides carry the pattern
+       from the same cycle, whatever state each was in
    * - 0x0005
      - ``TRAIN_STATUS``
      - RO
@@ -796,10 +818,11 @@ Hazards
      - Dropped, and counted in ``DROP_COUNT`` outside reset
    * - The halves of a schedule word in either order or to different slots
      - Each half-write changes only its own half, so the order is free
-   * - A forwarded clock losing one edge
+   * - A forwarded clock losing one edge in traffic
      - Found at the next frame mark. Up to one frame of words is delivered
        misplaced first
-   * - A forwarded clock losing three or more edges in a row, stopping or restarting
+   * - A forwarded clock losing three or more edges in a row, stopping or
+       restarting in traffic
      - Found within 7 cycles. Up to five words already delivered can be
        delivered again first. After a restart the module stays untrained
        until training is started again
@@ -891,8 +914,8 @@ partition side.
      - in
      - 17
      - ``ctl_slot_zero`` is 1 in the cycle in which the word at the
-       partition's ``st_tx_data`` has slot 0, and ``ctl_frame`` is then that
-       word's frame
+       partition's ``st_tx_data`` has slot 0, and ``ctl_frame`` is the frame
+       of the word at the partition's ``st_tx_data`` in every cycle
    * - ``ctl_train``
      - in
      - 1
@@ -913,7 +936,13 @@ the top's stream register, and its ``st_rx_data`` one cycle ahead.
 With ``cfg_valid`` high in cycle v, ``cfg_ack`` is high in cycle v + 3 for a
 register or a refused schedule write, v + 4 for a schedule read and v + 5
 for a schedule write. A register write takes effect at the end of cycle
-v + 2.
+v + 2. A read returns the value of cycle v + 2, and a schedule read the word
+of the bank that is the shadow in cycle v + 2, so an enable bit of ``ARM``
+reads 1 in the cycle of its commitment.
+
+The module's logic leaves reset one cycle after ``core_rst_n`` rises, and
+``cfg_valid`` and ``ctl_train`` are ignored in the cycle in which
+``core_rst_n`` first reads 1.
 
 Revisions and errata
 --------------------

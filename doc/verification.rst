@@ -810,9 +810,6 @@ The following are not checked, or are checked under an assumption:
 
 * The crossbar is checked with ``SEG_WIDTH`` at 16, the planned value. A
   build at 32 needs ``+seg_width=32`` on every run.
-* The pattern that the block sends is taken to follow the top's count with
-  the transmit latency of 4 cycles, which is what keeps its frame marks in
-  place when traffic starts.
 * ``RX_COUNT`` is read only after training. Its value before the receive
   count is loaded is not stated.
 * The late lane losses in control_tracks are timed from where the check
