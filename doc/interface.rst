@@ -488,19 +488,24 @@ The receive side works on the raw physical lanes read from the FIFO:
    bits 15 to 8 are one more than in the previous cycle. The far pattern is
    seen steadily once 12 or more lanes (not necessarily the same ones) are
    in step in each of 32 cycles running. The receive slot count is then
-   loaded from the lowest lane in step. With more than six lanes broken the
+   loaded from the slot of the lowest lane that is in step with the same
+   slot as the two lanes above it, so that no single lane in step with a
+   wrong slot can set the count. With more than six lanes broken the
    pattern is never seen, and the module stays in ``TRAINING``. Where an
    offset is stored and the held read point is restored, Seek starts again
    with it before the count is loaded.
 #. Check. For the next 512 cycles a lane fails if any word differs from p
-   and the receive slot count in bits 15 to 3, and a control track fails if
-   its frame mark or valid differs from the pattern. Training fails when
+   and the receive slot count in bits 15 to 3, or in bits 2 to 0 from the
+   value that 10 or more of the 18 lanes carry there in that cycle, since
+   every lane carries the same information bits in a slot. A control track
+   fails if its frame mark or valid differs from the pattern. Training fails when
    more than two lanes, or both control tracks, fail. The module then shows
    ``FAILED``, sends 0 on its lanes and stays so until training is started
    again.
 #. Map. The failed lanes become the receive map (f1 < f2, 31 for none) and
    the lowest working control track is selected. The information word is
-   read from the lowest working lane over the next 16-slot group that starts
+   read from the lowest working lane, whose information bits agreed with
+   most lanes throughout Check, over the next 16-slot group that starts
    at a receive slot that is a multiple of 16. Bits 27 to 0 are read in
    slots 0 to 9 of the group. Its frame number, which is the frame of that
    group, loads the receive frame count after slot 9, and ``RX_COUNT`` shows
@@ -761,7 +766,8 @@ logic behind it is in reset.
        dropped, ``st_rx_valid<m>``, ``st_rx_data<m>`` and ``phy_tx_*`` are 0,
        and the FIFOs are not written. SRAM contents are kept. The slot count
        restarts at 0. Register accesses are acknowledged without effect,
-       read 0 and set ``PORT_STATUS.DROPPED``
+       read 0 and set ``PORT_STATUS.DROPPED``. A request that the core side
+       has finished keeps its response until ``reg_clk`` has taken it
    * - ``reg_rst_n``
      - ``reg_clk``
      - ``reg_ack`` goes low and ``reg_rdata`` to 0 at the next rising edge
@@ -956,8 +962,10 @@ chain 3 of each module, which is therefore one register longer. ``ID`` reads
 the same in both revisions, so software that cannot tell the revision from
 the part keeps the workaround of revision 1.1.
 
-Revision 1.3 has revision 1.2's function, laid out anew on the updated kit
-with the same outline, pins and pin order at both levels. Its ``ID`` gives
+Revision 1.3 has revision 1.2's function without the errata that the table
+below gives for both, laid out anew on the updated kit with the same
+outline, pins and pin order at both levels. This specification gives the
+behaviour of revision 1.3. Its ``ID`` gives
 the revision in bits 15 to 0, major number in bits 15 to 8 and minor number
 in bits 7 to 0. Revisions 1.1 and 1.2 read 0x0001 there, from before the
 field was numbered so.
@@ -991,8 +999,36 @@ field was numbered so.
        later word.
      - Arm a transmit map switch only for a frame after the first frame of
        traffic.
+   * - 1.1 and 1.2
+     - Check compares bits 15 to 3 of each lane only, and the information
+       word is read from the lowest working lane alone. A lane that is wrong
+       only in bits 2 to 0 passes training and corrupts those bits of every
+       word that it carries, and as the lowest working lane it corrupts the
+       information word.
+     - Check the delivered words end to end after training, and map a lane
+       that corrupts them out by a receive map switch and the far die's
+       transmit map switch for the same frame.
+   * - 1.1 and 1.2
+     - Seek loads the receive slot count from the lowest lane in step. One
+       lane in step with a wrong slot, as the lowest lane in step, fails
+       every other lane in Check, and training fails.
+     - None. The module stays untrained.
+   * - 1.1 and 1.2
+     - A slip or stopped clock found in the frame that carries LAST, while
+       the transmit side still sends the pattern, does not stop the
+       transmit side, which enters traffic at the next slot 0 and sends
+       stream words without ``TRAINING``.
+     - Restart training on both dies after every ``EVENTS.SLIP`` or
+       ``EVENTS.CLOCK``, as for any slip.
+   * - 1.1 and 1.2
+     - A core reset clears the register port's finished state at once. A
+       read that meets the start of a core reset just after the core side
+       has finished it can be acknowledged with some bits of the read word
+       and some of 0, with ``DROPPED`` clear.
+     - Discard register reads that may have met the start of a core reset,
+       and read again.
    * - 1.2
-     - None known. ``ID`` reads as in revision 1.1.
+     - None besides the above. ``ID`` reads as in revision 1.1.
      - None.
    * - 1.3
      - None known.

@@ -1,7 +1,7 @@
 # revision 1.3: revision 1.2's function with a new ID, synthesized and laid out anew on the updated kit
 # The released RTL and bench stay as they are. Their patched copies are written under the build folder.
 REV13_SRC = $(BUILD)/rev13
-REV13_RTL_PATCHES = $(MAP_RTL_PATCH) rev13/rtl.patch
+REV13_RTL_PATCHES = $(MAP_RTL_PATCH) rev13/rtl.patch rev13/rtl_fixes.patch
 REV13_BENCH_PATCHES = $(MAP_BENCH_PATCH) eco/map_runs_bench.patch rev13/bench.patch
 REV13_LANE_FILELIST = $(REV13_SRC)/lane_module.f
 REV13_TOP_FILELIST = $(REV13_SRC)/d2d_adapter.f
