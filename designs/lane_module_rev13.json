@@ -80,7 +80,7 @@
   "flow": {
     "config": "flow/rev13.mk",
     "sdc": [
-      "constraints/lane_module/func.sdc"
+      "constraints/lane_module/func_rev13.sdc"
     ]
   },
   "goal": {

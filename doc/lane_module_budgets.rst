@@ -166,12 +166,19 @@ Clocks and crossings
    * - bound on crossings between the two clocks
      - 943 ps
      - 10 ns
+   * - bound on the phase FIFO's entries into R1, revision 1.3
+     - 471 ps
+     - 5 ns
 
 ``fwd_clk`` is mesochronous to ``core_clk`` and is timed as asynchronous to
-it. A receive FIFO word is at least one core cycle old when R1 reads it, and
-the reset and training signals cross through synchronisers, so every path
-between the two clocks is bounded by one period, without clock latency and
-without a hold check. No clock groups are used. In ``shift`` the port delays
+it. The reset and the write pointer's round mark cross through
+synchronisers, so their paths are bounded by one period. Training can set a
+read point at which R1 takes a FIFO word 1 − u cycles after its write, less
+than one period (Specification, Receive FIFO depth), so revision 1.3 bounds
+the paths from the FIFO entries to R1 at half a period. Revisions 1.1 and
+1.2 were laid out and signed off with one period on these paths too. Every
+bound is taken without clock latency and without a hold check. No clock
+groups are used. In ``shift`` the port delays
 stay as in ``func``, which leaves the partition far more than it needs at
 10 ns.
 

@@ -347,7 +347,9 @@ d2d_flat_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ_$(vt)_$(1)_nldm_22
 	$(D2D_LIB_DIR)/asap7sc7p5t_$(group))) $(D2D_LIB_DIR)/fakeram_256x64.lib
 D2D_FLAT_LIBS_slow = $(call d2d_flat_libs,SS)
 D2D_FLAT_LIBS_fast = $(call d2d_flat_libs,FF)
-d2d_flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(D2D_FLAT_LIBS_$(2))" FLAT_TOP_NETLIST=$(D2D_BUILD)/final.v \
+# a revision whose flat timing has constraints of its own gives their suffix
+D2D_FLAT_SDC_SUFFIX ?=
+d2d_flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/d2d_adapter/$(1)$(D2D_FLAT_SDC_SUFFIX).sdc FLAT_LIBS="$(D2D_FLAT_LIBS_$(2))" FLAT_TOP_NETLIST=$(D2D_BUILD)/final.v \
 	FLAT_TOP_SPEF=$(3) FLAT_PARTITION_NETLIST=$(D2D_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(4) \
 	FLAT_REPORT=$(D2D_FLAT)/$(5).txt $(PNR) scripts/flat_timing.tcl \
 	> $(D2D_FLAT)/$(5).log 2>&1

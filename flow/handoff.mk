@@ -52,6 +52,9 @@ HANDOFF_CORNER_fast = FF
 HANDOFF_SCRIPTS = scripts/pin_order.py scripts/handoff_manifest.py scripts/handoff_sdc.tcl scripts/handoff_sdc.py
 HANDOFF_LANE_SDC = $(addprefix constraints/lane_module/,func.sdc shift.sdc lane_module.sdc)
 HANDOFF_TOP_SDC = $(addprefix constraints/d2d_adapter/,func.sdc shift.sdc interface.sdc)
+# a state with constraints of its own, such as revision 1.3, names its mode files with the state as suffix
+handoff_sdc_suffix = $(if $(wildcard constraints/$(1)/func_$(2).sdc),_$(2))
+HANDOFF_STATE_SDC = $(wildcard constraints/*/*_rev13.sdc constraints/*/phase_fifo.sdc)
 HANDOFF_MODES = func shift
 
 # cell views of the hand-off SDC sessions, the partition's on every flavour and its SRAM
@@ -99,12 +102,12 @@ $(HANDOFF_DIR)/$(1)/$(2).inputs: FORCE
 	if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
 $(foreach state,$(HANDOFF_STATES),$(eval $(call handoff_inputs,lane_module,$(state),\
-	$(call handoff_lane_files,$(HANDOFF_LANE_$(state))) $(HANDOFF_LANE_SDC) $(HANDOFF_SCRIPTS) flow/handoff.mk \
+	$(call handoff_lane_files,$(HANDOFF_LANE_$(state))) $(HANDOFF_LANE_SDC) $(HANDOFF_STATE_SDC) $(HANDOFF_SCRIPTS) flow/handoff.mk \
 	$(call handoff_lane_lefs,$(HANDOFF_LEF_DIR_$(state))) $(foreach corner,SS FF,$(call eco_libs,$(HANDOFF_LIB_DIR_$(state)),$(corner))),\
 	$(HANDOFF_CHECKOUT))))
 $(foreach state,$(HANDOFF_STATES),$(eval $(call handoff_inputs,d2d_adapter,$(state),\
 	$(call handoff_top_files,$(HANDOFF_TOP_$(state))) $(HANDOFF_TOP_DB_$(state)) $(dir $(HANDOFF_TOP_DB_$(state)))final.def \
-	$(HANDOFF_TOP_SDC) $(HANDOFF_SCRIPTS) scripts/handoff_views.tcl \
+	$(HANDOFF_TOP_SDC) $(HANDOFF_STATE_SDC) $(HANDOFF_SCRIPTS) scripts/handoff_views.tcl \
 	$(call handoff_top_lefs,$(HANDOFF_LEF_DIR_$(state))) \
 	flow/handoff.mk $(foreach corner,SS TT FF,$(call handoff_top_libs,$(HANDOFF_LIB_DIR_$(state)),$(corner))),\
 	$(HANDOFF_CHECKOUT))))
@@ -131,13 +134,13 @@ define handoff_sdc
 	work=$(HANDOFF_SDC_WORK)/$(1)_$(2); rm -rf $$work && mkdir -p $$work; \
 	for mode in $(HANDOFF_MODES); do \
 		for corner in slow fast; do \
-			$(call handoff_sdc_session,resolve,$$corner,$(3),$(4),$(5),$(6),constraints/$(1)/$$mode.sdc,$$work/$${mode}_$$corner); \
+			$(call handoff_sdc_session,resolve,$$corner,$(3),$(4),$(5),$(6),constraints/$(1)/$$mode$(call handoff_sdc_suffix,$(1),$(2)).sdc,$$work/$${mode}_$$corner); \
 		done; \
 		$(PYTHON) scripts/handoff_sdc.py merge --out $$folder/sdc/$$mode.sdc \
 			--slow $$work/$${mode}_slow.sdc --slow-refs $$work/$${mode}_slow.refs \
 			--fast $$work/$${mode}_fast.sdc --fast-refs $$work/$${mode}_fast.refs \
 			--header "$(1) $$mode mode, written by make handoff with scripts/handoff_sdc.tcl and scripts/handoff_sdc.py" \
-			--header "from constraints/$(1)/$$mode.sdc on $(strip $(5)) with the parasitics in $(strip $(6))." \
+			--header "from constraints/$(1)/$$mode$(call handoff_sdc_suffix,$(1),$(2)).sdc on $(strip $(5)) with the parasitics in $(strip $(6))." \
 			--header "Port delays are counted from the clock source, and -max values hold the slow corner's clock" \
 			--header "arrivals and -min values the fast corner's. Times in ps, capacitances in fF." \
 			> $$work/$$mode.merge || { cat $$work/$$mode.merge; exit 1; }; \
@@ -149,7 +152,7 @@ define handoff_sdc
 				|| { cat $$work/$${mode}_$$corner.compare; exit 1; }; \
 			sed 's/^/handoff: /' $$work/$${mode}_$$corner.compare; \
 		done; \
-		printf 'derived\t%s\t%s\t%s\n' sdc/$$mode.sdc constraints/$(1)/$$mode.sdc \
+		printf 'derived\t%s\t%s\t%s\n' sdc/$$mode.sdc constraints/$(1)/$$mode$(call handoff_sdc_suffix,$(1),$(2)).sdc \
 			"make handoff, scripts/handoff_sdc.tcl and scripts/handoff_sdc.py on $(strip $(5))" >> $$sources; \
 	done
 endef

@@ -5,10 +5,13 @@ LANE_DIR := $(BUILD)/lane_module
 LANE_FILELIST ?= rtl/lane_module.f
 LANE_PARAMS ?= SEG_WIDTH=16
 LANE_SCRIPTS := flow/lane_module
-LANE_SDC := constraints/lane_module/func.sdc
-LANE_SDC_SHIFT := constraints/lane_module/shift.sdc
-LANE_SDC_FILES := $(LANE_SDC) $(LANE_SDC_SHIFT) constraints/lane_module/lane_module.sdc
-LANE_SDC_VIEWS := constraints/lane_module/views.sdc
+# a revision with constraints of its own gives their suffix and the files that they add
+LANE_SDC_SUFFIX ?=
+LANE_SDC_EXTRA ?=
+LANE_SDC := constraints/lane_module/func$(LANE_SDC_SUFFIX).sdc
+LANE_SDC_SHIFT := constraints/lane_module/shift$(LANE_SDC_SUFFIX).sdc
+LANE_SDC_FILES := $(LANE_SDC) $(LANE_SDC_SHIFT) constraints/lane_module/lane_module.sdc $(LANE_SDC_EXTRA)
+LANE_SDC_VIEWS := constraints/lane_module/views$(LANE_SDC_SUFFIX).sdc
 
 # the top's views come from the routed partition
 LANE_VIEW_STAGE ?= final
@@ -206,7 +209,7 @@ $(LANE_DIR)/final.gds: $(LANE_DIR)/final.def $(LANE_SCRIPTS)/gds.py
 # placed timing in both modes
 $(LANE_DIR)/reports/timing_func.txt $(LANE_DIR)/reports/timing_shift.txt &: $(LANE_DIR)/timing.inputs
 	@for mode in func shift; do \
-	env $(LANE_ENV) SDC_FILE=constraints/lane_module/$$mode.sdc STAGE_IN=$(LANE_DIR)/7_placed STAGE_OUT=$(LANE_DIR)/reports/timing_$$mode \
+	env $(LANE_ENV) SDC_FILE=constraints/lane_module/$$mode$(LANE_SDC_SUFFIX).sdc STAGE_IN=$(LANE_DIR)/7_placed STAGE_OUT=$(LANE_DIR)/reports/timing_$$mode \
 	$(PNR) $(LANE_SCRIPTS)/timing.tcl $(call lane_log,timing_$$mode); \
 	grep -h '^\(mode\|setup\|hold\|cells\)' $(LANE_DIR)/reports/timing_$$mode.txt; \
 	done

@@ -1,9 +1,10 @@
 # Timing across the hierarchy: the top's netlist with the partition's netlist under each of its eight instances,
 # every net annotated from its own level's extraction, in one mode at one corner. Settings come from the
-# environment: FLAT_MODE (func or shift), FLAT_CORNER (slow or fast), FLAT_LIBS, FLAT_TOP_NETLIST, FLAT_TOP_SPEF,
-# FLAT_PARTITION_NETLIST, FLAT_PARTITION_SPEF, FLAT_LEFS and FLAT_REPORT.
+# environment: FLAT_MODE (func or shift), FLAT_CORNER (slow or fast), FLAT_SDC (that mode's constraints),
+# FLAT_LIBS, FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_PARTITION_NETLIST, FLAT_PARTITION_SPEF, FLAT_LEFS and
+# FLAT_REPORT.
 
-foreach name {FLAT_MODE FLAT_CORNER FLAT_LIBS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_NETLIST FLAT_PARTITION_SPEF FLAT_REPORT} {
+foreach name {FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_LIBS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_NETLIST FLAT_PARTITION_SPEF FLAT_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "flat timing: $name is not set"
     }
@@ -43,7 +44,7 @@ foreach inst $instances {
 # registers, the partitions' included, and the forwarded clock crossings inside the partitions are bounded by
 # the block of the top's constraints that sees their cells.
 set ::clock_tree_built 1
-read_sdc constraints/d2d_adapter/$mode.sdc
+read_sdc $::env(FLAT_SDC)
 read_spef $::env(FLAT_TOP_SPEF)
 foreach inst $instances {
     read_spef -path $inst $::env(FLAT_PARTITION_SPEF)

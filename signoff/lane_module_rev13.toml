@@ -42,11 +42,11 @@ reason = "a new base-layer revision laid out anew on the updated kit: the top an
 
 [[mode]]
 name = "func"
-sdc = ["constraints/lane_module/func.sdc"]
+sdc = ["constraints/lane_module/func_rev13.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lane_module/shift.sdc"]
+sdc = ["constraints/lane_module/shift_rev13.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -101,4 +101,4 @@ reason = "the registered core reset enters the forwarded domain only through its
 scheme = "qualified"
 from = ["u_phase_fifo.g_entry[*].word"]
 to = ["u_phase_fifo.read_ctl", "u_phase_fifo.read_data"]
-reason = "FIFO words, read two to three core cycles after their write at a read point set from the synchronised round mark"
+reason = "FIFO words, read 1 - u to 4 + u core cycles after their write at a read point that training sets from the synchronised round mark, and bounded at half a period into R1"

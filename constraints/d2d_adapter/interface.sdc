@@ -120,10 +120,11 @@ set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # flat timing across the hierarchy
-# The forwarded clock crossings lie inside the partitions (phase FIFO read and the fwd_clk reset synchroniser),
-# so they exist only where the partitions are read as netlists and nothing matches them against the timing
-# views. The bound of one functional core period keeps a FIFO entry settled before its read pointer can reach
-# it. Hold is not checked, because the clocks are mesochronous with no fixed phase.
+# The forwarded clock crossings lie inside the partitions (phase FIFO read, the round mark's synchroniser and
+# the fwd_clk reset synchroniser), so they exist only where the partitions are read as netlists and nothing
+# matches them against the timing views. They are bounded at one functional core period as in the partition's
+# own constraints, and revision 1.3 bounds the FIFO entries into R1 at half a period (phase_fifo.sdc). Hold is
+# not checked, because the clocks are mesochronous with no fixed phase.
 if {[llength [get_cells -quiet u_lane0/*]] > 0} {
     # the SRAMs inside have a typical view only, so their arcs take twice the derate, as in the partition's own
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]

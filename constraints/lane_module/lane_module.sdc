@@ -65,9 +65,11 @@ set_output_delay {*}$fwd_edge -max $boundary [get_ports {scan_out[4] scan_out[5]
 set_output_delay {*}$fwd_edge -min 0 [get_ports {scan_out[4] scan_out[5]}]
 
 # crossings between core_clk and fwd_clk
-# a receive FIFO word is at least one core cycle old when it is read, and the
-# reset and training controls pass through synchronisers, so one period bounds
-# every crossing and hold between the mesochronous clocks is not checked
+# The reset and the write pointer's round mark pass through synchronisers, so
+# one period bounds them, and hold between the mesochronous clocks is not
+# checked. A FIFO word can be read less than a period after its write, so
+# revision 1.3 bounds the entries into R1 at half a period (phase_fifo.sdc).
+# Revisions 1.1 and 1.2 keep one period on those paths too.
 set_max_delay $period -ignore_clock_latency -from [get_clocks fwd_clk] -to [get_clocks core_clk]
 set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fwd_clk]
 set_false_path -hold -from [get_clocks fwd_clk] -to [get_clocks core_clk]
