@@ -262,8 +262,10 @@ doc/images/d2d_adapter_routed.png: $(D2D_BUILD)/routed_image.inputs
 d2d_adapter-signoff-ir: $(D2D_BUILD)/final.def $(D2D_BUILD)/final.gds
 	$(SIGNOFF) run signoff/d2d_adapter.toml --only power,ir --out $(D2D_BUILD)/signoff_ir -j $(THREADS)
 
+# constraints and taps on the placed layout, with the level's own configuration
+D2D_SIGNOFF_CONFIG ?= signoff/d2d_adapter.toml
 d2d_adapter-early: $(D2D_BUILD)/placed.def
-	$(SIGNOFF) run signoff/d2d_adapter.toml --early $(D2D_BUILD)/placed.def --out $(D2D_BUILD)/early -j $(D2D_THREADS)
+	$(SIGNOFF) run $(D2D_SIGNOFF_CONFIG) --early $(D2D_BUILD)/placed.def --out $(D2D_BUILD)/early -j $(D2D_THREADS)
 
 # both levels against the plan
 check-floorplan: $(D2D_BUILD)/placed.def

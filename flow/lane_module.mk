@@ -260,9 +260,10 @@ lane_module-place-fails: $(LANE_DIR)/5_scan.odb
 		$(PNR) tests/cases/lane_module_floating_supply.tcl > $(LANE_DIR)/cases/floating_supply_in.log 2>&1
 	@$(call lane_refused,floating_supply,STAGE_IN=$(LANE_DIR)/cases/floating_supply_in,is not on a POWER net)
 
-# constraints and taps on the placed layout
+# constraints and taps on the placed layout, with the level's own configuration
+LANE_SIGNOFF_CONFIG ?= signoff/lane_module.toml
 lane_module-early: $(LANE_DIR)/7_placed.def
-	$(SIGNOFF) run signoff/lane_module.toml --early $(LANE_DIR)/7_placed.def --out $(LANE_DIR)/early -j $(THREADS)
+	$(SIGNOFF) run $(LANE_SIGNOFF_CONFIG) --early $(LANE_DIR)/7_placed.def --out $(LANE_DIR)/early -j $(THREADS)
 
 # picture of the placed partition
 # the picture is reduced to a palette of 216 colours to stay small
@@ -301,7 +302,7 @@ lane_module-scan-sim-fails: $(LANE_SCAN_NETLIST) $(LANE_DIR)/6_stitch.chains
 
 # sign-off of the routed layout, the timing groups alone between layouts
 lane_module-signoff-timing: $(LANE_DIR)/final.def
-	$(SIGNOFF) run signoff/lane_module.toml --only slack,electrical,clocks,sdc,constrained \
+	$(SIGNOFF) run $(LANE_SIGNOFF_CONFIG) --only slack,electrical,clocks,sdc,constrained \
 		--out $(LANE_DIR)/signoff_timing -j $(THREADS)
 
 LANE_SIGNOFF_THREADS ?= $(THREADS)

@@ -70,7 +70,7 @@ rev13-bench-gates: $(REV13_SRC)/rtl.stamp $(REV13_SRC)/tb.stamp
 # The platform's path is absolute, because the GDS merge reads relative LEF paths from the DEF's folder.
 REV13_LANE_DIR = $(BUILD)/lane_module_rev13
 REV13_LANE_VARS = LANE_DIR=$(REV13_LANE_DIR) LANE_FILELIST=$(REV13_LANE_FILELIST) LANE_PLATFORM=$(abspath $(KIT_PLATFORM)) \
-	LANE_SDC_SUFFIX=_rev13 LANE_SDC_EXTRA=constraints/lane_module/phase_fifo.sdc \
+	LANE_SDC_SUFFIX=_rev13 LANE_SDC_EXTRA=constraints/lane_module/phase_fifo.sdc LANE_SIGNOFF_CONFIG=signoff/lane_module_rev13.toml \
 	LANE_SCRIPTS=flow/lane_module_rev13 LANE_HOOKS="tools/pnr_hooks.tcl tools/hold_hooks.tcl"
 
 lane_module_rev13-%: $(REV13_SRC)/rtl.stamp $(KIT_WITHDRAWN)
@@ -80,7 +80,7 @@ lane_module_rev13-%: $(REV13_SRC)/rtl.stamp $(KIT_WITHDRAWN)
 REV13_TOP_DIR = $(BUILD)/d2d_adapter_rev13
 REV13_TOP_THREADS ?= 8
 REV13_TOP_VARS = D2D_BUILD=$(REV13_TOP_DIR) D2D_FLOW=flow/d2d_adapter_rev13 D2D_PLATFORM=$(abspath $(KIT_PLATFORM)) \
-	D2D_FILELIST=$(REV13_TOP_FILELIST) D2D_THREADS=$(REV13_TOP_THREADS) D2D_FLAT_SDC_SUFFIX=_rev13 \
+	D2D_FILELIST=$(REV13_TOP_FILELIST) D2D_THREADS=$(REV13_TOP_THREADS) D2D_FLAT_SDC_SUFFIX=_rev13 D2D_SIGNOFF_CONFIG=signoff/d2d_adapter_rev13.toml \
 	D2D_PARTITION_LEF=$(REV13_LANE_DIR)/views/lane_module.lef D2D_PARTITION_LIB=$(REV13_LANE_DIR)/views/lane_module_slow.lib \
 	D2D_PARTITION_FAST_LIB=$(REV13_LANE_DIR)/views/lane_module_fast.lib D2D_PARTITION_DEF=$(REV13_LANE_DIR)/7_placed.def \
 	D2D_PARTITION_GDS=$(REV13_LANE_DIR)/final.gds D2D_PARTITION_NETLIST=$(REV13_LANE_DIR)/final.v \
@@ -89,6 +89,11 @@ REV13_TOP_VARS = D2D_BUILD=$(REV13_TOP_DIR) D2D_FLOW=flow/d2d_adapter_rev13 D2D_
 
 d2d_adapter_rev13-%: $(REV13_SRC)/rtl.stamp $(KIT_WITHDRAWN)
 	@D2D_PLATFORM_DIR=$(KIT_PLATFORM) $(MAKE) --no-print-directory d2d_adapter-$* $(REV13_TOP_VARS)
+
+# both levels' placements against the plan, and the check's refusal of broken ones
+.PHONY: rev13-check-floorplan
+rev13-check-floorplan: $(REV13_SRC)/rtl.stamp $(KIT_WITHDRAWN)
+	@D2D_PLATFORM_DIR=$(KIT_PLATFORM) $(MAKE) --no-print-directory check-floorplan check-floorplan-fails $(REV13_TOP_VARS)
 
 # sign-off of each level, a whole run
 REV13_LANE_SIGNOFF_THREADS ?= $(THREADS)
