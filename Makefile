@@ -24,7 +24,7 @@ include flow/signoff.mk
 .PHONY: test model-test function function-lane function-top layout-checks
 
 # checks run on every landing
-test: model-test bench-sim map-bench rev13-bench reset-check reset-check-fails function layout-checks
+test: model-test bench-sim map-bench rev13-bench rev13-fix-runs reset-check reset-check-fails function layout-checks
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests

@@ -30,7 +30,8 @@ $(REV13_SRC)/tb.stamp: $(REV13_BENCH_PATCHES) $(MAP_BENCH_SOURCES)
 # the bench copy of revision 1.3, which expects its ID, on its RTL: the released runs, every map run and
 # the released training run with the far map change of the sign-off list
 REV13_BENCH_LOGS = $(REV13_SRC)/bench
-REV13_BENCH_RUNS = $(BENCH_RUNS) $(addsuffix :1,$(MAP_BENCH_TESTS))
+REV13_FIX_RUNS = lane_info_bits:13 lane_slot_early:14 slip_last_frame:15 reset_after_done:16
+REV13_BENCH_RUNS = $(BENCH_RUNS) $(addsuffix :1,$(MAP_BENCH_TESTS)) $(REV13_FIX_RUNS)
 REV13_FAR_SWITCH = $(MAP_FAR_SWITCH_TEST)_far_switch
 REV13_BENCH_NETLIST ?= $(BUILD)/lane_module_rev13/final.v
 REV13_TOP_SOURCES = $(shell grep -v '^rtl/lane_module/' rtl/d2d_adapter.f | sed 's:^rtl/:$(REV13_SRC)/rtl/:')
@@ -64,6 +65,31 @@ rev13-bench-gates: $(REV13_SRC)/rtl.stamp $(REV13_SRC)/tb.stamp
 	  || failed="$$failed $(REV13_FAR_SWITCH)"; \
 	if [ -n "$$failed" ]; then echo "REV13 BENCH GATES FAIL:$$failed"; exit 1; fi; \
 	echo "REV13 BENCH GATES PASS"
+
+# the runs of revision 1.3's corrections on its RTL without rev13/rtl_fixes.patch, where each must end
+# in BENCH FAIL with an error of its own, not with the watchdog alone or with no verdict
+REV13_FIXES_PATCH = rev13/rtl_fixes.patch
+REV13_UNFIXED = $(BUILD)/rev13_unfixed
+REV13_UNFIXED_PATCHES = $(filter-out $(REV13_FIXES_PATCH),$(REV13_RTL_PATCHES))
+
+.PHONY: rev13-fix-runs
+
+rev13-fix-runs: $(REV13_SRC)/tb.stamp
+	@rm -rf $(REV13_UNFIXED) && mkdir -p $(REV13_UNFIXED)/logs
+	@cp -r rtl $(REV13_UNFIXED)/rtl
+	@cd $(REV13_UNFIXED) && for patch in $(REV13_UNFIXED_PATCHES); do patch -p0 --no-backup-if-mismatch -s < $(CURDIR)/$$patch || exit 1; done
+	@sed 's#^rtl/#$(REV13_UNFIXED)/rtl/#' rtl/d2d_adapter.f > $(REV13_UNFIXED)/d2d_adapter.f
+	@echo "RTL without the corrections: rtl/ with $(REV13_UNFIXED_PATCHES)"
+	@for run in $(REV13_FIX_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=$(REV13_UNFIXED)/logs/$$test.log; \
+	  if $(call bench_run,$$test,$$test,$$seed,-f $(REV13_UNFIXED)/d2d_adapter.f sim/fakeram_256x64.sv -f $(REV13_BENCH_FILELIST),$(REV13_UNFIXED)/logs); then \
+	    echo "not caught: $$test passed without the corrections"; failed="$$failed $$test"; \
+	  elif [ "$$(tail -1 $$log)" != "BENCH FAIL" ] || ! grep -m 1 ' ERROR ' $$log | grep -qv ' ERROR watchdog: '; then \
+	    echo "$$test ended without a failed check of its own"; failed="$$failed $$test"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "REV13 FIX RUNS FAIL:$$failed"; exit 1; fi; \
+	echo "REV13 FIX RUNS PASS"
 
 # the partition: the released flow's make rules on the updated kit, with revision 1.3's RTL and scripts
 # Every lane_module-* target of flow/lane_module.mk has a lane_module_rev13-* twin that builds in its own folder.
