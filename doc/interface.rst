@@ -138,7 +138,9 @@ and the slot count is not 0, the count is realigned: that cycle becomes slot
 changes. The fabric should assert the strobe once before any module is
 trained and may keep asserting it every frame. A realignment while modules
 are trained moves their transmit frame marks, and the far die then reports a
-slip.
+slip. The words of the first three slots after a realignment are placed under
+the schedule words of the old count, since the schedule is read two cycles
+ahead.
 
 After ``core_rst_n`` is released the count starts at slot 0 of frame 0 in
 the first cycle in which the core domain is out of reset.
@@ -147,8 +149,8 @@ Transmit path
 -------------
 
 A word presented at ``st_tx_data<m>`` with ``st_tx_valid<m>`` high in cycle c
-while the transmit side of module m is in traffic (``TX_TRAFFIC``) appears
-on ``phy_tx_data<m>`` in cycle c + 4, with valid and the frame mark on both
+while the transmit side of module m is in traffic appears on
+``phy_tx_data<m>`` in cycle c + 4, with valid and the frame mark on both
 control tracks. A word with ``st_tx_valid<m>`` low is sent the same way with
 valid at 0. Transmit latency is 4 cycles on every lane, before and after a
 repair.
@@ -200,12 +202,12 @@ Physical lanes that carry no logical lane (failed lanes and unused spares)
 are driven with 0. Both control tracks carry the same two bits: valid, and
 the frame mark, which is 1 in slot 0 of every frame.
 
-While the transmit side of module m is not in traffic (``TX_TRAFFIC`` is 0),
-``phy_tx_data<m>`` and ``phy_tx_ctl<m>`` carry the training pattern while
-``TRAINING`` is set and 0 otherwise (after reset, after a failed training,
-and after a slip found before the transmit side reached traffic). Stream
-words presented at ``st_tx_data<m>`` are then dropped. Each dropped word
-with ``st_tx_valid<m>`` high increments the module's ``DROP_COUNT``.
+While the transmit side of module m is not in traffic, ``phy_tx_data<m>``
+and ``phy_tx_ctl<m>`` carry the training pattern while ``TRAINING`` is set
+and 0 otherwise (after reset, after a failed training, and after a slip
+found before the transmit side reached traffic). Stream words presented at
+``st_tx_data<m>`` are then dropped. Each dropped word with
+``st_tx_valid<m>`` high increments the module's ``DROP_COUNT``.
 
 Receive path
 ------------
@@ -238,7 +240,8 @@ added, the receive latency stays within 9 cycles. Later trainings keep the
 choice of the first, as described below, so a repair by retraining does not
 change the latency.
 
-The module holds a receive offset, which is the receive slot count less the
+The module holds a receive offset, which is the receive slot count of the
+word in the FIFO read register (the count that ``RX_COUNT`` shows) less the
 top's slot count, modulo 256, in the same cycle. It sets the cycle in which
 the word of each far slot is delivered. The first training after
 ``core_rst_n``, or after a write to ``RX_OFFSET``, stores it together with
@@ -446,7 +449,10 @@ In slot s (top's count) of frame f, physical lane p carries the 16-bit word
      - bits 3i+2 to 3i of the 48-bit information word, with i = s mod 16
 
 and control track t carries frame mark (s = 0) and valid (s mod 2 = 1). The
-information word is fixed for a whole frame:
+pattern word of slot s is at ``phy_tx_data<m>`` four cycles after the top's
+count is s, as a traffic word of that slot would be.
+
+The information word is fixed for a whole frame:
 
 .. list-table::
    :header-rows: 1
@@ -468,6 +474,9 @@ information word is fixed for a whole frame:
    * - 47 to 28
      - 0
 
+``TRAIN_START`` clears DONE and LAST from the first word of the restarted
+pattern, and f1 and f2 change at the next slot 0.
+
 Receive training
 ~~~~~~~~~~~~~~~~
 
@@ -479,19 +488,24 @@ The receive side works on the raw physical lanes read from the FIFO:
    bits 15 to 8 are one more than in the previous cycle. The far pattern is
    seen steadily once 12 or more lanes (not necessarily the same ones) are
    in step in each of 32 cycles running. The receive slot count is then
-   loaded from the lowest lane in step. With more than six lanes broken the
+   loaded from the slot of the lowest lane that is in step with the same
+   slot as the two lanes above it, so that no single lane in step with a
+   wrong slot can set the count. With more than six lanes broken the
    pattern is never seen, and the module stays in ``TRAINING``. Where an
    offset is stored and the held read point is restored, Seek starts again
    with it before the count is loaded.
 #. Check. For the next 512 cycles a lane fails if any word differs from p
-   and the receive slot count in bits 15 to 3, and a control track fails if
-   its frame mark or valid differs from the pattern. Training fails when
+   and the receive slot count in bits 15 to 3, or in bits 2 to 0 from the
+   value that 10 or more of the 18 lanes carry there in that cycle, since
+   every lane carries the same information bits in a slot. A control track
+   fails if its frame mark or valid differs from the pattern. Training fails when
    more than two lanes, or both control tracks, fail. The module then shows
    ``FAILED``, sends 0 on its lanes and stays so until training is started
    again.
 #. Map. The failed lanes become the receive map (f1 < f2, 31 for none) and
    the lowest working control track is selected. The information word is
-   read from the lowest working lane over the next 16-slot group that starts
+   read from the lowest working lane, whose information bits agreed with
+   most lanes throughout Check, over the next 16-slot group that starts
    at a receive slot that is a multiple of 16. Bits 27 to 0 are read in
    slots 0 to 9 of the group. Its frame number, which is the frame of that
    group, loads the receive frame count after slot 9, and ``RX_COUNT`` shows
@@ -505,21 +519,28 @@ The receive side works on the raw physical lanes read from the FIFO:
    switch has been committed after the cycle in which training started
    (Armed switches, Transmit map switches and training).
 
+A far map that the map registers would refuse does not come from a far die
+that follows this specification, and what it loads is undefined.
+
 Leaving the pattern
 ~~~~~~~~~~~~~~~~~~~
 
 At slot 0 of each frame of the top's count the transmit side checks two
 conditions: this side's DONE has been sent for at least two whole frames,
 and the far side's DONE has been seen. When both hold, that frame is sent
-with LAST set, and traffic starts at the next slot 0, where the module's
-``TX_TRAFFIC`` status is set. The group that shows the far side's DONE also
-loads the transmit map, unless a committed transmit map switch holds off the
-reloads, and traffic is then sent on the switch's map.
+with LAST set, and traffic starts at the next slot 0. The group that shows
+the far side's DONE also loads the transmit map, unless a committed transmit
+map switch holds off the reloads, and traffic is then sent on the switch's
+map.
 
 The receive side keeps ``st_rx_valid`` at 0 and ignores frame marks until
 the receive slot 0 that follows a frame received with LAST set. Traffic is
 delivered from that slot on and ``RX_TRAFFIC`` is set. A module is trained
-when both ``TX_TRAFFIC`` and ``RX_TRAFFIC`` are set. A far die that starts
+when both ``TX_TRAFFIC`` and ``RX_TRAFFIC`` are set. ``TX_TRAFFIC`` is set
+three cycles after the slot-0 word that starts traffic is at
+``st_tx_data<m>``, and ``RX_TRAFFIC`` three cycles before the first delivered
+word is at ``st_rx_data<m>``. ``TRAINING`` clears one cycle after
+``TRAINED`` is set, so one read can show both. A far die that starts
 later is waited for without a time limit, and the module shows ``TRAINING``
 meanwhile.
 
@@ -534,7 +555,8 @@ found at the next frame mark, so up to one frame of words can be delivered
 misplaced before it is found. Three or more lost edges in a row, or a
 stopped clock, are found by the monitor within 7 cycles. Until then the
 read point keeps reading entries that are no longer written, so up to five
-words that were already delivered can be delivered again. On either event
+words that were already delivered can be delivered again. Two lost edges in
+a row are found by the monitor or at the next frame mark. On either event
 the module clears ``RX_TRAFFIC``, and neither the word whose check found
 the event nor any later word is delivered. It sets the sticky bit
 ``EVENTS.SLIP`` or ``EVENTS.CLOCK`` (both when both are found in one cycle),
@@ -544,6 +566,10 @@ yet, it stops sending the pattern and sends 0 until training is started
 again, because ``TRAINING`` is cleared. Retraining is a step for both dies:
 a die whose far side restarts training without it keeps delivering the
 pattern as traffic, so software restarts the module on both dies.
+
+Before traffic neither check acts. A forwarded clock that stops during
+training leaves the last FIFO words to be read as the far pattern, which can
+load any transmit map, and software restarts training on both dies.
 
 Register port
 -------------
@@ -605,7 +631,8 @@ unused addresses are acknowledged with no effect and read 0.
      - WO
      -
      - bit m starts training of module m. Bits written together start their
-       modules in the same cycle
+       modules in the same cycle, and their transmit sides carry the pattern
+       from the same cycle, whatever state each was in
    * - 0x0005
      - ``TRAIN_STATUS``
      - RO
@@ -739,7 +766,8 @@ logic behind it is in reset.
        dropped, ``st_rx_valid<m>``, ``st_rx_data<m>`` and ``phy_tx_*`` are 0,
        and the FIFOs are not written. SRAM contents are kept. The slot count
        restarts at 0. Register accesses are acknowledged without effect,
-       read 0 and set ``PORT_STATUS.DROPPED``
+       read 0 and set ``PORT_STATUS.DROPPED``. A request that the core side
+       has finished keeps its response until ``reg_clk`` has taken it
    * - ``reg_rst_n``
      - ``reg_clk``
      - ``reg_ack`` goes low and ``reg_rdata`` to 0 at the next rising edge
@@ -796,10 +824,11 @@ Hazards
      - Dropped, and counted in ``DROP_COUNT`` outside reset
    * - The halves of a schedule word in either order or to different slots
      - Each half-write changes only its own half, so the order is free
-   * - A forwarded clock losing one edge
+   * - A forwarded clock losing one edge in traffic
      - Found at the next frame mark. Up to one frame of words is delivered
        misplaced first
-   * - A forwarded clock losing three or more edges in a row, stopping or restarting
+   * - A forwarded clock losing three or more edges in a row, stopping or
+       restarting in traffic
      - Found within 7 cycles. Up to five words already delivered can be
        delivered again first. After a restart the module stays untrained
        until training is started again
@@ -891,8 +920,8 @@ partition side.
      - in
      - 17
      - ``ctl_slot_zero`` is 1 in the cycle in which the word at the
-       partition's ``st_tx_data`` has slot 0, and ``ctl_frame`` is then that
-       word's frame
+       partition's ``st_tx_data`` has slot 0, and ``ctl_frame`` is the frame
+       of the word at the partition's ``st_tx_data`` in every cycle
    * - ``ctl_train``
      - in
      - 1
@@ -913,7 +942,13 @@ the top's stream register, and its ``st_rx_data`` one cycle ahead.
 With ``cfg_valid`` high in cycle v, ``cfg_ack`` is high in cycle v + 3 for a
 register or a refused schedule write, v + 4 for a schedule read and v + 5
 for a schedule write. A register write takes effect at the end of cycle
-v + 2.
+v + 2. A read returns the value of cycle v + 2, and a schedule read the word
+of the bank that is the shadow in cycle v + 2, so an enable bit of ``ARM``
+reads 1 in the cycle of its commitment.
+
+The module's logic leaves reset one cycle after ``core_rst_n`` rises, and
+``cfg_valid`` and ``ctl_train`` are ignored in the cycle in which
+``core_rst_n`` first reads 1.
 
 Revisions and errata
 --------------------
@@ -927,8 +962,10 @@ chain 3 of each module, which is therefore one register longer. ``ID`` reads
 the same in both revisions, so software that cannot tell the revision from
 the part keeps the workaround of revision 1.1.
 
-Revision 1.3 has revision 1.2's function, laid out anew on the updated kit
-with the same outline, pins and pin order at both levels. Its ``ID`` gives
+Revision 1.3 has revision 1.2's function without the errata that the table
+below gives for both, laid out anew on the updated kit with the same
+outline, pins and pin order at both levels. This specification gives the
+behaviour of revision 1.3. Its ``ID`` gives
 the revision in bits 15 to 0, major number in bits 15 to 8 and minor number
 in bits 7 to 0. Revisions 1.1 and 1.2 read 0x0001 there, from before the
 field was numbered so.
@@ -962,8 +999,36 @@ field was numbered so.
        later word.
      - Arm a transmit map switch only for a frame after the first frame of
        traffic.
+   * - 1.1 and 1.2
+     - Check compares bits 15 to 3 of each lane only, and the information
+       word is read from the lowest working lane alone. A lane that is wrong
+       only in bits 2 to 0 passes training and corrupts those bits of every
+       word that it carries, and as the lowest working lane it corrupts the
+       information word.
+     - Check the delivered words end to end after training, and map a lane
+       that corrupts them out by a receive map switch and the far die's
+       transmit map switch for the same frame.
+   * - 1.1 and 1.2
+     - Seek loads the receive slot count from the lowest lane in step. One
+       lane in step with a wrong slot, as the lowest lane in step, fails
+       every other lane in Check, and training fails.
+     - None. The module stays untrained.
+   * - 1.1 and 1.2
+     - A slip or stopped clock found in the frame that carries LAST, while
+       the transmit side still sends the pattern, does not stop the
+       transmit side, which enters traffic at the next slot 0 and sends
+       stream words without ``TRAINING``.
+     - Restart training on both dies after every ``EVENTS.SLIP`` or
+       ``EVENTS.CLOCK``, as for any slip.
+   * - 1.1 and 1.2
+     - A core reset clears the register port's finished state at once. A
+       read that meets the start of a core reset just after the core side
+       has finished it can be acknowledged with some bits of the read word
+       and some of 0, with ``DROPPED`` clear.
+     - Discard register reads that may have met the start of a core reset,
+       and read again.
    * - 1.2
-     - None known. ``ID`` reads as in revision 1.1.
+     - None besides the above. ``ID`` reads as in revision 1.1.
      - None.
    * - 1.3
      - None known.
