@@ -632,11 +632,11 @@ synchronised copy is high. In a real chip the ``reg_clk`` side samples the
 33 bits at any time against ``core_clk``, whereas RTL simulation resolves the
 race in one order, in which the value check alone passes.
 
-The Interface specification's Check step compares bits 15 to 3 alone, and
-its Seek step loads the receive count from the lowest lane in step. The
-outcomes that lane_info_bits and lane_slot_early require therefore go
-beyond its present text, which must state them before the corrections are
-signed off.
+The outcomes that lane_info_bits and lane_slot_early require are those of
+the Seek, Check and Map steps as the Interface specification states them
+for the corrected revision 1.3 (Training, Receive training), where revision
+1.3's RTL compares bits 15 to 3 alone and loads the receive count from the
+lowest lane in step.
 
 Surviving mutants
 -----------------
