@@ -25,7 +25,8 @@ include flow/signoff.mk
 	rev13-layout-checks
 
 # checks run on every landing
-test: model-test bench-sim map-bench rev13-bench reset-check reset-check-fails function layout-checks rev13-layout-checks
+test: model-test bench-sim map-bench rev13-bench rev13-fix-runs reset-check reset-check-fails function layout-checks \
+	rev13-layout-checks
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
