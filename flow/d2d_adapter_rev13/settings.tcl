@@ -80,5 +80,7 @@ set alignment_target 30
 
 # repair after the tree
 set hold_margin 10
-set routed_hold_margin 12
+# sign-off's extraction read a stream input into T0 2.6 ps faster than the router's after the routed repair
+# (12.0 against 9.4 ps at FF), so the routed repair keeps 3 ps over the flow's margin
+set routed_hold_margin 13
 set routed_slew_limit 256
