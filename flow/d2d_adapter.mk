@@ -137,6 +137,24 @@ $(D2D_BUILD)/%_clocks.txt: $(D2D_BUILD)/%_clocks.inputs
 	$(PNR) $(D2D_FLOW)/clocks.tcl > $(D2D_BUILD)/clocks_$*.log 2>&1 || (tail -20 $(D2D_BUILD)/clocks_$*.log; exit 1)
 	cat $@
 
+# insertion delays of the routed top at SS and at FF, each on the extracted layout with the partition's view of
+# the same corner, in a folder of their own
+# The layout is checked in the recipe rather than named, so that make does not rebuild it. The clock report
+# takes the partition's insertion from D2D_PARTITION_LIB, which is the fast view in the FF session.
+D2D_INSERTION = $(D2D_BUILD)/insertion
+.PHONY: d2d_adapter-insertion
+d2d_adapter-insertion:
+	@test -f $(D2D_BUILD)/final.odb || { echo "missing: $(D2D_BUILD)/final.odb"; exit 1; }
+	@for corner in slow fast; do \
+		view=$$(test $$corner = slow && echo $(D2D_PARTITION_LIB) || echo $(D2D_PARTITION_FAST_LIB)); \
+		rm -rf $(D2D_INSERTION)/$$corner && mkdir -p $(D2D_INSERTION)/$$corner && \
+		ln -s $(abspath $(D2D_BUILD))/final.odb $(D2D_INSERTION)/$$corner/final.odb && \
+		$(D2D_LAYOUT_ENV) D2D_RESULTS=$(D2D_INSERTION)/$$corner D2D_CORNERS=$$corner D2D_SDC=constraints/d2d_adapter/func.sdc \
+		D2D_PARTITION_LIB=$$view D2D_STAGE=final $(PNR) $(D2D_FLOW)/clocks.tcl > $(D2D_INSERTION)/$$corner/clocks.log 2>&1 \
+		|| { tail -20 $(D2D_INSERTION)/$$corner/clocks.log; exit 1; }; \
+		echo "$$corner:"; cat $(D2D_INSERTION)/$$corner/final_clocks.txt; \
+	done
+
 $(D2D_BUILD)/func_timing.txt $(D2D_BUILD)/shift_timing.txt: $(D2D_BUILD)/%_timing.txt: $(D2D_BUILD)/placed_timing.inputs
 	$(D2D_LAYOUT_ENV) D2D_SDC=constraints/d2d_adapter/$*.sdc D2D_STAGE=placed \
 	$(PNR) $(D2D_FLOW)/timing.tcl > $(D2D_BUILD)/timing_$*.log 2>&1 || (tail -20 $(D2D_BUILD)/timing_$*.log; exit 1)

@@ -6,7 +6,7 @@ REV13_TOP_SIGNOFF = $(REV13_TOP_DIR)/signoff
 REV13_FLAT_THREADS ?= 4
 
 .PHONY: rev13-checks rev13-withdrawn-cells rev13-sram rev13-partitions rev13-scan-sim rev13-reset-check-gates \
-	rev13-flat-timing rev13-targets rev13-cell-counts
+	rev13-flat-timing rev13-targets rev13-cell-counts rev13-integration
 
 rev13-checks: rev13-withdrawn-cells rev13-sram rev13-partitions rev13-bench rev13-bench-gates
 	@$(MAKE) --no-print-directory lane_module_rev13-equiv
@@ -57,3 +57,16 @@ rev13-cell-counts:
 	@$(MAKE) --no-print-directory cell-counts CELL_COUNTS_BUILD=$(BUILD)/cell_counts/rev13 \
 		CELL_COUNTS_PARTITION_DEF=$(REV13_LANE_DIR)/final.def CELL_COUNTS_TOP_DEF=$(REV13_TOP_DIR)/final.def \
 		CELL_COUNTS_CAPTION="Cells by kind, revision 1.3"
+
+# the tables of the chip integration notes, from the routed top's clocks at SS and FF and both levels' whole
+# sign-off runs
+REV13_INTEGRATION_FIGURES ?= doc/integration_figures.rst
+REV13_INTEGRATION_RUN ?= make signoff of commit $(shell git rev-parse --short HEAD)
+rev13-integration:
+	@$(call eco_layouts,$(REV13_TOP_DIR)/final.odb $(REV13_TOP_DIR)/bumps.csv $(REV13_LANE_DIR)/reports/clocks_final.txt \
+		$(REV13_LANE_SIGNOFF)/report.json $(REV13_TOP_SIGNOFF)/report.json)
+	@$(MAKE) --no-print-directory d2d_adapter_rev13-insertion
+	@$(PYTHON) scripts/integration_figures.py --slow $(REV13_TOP_DIR)/insertion/slow/final_clocks.txt \
+		--fast $(REV13_TOP_DIR)/insertion/fast/final_clocks.txt --partition-clocks $(REV13_LANE_DIR)/reports/clocks_final.txt \
+		--partition-report $(REV13_LANE_SIGNOFF)/report.json --top-report $(REV13_TOP_SIGNOFF)/report.json \
+		--bumps $(REV13_TOP_DIR)/bumps.csv --run "$(REV13_INTEGRATION_RUN)" --out $(REV13_INTEGRATION_FIGURES)

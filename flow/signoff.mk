@@ -23,7 +23,7 @@ endef
 # The plan keeps to 15 cores, 47 GB and a one-minute load of 15 in two rows of steps, each step waiting for
 # the one before it in its row, so that at most two steps run at a time. The first row runs the frozen and kit
 # update builds with their short checks, the frozen and kit update tops' whole runs, then the flat timing,
-# checks, second DRC draw, targets and hand-off of every revision. The second row runs the four partitions'
+# checks, second DRC draw, targets and hand-off of every revision, and revision 1.3's integration tables. The second row runs the four partitions'
 # whole runs, the functional ECO's and revision 1.3's builds, then the functional ECO's and revision 1.3's
 # tops' whole runs. Each row holds one top-level whole run at a time, of up to 24 GB. The builds keep the
 # thread counts that their layouts were made at (the router's results repeat at a fixed count): eight for the
@@ -59,6 +59,7 @@ $(eval $(call signoff_step,rev13-flat,rev13-flat-timing,rev13-top rev13-lane-sig
 $(eval $(call signoff_step,handoff-rev13-lane,handoff-lane_module-rev13,rev13-lane-signoff rev13-flat,THREADS=5))
 $(eval $(call signoff_step,map-targets,map-targets,map-top-signoff handoff-rev13-lane,THREADS=5))
 $(eval $(call signoff_step,rev13-targets,rev13-targets rev13-cell-counts,rev13-top-signoff map-targets,THREADS=5))
+$(eval $(call signoff_step,rev13-integration,rev13-integration,rev13-top-signoff rev13-targets,THREADS=5))
 
 # second row
 # THREADS caps the steps whose own setting would take the make default of eight.
@@ -74,7 +75,7 @@ $(eval $(call signoff_step,map-top-signoff,map-signoff-d2d_adapter,map-top map-l
 $(eval $(call signoff_step,rev13-top-signoff,rev13-signoff-d2d_adapter,rev13-top rev13-lane-signoff map-top-signoff,REV13_TOP_SIGNOFF_THREADS=5))
 
 # the tops of the functional ECO's and revision 1.3's hand-off, then the checks across the four revisions
-$(eval $(call signoff_step,handoff,handoff handoff-fails,map-top-signoff rev13-top-signoff rev13-targets,THREADS=5))
+$(eval $(call signoff_step,handoff,handoff handoff-fails,map-top-signoff rev13-top-signoff rev13-integration,THREADS=5))
 
 .PHONY: signoff signoff-steps d2d_adapter-drc-seed release
 
