@@ -558,8 +558,9 @@ the patched bench on the patched RTL, the training run passes there with
 copy of the patched RTL with mutant 100 (below). ``make map-bench-gates``
 runs the nine and that training run on a partition netlist
 (``MAP_BENCH_NETLIST``) under the patched top, and ``make rev13-bench`` runs
-the twelve, the nine, that training run and the four runs of revision 1.3's
-corrections with revision 1.3's bench copy and RTL. The results are in the run records Transmit map switch runs and
+the twelve, the nine, that training run and the four training and register
+port runs with revision 1.3's bench copy and RTL. The results are in the run
+records Transmit map switch runs and
 Transmit map runs at the commitment, and mutant 100.
 
 map_cancel_commit and map_train_commit take their writes in the cycle of the
@@ -573,25 +574,25 @@ loads the transmit map once, at the far side's first DONE, unless a
 transmit map switch has been committed since training started, as revision
 1.2 does (M-10).
 
-Revision 1.3 correction runs
-----------------------------
+Training and register port runs
+-------------------------------
 
-Four runs check behaviour that revision 1.3's RTL gets wrong and that its
-corrections (``rev13/rtl_fixes.patch``) are to restore. They are kept in
-``rev13/bench.patch``, with a PHY fault that flips chosen bits of one
-receive lane or sets its slot field one ahead, and ``make rev13-bench`` and
-``make rev13-bench-gates`` run them after the other runs of revision 1.3.
-``make rev13-fix-runs`` builds revision 1.3's RTL without the corrections in
-``build/rev13_unfixed`` and passes only when each of the four ends in
-``BENCH FAIL`` with a failed check other than the watchdog.
+Four runs of revision 1.3's bench copy (``rev13/bench.patch``) check the
+behaviour that the errata of revisions 1.1 and 1.2 break (Interface
+specification, Revisions and errata). The far die model gains a PHY fault
+that flips chosen bits of one receive lane or sets its slot field one ahead.
+``make rev13-bench`` and ``make rev13-bench-gates`` run them after the other
+runs of revision 1.3, and ``make rev13-fix-runs`` builds revision 1.3's RTL
+without ``rev13/rtl_fixes.patch`` in ``build/rev13_unfixed`` and passes only
+when each of the four ends in ``BENCH FAIL`` with a failed check other than
+the watchdog.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 20 80
 
    * - Run
      - Drives and checks
-     - Revision 1.3 RTL, first error
    * - lane_info_bits
      - Every module trains with bits 2 to 0 of one receive lane flipped by a
        constant from 1 to 7 (lane 0 on the even modules, lanes 3, 7, 11 and
@@ -599,44 +600,31 @@ receive lane or sets its slot field one ahead, and ``make rev13-bench`` and
        that is its own inverse at both dies. The lane must be in
        ``TRAIN_RESULT`` and ``RX_MAP``, the module trained, and every word
        delivered as sent.
-     - module 4: ``st_rx_data`` not 0 while the receive side is not in
-       traffic
    * - lane_slot_early
      - Receive lane 0 in step with a slot field one ahead (even modules), or
        with bits 15 and 9 flipped (odd modules). Each module must train with
        ``TRAIN_RESULT`` 0x00001, lane 0 as f1 of ``RX_MAP``, and every word
        delivered as sent.
-     - module 0: block pattern wrong on lane 0, because the module failed
-       its training
    * - slip_last_frame
      - Seven receive lanes dead for 1,200 cycles, so that the far die leaves
        its pattern first. About 40 slots into the frame in which the module
        sends LAST, the forwarded clock stops (even modules) or loses one edge
        (odd modules). ``phy_tx_data`` and ``phy_tx_ctl`` must be 0 from the
        next slot 0 on, ``STATUS`` bits 4 to 0 clear, ``EVENTS.CLOCK`` or
-       ``EVENTS.SLIP``, ``SLIP_COUNT`` 1, and every presented word counted
+       ``EVENTS.SLIP`` set, ``SLIP_COUNT`` 1, and every presented word counted
        in ``DROP_COUNT``.
-     - module 0: ``phy_tx_ctl`` 0101 after a fault in its LAST frame
    * - reset_after_done
      - Thirteen reads of ``ID``, each met by ``core_rst_n`` 20 ns to 23 ns
        after the core side's answer, in steps of 250 ps. Each acknowledge
        must carry ``ID`` with ``DROPPED`` clear or 0 with ``DROPPED`` set.
-     - register response changed from 4d440103 (dropped 0) to 00000000
-       (dropped 1) while answered
 
-The patched bench also holds an assertion in every run, on signals inside
-``reg_port``, because the bench cannot see the hazard at the ports. The
-response data and its dropped bit must not change while the request is held
-in the ``reg_clk`` domain and either the core side's done or its
-synchronised copy is high. In a real chip the ``reg_clk`` side samples the
-33 bits at any time against ``core_clk``, whereas RTL simulation resolves the
-race in one order, in which the value check alone passes.
-
-The outcomes that lane_info_bits and lane_slot_early require are those of
-the Seek, Check and Map steps as the Interface specification states them
-for the corrected revision 1.3 (Training, Receive training), where revision
-1.3's RTL compares bits 15 to 3 alone and loads the receive count from the
-lowest lane in step.
+The bench copy also holds an assertion in every run, on signals inside
+``reg_port``, because the hazard cannot be seen at the ports. The response
+data and its dropped bit must not change while the request is held in the
+``reg_clk`` domain and either the core side's done or its synchronised copy
+is high. In a chip the ``reg_clk`` side can sample the 33 bits at any time
+against ``core_clk``, whereas RTL simulation resolves the race in one order,
+in which the value check alone passes.
 
 Surviving mutants
 -----------------
