@@ -25,8 +25,8 @@ include flow/signoff.mk
 	rev13-layout-checks
 
 # checks run on every landing
-test: model-test bench-sim map-bench rev13-bench rev13-fix-runs reset-check reset-check-fails function layout-checks \
-	rev13-layout-checks
+test: model-test bench-sim map-bench rev13-bench rev13-fix-runs reset-check reset-check-fails rev13-reset-check function \
+	layout-checks rev13-layout-checks
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -40,10 +40,10 @@ function-lane:
 	$(SIGNOFF) run signoff/lane_module.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/lane_module.function
 
 # revision 1.3, which is handed over, on its patched RTL and bench copy
-function-rev13-top: rev13-sources
+function-rev13-top: rev13-sources $(KIT_WITHDRAWN)
 	$(SIGNOFF) run signoff/d2d_adapter_rev13.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/d2d_adapter_rev13.function
 
-function-rev13-lane: rev13-sources
+function-rev13-lane: rev13-sources $(KIT_WITHDRAWN)
 	$(SIGNOFF) run signoff/lane_module_rev13.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/lane_module_rev13.function
 
 # the partition through placement with its checks, then its views for the
@@ -55,7 +55,8 @@ layout-checks:
 	$(MAKE) d2d_adapter-place d2d_adapter-early check-floorplan check-floorplan-fails
 
 # the same for revision 1.3 on the updated kit, each early check with the level's own configuration
-rev13-layout-checks:
+# The updated kit is made here first, so that no two recipes of a parallel make build it at once.
+rev13-layout-checks: $(KIT_WITHDRAWN)
 	$(MAKE) lane_module_rev13-place lane_module_rev13-place-fails lane_module_rev13-equiv lane_module_rev13-early
 	$(MAKE) lane_module_rev13-views lane_module_rev13-scan-sim lane_module_rev13-scan-sim-fails
 	$(MAKE) d2d_adapter_rev13-place d2d_adapter_rev13-early rev13-check-floorplan

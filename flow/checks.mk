@@ -16,11 +16,13 @@ reset_check_verdict = status=$$?; line=$$(grep '^RESET CHECK ' $(1) | tail -1); 
 
 .PHONY: reset-check reset-check-gates reset-check-fails
 
+RESET_CHECK_TOP_FILELIST ?= rtl/d2d_adapter.f
+RESET_CHECK_LANE_FILELIST ?= rtl/lane_module.f
 reset-check:
 	@mkdir -p $(RESET_CHECK_DIR)
-	@$(call sim_rtl,-f rtl/d2d_adapter.f $(RESET_CHECK_BENCH),reset_check_tb) > $(RESET_CHECK_DIR)/rtl_d2d_adapter.log 2>&1; \
+	@$(call sim_rtl,-f $(RESET_CHECK_TOP_FILELIST) $(RESET_CHECK_BENCH),reset_check_tb) > $(RESET_CHECK_DIR)/rtl_d2d_adapter.log 2>&1; \
 	$(call reset_check_verdict,$(RESET_CHECK_DIR)/rtl_d2d_adapter.log,d2d_adapter RTL)
-	@$(call sim_rtl,-D PARTITION -f rtl/lane_module.f $(RESET_CHECK_BENCH),reset_check_tb) > $(RESET_CHECK_DIR)/rtl_lane_module.log 2>&1; \
+	@$(call sim_rtl,-D PARTITION -f $(RESET_CHECK_LANE_FILELIST) $(RESET_CHECK_BENCH),reset_check_tb) > $(RESET_CHECK_DIR)/rtl_lane_module.log 2>&1; \
 	$(call reset_check_verdict,$(RESET_CHECK_DIR)/rtl_lane_module.log,lane_module RTL)
 
 # routed netlists with the kit's cell models, every flop starting unknown

@@ -5,7 +5,7 @@ REV13_LANE_SIGNOFF = $(REV13_LANE_DIR)/signoff
 REV13_TOP_SIGNOFF = $(REV13_TOP_DIR)/signoff
 REV13_FLAT_THREADS ?= 4
 
-.PHONY: rev13-checks rev13-withdrawn-cells rev13-sram rev13-partitions rev13-scan-sim rev13-reset-check-gates \
+.PHONY: rev13-checks rev13-withdrawn-cells rev13-sram rev13-partitions rev13-scan-sim rev13-reset-check rev13-reset-check-gates \
 	rev13-flat-timing rev13-targets rev13-cell-counts rev13-integration
 
 rev13-checks: rev13-withdrawn-cells rev13-sram rev13-partitions rev13-bench rev13-bench-gates
@@ -30,6 +30,11 @@ rev13-scan-sim:
 	@$(MAKE) --no-print-directory lane_module_rev13-scan-sim lane_module_rev13-scan-sim-fails
 	@$(MAKE) --no-print-directory d2d_adapter_rev13-scan-sim d2d_adapter_rev13-scan-sim-fails \
 		D2D_PARTITION_CHAINS=$(REV13_LANE_DIR)/6_stitch.chains
+
+# the four-state reset check of revision 1.3's RTL, and of its routed netlists
+rev13-reset-check: $(REV13_SRC)/rtl.stamp
+	@$(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(BUILD)/reset_check_rev13 \
+		RESET_CHECK_TOP_FILELIST=$(REV13_TOP_FILELIST) RESET_CHECK_LANE_FILELIST=$(REV13_LANE_FILELIST)
 
 rev13-reset-check-gates:
 	@$(MAKE) --no-print-directory reset-check-gates RESET_CHECK_DIR=$(BUILD)/reset_check_rev13 \

@@ -54,7 +54,7 @@ $(eval $(call signoff_step,handoff-frozen,handoff-lane_module-frozen handoff-d2d
 $(eval $(call signoff_step,handoff-lanes,handoff-lane_module-eco handoff-lane_module-map,eco-lane-signoff map-lane-signoff handoff-frozen,THREADS=5))
 $(eval $(call signoff_step,eco-targets,eco-targets,eco-top-signoff handoff-lanes,THREADS=5))
 $(eval $(call signoff_step,handoff-eco,handoff-d2d_adapter-eco,eco-top-signoff eco-targets,THREADS=5))
-$(eval $(call signoff_step,rev13-checks,rev13-checks rev13-scan-sim rev13-reset-check-gates,rev13-top handoff-eco,THREADS=5))
+$(eval $(call signoff_step,rev13-checks,rev13-checks rev13-scan-sim rev13-reset-check rev13-reset-check-gates,rev13-top handoff-eco,THREADS=5))
 $(eval $(call signoff_step,rev13-flat,rev13-flat-timing,rev13-top rev13-lane-signoff rev13-checks,REV13_FLAT_THREADS=5))
 $(eval $(call signoff_step,handoff-rev13-lane,handoff-lane_module-rev13,rev13-lane-signoff rev13-flat,THREADS=5))
 $(eval $(call signoff_step,map-targets,map-targets,map-top-signoff handoff-rev13-lane,THREADS=5))
