@@ -80,7 +80,8 @@ set alignment_target 30
 
 # repair after the tree
 set hold_margin 10
-# sign-off's extraction read a stream input into T0 2.6 ps faster than the router's after the routed repair
-# (12.0 against 9.4 ps at FF), so the routed repair keeps 3 ps over the flow's margin
-set routed_hold_margin 13
+# After the routed repair sign-off's extraction read the shortest paths of the middle modules up to 5.1 ps
+# faster than the router's (a scan link of u_stream4 at 14.5 against 9.4 ps at FF, 20 stream inputs into T0
+# under 10 ps), so the routed repair keeps 5 ps over the flow's margin
+set routed_hold_margin 15
 set routed_slew_limit 256
