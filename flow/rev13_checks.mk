@@ -65,7 +65,7 @@ rev13-cell-counts:
 
 # the tables of the chip integration notes, from the routed top's clocks at SS and FF and both levels' whole
 # sign-off runs
-REV13_INTEGRATION_FIGURES ?= doc/integration_figures.rst
+REV13_INTEGRATION_FIGURES ?= doc/integration
 REV13_INTEGRATION_RUN ?= make signoff of commit $(shell git rev-parse --short HEAD)
 rev13-integration:
 	@$(call eco_layouts,$(REV13_TOP_DIR)/final.odb $(REV13_TOP_DIR)/bumps.csv $(REV13_LANE_DIR)/reports/clocks_final.txt \
