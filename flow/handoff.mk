@@ -134,13 +134,13 @@ define handoff_sdc
 	work=$(HANDOFF_SDC_WORK)/$(1)_$(2); rm -rf $$work && mkdir -p $$work; \
 	for mode in $(HANDOFF_MODES); do \
 		for corner in slow fast; do \
-			$(call handoff_sdc_session,resolve,$$corner,$(3),$(4),$(5),$(6),constraints/$(1)/$$mode$(call handoff_sdc_suffix,$(1),$(2)).sdc,$$work/$${mode}_$$corner); \
+			$(call handoff_sdc_session,resolve,$$corner,$(3),$(4),$(5),$(6),constraints/$(1)/$${mode}$(call handoff_sdc_suffix,$(1),$(2)).sdc,$$work/$${mode}_$$corner); \
 		done; \
 		$(PYTHON) scripts/handoff_sdc.py merge --out $$folder/sdc/$$mode.sdc \
 			--slow $$work/$${mode}_slow.sdc --slow-refs $$work/$${mode}_slow.refs \
 			--fast $$work/$${mode}_fast.sdc --fast-refs $$work/$${mode}_fast.refs \
 			--header "$(1) $$mode mode, written by make handoff with scripts/handoff_sdc.tcl and scripts/handoff_sdc.py" \
-			--header "from constraints/$(1)/$$mode$(call handoff_sdc_suffix,$(1),$(2)).sdc on $(strip $(5)) with the parasitics in $(strip $(6))." \
+			--header "from constraints/$(1)/$${mode}$(call handoff_sdc_suffix,$(1),$(2)).sdc on $(strip $(5)) with the parasitics in $(strip $(6))." \
 			--header "Port delays are counted from the clock source, and -max values hold the slow corner's clock" \
 			--header "arrivals and -min values the fast corner's. Times in ps, capacitances in fF." \
 			> $$work/$$mode.merge || { cat $$work/$$mode.merge; exit 1; }; \
@@ -152,7 +152,7 @@ define handoff_sdc
 				|| { cat $$work/$${mode}_$$corner.compare; exit 1; }; \
 			sed 's/^/handoff: /' $$work/$${mode}_$$corner.compare; \
 		done; \
-		printf 'derived\t%s\t%s\t%s\n' sdc/$$mode.sdc constraints/$(1)/$$mode$(call handoff_sdc_suffix,$(1),$(2)).sdc \
+		printf 'derived\t%s\t%s\t%s\n' sdc/$$mode.sdc constraints/$(1)/$${mode}$(call handoff_sdc_suffix,$(1),$(2)).sdc \
 			"make handoff, scripts/handoff_sdc.tcl and scripts/handoff_sdc.py on $(strip $(5))" >> $$sources; \
 	done
 endef

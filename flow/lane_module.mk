@@ -209,7 +209,7 @@ $(LANE_DIR)/final.gds: $(LANE_DIR)/final.def $(LANE_SCRIPTS)/gds.py
 # placed timing in both modes
 $(LANE_DIR)/reports/timing_func.txt $(LANE_DIR)/reports/timing_shift.txt &: $(LANE_DIR)/timing.inputs
 	@for mode in func shift; do \
-	env $(LANE_ENV) SDC_FILE=constraints/lane_module/$$mode$(LANE_SDC_SUFFIX).sdc STAGE_IN=$(LANE_DIR)/7_placed STAGE_OUT=$(LANE_DIR)/reports/timing_$$mode \
+	env $(LANE_ENV) SDC_FILE=constraints/lane_module/$${mode}$(LANE_SDC_SUFFIX).sdc STAGE_IN=$(LANE_DIR)/7_placed STAGE_OUT=$(LANE_DIR)/reports/timing_$$mode \
 	$(PNR) $(LANE_SCRIPTS)/timing.tcl $(call lane_log,timing_$$mode); \
 	grep -h '^\(mode\|setup\|hold\|cells\)' $(LANE_DIR)/reports/timing_$$mode.txt; \
 	done
