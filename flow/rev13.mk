@@ -25,6 +25,8 @@ $(REV13_SRC)/tb.stamp: $(REV13_BENCH_PATCHES) $(MAP_BENCH_SOURCES)
 	@cp -r tb $(REV13_SRC)/tb
 	@cd $(REV13_SRC) && for patch in $(REV13_BENCH_PATCHES); do patch -p0 --no-backup-if-mismatch -s < $(CURDIR)/$$patch || exit 1; done
 	@sed 's#^tb/#$(REV13_SRC)/tb/#' tb/bench.f > $(REV13_BENCH_FILELIST)
+	@# the register response check, bound into the design, stays out of the sign-off bench's files
+	@echo $(REV13_SRC)/tb/response_check.sv >> $(REV13_BENCH_FILELIST)
 	@touch $@
 
 # the bench copy of revision 1.3, which expects its ID, on its RTL: the released runs, every map run and
