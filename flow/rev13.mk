@@ -94,6 +94,31 @@ rev13-fix-runs: $(REV13_SRC)/tb.stamp
 	if [ -n "$$failed" ]; then echo "REV13 FIX RUNS FAIL:$$failed"; exit 1; fi; \
 	echo "REV13 FIX RUNS PASS"
 
+# survivor 1 of revision 1.3's partition draw, bit 5 of lane 3 read as 0 in the lane check, in a copy of
+# its RTL; lane_number_bits must end in BENCH FAIL on it with an error other than the watchdog
+REV13_MUTANT_1 = $(BUILD)/rev13_mutant_1
+REV13_MUTANT_1_SED = tests/cases/lane_number_stuck.sed
+REV13_MUTANT_1_FILE = rtl/lane_module/lane_training.sv
+REV13_MUTANT_1_TEST = lane_number_bits
+REV13_MUTANT_1_SEED = $(patsubst $(REV13_MUTANT_1_TEST):%,%,$(filter $(REV13_MUTANT_1_TEST):%,$(REV13_MUTANT_RUNS)))
+REV13_MUTANT_1_LOG = $(REV13_MUTANT_1)/$(REV13_MUTANT_1_TEST).log
+
+.PHONY: rev13-mutant-1
+
+rev13-mutant-1: $(REV13_SRC)/rtl.stamp $(REV13_SRC)/tb.stamp
+	@rm -rf $(REV13_MUTANT_1) && mkdir -p $(REV13_MUTANT_1)
+	@cp -r $(REV13_SRC)/rtl $(REV13_MUTANT_1)/rtl
+	@sed -f $(REV13_MUTANT_1_SED) $(REV13_SRC)/$(REV13_MUTANT_1_FILE) > $(REV13_MUTANT_1)/$(REV13_MUTANT_1_FILE)
+	@changed=$$(diff $(REV13_SRC)/$(REV13_MUTANT_1_FILE) $(REV13_MUTANT_1)/$(REV13_MUTANT_1_FILE) | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then echo "the mutant changed $$changed lines of $(REV13_MUTANT_1_FILE), not one"; exit 1; fi
+	@sed 's#^rtl/#$(REV13_MUTANT_1)/rtl/#' rtl/d2d_adapter.f > $(REV13_MUTANT_1)/d2d_adapter.f
+	@if $(call bench_run,$(REV13_MUTANT_1_TEST),$(REV13_MUTANT_1_TEST),$(REV13_MUTANT_1_SEED),-f $(REV13_MUTANT_1)/d2d_adapter.f sim/fakeram_256x64.sv -f $(REV13_BENCH_FILELIST),$(REV13_MUTANT_1)); then \
+	  echo "not caught: mutant 1 passed $(REV13_MUTANT_1_TEST)"; exit 1; \
+	elif [ "$$(tail -1 $(REV13_MUTANT_1_LOG))" != "BENCH FAIL" ] || ! grep -m 1 ' ERROR ' $(REV13_MUTANT_1_LOG) | grep -qv ' ERROR watchdog: '; then \
+	  echo "mutant 1 failed $(REV13_MUTANT_1_TEST) without a failed check of its own"; exit 1; \
+	fi
+	@echo "caught: mutant 1 by $(REV13_MUTANT_1_TEST)"
+
 # the partition: the released flow's make rules on the updated kit, with revision 1.3's RTL and scripts
 # Every lane_module-* target of flow/lane_module.mk has a lane_module_rev13-* twin that builds in its own folder.
 # The platform's path is absolute, because the GDS merge reads relative LEF paths from the DEF's folder.
