@@ -617,6 +617,17 @@ the watchdog.
      - Thirteen reads of ``ID``, each met by ``core_rst_n`` 20 ns to 23 ns
        after the core side's answer, in steps of 250 ps. Each acknowledge
        must carry ``ID`` with ``DROPPED`` clear or 0 with ``DROPPED`` set.
+   * - lane_number_bits
+     - Every module trains with one receive lane's lane number field
+       carrying a bit that the lane's own number leaves clear (lane 3 with
+       bit 5, 6 or 7 on modules 0, 2 and 4, lanes 5, 10, 12, 16 and 17 on the
+       others). The lane must be in ``TRAIN_RESULT`` and ``RX_MAP``, the
+       module trained, and every word delivered as sent.
+
+lane_number_bits is not a run of the corrections, so ``make rev13-fix-runs``
+leaves it out. It catches survivor 1 of revision 1.3's partition draw, bit 5
+of lane 3 read as 0 in the lane check, which the twelve runs of the sign-off
+configuration leave (``make rev13-mutant-1``).
 
 The bench copy also holds an assertion in every run, on signals inside
 ``reg_port``, because the hazard cannot be seen at the ports. The response
