@@ -33,7 +33,7 @@ $(REV13_SRC)/tb.stamp: $(REV13_BENCH_PATCHES) $(MAP_BENCH_SOURCES)
 # the released training run with the far map change of the sign-off list
 REV13_BENCH_LOGS = $(REV13_SRC)/bench
 REV13_FIX_RUNS = lane_info_bits:13 lane_slot_early:14 slip_last_frame:15 reset_after_done:16
-REV13_MUTANT_RUNS = lane_number_bits:17
+REV13_MUTANT_RUNS = lane_number_bits:17 lane_slot_pair:18 lane_info_votes:19
 REV13_BENCH_RUNS = $(BENCH_RUNS) $(addsuffix :1,$(MAP_BENCH_TESTS)) $(REV13_FIX_RUNS) $(REV13_MUTANT_RUNS)
 REV13_FAR_SWITCH = $(MAP_FAR_SWITCH_TEST)_far_switch
 REV13_BENCH_NETLIST ?= $(BUILD)/lane_module_rev13/final.v
