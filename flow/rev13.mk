@@ -94,30 +94,29 @@ rev13-fix-runs: $(REV13_SRC)/tb.stamp
 	if [ -n "$$failed" ]; then echo "REV13 FIX RUNS FAIL:$$failed"; exit 1; fi; \
 	echo "REV13 FIX RUNS PASS"
 
-# survivor 1 of revision 1.3's partition draw, bit 5 of lane 3 read as 0 in the lane check, in a copy of
-# its RTL; lane_number_bits must end in BENCH FAIL on it with an error other than the watchdog
-REV13_MUTANT_1 = $(BUILD)/rev13_mutant_1
-REV13_MUTANT_1_SED = tests/cases/lane_number_stuck.sed
-REV13_MUTANT_1_FILE = rtl/lane_module/lane_training.sv
-REV13_MUTANT_1_TEST = lane_number_bits
-REV13_MUTANT_1_SEED = $(patsubst $(REV13_MUTANT_1_TEST):%,%,$(filter $(REV13_MUTANT_1_TEST):%,$(REV13_MUTANT_RUNS)))
-REV13_MUTANT_1_LOG = $(REV13_MUTANT_1)/$(REV13_MUTANT_1_TEST).log
+# a survivor of revision 1.3's mutant draws in a copy of its RTL, made by a sed edit of lane_training that
+# must change exactly one line; the run, $(2), must end in BENCH FAIL with an error other than the watchdog
+REV13_MUTANT_FILE = rtl/lane_module/lane_training.sv
+rev13_mutant_dir = $(BUILD)/rev13_mutant_$(1)
+rev13_mutant_seed = $(patsubst $(1):%,%,$(filter $(1):%,$(REV13_MUTANT_RUNS)))
+rev13_mutant = rm -rf $(rev13_mutant_dir) && mkdir -p $(rev13_mutant_dir) && cp -r $(REV13_SRC)/rtl $(rev13_mutant_dir)/rtl \
+	  && sed -f $(3) $(REV13_SRC)/$(REV13_MUTANT_FILE) > $(rev13_mutant_dir)/$(REV13_MUTANT_FILE) || exit 1; \
+	changed=$$(diff $(REV13_SRC)/$(REV13_MUTANT_FILE) $(rev13_mutant_dir)/$(REV13_MUTANT_FILE) | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then echo "mutant $(1) changed $$changed lines of $(REV13_MUTANT_FILE), not one"; exit 1; fi; \
+	sed 's\#^rtl/\#$(rev13_mutant_dir)/rtl/\#' rtl/d2d_adapter.f > $(rev13_mutant_dir)/d2d_adapter.f; \
+	log=$(rev13_mutant_dir)/$(2).log; \
+	if $(call bench_run,$(2),$(2),$(call rev13_mutant_seed,$(2)),-f $(rev13_mutant_dir)/d2d_adapter.f sim/fakeram_256x64.sv -f $(REV13_BENCH_FILELIST),$(rev13_mutant_dir)); then \
+	  echo "not caught: mutant $(1) passed $(2)"; exit 1; \
+	elif [ "$$(tail -1 $$log)" != "BENCH FAIL" ] || ! grep -m 1 ' ERROR ' $$log | grep -qv ' ERROR watchdog: '; then \
+	  echo "mutant $(1) failed $(2) without a failed check of its own"; exit 1; \
+	fi; \
+	echo "caught: mutant $(1) by $(2)"
 
 .PHONY: rev13-mutant-1
 
+# survivor 1 of the partition draw, bit 5 of lane 3 read as 0 in the lane check
 rev13-mutant-1: $(REV13_SRC)/rtl.stamp $(REV13_SRC)/tb.stamp
-	@rm -rf $(REV13_MUTANT_1) && mkdir -p $(REV13_MUTANT_1)
-	@cp -r $(REV13_SRC)/rtl $(REV13_MUTANT_1)/rtl
-	@sed -f $(REV13_MUTANT_1_SED) $(REV13_SRC)/$(REV13_MUTANT_1_FILE) > $(REV13_MUTANT_1)/$(REV13_MUTANT_1_FILE)
-	@changed=$$(diff $(REV13_SRC)/$(REV13_MUTANT_1_FILE) $(REV13_MUTANT_1)/$(REV13_MUTANT_1_FILE) | grep -c '^>'); \
-	if [ "$$changed" != 1 ]; then echo "the mutant changed $$changed lines of $(REV13_MUTANT_1_FILE), not one"; exit 1; fi
-	@sed 's#^rtl/#$(REV13_MUTANT_1)/rtl/#' rtl/d2d_adapter.f > $(REV13_MUTANT_1)/d2d_adapter.f
-	@if $(call bench_run,$(REV13_MUTANT_1_TEST),$(REV13_MUTANT_1_TEST),$(REV13_MUTANT_1_SEED),-f $(REV13_MUTANT_1)/d2d_adapter.f sim/fakeram_256x64.sv -f $(REV13_BENCH_FILELIST),$(REV13_MUTANT_1)); then \
-	  echo "not caught: mutant 1 passed $(REV13_MUTANT_1_TEST)"; exit 1; \
-	elif [ "$$(tail -1 $(REV13_MUTANT_1_LOG))" != "BENCH FAIL" ] || ! grep -m 1 ' ERROR ' $(REV13_MUTANT_1_LOG) | grep -qv ' ERROR watchdog: '; then \
-	  echo "mutant 1 failed $(REV13_MUTANT_1_TEST) without a failed check of its own"; exit 1; \
-	fi
-	@echo "caught: mutant 1 by $(REV13_MUTANT_1_TEST)"
+	@$(call rev13_mutant,1,lane_number_bits,tests/cases/lane_number_stuck.sed)
 
 # the partition: the released flow's make rules on the updated kit, with revision 1.3's RTL and scripts
 # Every lane_module-* target of flow/lane_module.mk has a lane_module_rev13-* twin that builds in its own folder.
