@@ -112,11 +112,20 @@ rev13_mutant = rm -rf $(rev13_mutant_dir) && mkdir -p $(rev13_mutant_dir) && cp 
 	fi; \
 	echo "caught: mutant $(1) by $(2)"
 
-.PHONY: rev13-mutant-1
+.PHONY: rev13-mutant-1 rev13-mutant-20 rev13-mutant-25
 
 # survivor 1 of the partition draw, bit 5 of lane 3 read as 0 in the lane check
 rev13-mutant-1: $(REV13_SRC)/rtl.stamp $(REV13_SRC)/tb.stamp
 	@$(call rev13_mutant,1,lane_number_bits,tests/cases/lane_number_stuck.sed)
+
+# survivor 20 of the top draw, the second slot comparison of slot_agreed inverted
+rev13-mutant-20: $(REV13_SRC)/rtl.stamp $(REV13_SRC)/tb.stamp
+	@$(call rev13_mutant,20,lane_slot_pair,tests/cases/slot_agreed_inverted.sed)
+
+# survivor 25 of the top draw, bit 1 of a sum in the information bit vote stuck at 0; the draw names no
+# lane, so bit 1 of the whole count is read as 0
+rev13-mutant-25: $(REV13_SRC)/rtl.stamp $(REV13_SRC)/tb.stamp
+	@$(call rev13_mutant,25,lane_info_votes,tests/cases/info_vote_stuck.sed)
 
 # the partition: the released flow's make rules on the updated kit, with revision 1.3's RTL and scripts
 # Every lane_module-* target of flow/lane_module.mk has a lane_module_rev13-* twin that builds in its own folder.
