@@ -25,7 +25,7 @@ include flow/signoff.mk
 	rev13-layout-checks
 
 # checks run on every landing
-test: model-test bench-sim map-bench rev13-bench rev13-fix-runs rev13-mutant-1 reset-check reset-check-fails rev13-reset-check function \
+test: model-test bench-sim map-bench rev13-bench rev13-fix-runs rev13-mutant-1 rev13-mutant-20 rev13-mutant-25 reset-check reset-check-fails rev13-reset-check function \
 	layout-checks rev13-layout-checks
 
 model-test:
