@@ -623,11 +623,43 @@ the watchdog.
        bit 5, 6 or 7 on modules 0, 2 and 4, lanes 5, 10, 12, 16 and 17 on the
        others). The lane must be in ``TRAIN_RESULT`` and ``RX_MAP``, the
        module trained, and every word delivered as sent.
+   * - lane_slot_pair
+     - Two neighbouring receive lanes in step with a slot field one ahead
+       (lanes 0 and 1 on the even modules, 1 and 2 on the odd ones). Each
+       module must train with both lanes in ``TRAIN_RESULT`` and as f1 and f2
+       of ``RX_MAP``, and deliver every word as sent. It catches survivor 20
+       of revision 1.3's top draw, the second slot comparison of
+       ``slot_agreed`` inverted (``make rev13-mutant-20``).
+   * - lane_info_votes
+     - Bits 2 to 0 flipped on seven receive lanes of the even modules and on
+       eight of the odd ones, so that the vote for a bit whose value is 1
+       counts 11 or 10 lanes. The first training has lanes 11 to 17 flipped
+       (10 to 17 on the odd modules), the second lanes 0, 1 and 13 to 17 (0,
+       1 and 12 to 17). Each training must fail, with exactly the flipped
+       lanes in ``TRAIN_RESULT``. It catches survivor 25 of revision 1.3's
+       top draw, bit 1 of a stage of the vote's count stuck at 0
+       (``make rev13-mutant-25``).
 
-lane_number_bits is not a run of the corrections, so ``make rev13-fix-runs``
-leaves it out. It catches survivor 1 of revision 1.3's partition draw, bit 5
-of lane 3 read as 0 in the lane check, which the twelve runs of the sign-off
-configuration leave (``make rev13-mutant-1``).
+lane_number_bits, lane_slot_pair and lane_info_votes are not runs of the
+corrections, so ``make rev13-fix-runs`` leaves them out. Each catches a
+mutant that the twelve runs of the sign-off configuration leave: survivor 1
+of revision 1.3's partition draw, bit 5 of lane 3 read as 0 in the lane
+check, and survivors 20 and 25 of its top draw. Each ``rev13-mutant-N``
+target copies revision 1.3's RTL, applies a sed edit of ``lane_training.sv``
+from ``tests/cases`` that must change exactly one line, and passes only when
+the run ends in ``BENCH FAIL`` with a failed check other than the watchdog.
+
+Survivor 20 is an edit of the loop body, so it holds for every lane. With
+every lane good no three agree, and the count is loaded from lane 15 as
+before, which is why the released runs pass it. A pair one slot ahead at
+lanes 0 and 1 (or 1 and 2) agrees under the mutant, and training then fails.
+
+The top draw does not say which of the 18 additions of the vote's count
+holds survivor 25. The target therefore reads bit 1 of the whole count as 0,
+for ``common_info`` only. Bit 1 cannot be set after the first addition, and
+with the stuck bit placed after each of the other 17 in turn, module 0 alone
+fails lane_info_votes in one of its two trainings. That is why the flipped
+lanes move between them.
 
 The bench copy also holds an assertion in every run, on signals inside
 ``reg_port``, because the hazard cannot be seen at the ports. The response
