@@ -42,7 +42,9 @@ written here.
    * - ``sdc/func.sdc``, ``sdc/shift.sdc``
      - constraints of the functional and scan shift modes, flat, with the
        port budgets resolved on the level's layout
-     - written from ``constraints/<level>`` and ``final.def`` of the level
+     - written from ``constraints/<level>`` and ``final.def`` of the level,
+       for revision 1.3 from its own mode files (``func_rev13.sdc``,
+       ``shift_rev13.sdc``), which add the phase FIFO's read bound
    * - ``<level>_pins.csv``
      - pin order
      - ``final.def`` of the level
@@ -65,7 +67,8 @@ the functional ECO's partition views, and the step stops unless the top's
 DEF equals the DEF beside that database. Both levels' views are of the
 functional mode, and the clock ports are left undriven, because a timing
 view counts the clock port's driving cell into every arc. The partition's
-views take this from ``constraints/lane_module/views.sdc``. For the top,
+views take this from ``constraints/lane_module/views.sdc``
+(``views_rev13.sdc`` in revision 1.3). For the top,
 the functional constraints are read with the ``set_driving_cell`` lines
 narrowed to the inputs that carry no clock, since ``interface.sdc`` has no
 switch for a timing view. The router leaves path exceptions with

@@ -127,44 +127,7 @@ Power and static drop are computed at the typical corner, whose supply is
 0.7 V. The currents below are at that voltage. The timing corners are SS
 at 0.63 V and FF.
 
-.. list-table:: Power of the routed block (whole runs of both levels in ``make signoff`` on release 1.1, each SRAM at 3 mW)
-   :header-rows: 1
-
-   * - Part
-     - Power, frozen
-     - Current in each rail, frozen
-     - Power after the ECO
-     - Current in each rail after the ECO
-   * - one partition, its four SRAMs included
-     - 25.03 mW
-     - 35.8 mA
-     - 26.79 mW
-     - 38.3 mA
-   * - eight partitions
-     - 200.2 mW
-     - 286.1 mA
-     - 214.3 mW
-     - 306.1 mA
-   * - the top's own cells
-     - 59.5 mW
-     - 85.0 mA
-     - 69.1 mW
-     - 98.7 mA
-   * - block
-     - 259.7 mW
-     - 371.0 mA
-     - 283.4 mW
-     - 404.8 mA
-   * - each VDD bump, mean over 48
-     -
-     - 7.7 mA
-     -
-     - 8.4 mA
-   * - each VSS bump, mean over 47
-     -
-     - 7.9 mA
-     -
-     - 8.6 mA
+.. include:: integration_power.inc
 
 Drop budget
 ~~~~~~~~~~~
@@ -176,30 +139,7 @@ partitions' pins and to the top's own cells. Sign-off draws each
 partition's current at one node on the middle of its supply pins, which is
 the worst case for the top's grid.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Share
-     - Limit
-     - At 0.7 V
-     - Result
-   * - partition
-     - 0.5%
-     - 3.5 mV
-     - 0.27% on VDD and 0.46% (3.2 mV) on VSS, sign-off of the routed
-       partition in ``make signoff``; after the ECO 0.31% (2.2 mV) and 0.30%
-   * - top, at the partitions' pins
-     - 2.0%
-     - 14.0 mV
-     - 1.46% (10.2 mV) on VDD at the middle of ``u_lane0`` and 1.28% on VSS
-       at ``u_lane3`` (sign-off of the routed top in ``make signoff``); after
-       the ECO 1.56% (10.9 mV) on VDD at the middle of ``u_lane0`` and
-       1.37% on VSS at ``u_lane3``
-   * - block, bump to cell
-     - 2.5%
-     - 17.5 mV
-     - 1.72% on VDD and 1.74% on VSS (``make targets``); after the ECO
-       1.87% on VDD and 1.67% on VSS (``make eco-targets``)
+.. include:: integration_drop.inc
 
 The chip's grid and package must deliver the full supply at every bump pad
 while the block draws its current. Their drop ahead of the bumps is outside
@@ -290,8 +230,8 @@ virtual clocks whose source latency is the mean arrival of ``core_clk`` at
 the top's own registers. The port budgets below therefore assume that each
 neighbour's registers are clocked when the block's registers are. The
 chip's clock tree must reach the ``core_clk`` port earlier than the
-neighbours' registers by the block's insertion delay in the table below.
-That delay is 329.5 ps at SS and 199.9 ps at FF, so a chip tree balanced
+neighbours' registers by the block's insertion delay to the top's registers
+in the table below. It differs between SS and FF, so a chip tree balanced
 at one corner must be checked at the other.
 
 Each ``fwd_clk<m>`` arrives with the receive data of module m. The PHY
@@ -301,46 +241,11 @@ edge at the pins, which captures it. The forwarded clocks may have any
 phase against ``core_clk`` and against each other, and each may wander by
 up to one cycle after training (Specification, Latency).
 
-.. list-table:: Insertion delay on the routed top of commit 151eb9d, from
-   ``flow/d2d_adapter/clocks.tcl`` on its extracted ``final.odb`` at SS and
-   at FF, each with the partition's view of the same corner, midway between
-   early and late arrival (Hold margin and clock skew of the top, Boundary
-   skew)
-   :header-rows: 1
+.. include:: integration_insertion.inc
 
-   * - Clock port
-     - Reaches
-     - SS
-     - FF
-   * - ``core_clk``
-     - the top's 7,146 rising-edge registers, mean (least and most)
-     - 329.5 ps (315.0 to 340.9)
-     - 199.9 ps (186.2 to 213.4)
-   * - ``core_clk``
-     - the eight partition pins
-     - 155.4 to 160.2 ps
-     - 99.5 to 103.8 ps
-   * - ``core_clk``
-     - the partitions' registers, pin arrival and the partition's view
-     - 313.9 to 319.7 ps
-     - 199.0 to 204.1 ps
-   * - ``fwd_clk<m>``
-     - the partition pin of module m, through one port buffer
-     - 41.6 to 42.0 ps
-     - 21.5 to 21.8 ps
-   * - ``reg_clk``
-     - the 93 register port registers, mean (least and most)
-     - 60.1 ps (59.2 to 61.2)
-     - 35.2 ps (34.4 to 36.0)
-
-Inside each module ``fwd_clk<m>`` reaches the FIFO entries about 104 ps
-after the partition pin at SS (the partition's own clock report). On the
-extracted wires the top's registers are clocked 9.8 to 15.6 ps after the
-partitions' registers at SS and between 4.1 ps before and 0.9 ps after them
-at FF, within the clock plan's 30 ps. After the kit update ECO they are 5.1
-to 10.6 ps after at SS and 2.3 to 7.2 ps before at FF. Flat timing of the
-whole block, which reads both, meets setup at SS and hold at FF with this
-skew (+74.9 and +12.4 ps frozen, +60.2 and +12.8 ps after the ECO).
+Flat timing of the whole block, which reads both levels, meets setup at SS
+and hold at FF with this skew (+45.5 and +10.6 ps, ``make rev13-flat-timing``
+in the same run).
 
 Port budgets
 ------------
@@ -424,9 +329,9 @@ in the table, at the block's pins.
      - as in func
 
 The minimum delay of 0 on every input is met inside the block by hold
-buffers. On the stream inputs this costs 11,573 buffers ahead of T0
-(Specification, Size). A neighbour that can guarantee a positive minimum
-delay would save most of them in a later build.
+buffers ahead of the first registers, most of them on the stream inputs
+ahead of T0 (Specification, Size). A neighbour that can guarantee a positive
+minimum delay would save most of them in a later build.
 
 Resets
 ------
@@ -494,21 +399,17 @@ Scan
      - ``reg_clk``
      - 91
      - inverted
-   * - 9 + 6m, 11 + 6m and 12 + 6m, module m
+   * - 9 + 6m to 12 + 6m, module m
      - ``core_clk``
-     - 735
-     - inverted
-   * - 10 + 6m, module m
-     - ``core_clk``
-     - 736
+     - 744
      - not inverted
    * - 13 + 6m and 14 + 6m, module m
      - ``fwd_clk<m>``
      - 733
      - inverted
 
-The counts are those of the chain files of the routed layouts, 7,235 flops
-at the top and 4,407 in each partition. Each chain has its own ``scan_in``
+The counts are those of the chain files of revision 1.3's routed layouts,
+7,235 flops at the top and 4,442 in each partition. Each chain has its own ``scan_in``
 and ``scan_out`` port and never crosses a clock domain. The kit's scan flop
 has only an inverted output, so a chain of an odd number of flops gives its
 data out inverted. The four reset synchroniser flops of the top and the two
@@ -522,9 +423,10 @@ flop through one port buffer and a buffer tree.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level to
-``handoff/<level>/frozen/`` in the build folder, and those of the late kit
-update to ``handoff/<level>/eco/``. Each folder holds the GDS, the LEF, the
+``make handoff`` writes the views of each level of revision 1.3, which is
+handed over, to ``handoff/<level>/rev13/`` in the build folder, and those
+of the earlier revisions to ``frozen/``, ``eco/`` and ``map/`` beside it.
+Each folder holds the GDS, the LEF, the
 Liberty at SS, TT and FF, the netlist, the SPEF at SS, TT and FF, the SDC of
 each mode, a pin order table and a manifest.
 
@@ -630,7 +532,3 @@ Known limitations
      - typical only, so every figure that rests on them is an estimate with
        a 10% derate, and each SRAM is taken at 3 mW
      - Specification, Schedules and SRAMs
-   * - partition utilization after the ECO
-     - 50.4% of the core after the area recovery (54.3% before it) against
-       the floorplan's 47%, the outline kept
-     - Kit update ECO

@@ -371,7 +371,9 @@ net at a time, which took the 727 hold buffers off the receive FIFO's links.
 Placement is no longer timing-driven. The cloned FIFO gates, the SRAM clocks
 one level up and the top's stream input bank were not built. The runs and
 figures are in the records Partition of revision 1.3 and Top of revision
-1.3, and in the release 1.3 record.
+1.3, and those of the layout with the training fixes, which the table gives,
+in the record Revision 1.3: training and register port corrections and the
+FIFO read bound.
 
 .. list-table:: Planned and built
    :header-rows: 1
@@ -383,11 +385,11 @@ figures are in the records Partition of revision 1.3 and Top of revision
      - Utilization, built
    * - ``lane_module``
      - 1,587
-     - 2,015
+     - 1,815
      - 49.30%
-     - 48.68%
+     - 48.85%
    * - ``d2d_adapter``
      - 2,273
-     - 5,505
+     - 8,008
      - not planned
      - not planned

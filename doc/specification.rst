@@ -915,11 +915,13 @@ ECO added (Kit update ECO, Results). An earlier
 count of 334,084 came from a layout of the kit update ECO that was not
 released.
 
-Revision 1.3, laid out anew on the updated kit, holds 197,103 placed cells
-without taps, 19,587 in each partition and 40,407 in the top (``make
-rev13-targets`` in ``make signoff`` on commit 0ec2f6a, runs/release_1_3.rst).
-The top's hold buffers fall from 31,995 to 5,505, since hold repair now pads
-only the ends under its margin (Revision 1.3 layout plan).
+Revision 1.3, laid out anew on the updated kit, holds 201,199 placed cells
+without taps, 19,755 in each partition and 43,159 in the top (``make
+rev13-cell-counts`` in ``make signoff`` on commit 94e8fba,
+runs/rev13_corrections.rst). The top's hold buffers fall from 31,995 to
+8,008, since hold repair pads only the ends under its margin (Revision 1.3
+layout plan), where the routed repair keeps 5 ps over the flow's margin so
+that sign-off's extraction still reads 10 ps.
 
 Synthesis gives 16,249 cells for the partition after the read-point change
 and 14,735 for the top (sign-off's synthesized counts in ``make signoff``).
