@@ -661,8 +661,10 @@ with the stuck bit placed after each of the other 17 in turn, module 0 alone
 fails lane_info_votes in one of its two trainings. That is why the flipped
 lanes move between them.
 
-The bench copy also holds an assertion in every run, on signals inside
-``reg_port``, because the hazard cannot be seen at the ports. The response
+Revision 1.3's runs also read ``tb/response_check.sv`` of its bench patch,
+a check bound into ``reg_port`` in every run, because the hazard cannot be
+seen at the ports. The sign-off configuration's bench files leave it out,
+since they reach the design at its ports alone. The response
 data and its dropped bit must not change while the request is held in the
 ``reg_clk`` domain and either the core side's done or its synchronised copy
 is high. In a chip the ``reg_clk`` side can sample the 33 bits at any time
@@ -737,16 +739,20 @@ and its function checks on commit d503d62 (``build/signoff/rev13_function``)
 caught it with the same run. The run record Transmit map runs at the
 commitment, and mutant 100 gives the results.
 
-In ``make signoff`` for release 1.3 (runs/release_1_3.rst), the partition's
-draw of revision 1.3 caught 29 of 30 mutants and 18 of 20 in control logic.
-Its survivors are 18, 95 and 96, the changes argued below as partition 17,
-95 and 96, since its RTL differs from revision 1.1's only in the transmit
-map's load. The top's draw of revision 1.3
-caught 30 of 30 and 18 of 20 in control logic, with mutant 100's change
-caught by the training run with ``+far_switch=1``. Its survivors are 104
-and 105, the same changes of ``slip_count`` and ``drop_count`` as top 104
-and 105 of revision 1.2's draw, argued below, and 94, a reset held off in
-``config_master``, is equivalent as in revision 1.2's draw.
+Revision 1.3's draws changed with its training fixes. In ``make signoff``
+on commit 94e8fba (runs/rev13_corrections.rst) the partition's draw caught
+28 of 30 mutants and 18 of 20 in control logic. Its survivors are 1, the
+lane check's bit 5 of lane 3 read as 0, which lane_number_bits catches
+(``make rev13-mutant-1``), and 19, 95 and 96, the changes argued below as
+partition 17, 95 and 96. The top's draw caught 28 of 30 and 18 of 20 in
+control logic. Its survivors are 20 and 25, in the new slot agreement and
+information vote, which lane_slot_pair and lane_info_votes catch (``make
+rev13-mutant-20``, ``make rev13-mutant-25``), and 104 and 105, the same
+changes of ``slip_count`` and ``drop_count`` as top 104 and 105 of revision
+1.2's draw. 94, a reset held off in ``config_master``, is equivalent as in
+revision 1.2's draw. The three catching runs are not among the twelve of
+the sign-off configuration, which holds twelve at most, so the sign-off
+reports keep 1, 20 and 25 as survivors.
 
 In the arguments below a cycle is named by the core edge that ends it, as in
 the Interface specification, and the signals are those of ``config_slave``,

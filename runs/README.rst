@@ -282,3 +282,23 @@ out) for the last run.
      -
      - 0
      - partitions 3,107, 3,338, 3,340 and 3,127 um2
+   * - ``lane_module_rev13``, the training fixes and the FIFO read bound,
+       laid out again (``rev13_corrections.rst``)
+     - routed, filled and views, then the whole sign-off run in ``make
+       signoff`` on commit 94e8fba
+     - +97.7 ps (sign-off)
+     - 0
+     - +10.5 ps (sign-off); 1,815 hold buffers
+     -
+     - 0
+     - 3,147 um2, 48.85% by the targets' rule
+   * - ``d2d_adapter_rev13``, laid out again on those views, routed hold
+       repair at 12, 13 and 15 ps (``rev13_corrections.rst``)
+     - routed, filled and merged, then the whole sign-off run in ``make
+       signoff`` on commit 94e8fba
+     - +20.4 ps (sign-off)
+     - 0
+     - +12.6 ps (sign-off); 8,008 hold buffers
+     -
+     - 0
+     - 6,439 um2 (sign-off)

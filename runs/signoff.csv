@@ -74,19 +74,19 @@ d2d_adapter_rev13,bench_rx_latency_cycles,7
 d2d_adapter_rev13,bench_rx_latency_spread_cycles,0
 d2d_adapter_rev13,bench_tx_latency_cycles,4
 d2d_adapter_rev13,bench_tx_latency_spread_cycles,0
-d2d_adapter_rev13,cell_area_um2,5973.03
+d2d_adapter_rev13,cell_area_um2,6438.82
 d2d_adapter_rev13,core_area_um2,137385
 d2d_adapter_rev13,die_area_um2,137385
 d2d_adapter_rev13,excepted_endpoints,360
 d2d_adapter_rev13,exceptions,8
-d2d_adapter_rev13,hold_slack_ns,0.010927
+d2d_adapter_rev13,hold_slack_ns,0.012613
 d2d_adapter_rev13,max_delays_ns,0.943
 d2d_adapter_rev13,period_ns,0.943
-d2d_adapter_rev13,power_mw,269.372
-d2d_adapter_rev13,setup_slack_ns,0.048189
-d2d_adapter_rev13,synth_cells,14748
+d2d_adapter_rev13,power_mw,270.854
+d2d_adapter_rev13,setup_slack_ns,0.020413
+d2d_adapter_rev13,synth_cells,14739
 d2d_adapter_rev13,timed_endpoints,49868
-d2d_adapter_rev13,wire_length_um,1.1792e+06
+d2d_adapter_rev13,wire_length_um,1.18083e+06
 lane_module,bench_block_rx_gbps,2171.79
 lane_module,bench_block_tx_gbps,2171.79
 lane_module,bench_cycles,10710
@@ -162,16 +162,16 @@ lane_module_rev13,bench_rx_latency_cycles,7
 lane_module_rev13,bench_rx_latency_spread_cycles,0
 lane_module_rev13,bench_tx_latency_cycles,4
 lane_module_rev13,bench_tx_latency_spread_cycles,0
-lane_module_rev13,cell_area_um2,3126.64
+lane_module_rev13,cell_area_um2,3146.87
 lane_module_rev13,core_area_um2,12193.1
 lane_module_rev13,die_area_um2,12705.4
-lane_module_rev13,excepted_endpoints,1180
-lane_module_rev13,exceptions,5
-lane_module_rev13,hold_slack_ns,0.010089
-lane_module_rev13,max_delays_ns,10.943
+lane_module_rev13,excepted_endpoints,1764
+lane_module_rev13,exceptions,6
+lane_module_rev13,hold_slack_ns,0.010546
+lane_module_rev13,max_delays_ns,16.414
 lane_module_rev13,period_ns,0.943
-lane_module_rev13,power_mw,26.8375
-lane_module_rev13,setup_slack_ns,0.14498
-lane_module_rev13,synth_cells,15231
+lane_module_rev13,power_mw,26.7363
+lane_module_rev13,setup_slack_ns,0.097659
+lane_module_rev13,synth_cells,15574
 lane_module_rev13,timed_endpoints,19558
-lane_module_rev13,wire_length_um,227890
+lane_module_rev13,wire_length_um,226424
